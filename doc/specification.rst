@@ -1,0 +1,482 @@
+igil-CPR specification
+======================
+
+igil-CPR recovers the carrier and finds the frame of four DP-QPSK wavelength
+lanes. Each lane takes 16 symbols a core cycle from the equalizer (8 on each
+polarization, 7-bit I and Q, with a valid). At 1.41 GHz that is 11.3 GBd a
+polarization and 45 Gb/s raw a lane. A lane removes the frequency offset and
+the carrier phase, finds the 32-symbol frame header under its 16 ambiguity
+hypotheses, holds the frame in SRAM until the hypothesis is known, and
+releases the corrected frame at full rate. The top aligns the four lanes and
+hands 4 x 192 bits a cycle, with a frame marker, to the FEC.
+
+The ports, registers, ring protocol and TAP are given in the interface
+description (``doc/interface.rst``). This document gives the function that
+you see at those ports, exactly enough to write a bit-true model from it,
+and the floorplan, clocking and test structure that the implementation
+follows.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - own cells (estimate)
+     - macros
+   * - partition
+     - ``cpr_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - 74,000 at 8 columns
+     - 6 x ``fakeram_256x64``
+   * - top
+     - ``cpr_top``
+     - one
+     - 28,000
+     - 12 x ``fakeregfile_128x64``, 4 x ``cpr_lane``
+
+The lane is hardened once and placed four times. Its parameter ``COLUMNS``
+(correlator columns, 2 to 8, default 8) sets the size. A lane with C columns
+tests C hypotheses a frame, so acquisition takes ceil(16/C) frames.
+
+Number formats
+--------------
+
+Every sample is two's complement. A phase is an unsigned 16-bit number in
+which 65,536 is one turn, so 90 degrees is 16,384. ``>>>`` is an arithmetic
+shift right (floor division by a power of two). ``sat31(x)`` limits x to -31
+to +31. Words are counted in valid cycles: word t is the t-th word that a
+unit accepts with its valid set after reset, starting at t = 0. Every rule
+below is stated in words, so gaps in the valid change no result, only the
+cycle on which it appears.
+
+Symbol order
+------------
+
+A lane word holds symbol j (0 to 7, j = 0 first in time) of polarization X in
+bits ``14*j +: 14`` and of polarization Y in bits ``112 + 14*j +: 14``, with I
+in the upper 7 bits of each symbol. Symbol j of word t is symbol n = 8t + j of
+its polarization. Output words use the same order with 12-bit symbols (I in
+the upper 6 bits): X in ``12*j +: 12`` and Y in ``96 + 12*j +: 12``.
+
+Frame
+-----
+
+A frame is 2,048 symbols a polarization, which is 256 words. Its first 32
+symbols on each polarization are the header. Header symbol n is a QPSK point
+with index q (0 to 3), and point q is (+,+), (-,+), (-,-), (+,-) for q = 0,
+1, 2, 3, so that index q + 1 is point q turned by +90 degrees. The header
+indices, n = 0 first, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - polarization
+     - q for n = 0 to 31
+   * - X
+     - ``21300020100330103001030101231021``
+   * - Y
+     - ``01200013323322111023232003121330``
+
+The header starts at symbol o (the offset, 0 to 7) of some word, on both
+polarizations together. Frames follow each other without gaps, so every
+header of a lane has the same offset, 256 words apart.
+
+Trigonometric tables
+--------------------
+
+The lane uses an 8-bit phase index p (the upper 8 bits of a 16-bit phase).
+``sin8(p)`` is built from the quarter wave ``Q(p) = floor(127 sin(2 pi p /
+256) + 0.5)`` for p = 0 to 64: ``sin8(p) = Q(p)`` for p up to 64, ``Q(128 -
+p)`` for 64 to 128, ``-Q(p - 128)`` for 128 to 192 and ``-Q(256 - p)`` for
+192 to 255. ``cos8(p) = sin8((p + 64) mod 256)``. Q(0) to Q(64) are::
+
+    0 3 6 9 12 16 19 22 25 28 31 34 37 40 43 46 49 51 54 57 60 63 65 68 71
+    73 76 78 81 83 85 88 90 92 94 96 98 100 102 104 106 107 109 111 112 113
+    115 116 117 118 120 121 122 122 123 124 125 125 126 126 126 127 127 127
+    127
+
+Angle of a vector
+-----------------
+
+``angle(x, y)`` is a 16-bit phase computed by 14 steps of CORDIC on integers
+wide enough that nothing overflows (the input plus 3 bits)::
+
+    if x < 0: x, y, z = -x, -y, 32768   else: z = 0
+    for i in 0 .. 13:
+        if y >= 0: x, y, z = x + (y >>> i), y - (x >>> i), z + A[i]
+        else:      x, y, z = x - (y >>> i), y + (x >>> i), z - A[i]
+    angle = z mod 65536
+
+with A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1. Both
+updates of a step use the x and y from before the step. ``s16(a)`` reads a
+16-bit phase as signed, -32,768 to 32,767.
+
+Lane function
+-------------
+
+The lane's data flow runs west to east through these units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - input register
+     - ``lane_input``
+     - registers ``in_data`` and ``in_valid`` at the west edge
+   * - frequency estimator
+     - ``freq_estimator``
+     - differential fourth power, block sum, angle, loop filter
+   * - phase accumulator
+     - ``phase_accumulator``
+     - one-cycle 16-bit accumulator with load mux, 8 phases a word
+   * - phase estimator
+     - ``phase_estimator``
+     - block fourth power of the frequency-corrected symbols, angle, unwrap
+   * - derotator
+     - ``derotator``
+     - 16 complex multipliers, rounding and saturation to -31 to +31
+   * - slicer and window
+     - ``header_window``
+     - sign bits of the derotated symbols, 40 symbols a polarization
+   * - correlator column
+     - ``correlator_column`` x ``COLUMNS``
+     - one hypothesis at a time, 8 popcount trees (one an offset)
+   * - acquisition control
+     - ``acquisition_control``
+     - hypothesis schedule, detection, lock, fold, lock monitor
+   * - frame buffer
+     - ``frame_buffer``
+     - a ring of 512 words in two banks of three ``cpr_sram_256x64``
+   * - frame release
+     - ``frame_release``
+     - read-side alignment, rotation by each frame's own correction
+   * - MBIST collar
+     - ``lane_mbist``
+     - registered command, SRAM input muxes, compare, sticky fail flags
+
+Fourth powers
+~~~~~~~~~~~~~
+
+For every input symbol s = (I, Q)::
+
+    a = (I*I - Q*Q) >>> 6          b = (2*I*Q) >>> 6
+    c = (a*a - b*b) >>> 8          d = (2*a*b) >>> 8
+
+(c, d) is the symbol's fourth power, each part within -64 to 64.
+
+Frequency estimator
+~~~~~~~~~~~~~~~~~~~
+
+For each symbol, with (c', d') the fourth power of the previous symbol of
+the same polarization (symbol 7 of the previous word for j = 0, and (0, 0)
+before the first word)::
+
+    eR = c*c' + d*d'               eI = d*c' - c*d'
+
+E(t) is the sum of (eR, eI) over the 16 symbols of word t. Block b covers
+words 32b to 32b + 31, and F(b) is the sum of E(t) over it. Then::
+
+    v      = F(b) >>> 8                       (each part)
+    f_raw  = s16(angle(vR, vI)) >>> 2         (-8192 to 8191)
+    f(b)   = f(b-1) + ((f_raw - f(b-1)) >>> 2),   f(-1) = 0
+
+f(b) is 16-bit signed and becomes the increment for words 32(b+2) on. Words
+0 to 63 use an increment of 0.
+
+Phase accumulator
+~~~~~~~~~~~~~~~~~
+
+The increment of word t is ``f_eff(t) = f + 16384 * fold(t)`` (mod 65536),
+where fold(t) is the lock's frequency hypothesis m for words that lie in the
+fold (see Lock) and 0 otherwise. With acc(0) = 0::
+
+    phi_j(t) = acc(t) + j * f_eff(t)           (mod 65536)
+    acc(t+1) = acc(t) + 8 * f_eff(t)           (mod 65536)
+
+Note that 8 times the fold is a whole number of turns, so the fold turns
+symbol j by m x j x 90 degrees and leaves the accumulator's sequence alone.
+
+Phase estimator
+~~~~~~~~~~~~~~~
+
+Each symbol's fourth power is turned back by four times its own phase, with
+p = ((4 * phi_j(t)) mod 65536) >>> 8::
+
+    rR = (c*cos8(p) + d*sin8(p)) >>> 7
+    rI = (d*cos8(p) - c*sin8(p)) >>> 7
+
+Block q covers words 16q to 16q + 15, and P(q) is the sum of (rR, rI) over
+its 256 symbols. A QPSK point's fourth power lies at 180 degrees, so::
+
+    theta_raw = s16(angle(PR, PI) - 32768) >>> 2
+    theta(q)  = theta(q-1) + sext14((theta_raw - theta(q-1)) mod 16384)
+
+with theta(-1) = 0, theta 16-bit (mod 65536), and sext14 reading a 14-bit
+number as signed (-8192 to 8191). This is the unwrap: each new block estimate
+is taken on the 90-degree branch nearest the last one. theta(q) applies to
+words 16(q+2) on, and words 0 to 31 use 0.
+
+Derotator
+~~~~~~~~~
+
+Each symbol is turned by its phase ``Phi = phi_j(t) + theta`` (mod 65536),
+with p = Phi >>> 8::
+
+    yI = sat31((I*cos8(p) + Q*sin8(p) + 128) >>> 8)
+    yQ = sat31((Q*cos8(p) - I*sin8(p) + 128) >>> 8)
+
+The output never holds -32, so every later turn by a multiple of 90 degrees
+is exact.
+
+Slicer and hypotheses
+~~~~~~~~~~~~~~~~~~~~~
+
+Each derotated symbol gives two bits, ``yI < 0`` and ``yQ < 0``. A point q
+has the bits (0,0), (1,0), (1,1), (0,1) for q = 0 to 3.
+
+Hypothesis h = 4m + k (k, m = 0 to 3) states that derotated header symbol n
+is header point q turned by (k + m n) x 90 degrees, that is point (q + k + m
+n) mod 4. Its expected bits are those of that point on both polarizations,
+128 bits in all. Turning by 180 degrees inverts every bit, so the score of
+hypothesis (k + 2, m) is 128 minus that of (k, m).
+
+The window at word t holds words t - 4 to t. For offset o it gives the 32
+symbols a polarization that start at symbol o of word t - 4. The score
+S(t, o, h) is the number of the 128 window bits that equal hypothesis h's
+expected bits (0 to 128).
+
+Acquisition
+~~~~~~~~~~~
+
+Acquisition starts at word t_s (0 after reset). From there the words are cut
+into windows of 256, and window v uses hypothesis group G = v mod
+ceil(16/C). Column c tests hypothesis h = G C + c, and none where that is 16
+or more. A column scores every offset of every word of its window.
+
+The lane locks at the first word t whose best score reaches
+``cfg_threshold``. The best is the highest score, and a tie goes to the lower
+column, then the lower offset. That word fixes the hypothesis (k, m), the
+offset o and the detected frame, which starts at symbol o of word w = t - 4.
+
+Lock and fold
+~~~~~~~~~~~~~
+
+From the next header on, at word w + 256, the increment carries the fold m
+(fold(t) = m). Each later header, at words w + 256 i, is scored at offset o
+by two columns, which hold (k, m) = (0, 0) and (1, 0), and are read as four
+candidates: k' = 0 gives S0, 1 gives S1, 2 gives 128 - S0 and 3 gives 128 -
+S1. The highest is taken, a tie going to the lower k'. If it reaches the
+threshold the header is a hit, and its frame is released turned by k'.
+Otherwise it is a miss, and its frame is not released. The columns of the
+other hypotheses are clock-gated off while the lane is locked.
+
+After ``cfg_miss_limit`` misses in a row (1 to 7; 0 counts as 1) the lane
+leaves lock, and the loss counter counts up (saturating at 255). The fold
+ends at the start word of the header after the last missed one, w_miss +
+256, because the phase accumulator runs ahead of the correlator and can only
+change at a word that is known in advance. Acquisition starts again at that
+word (t_s = w_miss + 256).
+
+While ``cfg_hold`` is high the lane detects nothing and queues no frame for
+release. If it rises in lock, the lane leaves lock as after a miss, without
+counting a loss. Acquisition starts at the first word after it falls, and no
+earlier than the end of the fold. The word on which the
+lane sees a change of ``cfg_hold`` depends on the pipeline, so change it
+during a gap in the traffic if you need a bit-true result.
+
+Scores are taken from word 4 on, so that the window holds only words of the
+present run.
+
+Release
+~~~~~~~
+
+The frame buffer writes every derotated word into a ring of 512 words and
+reads the word written 256 words before, so a frame is released 257 words
+after its header was written. The read side aligns: output word i of a frame
+that starts at symbol o of word w holds symbols n = 8i to 8i + 7 of each
+polarization, from words w + i and w + i + 1. A released frame has 256
+output words, ``out_frame`` is high on word 0, and ``out_valid`` is high on
+each of them.
+
+Each output symbol is turned back by r x 90 degrees, that is (I, Q) becomes
+(I, Q), (Q, -I), (-I, -Q) or (-Q, I) for r = 0 to 3:
+
+* a symbol that was derotated before the fold, in the detected frame, gets r
+  = (k + m n) mod 4, which for output position j' is (k + m j') mod 4;
+* a symbol of the detected frame derotated in the fold (its last o symbols)
+  gets r = (k - m o) mod 4;
+* every symbol of a later hit frame gets that frame's k'.
+
+Frames that were never detected, and missed frames, are not released.
+Release follows writing, so the last frame stays in the buffer until 257
+more words have come in. The latency from a word's input to its output is
+257 words plus the lane's fixed pipeline.
+
+Top function
+------------
+
+Lanes 1 and 3 take their inputs through one more register stage in the
+spine (``lane_feed``), since those wires cross a west lane. Each lane's
+output goes to its deskew buffer (``deskew``), a 128-entry FIFO of three
+``cpr_regfile_128x64`` written on the lane's ``out_valid``.
+
+The deskew waits until every lane has written a frame marker, then reads
+the four FIFOs together from their markers, one word from each on every
+cycle in which all four hold one. ``fec_data`` carries lane i's word in bits
+``192*i +: 192``, ``fec_frame`` is high with the four marker words, and
+``fec_valid`` with every aligned word. The registers of ``fec_output`` give
+the FEC port its own cycle, with the last stage beside the east edge.
+
+Skew between the lanes' frames, measured at ``lane_data``, must stay within
+125 cycles. That is 126 at the deskew's write ports once the extra stage of
+lanes 1 and 3 is counted, which fills 128 entries with the marker word and
+the two cycles that the aligned read takes to start. A write into a full
+FIFO, or 128 words written after a lane's marker while another lane still
+has none, sets that lane's sticky skew error, drops ``fec_valid`` and starts
+a new alignment from the next markers.
+
+Note that markers carry no frame number. Skew of 130 to 255 cycles pairs
+frame N of one lane with frame N + 1 of another with no error, because it
+cannot be told from a lane that is early by 256 minus that skew. The
+deskew's error bits show only skew of 126 to 129 cycles and overflow, so
+chip integration must hold the lanes within 125 cycles.
+
+Register ring
+-------------
+
+The ring node (``ring_node``) sits on ``ring_clk``. It answers requests to
+its node number, forwards other packets unchanged after two cycles, and
+reaches the core-domain registers (``lane_registers``) through a four-phase
+handshake. Both sides of the handshake see the other side's reset through a
+synchronizer. The protocol and the outcome of each collision are in the
+interface description.
+
+MBIST and TAP
+-------------
+
+The MBIST controller runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1;
+down r1 w0; up r0) over every selected macro in parallel, at the core clock.
+It broadcasts a command (enable, read, write, address, data background and a
+select per macro) to the lanes' collars, which register it at the lane edge
+and again beside the macros, compare read data locally and keep a sticky
+fail flag a macro. The 128-word deskew macros take part in addresses 0 to 127
+only. The TAP (IEEE 1149.1) selects macros and starts a run through
+MBIST_CTRL, and reads done and the 36 fail flags through MBIST_STATUS.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - domain
+   * - ``core_clk``
+     - ``core_clk``
+     - 0.709 ns (10 ns in shift)
+     - lanes, deskew, FEC output, MBIST, lane registers
+   * - ``ring_clk``
+     - ``ring_clk``
+     - 8 ns, asynchronous
+     - ring node
+   * - ``jtag_tck``
+     - ``jtag_tck``
+     - 20 ns, asynchronous
+     - TAP
+
+Setup uncertainty on ``core_clk`` is 21 ps and hold uncertainty 8 ps. In
+``scan_mode`` the ring domain takes ``core_clk`` through ``cpr_clock_mux``,
+so the ring node is pipelined for the core period. The TAP stays on
+``jtag_tck`` and off the scan chains.
+
+Every crossing is a two-flop synchronizer (``cpr_sync``), a four-phase
+handshake whose data is held stable while it is sampled, or a level that is
+static while it is read. Each is bounded by set_max_delay of one core period.
+
+Resets
+------
+
+``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
+through a synchronizer in their own domain. Their registers reset
+synchronously from a local registered copy, because no ASAP7 scan flop has
+an asynchronous reset. Each lane gets its reset as ``rst_n``, already
+synchronized and registered at the top. ``jtag_trst_n`` clears the TAP
+state, the IR and MBIST_CTRL directly, with flops that have an asynchronous
+clear and are kept off the scan chains. Only registers that feed back (the
+accumulators, the unwrap state, the loop filter, counters and state
+machines) are reset, and feed-forward datapath registers are not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what a reset of this domain alone does
+   * - ``core_rst_n``
+     - 40 ns (5 ring cycles)
+     - Lanes, deskew, FEC output, MBIST and lane registers return to their
+       reset state, and the lane registers to their reset values.
+       ``fec_valid`` and every lane's ``out_valid`` fall within 4 core
+       cycles of the assertion and stay low until new frames are released.
+       Ring requests for core registers are answered with an error while
+       the reset lasts, and an access in progress ends with an error. The
+       ring node and its own registers are not affected.
+   * - ``ring_rst_n``
+     - 40 ns (5 ring cycles)
+     - The ring node returns to idle, ``ring_out_valid`` falls and input
+       packets are dropped. The SCRATCH register returns to 0. A core access
+       in progress completes or is abandoned on the core side without a
+       write. Lane configuration keeps its value and traffic goes on.
+   * - ``jtag_trst_n``
+     - 10 ns
+     - The TAP enters Test-Logic-Reset with IDCODE selected, and MBIST_CTRL
+       clears, which stops any MBIST run within 4 core cycles. Traffic goes
+       on. With no probe attached the pin is held low and TCK is stopped.
+
+The core reset is as long as 5 ring cycles so that the ring side sees it
+through its synchronizer and ends any access in progress. After any reset
+ends, the first access in the next cycle of that domain is served. A lane
+input word is accepted from the first core cycle after the synchronized
+reset ends (3 core cycles after ``core_rst_n`` rises), and the words before
+are dropped.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - case analysis
+     - what it closes
+   * - ``func``
+     - core 0.709, ring 8, tck 20
+     - ``scan_mode`` 0, ``scan_en`` 0, MBIST select 0
+     - mission traffic
+   * - ``shift``
+     - core 10, tck 20
+     - ``scan_mode`` 1, ``scan_en`` free
+     - every chain, lockup latches, hold across levels
+   * - ``capture``
+     - core 0.709, tck 20
+     - ``scan_mode`` 1, ``scan_en`` 0
+     - at-speed launch-on-capture
+   * - ``mbist``
+     - core 0.709, ring 8, tck 20
+     - ``scan_mode`` 0, ``scan_en`` 0, MBIST select 1
+     - controller to all 36 macros at full rate
+   * - ``tap``
+     - core 0.709, ring 8, tck 20
+     - ``scan_mode`` 0, ``scan_en`` 0
+     - TAP registers and their crossings
+
+The lane has the first four, since it sees no ring clock or TCK.
