@@ -480,3 +480,123 @@ Modes
      - TAP registers and their crossings
 
 The lane has the first four, since it sees no ring clock or TCK.
+
+Floorplan
+---------
+
+The lanes sit in a 2x2 array about a vertical spine. Lanes 0 and 1 form the
+north row and lanes 2 and 3 the south row, and lanes 0 and 2 lie west of the
+spine. The north row is placed R0 and the south row MX, so that the clock
+pin of every lane faces the 12 um channel between the rows.
+
+The lane's size follows from its cells and macros. At 8 columns it has
+about 74,000 cells of 0.16 um2 on average (11,840 um2) and six
+``fakeram_256x64`` of 16.72 x 42.0 um (4,213 um2). At 58% utilization that
+needs 27,680 um2, which at 3:2 is 204 x 136 um. The height stays 136 um for
+any ``COLUMNS``, because the top's wires that cross the lane do not shrink
+with it. A lane of C columns has about 45,500 + 4,750 C cells, and its width
+is that area over 136 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - width x height
+     - contents
+   * - lane
+     - 204 x 136 um
+     - one ``cpr_lane`` at 8 columns
+   * - spine
+     - 52 x 284 um
+     - the top's logic and the 12 deskew macros
+   * - channel between the rows
+     - 12 um
+     - the clock trunk to the four lane clock pins, part of ``fec_data``
+   * - port strips
+     - 8 um at the west, east and south edges
+     - port buffers
+   * - die
+     - 476 x 300 um
+     - 2 x 204 + 52 + 2 x 8 wide, 2 x 136 + 12 + 2 x 8 high
+
+Inside a lane the estimators and the derotator fill the west half, the
+correlator columns the centre, and the two banks lie along the north and
+south edges of the east half, three macros side by side. The macros' pins
+are all on their west edge (M4), so each faces a channel wide enough for the
+hold buffers that their 50 ps of hold needs. The release logic and the
+output registers lie between the banks at the east edge.
+
+In the spine the deskew macros of lanes 0 and 2 stand in a column on its
+west side (R0, pins west) and those of lanes 1 and 3 on its east side (MY,
+pins east), each next to where its lane's outputs arrive. The MBIST
+controller, TAP, ring node and reset logic sit at the south end, next to
+their pins.
+
+Lanes route M1 to M6 and the top routes to M7. M8 and M9 carry power only.
+M6 has 2,125 tracks over the lane's 136 um. A lane keeps one third of them
+(708) free in at least four bands spread over its height, for the top's
+wires that cross it. The top fills at most 70% of the band tracks over any
+lane, about 500 wires. The inputs of lanes 1 and 3 (450 wires) cross lanes 0
+and 2. Over lanes 1 and 3 run their own ``out_*`` back to the spine (194
+each) and the FEC outputs of their row, less about 200 bits of ``fec_data``
+that run through the channel between the rows, where the top can place
+repeaters. The low-rate outputs of lanes 1 and 3 (``stat_*``,
+``mbist_fail``, ``scan_out``) come down the east strip.
+
+The top cannot buffer over a lane, so each crossing is about 204 um of
+unbuffered M6 (about 2.5 kOhm and 37 fF) between a strong driver and a
+register. Its budget is driver and wire together, 150 to 200 ps at SS, so
+every crossing starts at a flop and a BUFx4 or larger, or at a port buffer
+of that size, and the lane's constraints load its ``out_*`` with 45 fF.
+
+Timing budget
+-------------
+
+A register path at SS has 709 - 21 = 688 ps. Less about 5% of OCV on the
+data and unshared clock path, and clock to output and setup, about 570 ps
+of logic and wire remain. The lane inputs have 709 - 21 - 355 = 333 ps from
+the west port to the first register.
+
+The FEC outputs are launched by the last stage of ``fec_output``, placed
+beside the east edge, and have 709 - 21 - 284 = 404 ps to the port for clock
+insertion, clock to output (about 50 ps) and the port buffer (about 30 ps).
+The lane crossing to the spine has its own cycle.
+
+The lane is hardened once for four places, so its own constraints give the
+top 70% of the period at every lane port (0.50 ns of input and output
+delay), which leaves about 190 ps inside the lane. Every lane port is
+registered within about 25 um of its pin. The top's clock tree matches the
+lanes' insertion delay at their registers, so that skew between a lane
+register and a top register stays within about 30 ps.
+
+Power
+-----
+
+The lane's grid is M1 and M2 rails with M5 and M6 straps, and its supply
+pins are the M6 straps outside the reserved bands. The top adds M7 straps to
+reach them, and M8 and M9 meshes under 50 um bumps that alternate VDD and
+VSS over the whole outline. IR analysis feeds each net at its own bumps, as
+points under each bump's footprint on M9.
+
+Static drop is linear in current, so the limit of 3% at 1.25 times
+acquisition power is 2.4% at the acquisition workload's power. The two
+levels' drops add, and the limit is shared as 1.6% for the top and 0.8% for
+the lane. The acquisition workload runs every column on random symbols, and
+the macros are taken at 3.5 mW for each 256x64 and 2 mW for each 128x64.
+
+Test
+----
+
+There are 32 scan chains. Chain i runs from ``scan_in[i]`` through a top
+segment, a lockup latch, segment i mod 8 of lane i / 8, and a second lockup
+latch to ``scan_out[i]``. Both latches of a chain are in the top, beside the
+lane's scan pins, so the lane's segments are plain flops and the lane's
+shift budget needs no falling-edge allowance. A lockup latch also stands
+wherever a top segment passes between clock trees, such as from ring flops
+to core flops in ``scan_mode``. Chains are stitched by location after global
+placement. The lane's eight segments are equal within one flop, and so are
+the top's 32, so the longest chain is within 2% of the shortest. Clock gates
+are ``ICGx*`` with their test enable on ``scan_en``. Capture is
+launch-on-capture at the core clock with ``scan_en`` low. The TAP's flops,
+which have an asynchronous clear, and the reset synchronizers stay off the
+chains.

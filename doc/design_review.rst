@@ -1,0 +1,149 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+by readings that worked concrete cases through it: ordinary operation,
+limits and mode changes, and budgets. A second reading of the plan and the
+requirements added R12 to R16. Each row gives the failing case, its
+severity, the fix, and the test or run that covers it. The status column
+says whether that test or run exists and passes in the project as it stands;
+the README gives the commit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A frame at header offset 3 touches 257 words, so a bank of 256 words
+       either stalls the release or loses 2o symbols a frame at 7 of the 8
+       offsets.
+     - high
+     - The frame buffer is a ring of 512 words and aligns on the read side
+       (see R13), so no frame needs more than the ring.
+     - bench ``+test=offsets``: lock at every offset, every released symbol
+       compared with the model
+   * - R2
+     - Adding m x 90 degrees to the accumulator's step 8f is a whole number
+       of turns, so a fold into the accumulator leaves 6 of 8 symbols wrong
+       for m = 1. With m folded into f, the residual is (k - m o), not k.
+     - high
+     - m is added to f after the loop filter, at a header word. Symbols of
+       the detected frame derotated before the fold are turned by (k + m
+       n), the rest by each frame's own k'.
+     - bench ``+test=hypotheses``: every (k, m) with nonzero offsets
+   * - R3
+     - With no probe, TRST is low and TCK stopped, so a TAP and MBIST_CTRL
+       that reset synchronously keep their power-up values and can start
+       MBIST during traffic. A synchronizer on TRST's release swallows two
+       TCK edges and misplaces the first instruction.
+     - high
+     - TRST clears the TAP state, IR and MBIST_CTRL directly, with no
+       synchronizer on its release. The core-domain copies reset with the
+       core.
+     - bench ``+test=tap``: traffic with TRST low and TCK stopped, IR and
+       IDCODE from the first TCK edge
+   * - R4
+     - An accumulator with no reset stays X in a four-state simulation, and
+       with it every control output.
+     - high
+     - Every register that feeds back is reset, the two loops through their
+       load mux.
+     - four-state simulation of the control outputs after reset (open, see
+       the README)
+   * - R5
+     - 204 um of unbuffered M6 (2.5 kOhm, 37 fF) behind a DFFHQNx1 takes
+       about 330 ps with a 570 ps slew, so the FEC path misses by about 40
+       ps, and a lane sized for 5 fF drives 41 fF.
+     - medium
+     - Each crossing is budgeted as driver and wire, the lane's ``out_*``
+       carry 45 fF in its constraints, and every crossing starts at a
+       BUFx4 or larger.
+     - the top's placed timing with the lane's views, and flat timing
+       (open)
+   * - R6
+     - The deskew holds a word for 128 cycles and reads two cycles after
+       the latest marker, so at 129 cycles of skew it pairs frame N with
+       frame N + 1.
+     - medium
+     - The specification states 125 cycles at the lane inputs. Beyond it a
+       sticky error drops ``fec_valid`` and starts a new alignment.
+     - bench ``+test=skew``: 125 to 129 cycles
+   * - R7
+     - A derotated -32 turned by 90 or 270 degrees becomes +32 and wraps to
+       -32.
+     - medium
+     - The derotator saturates to -31 to +31.
+     - bench ``+test=fullscale`` with an assertion that no output is -32
+   * - R8
+     - In ``scan_mode`` the ring flops take ``core_clk`` on a tree built for
+       ``ring_clk`` and fail hold against core flops by about 80 ps, and in
+       ``capture`` the ring logic runs at 0.709 ns.
+     - medium
+     - A lockup latch wherever a chain changes clock tree, the ring node
+       pipelined for the core period, and its ports on ``core_clk`` in
+       ``capture``.
+     - flat timing in ``shift`` and ``capture`` (open), the sign-off
+       command's unconstrained-endpoint check in CI
+   * - R9
+     - A lockup latch at the end of a lane's segment opens at the falling
+       edge, about 2.1 ns after the lane's 70% output budget allows.
+     - medium
+     - Both latches of a chain sit in the top, beside the lane's scan pins.
+     - flat ``shift`` timing and the shift simulation through all 32 chains
+       (open)
+   * - R10
+     - Over lane 1 about 600 top wires meet 531 usable band tracks.
+     - medium
+     - At most 70% of the band tracks, about 200 bits of ``fec_data``
+       through the channel, the low-rate outputs of lanes 1 and 3 down the
+       east strip, and the top's own adjustment over the bands.
+     - top global routing (open) and the floorplan check of wires per band
+   * - R11
+     - At 2 columns a lane of 3:2 shrinks to 115 um and 599 band tracks,
+       which the unchanged crossing demand fills.
+     - medium
+     - The lane's height stays 136 um for any ``COLUMNS``.
+     - the floorplan check of the lane outline
+   * - R12
+     - A 90-degree cycle slip in lock leaves every later frame turned
+       wrongly while valid is high, or costs a new acquisition.
+     - high
+     - In lock every header is scored against all four k' (two columns and
+       their complements), and each frame is released with its own k'.
+     - bench ``+test=hypotheses`` (open: no case slips the phase in lock
+       yet)
+   * - R13
+     - Write-side alignment needs the offset before the frame arrives, so
+       the frame whose header resolves the hypothesis is dropped.
+     - high
+     - The banks form a ring of 512 words read 256 words behind the write.
+       Detection happens on a threshold crossing, alignment on the read
+       side, and the detected frame is released.
+     - bench ``+test=offsets`` against the model, which releases the
+       detected frame
+   * - R14
+     - A toggle handshake sees a reset of one side as a new request, and a
+       core reset during a ring access hangs the ring node.
+     - high
+     - A four-phase handshake in which each side sees the other's
+       synchronized reset, error responses for interrupted and blocked
+       accesses, and a minimum length for each reset.
+     - bench ``+test=resets``: each reset alone, in every cycle of an access
+   * - R15
+     - Markers carry no frame number, so skew of 130 to 255 cycles pairs
+       frames silently, although the plan promised it never would.
+     - medium
+     - Skew of at most 125 cycles at the lane inputs is a condition that
+       chip integration must meet, and the aliasing is documented.
+     - the specification and the integration notes (no test can detect it)
+   * - R16
+     - A spine register 404 ps from the east port leaves no room for the
+       clock insertion that matches the lanes.
+     - medium
+     - ``fec_output`` adds a last register stage beside the east edge.
+     - the top's placed timing in ``func`` (open)

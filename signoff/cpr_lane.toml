@@ -1,0 +1,42 @@
+# igil-CPR lane partition
+include = "signoff/cpr_lane.limits.toml"
+design = "designs/cpr_lane.json"
+
+[files]
+synth = "build/cpr_lane/synth/cpr_lane.v"
+def = "build/cpr_lane/final/cpr_lane.def"
+gds = "build/cpr_lane/final/cpr_lane.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+# Scan is stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis, so the RTL ties scan_out low"
+
+# Port budget: the top takes 70% of the period at every lane port
+[[timing.port]]
+name = "*"
+modes = ["func", "capture", "mbist"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0.0, 70.0]
+output_pct = [0.0, 70.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+# Outputs of lanes 1 and 3 run back over the lane on unbuffered M6
+[[timing.port]]
+name = "out_*"
+load_ff = 45.0
