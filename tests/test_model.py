@@ -1,0 +1,185 @@
+# Lane model self-checks
+
+import os
+import pathlib
+import sys
+
+# Hold the matrix library to four threads
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "4")
+
+import numpy as np  # noqa: E402
+import pytest  # noqa: E402
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "model"))
+
+from channel import LaneStream, Setting  # noqa: E402
+from cpr_model import (COS8, POINT_BITS, QUARTER, QUARTER_WAVE, SIN8, LaneModel, angle,  # noqa: E402
+                       check_case, derotate, expected_bits, fourth_power, header_indices, pack_symbols,
+                       unpack_symbols)
+
+
+def test_cordic_against_atan2():
+    # Check vectors of 13 to 15 bits, where the integer steps stay within a few LSB of the true angle
+    rng = np.random.default_rng(1)
+    radius = rng.uniform(2 ** 13, 2 ** 15, 20000)
+    direction = rng.uniform(0, 2 * np.pi, 20000)
+    x = np.round(radius * np.cos(direction)).astype(np.int64)
+    y = np.round(radius * np.sin(direction)).astype(np.int64)
+    reference = np.arctan2(y, x) * 65536 / (2 * np.pi)
+    error = (angle(x, y) - reference + 32768) % 65536 - 32768
+    print(f"largest CORDIC error {np.abs(error).max():.2f} LSB")
+    assert np.abs(error).max() <= 6
+
+
+def test_cordic_quadrants():
+    x = np.array([20000, 0, -20000, 0])
+    y = np.array([0, 20000, 0, -20000])
+    error = (angle(x, y) - np.array([0, 16384, 32768, 49152]) + 32768) % 65536 - 32768
+    assert np.abs(error).max() <= 16
+
+
+def test_sin8_table():
+    p = np.arange(256)
+    assert tuple(SIN8[:65]) == QUARTER_WAVE
+    assert np.array_equal(SIN8[(p + 128) % 256], -SIN8)
+    assert np.array_equal(SIN8[(128 - p) % 256], SIN8)
+    assert np.array_equal(COS8, SIN8[(p + 64) % 256])
+    assert SIN8.max() == 127 and SIN8.min() == -127
+
+
+def test_header_bits():
+    # Compare with the points written out, (+,+), (-,+), (-,-), (+,-) for q = 0 to 3
+    signs = {0: (1, 1), 1: (-1, 1), 2: (-1, -1), 3: (1, -1)}
+    header = header_indices()
+    for k in range(4):
+        for m in range(4):
+            bits = expected_bits(k, m)
+            for polarization in range(2):
+                for n in range(32):
+                    point = (header[polarization, n] + k + m * n) % 4
+                    sign_i, sign_q = signs[point]
+                    assert tuple(bits[polarization, n]) == (int(sign_i < 0), int(sign_q < 0))
+
+
+def test_half_turn_complements():
+    for k in range(4):
+        for m in range(4):
+            assert np.array_equal(expected_bits((k + 2) % 4, m), 1 - expected_bits(k, m))
+
+    # Score random windows under every hypothesis and its half turn
+    rng = np.random.default_rng(2)
+    model = LaneModel()
+    values = rng.integers(-31, 32, size=(2, 40, 2, 8))
+    stream = (values[0], values[1])
+    scores = model._scores(stream, np.arange(0, 200))
+    for hypothesis in range(16):
+        partner = 4 * (hypothesis // 4) + (hypothesis % 4 + 2) % 4
+        assert np.array_equal(scores[:, partner], 128 - scores[:, hypothesis])
+
+
+def test_fourth_power_range():
+    i, q = np.meshgrid(np.arange(-64, 64), np.arange(-64, 64))
+    c, d = fourth_power(i, q)
+    assert c.min() >= -64 and c.max() <= 64
+    assert d.min() >= -64 and d.max() <= 64
+
+
+def test_saturation_never_gives_minus_32():
+    i, q, p = np.meshgrid(np.arange(-64, 64), np.arange(-64, 64), np.arange(256), indexing="ij")
+    y_i, y_q = derotate(i, q, p)
+    assert y_i.min() == -31 and y_q.min() == -31
+    assert y_i.max() == 31 and y_q.max() == 31
+
+
+def test_word_packing():
+    rng = np.random.default_rng(3)
+    i = rng.integers(-64, 64, size=(20, 2, 8))
+    q = rng.integers(-64, 64, size=(20, 2, 8))
+    words = pack_symbols(i, q, 14)
+    assert (words[0] >> 7) & 0x7F == i[0, 0, 0] & 0x7F
+    assert (words[0] >> 112) & 0x7F == q[0, 1, 0] & 0x7F
+    back_i, back_q = unpack_symbols(words, 14)
+    assert np.array_equal(back_i, i) and np.array_equal(back_q, q)
+
+
+def clean_lane(offset, m, seed):
+    setting = Setting(frequency=120 + QUARTER * m, phase=7000, amplitude=45, noise=0)
+    stream = LaneStream(seed)
+    stream.add_random(8 * 516 + offset, setting)
+    stream.add_frames(3, setting)
+    stream.add_random(8 * 269 - offset, setting)
+    return stream, LaneModel().run(*stream.words())
+
+
+@pytest.mark.parametrize("offset, m", [(0, 0), (3, 1), (5, 2), (7, 3), (6, 1)])
+def test_clean_channel(offset, m):
+    stream, model = clean_lane(offset, m, 40 + offset)
+    detections = [event for event in model.events if event[0] == "detect"]
+    assert len(detections) == 1
+    _, _, header, _, detected_m, detected_offset, score = detections[0]
+    assert detected_offset == offset and detected_m == m and score == 128
+    print(f"offset {offset}, m {m}: lock at header word {header}, {len(model.out_i)} words released")
+
+    # Compare every released symbol with the transmitted point
+    points = stream.transmitted()
+    released = 0
+    for _, frame_header, frame_offset, _, _ in model.frames:
+        count = min(256, model.word_count - frame_header - 257)
+        if count <= 0:
+            continue
+        first = 8 * frame_header + frame_offset
+        sent = points[:, first:first + 8 * count].reshape(2, count, 8).transpose(1, 0, 2)
+        rows = slice(released, released + count)
+        got = np.stack([model.out_i[rows] < 0, model.out_q[rows] < 0], axis=-1).astype(np.int64)
+        assert np.array_equal(got, POINT_BITS[sent])
+        assert model.out_frame[released] and not model.out_frame[released + 1:released + count].any()
+        released += count
+    assert released == len(model.out_i) >= 512
+
+
+@pytest.mark.parametrize("columns", [2, 3, 5])
+def test_fewer_columns(columns):
+    # Give the slowest schedule, six windows at 3 columns, a header in each
+    setting = Setting(frequency=120 + QUARTER, phase=7000, amplitude=45, noise=0)
+    stream = LaneStream(45)
+    stream.add_random(8 * 516 + 5, setting)
+    stream.add_frames(8, setting)
+    stream.add_random(8 * 269 - 5, setting)
+    full = LaneModel().run(*stream.words())
+    fewer = LaneModel(columns=columns).run(*stream.words())
+    first = [event for event in full.events if event[0] == "detect"][0]
+    found = [event for event in fewer.events if event[0] == "detect"]
+    print(f"{columns} columns: lock at word {found[0][1] if found else None}")
+    assert found and found[0][3:6] == first[3:6]
+    assert found[0][1] <= first[1] + 256 * (-(-16 // columns) - 1)
+
+
+def test_hold():
+    stream, model = clean_lane(3, 2, 46)
+    i, q = stream.words()
+
+    # Hold the whole run
+    held = LaneModel().run(i, q, hold=np.ones(len(i), dtype=bool))
+    assert not held.events and len(held.out_i) == 0
+
+    # Raise hold for a while in lock
+    hold = np.zeros(len(i), dtype=bool)
+    detection = [event for event in model.events if event[0] == "detect"][0][1]
+    hold[detection + 100:detection + 120] = True
+    paused = LaneModel().run(i, q, hold=hold)
+    assert paused.loss_count == 0
+    assert [event[0] for event in paused.events][:3] == ["detect", "fold", "hold"]
+    assert len(paused.out_i) == 256
+
+
+CASE_NAMES = ("offsets_a", "offsets_b", "hypotheses", "gaps", "skew125", "skew126", "skew127", "skew128",
+              "skew129", "fullscale", "noise_only", "workload", "reset_b")
+
+
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_case_files(name):
+    # Run the model again on the written input and compare with the written expectations
+    directory = pathlib.Path(__file__).resolve().parent / "cases" / name
+    for passed, message in check_case(directory):
+        print(message)
+        assert passed, message
