@@ -455,4 +455,11 @@ A run starts when the start bit rises in Update-DR. The controller then
 clears the fail flags, sets busy, runs March C- on the selected macros and
 sets done when it ends (about 2,600 core cycles). Done stays set until the
 next start. Writing start 0 during a run stops it, and so does
-``jtag_trst_n``.
+``jtag_trst_n``. Test-Logic-Reset reached with TMS alone selects IDCODE but
+keeps MBIST_CTRL, which only ``jtag_trst_n`` and Update-DR change. A run
+starts only on a rising start bit, so a start that is still set when a core
+reset ends starts no new run. The clear at the start of a run clears every
+fail flag, selected or not.
+
+In a response, a read that failed carries data 0, and a write carries its
+write data.

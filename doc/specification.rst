@@ -341,11 +341,14 @@ FIFO, or 128 words written after a lane's marker while another lane still
 has none, sets that lane's sticky skew error, drops ``fec_valid`` and starts
 a new alignment from the next markers.
 
-Note that markers carry no frame number. Skew of 130 to 255 cycles pairs
-frame N of one lane with frame N + 1 of another with no error, because it
-cannot be told from a lane that is early by 256 minus that skew. The
-deskew's error bits show only skew of 126 to 129 cycles and overflow, so
-chip integration must hold the lanes within 125 cycles.
+Note that markers carry no frame number. Skew of 130 to 255 cycles can set
+the error once, at the first alignment, and then pairs frame N of one lane
+with frame N + 1 of another with no further error, because it cannot be told
+from a lane that is early by 256 minus that skew. Chip integration must
+therefore hold the lanes within 125 cycles. The error bit is set for the
+lane that is late (whose marker is missing or newest when the first FIFO
+fills), or, once the read runs, for the lane written while its FIFO is
+full.
 
 Register ring
 -------------

@@ -1,0 +1,168 @@
+// Deskew buffer of one lane
+module deskew (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic [191:0] lane_data,
+  input  logic         lane_valid,
+  input  logic         lane_frame,
+  input  logic         restart,
+  input  logic         read,
+  output logic         marked,
+  output logic         nonempty,
+  output logic         behind,
+  output logic         overflow,
+  output logic [191:0] read_data,
+  output logic         read_marker,
+  input  logic         test_enable,
+  input  logic         test_read,
+  input  logic         test_write,
+  input  logic [6:0]   test_address,
+  input  logic         test_background,
+  input  logic [2:0]   test_select,
+  input  logic         test_clear,
+  output logic [2:0]   test_fail
+);
+
+  logic [191:0]     word;
+  logic             write;
+  logic             marker_write;
+  logic [6:0]       write_pointer;
+  logic [6:0]       read_pointer;
+  logic [7:0]       fill;
+  logic             full;
+  logic             marker_pending;
+  logic [6:0]       marker_address;
+  logic             marker_at_head;
+  logic             test_active;
+  logic [2:0]       test_macro_read;
+  logic [2:0]       test_macro_write;
+  logic [6:0]       test_macro_address;
+  logic [63:0]      test_macro_data;
+  logic [2:0][63:0] macro_read_data;
+
+  // Capture the lane's outputs after their crossing
+  always_ff @(posedge clk) begin
+    word <= lane_data;
+  end
+
+  // Drop the words while the collar owns the macros
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write <= 1'b0;
+      marker_write <= 1'b0;
+    end else begin
+      write <= lane_valid & ~test_enable;
+      marker_write <= lane_valid & lane_frame & ~test_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+    end else if (write) begin
+      write_pointer <= write_pointer + 7'd1;
+    end
+  end
+
+  // Flag a write into a full buffer, and a lane that holds at most one word
+  assign overflow = write & full & ~read;
+  assign behind = ~(|fill[7:1]);
+
+  // Count the words from the marker on, restarting at each new alignment
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      marked <= 1'b0;
+      fill <= '0;
+      nonempty <= 1'b0;
+      full <= 1'b0;
+      read_pointer <= '0;
+    end else if (restart || !marked) begin
+      marked <= marker_write;
+      fill <= {7'd0, marker_write};
+      nonempty <= marker_write;
+      full <= 1'b0;
+      read_pointer <= write_pointer;
+    end else begin
+      if (write && !read && !full) begin
+        fill <= fill + 8'd1;
+      end else if (read && !write) begin
+        fill <= fill - 8'd1;
+      end
+      nonempty <= write | (read ? |fill[7:1] : nonempty);
+      full <= (write & ~read & (fill == 8'd127)) | (full & ~(read & ~write));
+      if (read) begin
+        read_pointer <= read_pointer + 7'd1;
+      end
+    end
+  end
+
+  // Track the one marker that the buffer can hold
+  assign marker_at_head = marker_pending & (read_pointer == marker_address);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      marker_pending <= 1'b0;
+      read_marker <= 1'b0;
+    end else begin
+      if (marker_write) begin
+        marker_pending <= 1'b1;
+      end else if (restart || (read && marker_at_head)) begin
+        marker_pending <= 1'b0;
+      end
+      read_marker <= read & marker_at_head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (marker_write) begin
+      marker_address <= write_pointer;
+    end
+  end
+
+  // Hand the macros to the collar under test
+  deskew_mbist u_mbist (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .enable        (test_enable),
+    .read          (test_read),
+    .write         (test_write),
+    .address       (test_address),
+    .background    (test_background),
+    .select        (test_select),
+    .clear         (test_clear),
+    .read_data     (macro_read_data),
+    .active        (test_active),
+    .macro_read    (test_macro_read),
+    .macro_write   (test_macro_write),
+    .macro_address (test_macro_address),
+    .macro_data    (test_macro_data),
+    .fail          (test_fail)
+  );
+
+  for (genvar macro = 0; macro < 3; macro++) begin : g_macro
+    logic        macro_write_enable;
+    logic [6:0]  macro_write_address;
+    logic [63:0] macro_write_data;
+    logic        macro_read_enable;
+    logic [6:0]  macro_read_address;
+
+    assign macro_write_enable = test_active ? test_macro_write[macro] : write;
+    assign macro_write_address = test_active ? test_macro_address : write_pointer;
+    assign macro_write_data = test_active ? test_macro_data : word[64 * macro +: 64];
+    assign macro_read_enable = test_active ? test_macro_read[macro] : read;
+    assign macro_read_address = test_active ? test_macro_address : read_pointer;
+
+    cpr_regfile_128x64 u_regfile (
+      .clk           (clk),
+      .write_enable  (macro_write_enable),
+      .write_address (macro_write_address),
+      .write_data    (macro_write_data),
+      .read_enable   (macro_read_enable),
+      .read_address  (macro_read_address),
+      .read_data     (macro_read_data[macro])
+    );
+
+    assign read_data[64 * macro +: 64] = macro_read_data[macro];
+  end
+
+endmodule
