@@ -7,6 +7,49 @@ synth = "build/cpr_top/synth/cpr_top.v"
 def = "build/cpr_top/final/cpr_top.def"
 gds = "build/cpr_top/final/cpr_top.gds"
 
+# Modes: one constraints file, which reads SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/cpr_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpr_top.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/cpr_top.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/cpr_top.sdc"]
+
+[[mode]]
+name = "tap"
+sdc = ["constraints/cpr_top.sdc"]
+
+# Uncertainty of the slow clocks, as on core_clk
+[[timing.clock]]
+name = "ring_clk"
+uncertainty_ns = [0.008, 0.021]
+
+[[timing.clock]]
+name = "jtag_tck"
+uncertainty_ns = [0.008, 0.021]
+
+# Ring ports in scan mode, where the ring node runs on core_clk
+[[timing.port]]
+name = "ring_*"
+modes = ["shift", "capture"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 40.0]
+
+# Hardened lane: views from the lane's flow; the top's scratch abstract until then
+[[macro]]
+name = "cpr_lane"
+lef = "build/cpr_top/abstract/cpr_lane.lef"
+lib = { slow = "build/cpr_top/abstract/cpr_lane_SS.lib", typical = "build/cpr_top/abstract/cpr_lane_TT.lib", fast = "build/cpr_top/abstract/cpr_lane_FF.lib" }
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]

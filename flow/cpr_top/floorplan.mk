@@ -1,0 +1,34 @@
+# Top level floorplan settings
+
+# Outline
+# Two lanes and the spine across, two rows and the channel up, with a port
+# strip at each edge.
+export DIE_AREA  = 0 0 476 300
+export CORE_AREA = 0.972 1.08 475.02 298.89
+
+# Regions
+export TOP_PORT_STRIP   = 8.0
+export TOP_ROW_CHANNEL  = 12.0
+export TOP_MACRO_GAP    = 4.0
+export TOP_MACRO_SPACING = 1.0
+
+# Band use over the lanes
+# The lanes keep a third of their M6 tracks free in bands, and the top fills
+# at most 70% of them.
+export TOP_BAND_USE = 0.70
+
+# Keep-outs around macros
+export MACRO_PLACE_HALO  = 1.0 1.0
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+
+# Pin layers
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5 M7
+
+# Steps of our own
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export IO_CONSTRAINTS      = $(TOP_FLOW_DIR)/pins.tcl
+export TAPCELL_TCL         = $(TOP_FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+export PRE_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/dont_use.tcl

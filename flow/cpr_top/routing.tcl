@@ -1,0 +1,18 @@
+# Top level routing layers
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+
+# Hold the top to 70% of the lanes' M6 bands
+# The lane's view blocks M6 outside its bands, so the adjustment over each
+# lane's outline leaves 70% of the band tracks to the top.
+source $::env(TOP_FLOW_DIR)/geometry.tcl
+set band_adjustment [expr {1.0 - $::env(TOP_BAND_USE)}]
+foreach x [list $west_x $east_x] {
+  foreach y [list $south_y $north_y] {
+    set_global_routing_region_adjustment \
+      [list $x $y [expr {$x + $lane_width}] [expr {$y + $lane_height}]] \
+      -layer M6 -adjustment $band_adjustment
+  }
+}
