@@ -1,0 +1,137 @@
+# Lane tools and flow stages
+
+# Tools
+GATESYN ?= gatesyn
+LAYPNR  ?= /usr/local/bin/laypnr
+POPPY   ?= poppy
+EQCHECK ?= eqcheck
+SIGNOFF ?= signoff
+PYTHON  ?= python3
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+# Fixed threads, so that runs repeat
+LANE_THREADS ?= 8
+
+# Lane build settings
+LANE_COLUMNS ?= 8
+LANE_RTL ?= $(sort $(wildcard rtl/lane/*.sv)) rtl/common/cpr_sram_256x64.sv \
+            rtl/common/cpr_clock_gate.sv rtl/common/cpr_sync.sv
+LANE_SDC := constraints/cpr_lane.sdc
+LANE_BUILD ?= build/cpr_lane
+LANE_STAMPS := $(LANE_BUILD)/stamps
+LANE_FLOW := flow/cpr_lane
+SYNTH_EFFORT ?= high
+SYNTH_LEAK_PRICE ?= 0
+LANE_RUN ?= $(shell date +%Y%m%d-%H%M%S)
+
+# Stop a stage that runs past this many seconds
+LANE_STAGE_LIMIT ?= 5400
+LANE_PLACED_DEF := $(LANE_BUILD)/cpr_lane_placed.def
+
+# The stock flow on the place-and-route tool, with its netlist from synthesis
+ORFS_WORK := $(abspath $(LANE_BUILD)/orfs)
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/cpr_lane/base
+ORFS_LOGS := $(ORFS_WORK)/logs/asap7/cpr_lane/base
+ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*
+PNR_EFFORT ?= high
+PNR_CLOSE_REACHABLE ?= 1
+PNR_AREA_PER_PERIOD ?= 1.2
+PNR_OPTIONS := $(abspath tools/laypnr_options.tcl)
+ORFS_SETTINGS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LANE_THREADS) SKIP_REPORT_METRICS=1 \
+  DONT_USE_CELLS='$(ORFS_DONT_USE)' PNR_EFFORT=$(PNR_EFFORT) \
+  PNR_CLOSE_REACHABLE=$(PNR_CLOSE_REACHABLE) PNR_AREA_PER_PERIOD=$(PNR_AREA_PER_PERIOD) \
+  PRE_GLOBAL_PLACE_TCL=$(PNR_OPTIONS) PRE_RESIZE_TCL=$(PNR_OPTIONS) PRE_DETAIL_PLACE_TCL=$(PNR_OPTIONS)
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(LANE_FLOW)/config.mk) FLOW_HOME=$(FLOW_HOME) \
+  WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base $(ORFS_SETTINGS)
+
+# Stage keys: a hash of each stage's inputs and of the stage before
+hash_files = $(shell cat $(1) 2>/dev/null | sha256sum | cut -c1-16)
+hash_text = $(shell echo '$(1)' | sha256sum | cut -c1-16)
+TOOL_VERSIONS := $(shell $(GATESYN) --version 2>/dev/null; $(LAYPNR) -version 2>/dev/null)
+SYNTH_KEY := $(call hash_text,$(call hash_files,$(LANE_RTL) tools/synth_lane.tcl $(LANE_SDC)) $(LANE_RTL) $(LANE_COLUMNS) $(SYNTH_EFFORT) $(SYNTH_LEAK_PRICE) $(LANE_THREADS) $(TOOL_VERSIONS))
+FLOORPLAN_KEY := $(call hash_text,$(SYNTH_KEY) $(call hash_files,$(LANE_FLOW)/config.mk $(LANE_FLOW)/floorplan.mk $(LANE_FLOW)/outline.py $(LANE_FLOW)/bands.tcl $(LANE_FLOW)/pins.tcl $(LANE_FLOW)/macros.tcl $(LANE_FLOW)/regions.tcl $(LANE_FLOW)/tapcell.tcl $(LANE_FLOW)/pdn.tcl $(LANE_FLOW)/floorplan_post.tcl $(LANE_FLOW)/scan_swap.tcl $(LANE_FLOW)/constant_flops.tcl) $(LAYPNR) $(LANE_THREADS) $(PNR_EFFORT) $(PNR_CLOSE_REACHABLE) $(ORFS_DONT_USE))
+PLACE_KEY := $(call hash_text,$(FLOORPLAN_KEY) $(call hash_files,$(LANE_FLOW)/place.mk $(LANE_FLOW)/global_place_post.tcl $(LANE_FLOW)/port_registers.tcl $(LANE_FLOW)/scan_stitch.tcl $(LANE_FLOW)/place_repair.tcl tools/laypnr_options.tcl) $(PNR_AREA_PER_PERIOD))
+REPORT_KEY := $(call hash_text,$(PLACE_KEY) $(call hash_files,$(LANE_FLOW)/report_timing.tcl $(LANE_FLOW)/write_def.tcl $(LANE_FLOW)/record_run.py))
+
+# A stage runs again only when its key differs from that of its last run
+stage_stamp = $(LANE_STAMPS)/$(1).key
+define keyed_stage
+ifneq ($$(shell cat $$(call stage_stamp,$(1)) 2>/dev/null),$(2))
+.PHONY: $$(call stage_stamp,$(1))
+endif
+endef
+$(eval $(call keyed_stage,synth,$(SYNTH_KEY)))
+$(eval $(call keyed_stage,floorplan,$(FLOORPLAN_KEY)))
+$(eval $(call keyed_stage,place,$(PLACE_KEY)))
+$(eval $(call keyed_stage,report,$(REPORT_KEY)))
+
+# Synthesis
+$(call stage_stamp,synth):
+	@mkdir -p $(LANE_BUILD)/synth $(LANE_STAMPS)
+	@echo "synthesis of cpr_lane, key $(SYNTH_KEY)"
+	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(LANE_BUILD)/synth LANE_TOP=cpr_lane \
+	  LANE_COLUMNS=$(LANE_COLUMNS) LANE_RTL='$(LANE_RTL)' LANE_SDC=$(LANE_SDC) \
+	  LANE_THREADS=$(LANE_THREADS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
+	  timeout $(LANE_STAGE_LIMIT) $(GATESYN) tools/synth_lane.tcl > $(LANE_BUILD)/synth/synth.log 2>&1 \
+	  || (tail -20 $(LANE_BUILD)/synth/synth.log; exit 1)
+	@grep -E "FLOW-04[0-6]" $(LANE_BUILD)/synth/synth.log || true
+	$(PYTHON) scripts/slvt_share.py $(LANE_BUILD)/synth/cpr_lane.v
+	echo $(SYNTH_KEY) > $@
+
+# Floorplan: outline, pins, macros, bands, taps, grid and scan flops
+$(call stage_stamp,floorplan): | $(call stage_stamp,synth)
+	@echo "floorplan of cpr_lane, key $(FLOORPLAN_KEY)"
+	rm -f $@ $(call stage_stamp,place) $(call stage_stamp,report)
+	mkdir -p $(ORFS_RESULTS)
+	cp $(LANE_BUILD)/synth/cpr_lane.v $(ORFS_RESULTS)/1_2_yosys.v
+	cp $(LANE_SDC) $(ORFS_RESULTS)/1_2_yosys.sdc
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON) $(LANE_FLOW)/outline.py \
+	  $(LANE_BUILD)/synth/cpr_lane.v > $(LANE_BUILD)/outline.txt
+	timeout $(LANE_STAGE_LIMIT) $(ORFS) DIE_AREA="$$(sed -n 1p $(LANE_BUILD)/outline.txt)" \
+	  CORE_AREA="$$(sed -n 2p $(LANE_BUILD)/outline.txt)" do-1_synth do-floorplan
+	echo $(FLOORPLAN_KEY) > $@
+
+# Placement, scan stitching and repair
+$(call stage_stamp,place): | $(call stage_stamp,floorplan)
+	@echo "placement of cpr_lane, key $(PLACE_KEY)"
+	rm -f $@ $(call stage_stamp,report)
+	timeout $(LANE_STAGE_LIMIT) $(ORFS) DIE_AREA="$$(sed -n 1p $(LANE_BUILD)/outline.txt)" \
+	  CORE_AREA="$$(sed -n 2p $(LANE_BUILD)/outline.txt)" do-place
+	echo $(PLACE_KEY) > $@
+
+# Placed layout as DEF, and timing of each mode at the slow corner
+$(call stage_stamp,report): | $(call stage_stamp,place)
+	@echo "reports of cpr_lane, key $(REPORT_KEY)"
+	mkdir -p $(LANE_BUILD)/timing
+	RESULTS_DIR=$(ORFS_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) DEF_OUT=$(abspath $(LANE_PLACED_DEF)) \
+	  SUMMARY_OUT=$(abspath $(LANE_BUILD)/timing/summary.txt) \
+	  $(LAYPNR) -threads $(LANE_THREADS) -exit $(LANE_FLOW)/write_def.tcl > $(LANE_BUILD)/timing/write_def.log 2>&1
+	for stage in 3_3_place_gp 3_place; do \
+	  for mode in func capture mbist shift; do \
+	    SIGNOFF_MODE=$$mode LANE_STAGE=$$stage RESULTS_DIR=$(ORFS_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	      LANE_SDC=$(abspath $(LANE_SDC)) REPORT_OUT=$(abspath $(LANE_BUILD)/timing/$$stage.$$mode.txt) \
+	      $(LAYPNR) -threads 2 -exit $(LANE_FLOW)/report_timing.tcl \
+	      > $(LANE_BUILD)/timing/$$stage.$$mode.log 2>&1 & \
+	  done; \
+	done; wait
+	$(PYTHON) $(LANE_FLOW)/record_run.py --run $(LANE_RUN) --state $(PLACE_KEY) \
+	  --timing $(LANE_BUILD)/timing --logs $(ORFS_LOGS) --runs runs
+	echo $(REPORT_KEY) > $@
+
+.PHONY: synth-lane floorplan-lane place-lane lane-reports early-lane check-floorplan slvt
+synth-lane: $(call stage_stamp,synth)
+floorplan-lane: $(call stage_stamp,floorplan)
+place-lane: $(call stage_stamp,report)
+
+early-lane: place-lane
+	$(SIGNOFF) run signoff/cpr_lane.toml --early $(LANE_PLACED_DEF)
+
+check-floorplan: place-lane
+	$(PYTHON) scripts/check_floorplan.py $(LANE_PLACED_DEF) --config $(LANE_FLOW)/floorplan.mk \
+	  --config $(LANE_FLOW)/place.mk --config $(LANE_FLOW)/config.mk --config $(LANE_FLOW)/check.mk \
+	  --platform $(PLATFORM_DIR) --netlist $(LANE_BUILD)/synth/cpr_lane.v
+
+slvt: place-lane
+	$(PYTHON) scripts/slvt_share.py $(LANE_BUILD)/synth/cpr_lane.v $(LANE_PLACED_DEF)
