@@ -30,6 +30,7 @@
     "rtl/lane/score_select.sv",
     "rtl/lane/signed_multiplier.sv",
     "rtl/lane/sine_table.sv",
+    "rtl/lane/symbol_phases.sv",
     "rtl/lane/symbol_round.sv",
     "rtl/lane/valid_delay.sv",
     "rtl/lane/vector_angle.sv",
@@ -91,7 +92,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=offsets"
+      "+test=offsets",
+      "+test=hypotheses",
+      "+test=gaps",
+      "+test=skew",
+      "+test=fullscale",
+      "+test=ring",
+      "+test=tap",
+      "+test=mbist",
+      "+test=resets",
+      "+test=noise",
+      "+test=workload"
     ]
   },
   "spec": "doc/specification.rst",

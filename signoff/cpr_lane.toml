@@ -40,3 +40,9 @@ load_ff = 5.0
 [[timing.port]]
 name = "out_*"
 load_ff = 45.0
+
+# Activity for power: the acquisition window of the workload run
+[power]
+workload = "test=workload,lane_figure"
+from_ns = "acquisition_from_ns"
+to_ns = "acquisition_to_ns"

@@ -64,3 +64,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, lockup latches and chains are added after synthesis, so the RTL ties scan_out low"
+
+# Activity for power: the acquisition window of the workload run
+[power]
+workload = "test=workload"
+from_ns = "acquisition_from_ns"
+to_ns = "acquisition_to_ns"
