@@ -30,7 +30,7 @@ Levels
    * - partition
      - ``cpr_lane``
      - ``u_lane0`` to ``u_lane3``
-     - 74,000 at 8 columns
+     - 74,000 at 8 columns, 87,164 measured at 2
      - 6 x ``fakeram_256x64``
    * - top
      - ``cpr_top``
@@ -39,7 +39,7 @@ Levels
      - 12 x ``fakeregfile_128x64``, 4 x ``cpr_lane``
 
 The lane is hardened once and placed four times. Its parameter ``COLUMNS``
-(correlator columns, 2 to 8, default 8) sets the size. A lane with C columns
+(correlator columns, 2 to 8) sets the size, and its default is 2. A lane with C columns
 tests C hypotheses a frame, so acquisition takes ceil(16/C) frames.
 
 Number formats
@@ -492,13 +492,21 @@ north row and lanes 2 and 3 the south row, and lanes 0 and 2 lie west of the
 spine. The north row is placed R0 and the south row MX, so that the clock
 pin of every lane faces the 12 um channel between the rows.
 
-The lane's size follows from its cells and macros. At 8 columns it has
-about 74,000 cells of 0.16 um2 on average (11,840 um2) and six
-``fakeram_256x64`` of 16.72 x 42.0 um (4,213 um2). At 58% utilization that
-needs 27,680 um2, which at 3:2 is 204 x 136 um. The height stays 136 um for
-any ``COLUMNS``, because the top's wires that cross the lane do not shrink
-with it. A lane of C columns has about 45,500 + 4,750 C cells, and its width
-is that area over 136 um.
+The lane's size follows from its cells and macros. The plan estimated
+74,000 cells of 0.16 um2 (11,840 um2) at 8 columns. The first synthesis at
+the slow corner gave 110,721 cells and 20,589 um2 at 8 columns, and 87,164
+cells and 16,760 um2 at 2 columns, about 3,900 cells a column. The carrier
+recovery alone is about 73,000 cells, because its 112 full-rate multipliers
+and their pipeline registers are far larger than the plan assumed. Two
+columns come nearest the estimate, so ``COLUMNS`` is 2, and a lane acquires
+within 8 frames. The lane is still 18% over the estimate at 2 columns.
+
+With six ``fakeram_256x64`` of 16.72 x 42.0 um (4,213 um2) and 58%
+utilization, the lane at 2 columns needs (16,760 + 4,213) / 0.58 = 36,160
+um2. The height stays 136 um for any ``COLUMNS``, because the top's wires
+that cross the lane do not shrink with it, so the lane is about 266 x 136 um
+rather than the plan's 204 x 136 um at 3:2. The flow computes the width from
+the synthesized area, and the README gives the outline of each run.
 
 .. list-table::
    :header-rows: 1
@@ -507,8 +515,8 @@ is that area over 136 um.
      - width x height
      - contents
    * - lane
-     - 204 x 136 um
-     - one ``cpr_lane`` at 8 columns
+     - about 266 x 136 um
+     - one ``cpr_lane`` at 2 columns
    * - spine
      - 52 x 284 um
      - the top's logic and the 12 deskew macros
@@ -519,8 +527,8 @@ is that area over 136 um.
      - 8 um at the west, east and south edges
      - port buffers
    * - die
-     - 476 x 300 um
-     - 2 x 204 + 52 + 2 x 8 wide, 2 x 136 + 12 + 2 x 8 high
+     - about 600 x 300 um
+     - 2 x 266 + 52 + 2 x 8 wide, 2 x 136 + 12 + 2 x 8 high
 
 Inside a lane the estimators and the derotator fill the west half, the
 correlator columns the centre, and the two banks lie along the north and
@@ -546,11 +554,13 @@ that run through the channel between the rows, where the top can place
 repeaters. The low-rate outputs of lanes 1 and 3 (``stat_*``,
 ``mbist_fail``, ``scan_out``) come down the east strip.
 
-The top cannot buffer over a lane, so each crossing is about 204 um of
-unbuffered M6 (about 2.5 kOhm and 37 fF) between a strong driver and a
+The top cannot buffer over a lane, so each crossing is about 266 um of
+unbuffered M6 (about 3.3 kOhm and 48 fF) between a strong driver and a
 register. Its budget is driver and wire together, 150 to 200 ps at SS, so
 every crossing starts at a flop and a BUFx4 or larger, or at a port buffer
-of that size, and the lane's constraints load its ``out_*`` with 45 fF.
+of that size. The plan loaded the lane's ``out_*`` with 45 fF for a lane of
+204 um. At 266 um the wire and the spine register's pin come to about 55
+fF, so the lane's constraints load ``out_*`` with 55 fF.
 
 Timing budget
 -------------

@@ -499,10 +499,15 @@ def check_case(directory, columns=8, threshold=112, miss_limit=2):
 
 
 def main(arguments):
+    # Take the lane's column count first, as the cases are generated for one
+    columns = 8
+    if arguments[:1] == ["--columns"] and len(arguments) > 1:
+        columns = int(arguments[1])
+        arguments = arguments[2:]
     failures = 0
     for directory in arguments:
-        print(f"Checking {directory}")
-        for passed, message in check_case(directory):
+        print(f"Checking {directory} with {columns} columns")
+        for passed, message in check_case(directory, columns):
             print(f"  {'pass' if passed else 'FAIL'} {message}")
             failures += not passed
     return 1 if failures or not arguments else 0

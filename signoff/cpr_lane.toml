@@ -39,7 +39,7 @@ load_ff = 5.0
 # Outputs of lanes 1 and 3 run back over the lane on unbuffered M6
 [[timing.port]]
 name = "out_*"
-load_ff = 45.0
+load_ff = 55.0
 
 # Activity for power: the acquisition window of the workload run
 [power]

@@ -10,12 +10,15 @@ os.environ.setdefault("OPENBLAS_NUM_THREADS", "4")
 import numpy as np  # noqa: E402
 import pytest  # noqa: E402
 
-sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "model"))
+TESTS = pathlib.Path(__file__).resolve().parent
+sys.path.insert(0, str(TESTS.parent / "model"))
+sys.path.insert(0, str(TESTS))
 
 from channel import LaneStream, Setting  # noqa: E402
 from cpr_model import (COS8, POINT_BITS, QUARTER, QUARTER_WAVE, SIN8, LaneModel, angle,  # noqa: E402
                        check_case, derotate, expected_bits, fourth_power, header_indices, pack_symbols,
                        unpack_symbols)
+from gen_cases import COLUMNS as CASE_COLUMNS, MISS_LIMIT, THRESHOLD  # noqa: E402
 
 
 def test_cordic_against_atan2():
@@ -102,23 +105,33 @@ def test_word_packing():
     assert np.array_equal(back_i, i) and np.array_equal(back_q, q)
 
 
-def clean_lane(offset, m, seed):
+def clean_lane(offset, m, seed, columns=8):
+    # Put a header in the window of every group, and one frame more so that a lock releases two
+    groups = -(-16 // columns)
     setting = Setting(frequency=120 + QUARTER * m, phase=7000, amplitude=45, noise=0)
     stream = LaneStream(seed)
     stream.add_random(8 * 516 + offset, setting)
-    stream.add_frames(3, setting)
+    stream.add_frames(groups + 1, setting)
     stream.add_random(8 * 269 - offset, setting)
-    return stream, LaneModel().run(*stream.words())
+    return stream, LaneModel(columns).run(*stream.words())
 
 
+@pytest.mark.parametrize("columns", [8, 2])
 @pytest.mark.parametrize("offset, m", [(0, 0), (3, 1), (5, 2), (7, 3), (6, 1)])
-def test_clean_channel(offset, m):
-    stream, model = clean_lane(offset, m, 40 + offset)
+def test_clean_channel(offset, m, columns):
+    stream, model = clean_lane(offset, m, 40 + offset, columns)
     detections = [event for event in model.events if event[0] == "detect"]
     assert len(detections) == 1
-    _, _, header, _, detected_m, detected_offset, score = detections[0]
+    _, word, header, k, detected_m, detected_offset, score = detections[0]
     assert detected_offset == offset and detected_m == m and score == 128
-    print(f"offset {offset}, m {m}: lock at header word {header}, {len(model.out_i)} words released")
+    print(f"{columns} columns, offset {offset}, m {m}: lock at header word {header}, "
+          f"{len(model.out_i)} words released")
+
+    # Check the lock against the schedule: the first header whose window tests its group
+    groups = -(-16 // columns)
+    group = (4 * detected_m + k) // columns
+    first = next(frame for frame in range(groups) if (516 + 256 * frame + 4) // 256 % groups == group)
+    assert header == 516 + 256 * first and word == header + 4
 
     # Compare every released symbol with the transmitted point
     points = stream.transmitted()
@@ -154,22 +167,30 @@ def test_fewer_columns(columns):
     assert found[0][1] <= first[1] + 256 * (-(-16 // columns) - 1)
 
 
-def test_hold():
-    stream, model = clean_lane(3, 2, 46)
+@pytest.mark.parametrize("columns", [8, 2])
+def test_hold(columns):
+    stream, model = clean_lane(3, 2, 46, columns)
     i, q = stream.words()
 
     # Hold the whole run
-    held = LaneModel().run(i, q, hold=np.ones(len(i), dtype=bool))
+    held = LaneModel(columns).run(i, q, hold=np.ones(len(i), dtype=bool))
     assert not held.events and len(held.out_i) == 0
 
     # Raise hold for a while in lock
     hold = np.zeros(len(i), dtype=bool)
-    detection = [event for event in model.events if event[0] == "detect"][0][1]
+    _, detection, header = [event for event in model.events if event[0] == "detect"][0][:3]
     hold[detection + 100:detection + 120] = True
-    paused = LaneModel().run(i, q, hold=hold)
+    paused = LaneModel(columns).run(i, q, hold=hold)
     assert paused.loss_count == 0
     assert [event[0] for event in paused.events][:3] == ["detect", "fold", "hold"]
-    assert len(paused.out_i) == 256
+
+    # Release the detected frame alone, since hold cuts the next header and no later window finds one
+    released = [frame[1] for frame in paused.frames]
+    assert released[0] == header and header + 256 not in released
+    assert paused.out_word[0] == header + 257 and paused.out_frame[:256].sum() == 1
+    again = [event[1] for event in paused.events if event[0] == "detect"][1:]
+    print(f"{columns} columns: lock at header word {header}, locks again at words {again}")
+    assert not again and len(paused.out_i) == 256
 
 
 CASE_NAMES = ("offsets_a", "offsets_b", "hypotheses", "gaps", "skew125", "skew126", "skew127", "skew128",
@@ -179,7 +200,7 @@ CASE_NAMES = ("offsets_a", "offsets_b", "hypotheses", "gaps", "skew125", "skew12
 @pytest.mark.parametrize("name", CASE_NAMES)
 def test_case_files(name):
     # Run the model again on the written input and compare with the written expectations
-    directory = pathlib.Path(__file__).resolve().parent / "cases" / name
-    for passed, message in check_case(directory):
+    directory = TESTS / "cases" / name
+    for passed, message in check_case(directory, CASE_COLUMNS, THRESHOLD, MISS_LIMIT):
         print(message)
         assert passed, message

@@ -1,6 +1,6 @@
 // Lane partition
 module cpr_lane #(
-  parameter int COLUMNS = 8
+  parameter int COLUMNS = 2
 ) (
   input  logic         core_clk,
   input  logic         rst_n,
