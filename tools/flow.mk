@@ -14,7 +14,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LANE_THREADS ?= 8
 
 # Lane build settings
-LANE_COLUMNS ?= 8
+# COLUMNS stays at the RTL's default unless a run names it
+LANE_COLUMNS ?=
 LANE_RTL ?= $(sort $(wildcard rtl/lane/*.sv)) rtl/common/cpr_sram_256x64.sv \
             rtl/common/cpr_clock_gate.sv rtl/common/cpr_sync.sv
 LANE_SDC := constraints/cpr_lane.sdc

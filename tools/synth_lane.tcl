@@ -35,7 +35,11 @@ set_register_policy keep
 set_design_rules -same_polarity
 
 # Read the lane
-read_rtl -top $::env(LANE_TOP) -parameter COLUMNS=$::env(LANE_COLUMNS) {*}$::env(LANE_RTL)
+if {$::env(LANE_COLUMNS) ne ""} {
+  read_rtl -top $::env(LANE_TOP) -parameter COLUMNS=$::env(LANE_COLUMNS) {*}$::env(LANE_RTL)
+} else {
+  read_rtl -top $::env(LANE_TOP) {*}$::env(LANE_RTL)
+}
 link_design $::env(LANE_TOP)
 
 # Keep the clock gates that the lane instantiates
