@@ -7,6 +7,23 @@ synth = "build/cpr_lane/synth/cpr_lane.v"
 def = "build/cpr_lane/final/cpr_lane.def"
 gds = "build/cpr_lane/final/cpr_lane.gds"
 
+# Modes: one constraints file, which reads SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/cpr_lane.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/cpr_lane.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/cpr_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cpr_lane.sdc"]
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
@@ -39,7 +56,7 @@ load_ff = 5.0
 # Outputs of lanes 1 and 3 run back over the lane on unbuffered M6
 [[timing.port]]
 name = "out_*"
-load_ff = 55.0
+load_ff = 50.0
 
 # Activity for power: the acquisition window of the workload run
 [power]

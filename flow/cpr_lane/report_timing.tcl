@@ -1,0 +1,26 @@
+# Mode timing of a placed stage at the slow corner
+
+# Read the slow corner and the stage
+foreach vt {RVT LVT SLVT} {
+  foreach library [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*] {
+    read_liberty $library
+  }
+}
+read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+read_db $::env(RESULTS_DIR)/$::env(LANE_STAGE).odb
+read_sdc $::env(LANE_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+# Write the figures, then the worst paths
+set report [open $::env(REPORT_OUT) w]
+puts $report "mode $::env(SIGNOFF_MODE)"
+puts $report "stage $::env(LANE_STAGE)"
+puts $report "setup_wns [sta::worst_slack -max]"
+puts $report "setup_tns [sta::total_negative_slack -max]"
+puts $report "hold_wns [sta::worst_slack -min]"
+puts $report "hold_tns [sta::total_negative_slack -min]"
+close $report
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
+  -fields {fanout cap slew} -digits 1 >> $::env(REPORT_OUT)
+report_checks -path_delay min -group_path_count 3 -digits 1 >> $::env(REPORT_OUT)

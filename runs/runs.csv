@@ -1,0 +1,38 @@
+run,state,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2
+lane-01,79573cd3926265a9,3_3_place_gp,-164.3,-15804.0,-10.2,0.0998,,
+lane-01,79573cd3926265a9,3_6_place_repair_timing,-176.7,-63090.5,17.4,,0,22350.2
+lane-02,b9c42ad42cac0ee2,3_3_place_gp,-394.4,-131866.7,-8.1,0.0990,,
+lane-02,b9c42ad42cac0ee2,3_place,-389.1,-204073.6,-8.1,,0,20829.0
+top-01,477ee5db1075207a,3_6_place_repair_timing,79.8,0.0,8.2,0.0994,,116840
+try-medium,6439102fcb91e434,3_3_place_gp,-246.4,-90455.2,-7.3,0.0987,,
+try-medium,6439102fcb91e434,3_place,-250.5,-167228.5,-7.4,,0,20502.5
+try-high,cebbfc0658b3b65f,3_3_place_gp,-246.4,-90455.2,-7.3,0.0987,,
+try-high,cebbfc0658b3b65f,3_place,-250.5,-167228.5,-7.4,,0,20502.5
+top-02,17b008d8af946426,3_6_place_repair_timing,85.7,0.0,5.6,0.0994,,116843
+try-leak0,b4ee7f34bdaa220e,3_3_place_gp,-192.1,-76055.9,-6.7,0.0998,,
+try-leak0,b4ee7f34bdaa220e,3_place,-196.3,-146149.9,-7.1,,0,20395.2
+try-leak004,f8a48ae9ee48c08a,3_3_place_gp,-246.4,-90455.2,-7.3,0.0987,,
+try-leak004,f8a48ae9ee48c08a,3_place,-250.5,-167228.5,-7.4,,0,20502.5
+top-03,db06bb057e6f3a86,3_6_place_repair_timing,61.6,0.0,5.4,0.0952,,116862
+try-area10,efc01f11a240fe81,3_3_place_gp,-105.7,-17596.7,-8.0,0.0999,,
+try-area10,efc01f11a240fe81,3_place,-186.0,-18175.0,-7.9,,0,18540.8
+try-options,ea597cef98e4ae84,3_3_place_gp,-227.1,-93661.0,-8.6,0.0998,,
+try-options,ea597cef98e4ae84,3_place,-121.3,-16311.9,-8.4,,0,19093.7
+lane-03,0f69c1ea454dbccd,3_3_place_gp,-93.3,-7239.9,-8.6,0.0976,,
+lane-03,0f69c1ea454dbccd,3_place,4.0,0.0,-8.9,,0,18530.9
+try-release-wide,9bdf8f5b2b7889ce,3_3_place_gp,-85.3,-4766.2,-3.8,0.0975,,
+try-release-wide,9bdf8f5b2b7889ce,3_place,-12.1,-13.3,-4.2,,0,18551.4
+try-port-strips,18d59c335efb3703,3_3_place_gp,-432.1,-9140.6,-5.9,0.0972,,
+try-port-strips,18d59c335efb3703,3_place,3.0,0.0,-6.0,,0,18513.1
+lane-04,b8e41dd68be202ba,3_3_place_gp,-432.1,-9140.6,-5.9,0.0972,,
+lane-04,b8e41dd68be202ba,3_place,3.0,0.0,-6.0,,0,18513.1
+try-snap-ports,0a6a229bc666f12d,3_3_place_gp,-61.8,-6578.0,-6.8,0.0949,,
+try-snap-ports,0a6a229bc666f12d,3_place,1.8,0.0,-6.8,,0,18383.0
+lane-05,0a6a229bc666f12d,3_3_place_gp,-61.8,-6578.0,-6.8,0.0949,,
+lane-05,0a6a229bc666f12d,3_place,1.8,0.0,-6.8,,0,18383.0
+lane-06,efa62ffffdd0b3c9,3_3_place_gp,-67.4,-7024.4,-6.8,0.0969,,
+lane-06,efa62ffffdd0b3c9,3_place,-0.2,-0.3,-6.8,,0,14169.5
+try-centre-fence,e4305029608bbba8,3_3_place_gp,-95.4,-2369.0,-6.8,0.0965,,
+try-centre-fence,e4305029608bbba8,3_place,8.3,0.0,-6.8,,0,14168.5
+lane-07,24086a9d96025fd2,3_3_place_gp,-95.4,-2369.0,-6.8,0.0965,,
+lane-07,24086a9d96025fd2,3_place,8.3,0.0,-6.8,,0,14168.5
