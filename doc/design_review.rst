@@ -61,7 +61,7 @@ the README gives the commit.
        ps, and a lane sized for 5 fF drives 41 fF.
      - medium
      - Each crossing is budgeted as driver and wire, the lane's ``out_*``
-       carry 55 fF in its constraints (45 fF in the plan, for a lane of 204 um), and every crossing starts at a
+       carry 50 fF in its constraints (45 fF in the plan, for a lane of 204 um), and every crossing starts at a
        BUFx4 or larger.
      - the top's placed timing with the lane's views, and flat timing
        (open)

@@ -494,19 +494,20 @@ pin of every lane faces the 12 um channel between the rows.
 
 The lane's size follows from its cells and macros. The plan estimated
 74,000 cells of 0.16 um2 (11,840 um2) at 8 columns. The first synthesis at
-the slow corner gave 110,721 cells and 20,589 um2 at 8 columns, and 87,164
-cells and 16,760 um2 at 2 columns, about 3,900 cells a column. The carrier
-recovery alone is about 73,000 cells, because its 112 full-rate multipliers
-and their pipeline registers are far larger than the plan assumed. Two
+the slow corner gave 110,721 cells at 8 columns and 87,164 at 2, about 3,900
+cells a column, with 16,376 um2 and 12,547 um2 of standard cells. The
+carrier recovery alone is about 73,000 cells, because its 112 full-rate
+multipliers and their pipeline registers are far larger than the plan
+assumed, although its cells are smaller than the plan's average. Two
 columns come nearest the estimate, so ``COLUMNS`` is 2, and a lane acquires
-within 8 frames. The lane is still 18% over the estimate at 2 columns.
+within 8 frames. The lane is 18% over the estimate in cells at 2 columns.
 
 With six ``fakeram_256x64`` of 16.72 x 42.0 um (4,213 um2) and 58%
-utilization, the lane at 2 columns needs (16,760 + 4,213) / 0.58 = 36,160
+utilization, the lane at 2 columns needs (12,547 + 4,213) / 0.58 = 28,900
 um2. The height stays 136 um for any ``COLUMNS``, because the top's wires
-that cross the lane do not shrink with it, so the lane is about 266 x 136 um
-rather than the plan's 204 x 136 um at 3:2. The flow computes the width from
-the synthesized area, and the README gives the outline of each run.
+that cross the lane do not shrink with it, so the lane is about 214 x 136
+um, close to the plan's 204 x 136 um at 3:2. The flow computes the width
+from the synthesized area, and the README gives the outline of each run.
 
 .. list-table::
    :header-rows: 1
@@ -515,7 +516,7 @@ the synthesized area, and the README gives the outline of each run.
      - width x height
      - contents
    * - lane
-     - about 266 x 136 um
+     - about 214 x 136 um
      - one ``cpr_lane`` at 2 columns
    * - spine
      - 52 x 284 um
@@ -527,8 +528,8 @@ the synthesized area, and the README gives the outline of each run.
      - 8 um at the west, east and south edges
      - port buffers
    * - die
-     - about 600 x 300 um
-     - 2 x 266 + 52 + 2 x 8 wide, 2 x 136 + 12 + 2 x 8 high
+     - about 496 x 300 um
+     - 2 x 214 + 52 + 2 x 8 wide, 2 x 136 + 12 + 2 x 8 high
 
 Inside a lane the estimators and the derotator fill the west half, the
 correlator columns the centre, and the two banks lie along the north and
@@ -554,13 +555,12 @@ that run through the channel between the rows, where the top can place
 repeaters. The low-rate outputs of lanes 1 and 3 (``stat_*``,
 ``mbist_fail``, ``scan_out``) come down the east strip.
 
-The top cannot buffer over a lane, so each crossing is about 266 um of
-unbuffered M6 (about 3.3 kOhm and 48 fF) between a strong driver and a
+The top cannot buffer over a lane, so each crossing is about 214 um of
+unbuffered M6 (about 2.6 kOhm and 39 fF) between a strong driver and a
 register. Its budget is driver and wire together, 150 to 200 ps at SS, so
 every crossing starts at a flop and a BUFx4 or larger, or at a port buffer
 of that size. The plan loaded the lane's ``out_*`` with 45 fF for a lane of
-204 um. At 266 um the wire and the spine register's pin come to about 55
-fF, so the lane's constraints load ``out_*`` with 55 fF.
+204 um, and the lane's constraints scale that to 50 fF for 214 um.
 
 Timing budget
 -------------

@@ -68,6 +68,24 @@ module cpr_lane #(
   logic                  read_valid;
   logic [191:0]          read_word;
   logic [191:0]          held_word;
+  logic                  status_locked;
+  logic [3:0]            status_hypothesis;
+  logic [2:0]            status_offset;
+  logic [1:0]            status_rotation;
+  logic [7:0]            status_loss_count;
+  logic [15:0]           status_frequency;
+
+  // Register the status at the east edge
+  // The status registers inside also feed the lane's own logic, so each
+  // output gets a copy of its own that is placed beside its pin.
+  always_ff @(posedge core_clk) begin
+    stat_locked <= status_locked;
+    stat_hypothesis <= status_hypothesis;
+    stat_offset <= status_offset;
+    stat_rotation <= status_rotation;
+    stat_loss_count <= status_loss_count;
+    stat_frequency <= status_frequency;
+  end
 
   // Tie off the scan outputs until the layout stitches the chains
   assign scan_out = '0;
@@ -96,7 +114,7 @@ module cpr_lane #(
     .fold_position   (fold_position),
     .derotated_data  (derotated_data),
     .derotated_valid (derotated_valid),
-    .frequency       (stat_frequency)
+    .frequency       (status_frequency)
   );
 
   // Window and correlate, gating all but the two lock columns while locked
@@ -152,11 +170,11 @@ module cpr_lane #(
     .frame_detected    (frame_detected),
     .frame_rotation    (frame_rotation),
     .frame_step        (frame_step),
-    .stat_locked       (stat_locked),
-    .stat_hypothesis   (stat_hypothesis),
-    .stat_offset       (stat_offset),
-    .stat_rotation     (stat_rotation),
-    .stat_loss_count   (stat_loss_count)
+    .stat_locked       (status_locked),
+    .stat_hypothesis   (status_hypothesis),
+    .stat_offset       (status_offset),
+    .stat_rotation     (status_rotation),
+    .stat_loss_count   (status_loss_count)
   );
 
   // Buffer the frames

@@ -43,21 +43,15 @@ module lane_mbist (
   logic [5:0] fail;
 
   // Register the command at the lane edge
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      mission_hold <= 1'b0;
-      edge_read <= 1'b0;
-      edge_write <= 1'b0;
-      edge_clear <= 1'b0;
-    end else begin
-      mission_hold <= mbist_enable;
-      edge_read <= mbist_read;
-      edge_write <= mbist_write;
-      edge_clear <= mbist_clear;
-    end
-  end
+  // The edge stage has no reset, so that every command pin meets a flop
+  // with no logic in front. The stage beside the macros is reset.
+  logic edge_enable;
 
   always_ff @(posedge clk) begin
+    edge_enable <= mbist_enable;
+    edge_read <= mbist_read;
+    edge_write <= mbist_write;
+    edge_clear <= mbist_clear;
     edge_address <= mbist_address;
     edge_background <= mbist_background;
     edge_select <= mbist_select;
@@ -66,12 +60,14 @@ module lane_mbist (
   // Register it again beside the macros
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      mission_hold <= 1'b0;
       test_enable <= 1'b0;
       test_read <= 1'b0;
       test_write <= 1'b0;
       test_clear <= 1'b0;
     end else begin
-      test_enable <= mission_hold;
+      mission_hold <= edge_enable;
+      test_enable <= edge_enable;
       test_read <= edge_read;
       test_write <= edge_write;
       test_clear <= edge_clear;
