@@ -87,7 +87,8 @@
   "spec": "doc/specification.rst",
   "model": "model/cpr_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "fakeregfile_128x64"
   ],
   "platform": "asap7",
   "flow": {

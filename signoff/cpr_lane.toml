@@ -28,6 +28,11 @@ sdc = ["constraints/cpr_lane.sdc"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# The top's deskew memories, for the top-level bench that tests the lane
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
 # Scan is stitched in the layout
 [[inserted]]
 hold = { scan_en = 0 }
