@@ -348,7 +348,8 @@ from a lane that is early by 256 minus that skew. Chip integration must
 therefore hold the lanes within 125 cycles. The error bit is set for the
 lane that is late (whose marker is missing or newest when the first FIFO
 fills), or, once the read runs, for the lane written while its FIFO is
-full.
+full. The new alignment empties every FIFO at once, so a second lane that
+would overflow a cycle later is not flagged.
 
 Register ring
 -------------

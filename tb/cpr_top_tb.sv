@@ -293,8 +293,31 @@ module cpr_top_tb;
   int frame_first [4][MaxFrames];
   int frame_length [4][MaxFrames];
   int frame_total [4];
-  int frame_offset [4];
-  int frame_most = 0;
+
+  // Header word of each expected frame, and whether every lane releases that header
+  localparam int MaxEvents = 64;
+  int frame_header [4][MaxFrames];
+  bit frame_common [4][MaxFrames];
+  int common_first [4];
+  int common_last [4];
+  int common_total = 0;
+  int lane_input_words [4];
+
+  // LANE_STATUS after each detection, hit and loss, with the word that decides it
+  int status_count [4];
+  int status_word [4][MaxEvents];
+  logic [31:0] status_value [4][MaxEvents];
+  bit status_last_hit [4][MaxEvents];
+
+  // Lowest score of a detection or hit, and highest score of a miss
+  int case_lowest_hit = 0;
+  int case_highest_miss = 0;
+
+  // Headers that some lanes release and others do not, with the skew error bits they set
+  int lone_count = 0;
+  int lone_header [MaxFrames];
+  logic [3:0] lone_lanes [MaxFrames];
+  logic [3:0] lone_errors [MaxFrames];
 
   function automatic logic [195:0] expect_word(input int lane, input int index);
     case (lane)
@@ -334,13 +357,308 @@ module cpr_top_tb;
 
   task automatic clear_case();
     case_lines = 0;
-    frame_most = 0;
     for (int lane = 0; lane < 4; lane++) begin
       case_words[lane] = 0;
       frame_total[lane] = 0;
-      frame_offset[lane] = 0;
       case_status[lane] = '0;
       case_frequency[lane] = '0;
+      common_first[lane] = 0;
+      common_last[lane] = -1;
+      lane_input_words[lane] = -1;
+      status_count[lane] = 0;
+    end
+    common_total = 0;
+    lone_count = 0;
+    case_lowest_hit = 129;
+    case_highest_miss = -1;
+  endtask
+
+  // Text helpers for case.txt
+  function automatic int text_at(input string line, input string key, input int from);
+    for (int place = from; place + key.len() <= line.len(); place++) begin
+      if (line.substr(place, place + key.len() - 1) == key) begin
+        return place;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic bit is_digit(input byte character);
+    return character >= "0" && character <= "9";
+  endfunction
+
+  function automatic int number_after(input string line, input string key);
+    int place;
+    place = text_at(line, key, 0);
+    if (place < 0) begin
+      return -1;
+    end
+    place += key.len();
+    if (place >= line.len() || !is_digit(line[place])) begin
+      return -1;
+    end
+    return line.substr(place, line.len() - 1).atoi();
+  endfunction
+
+  // Score in parentheses at the end of a scored header
+  function automatic int item_score(input string item);
+    int place;
+    place = text_at(item, "(", 0);
+    if (place < 0 || place + 1 >= item.len() || !is_digit(item[place+1])) begin
+      return -1;
+    end
+    return item.substr(place + 1, item.len() - 1).atoi();
+  endfunction
+
+  // Record the status that a lane shows from a decision word on
+  function automatic void add_status(input int lane, input int word, input logic [31:0] value);
+    int count;
+    count = status_count[lane];
+    if (count >= MaxEvents) begin
+      fail($sformatf("case %s: lane %0d has more than %0d status changes", case_name, lane, MaxEvents));
+      return;
+    end
+    status_word[lane][count] = word;
+    status_value[lane][count] = value;
+    status_last_hit[lane][count] = 1'b0;
+    status_count[lane] = count + 1;
+  endfunction
+
+  // Read the locks from case.txt, where the bench takes these lines.
+  //   "Lane N: W words, ..." starts lane N, whose input holds W valid words.
+  //   "  expected lock: hypothesis H (k K, m M, ...) at offset O, header word A, score S" gives each lock in turn.
+  //   "  headers scored in lock: hit k' R (S), miss (S), loss of lock, ..." lists the headers scored after each
+  //   detection, 256 words apart. A loss ends a lock, and the next lock of the lane follows.
+  // A lock releases its detected frame and every hit. Each is decided 4 words after its header word.
+  task automatic read_description(input string path);
+    int file;
+    string line;
+    string item;
+    int lane;
+    int lock_count;
+    int lock_header [MaxFrames];
+    int lock_hypothesis [MaxFrames];
+    int lock_offset [MaxFrames];
+    int released [4][MaxFrames];
+    int released_count [4];
+    int lock;
+    int header;
+    int scored;
+    int step;
+    int last_hit;
+    int position;
+    int stop;
+    int length;
+    int number;
+    int score;
+    int other;
+    bit found;
+    bit everywhere;
+    logic [31:0] value;
+    logic [3:0] lanes;
+
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("case %s: cannot open %s", case_name, path));
+      case_loaded = 1'b0;
+      return;
+    end
+    lane = -1;
+    lock_count = 0;
+    for (int index = 0; index < 4; index++) begin
+      released_count[index] = 0;
+    end
+
+    // Take the lane lines, the locks and the scored headers
+    while ($fgets(line, file) != 0) begin
+      while (line.len() > 0 && (line[line.len()-1] == 8'h0A || line[line.len()-1] == 8'h0D)) begin
+        line = line.substr(0, line.len() - 2);
+      end
+      if (line.len() > 7 && line.substr(0, 4) == "Lane " && is_digit(line[5]) && line[6] == ":") begin
+        lane = line.substr(5, 5).atoi();
+        if (lane > 3) begin
+          fail($sformatf("case %s: %s names lane %0d", case_name, path, lane));
+          break;
+        end
+        lane_input_words[lane] = number_after(line, ": ");
+        lock_count = 0;
+      end else if (lane >= 0 && text_at(line, "  expected lock: hypothesis ", 0) == 0) begin
+        if (lock_count >= MaxFrames) begin
+          fail($sformatf("case %s: lane %0d has more than %0d locks", case_name, lane, MaxFrames));
+          break;
+        end
+        lock_hypothesis[lock_count] = number_after(line, "hypothesis ");
+        lock_offset[lock_count] = number_after(line, "at offset ");
+        lock_header[lock_count] = number_after(line, "header word ");
+        score = number_after(line, "score ");
+        if (lock_hypothesis[lock_count] < 0 || lock_hypothesis[lock_count] > 15 || lock_offset[lock_count] < 0 ||
+            lock_offset[lock_count] > 7 || lock_header[lock_count] < 0 || score < 0) begin
+          fail($sformatf("case %s: unread lock line \"%s\"", case_name, line));
+        end
+        case_lowest_hit = score < case_lowest_hit ? score : case_lowest_hit;
+        lock_count++;
+      end else if (lane >= 0 && text_at(line, "  headers scored in lock: ", 0) == 0) begin
+
+        // Start each lock at its detection
+        value = '0;
+        lock = 0;
+        header = -1;
+        step = 1;
+        last_hit = -1;
+        if (lock_count > 0) begin
+          header = lock_header[0];
+          released[lane][released_count[lane]++] = header;
+          value[0] = 1'b1;
+          value[7:4] = 4'(lock_hypothesis[0]);
+          value[10:8] = 3'(lock_offset[0]);
+          add_status(lane, header + 4, value);
+        end
+
+        // Walk the scored headers, 256 words apart
+        position = text_at(line, ": ", 0) + 2;
+        while (position < line.len()) begin
+          stop = text_at(line, ", ", position);
+          if (stop < 0) begin
+            stop = line.len();
+          end
+          item = line.substr(position, stop - 1);
+          position = stop + 2;
+          if (item == "none") begin
+            continue;
+          end
+          if (header < 0) begin
+            fail($sformatf("case %s: lane %0d scores \"%s\" outside a lock", case_name, lane, item));
+            break;
+          end
+          scored = header + FrameWords * step;
+          score = item_score(item);
+          if (item.len() > 7 && item.substr(0, 6) == "hit k' " && is_digit(item[7]) && score >= 0) begin
+            case_lowest_hit = score < case_lowest_hit ? score : case_lowest_hit;
+            released[lane][released_count[lane]++] = scored;
+            value[13:12] = 2'(item.substr(7, 7).atoi());
+            add_status(lane, scored + 4, value);
+            last_hit = status_count[lane] - 1;
+            step++;
+          end else if (item.substr(0, 4) == "miss " && score >= 0) begin
+            case_highest_miss = score > case_highest_miss ? score : case_highest_miss;
+            step++;
+          end else if (item == "loss of lock") begin
+            value[0] = 1'b0;
+            value[23:16] = value[23:16] == 8'hFF ? 8'hFF : value[23:16] + 8'h1;
+            add_status(lane, scored - FrameWords + 4, value);
+            if (last_hit >= 0) begin
+              status_last_hit[lane][last_hit] = 1'b1;
+            end
+            last_hit = -1;
+            lock++;
+            header = -1;
+            if (lock < lock_count) begin
+              header = lock_header[lock];
+              step = 1;
+              released[lane][released_count[lane]++] = header;
+              value[0] = 1'b1;
+              value[7:4] = 4'(lock_hypothesis[lock]);
+              value[10:8] = 3'(lock_offset[lock]);
+              add_status(lane, header + 4, value);
+            end
+          end else begin
+            fail($sformatf("case %s: lane %0d has the unread score \"%s\"", case_name, lane, item));
+          end
+          if (released_count[lane] >= MaxFrames) begin
+            fail($sformatf("case %s: lane %0d releases more than %0d frames", case_name, lane, MaxFrames));
+            break;
+          end
+        end
+        if (last_hit >= 0) begin
+          status_last_hit[lane][last_hit] = 1'b1;
+        end
+        if (lock < lock_count - 1) begin
+          fail($sformatf("case %s: lane %0d lists %0d locks, and its scores end the lock %0d", case_name, lane,
+                         lock_count, lock));
+        end
+      end
+    end
+    $fclose(file);
+
+    // Give each expected frame its header word, and check that the released frames and the expected words agree
+    for (int index = 0; index < 4; index++) begin
+      if (lane_input_words[index] < 0) begin
+        fail($sformatf("case %s: %s has no line for lane %0d", case_name, path, index));
+        case_loaded = 1'b0;
+        continue;
+      end
+      if (frame_total[index] > released_count[index]) begin
+        fail($sformatf("case %s: lane %0d expects %0d frames, and %s releases %0d", case_name, index,
+                       frame_total[index], path, released_count[index]));
+        case_loaded = 1'b0;
+      end
+      for (int frame = 0; frame < released_count[index]; frame++) begin
+        length = lane_input_words[index] - (released[index][frame] + FrameWords + 1);
+        length = length > FrameWords ? FrameWords : length;
+        if (frame < frame_total[index]) begin
+          frame_header[index][frame] = released[index][frame];
+          if (frame_length[index][frame] != length) begin
+            fail($sformatf("case %s: lane %0d frame %0d (header word %0d) has %0d expected words, %0d by %s",
+                           case_name, index, frame, released[index][frame], frame_length[index][frame], length, path));
+            case_loaded = 1'b0;
+          end
+        end else if (length > 0) begin
+          fail($sformatf("case %s: lane %0d lacks the expected words of the frame at header word %0d", case_name,
+                         index, released[index][frame]));
+          case_loaded = 1'b0;
+        end
+      end
+    end
+    if (!case_loaded) begin
+      return;
+    end
+
+    // Find the headers that every lane releases, and the others in order
+    for (int index = 0; index < 4; index++) begin
+      common_first[index] = frame_total[index];
+      common_last[index] = -1;
+      for (int frame = 0; frame < frame_total[index]; frame++) begin
+        everywhere = 1'b1;
+        lanes = '0;
+        for (other = 0; other < 4; other++) begin
+          found = 1'b0;
+          for (int look = 0; look < frame_total[other]; look++) begin
+            if (frame_header[other][look] == frame_header[index][frame]) begin
+              found = 1'b1;
+            end
+          end
+          lanes[other] = found;
+          everywhere &= found;
+        end
+        frame_common[index][frame] = everywhere;
+        if (everywhere) begin
+          if (common_first[index] == frame_total[index]) begin
+            common_first[index] = frame;
+          end
+          common_last[index] = frame;
+          if (index == 0) begin
+            common_total++;
+          end
+        end else begin
+          found = 1'b0;
+          for (int look = 0; look < lone_count; look++) begin
+            if (lone_header[look] == frame_header[index][frame]) begin
+              found = 1'b1;
+            end
+          end
+          if (!found && lone_count < MaxFrames) begin
+            number = lone_count;
+            while (number > 0 && lone_header[number-1] > frame_header[index][frame]) begin
+              lone_header[number] = lone_header[number-1];
+              lone_lanes[number] = lone_lanes[number-1];
+              number--;
+            end
+            lone_header[number] = frame_header[index][frame];
+            lone_lanes[number] = lanes;
+            lone_count++;
+          end
+        end
+      end
     end
   endtask
 
@@ -421,18 +739,15 @@ module cpr_top_tb;
           fail($sformatf("case %s: lane %0d frame %0d has %0d words", name, lane, frame, frame_length[lane][frame]));
         end
       end
-      if (frame_total[lane] > frame_most) begin
-        frame_most = frame_total[lane];
-      end
     end
 
-    // Number frames from the end, where every lane stops together
-    for (int lane = 0; lane < 4; lane++) begin
-      frame_offset[lane] = frame_most - frame_total[lane];
-    end
+    // Find the header word of every frame
+    read_description({path, "case.txt"});
     note($sformatf("case %s (number %0d): %0d lines, frames %0d %0d %0d %0d, skew %0d %0d %0d %0d",
                    name, meta_mem[17], case_lines, frame_total[0], frame_total[1], frame_total[2], frame_total[3],
                    case_skew[0], case_skew[1], case_skew[2], case_skew[3]));
+    note($sformatf("case %s: %0d frames on every lane, %0d headers released by some lanes alone", name, common_total,
+                   lone_count));
   endtask
 
   // Cases load in one process, so that the loading code exists once
@@ -558,10 +873,19 @@ module cpr_top_tb;
     open_words = 0;
   endfunction
 
+  // Next frame of a lane that every lane releases, or the lane's frame count when none is left
+  function automatic int next_common(input int lane, input int frame);
+    for (int next = frame + 1; next < frame_total[lane]; next++) begin
+      if (frame_common[lane][next]) begin
+        return next;
+      end
+    end
+    return frame_total[lane];
+  endfunction
+
   function automatic void close_frame(input bit complete, input bit final_frame);
     int words;
-    int number [4];
-    int wanted;
+    int header [4];
     bit paired;
     words = open_words;
     paired = 1'b1;
@@ -577,29 +901,24 @@ module cpr_top_tb;
       end
     end
 
-    // Pair frames by their number counted from the end
+    // Pair frames of the same header word
     if (paired) begin
       for (int lane = 0; lane < 4; lane++) begin
-        number[lane] = lane_frame[lane] + frame_offset[lane];
+        header[lane] = frame_header[lane][lane_frame[lane]];
       end
-      if (number[1] != number[0] || number[2] != number[0] || number[3] != number[0]) begin
-        fail($sformatf("aligned frame pairs frames %0d %0d %0d %0d of the four lanes (counted from the end)",
-                       number[0], number[1], number[2], number[3]));
+      if (header[1] != header[0] || header[2] != header[0] || header[3] != header[0]) begin
+        fail($sformatf("aligned frame pairs the frames of header words %0d %0d %0d %0d of the four lanes",
+                       header[0], header[1], header[2], header[3]));
       end
       if (!seen_first) begin
-        note($sformatf("first aligned frame: lane frames %0d %0d %0d %0d", lane_frame[0], lane_frame[1],
-                       lane_frame[2], lane_frame[3]));
+        note($sformatf("first aligned frame: lane frames %0d %0d %0d %0d, header words %0d %0d %0d %0d",
+                       lane_frame[0], lane_frame[1], lane_frame[2], lane_frame[3], header[0], header[1], header[2],
+                       header[3]));
         if (!allow_cut) begin
-          wanted = 0;
           for (int lane = 0; lane < 4; lane++) begin
-            if (frame_offset[lane] > wanted) begin
-              wanted = frame_offset[lane];
-            end
-          end
-          for (int lane = 0; lane < 4; lane++) begin
-            if (number[lane] != wanted) begin
+            if (lane_frame[lane] != common_first[lane]) begin
               fail($sformatf("lane %0d: first aligned frame is expected frame %0d, but frame %0d is the first that every lane has",
-                             lane, lane_frame[lane], wanted - frame_offset[lane]));
+                             lane, lane_frame[lane], common_first[lane]));
             end
           end
         end
@@ -620,7 +939,7 @@ module cpr_top_tb;
     end
     for (int lane = 0; lane < 4; lane++) begin
       last_frame[lane] = lane_frame[lane];
-      lane_next[lane] = (complete && lane_frame[lane] >= 0 && lane_bad[lane] == 0) ? lane_frame[lane] + 1 : -1;
+      lane_next[lane] = (complete && lane_frame[lane] >= 0 && lane_bad[lane] == 0) ? next_common(lane, lane_frame[lane]) : -1;
     end
     last_words = words;
     open_words = -1;
@@ -633,7 +952,7 @@ module cpr_top_tb;
   function automatic void finish_compare(input int min_frames);
     int shortest;
     compare_on = 1'b0;
-    if (compare_silent || frame_most == 0) begin
+    if (compare_silent || common_total == 0) begin
       check(valid_cycles == 0, $sformatf("%0d words released where none may be", valid_cycles));
       note($sformatf("case %s: no word released, as expected", case_name));
       return;
@@ -644,13 +963,14 @@ module cpr_top_tb;
     if (!open_end) begin
       shortest = FrameWords;
       for (int lane = 0; lane < 4; lane++) begin
-        if (frame_length[lane][frame_total[lane]-1] < shortest) begin
-          shortest = frame_length[lane][frame_total[lane]-1];
+        if (frame_length[lane][common_last[lane]] < shortest) begin
+          shortest = frame_length[lane][common_last[lane]];
         end
       end
       for (int lane = 0; lane < 4; lane++) begin
-        if (last_frame[lane] != frame_total[lane] - 1) begin
-          fail($sformatf("lane %0d: output ended in expected frame %0d of %0d", lane, last_frame[lane], frame_total[lane]));
+        if (last_frame[lane] != common_last[lane]) begin
+          fail($sformatf("lane %0d: output ended in expected frame %0d, and frame %0d of %0d is the last that every lane has",
+                         lane, last_frame[lane], common_last[lane], frame_total[lane]));
         end
       end
       check(last_words == shortest, $sformatf("last aligned frame has %0d words, expected %0d", last_words, shortest));
@@ -732,6 +1052,7 @@ module cpr_top_tb;
   int drive_index = 0;
   int drive_passes = 0;
   realtime line0_time = -1.0;
+  int lane_words_driven [4] = '{0, 0, 0, 0};
 
   // Drive one line, a junk word or an idle cycle at every core edge
   always @(posedge core_clk) begin
@@ -739,6 +1060,9 @@ module cpr_top_tb;
       SourceLines: begin
         lane_valid <= input_mem[drive_index][899:896];
         lane_data <= input_mem[drive_index][895:0];
+        for (int lane = 0; lane < 4; lane++) begin
+          lane_words_driven[lane] += int'(input_mem[drive_index][896+lane]);
+        end
         if (drive_index == 0 && line0_time < 0.0) begin
           line0_time = $realtime;
         end
@@ -771,6 +1095,7 @@ module cpr_top_tb;
     core_mid();
     line0_time = -1.0;
     drive_index = 0;
+    lane_words_driven = '{0, 0, 0, 0};
     drive_passes = passes;
     drive_source = SourceLines;
   endtask
@@ -1357,22 +1682,42 @@ module cpr_top_tb;
   realtime locked_from [4];
   int locks_seen [4];
 
-  // Poll LANE_STATUS of every lane while the lines play
+  // Polled reads, each with the lane's word count when it was asked
+  localparam int MaxPolls = 1024;
+  int poll_count = 0;
+  int poll_lane [MaxPolls];
+  int poll_word [MaxPolls];
+  logic [31:0] poll_value [MaxPolls];
+  int skew_seen_count = 0;
+  int skew_seen_word [MaxPolls];
+  logic [3:0] skew_seen_bits [MaxPolls];
+
+  // Poll LANE_STATUS of every lane and TOP_STATUS while the lines play, and clear each skew error seen
   task automatic poll_status();
     logic [31:0] status;
     realtime asked;
+    int word;
     for (int lane = 0; lane < 4; lane++) begin
       hypotheses_seen[lane] = '0;
       unlocked_until[lane] = -1.0;
       locked_from[lane] = -1.0;
       locks_seen[lane] = 0;
     end
+    poll_count = 0;
+    skew_seen_count = 0;
     while (playing()) begin
       for (int lane = 0; lane < 4 && playing(); lane++) begin
         asked = $realtime;
+        word = lane_words_driven[lane];
         ring_read(lane_address(lane, 1), status);
         if (poll_log) begin
-          note($sformatf("lane %0d asked at %0.1f ns: %s", lane, asked, status_text(status)));
+          note($sformatf("lane %0d asked at %0.1f ns, word %0d: %s", lane, asked, word, status_text(status)));
+        end
+        if (poll_count < MaxPolls) begin
+          poll_lane[poll_count] = lane;
+          poll_word[poll_count] = word;
+          poll_value[poll_count] = status;
+          poll_count++;
         end
         if (status[0]) begin
           hypotheses_seen[lane][status[7:4]] = 1'b1;
@@ -1389,8 +1734,156 @@ module cpr_top_tb;
           end
         end
       end
+      word = lane_words_driven[0];
+      ring_read(AddressTopStatus, status);
+      if (status[3:0] != 4'b0000) begin
+        if (poll_log) begin
+          note($sformatf("TOP_STATUS %h at word %0d", status, word));
+        end
+        if (skew_seen_count < MaxPolls) begin
+          skew_seen_word[skew_seen_count] = word;
+          skew_seen_bits[skew_seen_count] = status[3:0];
+          skew_seen_count++;
+        end
+        ring_write(AddressTopStatus, {28'h0, status[3:0]});
+      end
     end
   endtask
+
+  // A polled read shows the status of a word within these bounds of the word count at its request. The ring
+  // answers a core read within 14 ring cycles, and the lane decides a few cycles after the word comes in.
+  localparam int StatusLagWords = 128;
+  localparam int ReadSpanWords = 170;
+
+  function automatic logic [31:0] status_at(input int lane, input int word);
+    logic [31:0] value;
+    value = '0;
+    for (int index = 0; index < status_count[lane] && status_word[lane][index] <= word; index++) begin
+      value = status_value[lane][index];
+    end
+    return value;
+  endfunction
+
+  // Check every polled LANE_STATUS in the fields that no decision near its read can change, and that the
+  // rotation of the last hit of every lock was seen. The final status check covers the rotation that stays
+  // to the end.
+  function automatic void check_status_reads();
+    logic [31:0] early;
+    logic [31:0] late;
+    logic [31:0] certain;
+    int lane;
+    int word;
+    int window_end;
+    int windows;
+    bit seen;
+    for (int index = 0; index < poll_count; index++) begin
+      lane = poll_lane[index];
+      word = poll_word[index];
+      early = status_at(lane, word - StatusLagWords);
+      late = status_at(lane, word + ReadSpanWords);
+      certain = ~(early ^ late);
+      if (((poll_value[index] ^ late) & certain) != '0) begin
+        fail($sformatf("lane %0d LANE_STATUS %h (%s) read at word %0d, expected %h (%s)", lane, poll_value[index],
+                       status_text(poll_value[index]), word, late, status_text(late)));
+      end
+    end
+    windows = 0;
+    for (lane = 0; lane < 4; lane++) begin
+      for (int event_index = 0; event_index < status_count[lane]; event_index++) begin
+        if (!status_last_hit[lane][event_index]) begin
+          continue;
+        end
+        window_end = -1;
+        for (int later = event_index + 1; later < status_count[lane]; later++) begin
+          if (status_value[lane][later][13:12] != status_value[lane][event_index][13:12]) begin
+            window_end = status_word[lane][later];
+            break;
+          end
+        end
+        if (window_end < 0) begin
+          continue;
+        end
+        seen = 1'b0;
+        for (int index = 0; index < poll_count; index++) begin
+          if (poll_lane[index] == lane && poll_word[index] - StatusLagWords >= status_word[lane][event_index] &&
+              poll_word[index] + ReadSpanWords < window_end) begin
+            seen = 1'b1;
+          end
+        end
+        if (!seen) begin
+          fail($sformatf("lane %0d: no polled read between words %0d and %0d to show rotation %0d", lane,
+                         status_word[lane][event_index], window_end, status_value[lane][event_index][13:12]));
+        end
+        windows++;
+      end
+    end
+    note($sformatf("case %s: checked %0d polled LANE_STATUS reads and the rotation of %0d last hits", case_name,
+                   poll_count, windows));
+  endfunction
+
+  // Give each header that some lanes release alone its skew error bits. Before the first alignment they are
+  // those of the lanes still without a marker. Once the read runs they are those of the lanes that first write
+  // into a full FIFO, where lanes 1 and 3 write a cycle after lanes 0 and 2, since the new alignment then
+  // starts and the later lanes find their FIFOs empty.
+  function automatic void expect_skew_errors();
+    int first_common;
+    int arrival;
+    int earliest;
+    first_common = -1;
+    for (int frame = 0; frame < frame_total[0]; frame++) begin
+      if (frame_common[0][frame] && first_common < 0) begin
+        first_common = frame_header[0][frame];
+      end
+    end
+    for (int index = 0; index < lone_count; index++) begin
+      if (first_common < 0 || lone_header[index] < first_common) begin
+        lone_errors[index] = ~lone_lanes[index];
+      end else begin
+        earliest = -1;
+        for (int lane = 0; lane < 4; lane++) begin
+          arrival = case_skew[lane] + lane % 2;
+          if (lone_lanes[index][lane] && (earliest < 0 || arrival < earliest)) begin
+            earliest = arrival;
+          end
+        end
+        lone_errors[index] = '0;
+        for (int lane = 0; lane < 4; lane++) begin
+          lone_errors[index][lane] = lone_lanes[index][lane] && case_skew[lane] + lane % 2 == earliest;
+        end
+      end
+    end
+  endfunction
+
+  // Check the skew errors polled in TOP_STATUS against the headers released alone
+  function automatic void check_skew_errors();
+    logic [3:0] seen [MaxFrames];
+    int owner;
+    expect_skew_errors();
+    for (int index = 0; index < lone_count; index++) begin
+      seen[index] = '0;
+    end
+    for (int index = 0; index < skew_seen_count; index++) begin
+      owner = -1;
+      for (int lone = 0; lone < lone_count; lone++) begin
+        if (lone_header[lone] + FrameWords + 1 <= skew_seen_word[index] + ReadSpanWords) begin
+          owner = lone;
+        end
+      end
+      if (owner < 0) begin
+        fail($sformatf("skew error bits %b at word %0d, before any frame that some lanes release alone",
+                       skew_seen_bits[index], skew_seen_word[index]));
+      end else begin
+        seen[owner] |= skew_seen_bits[index];
+      end
+    end
+    for (int index = 0; index < lone_count; index++) begin
+      note($sformatf("header word %0d released by lanes %b alone: skew error bits %b, expected %b", lone_header[index],
+                     lone_lanes[index], seen[index], lone_errors[index]));
+      check(seen[index] === lone_errors[index], $sformatf("header word %0d released by lanes %b alone set skew error bits %b, expected %b",
+                                                          lone_header[index], lone_lanes[index], seen[index],
+                                                          lone_errors[index]));
+    end
+  endfunction
 
   task automatic check_final_status_now();
     logic [31:0] status;
@@ -1420,12 +1913,21 @@ module cpr_top_tb;
 
   // Case runs
 
+  // LANE_CONFIG of every lane for the case runs
+  logic [31:0] case_config = ConfigReset;
+
   task automatic run_case_now(input string name, input int flags, input int min_frames);
     load_case(name);
     if (!case_loaded) begin
       return;
     end
     core_restart_now();
+    if (case_config != ConfigReset) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        ring_write(lane_address(lane, 0), case_config);
+      end
+      note($sformatf("case %s: LANE_CONFIG %h on every lane", name, case_config));
+    end
     compare_begin(flags);
     note($sformatf("case %s: playing %0d lines", name, case_lines));
     start_lines(1);
@@ -1436,6 +1938,10 @@ module cpr_top_tb;
     core_wait(FlushCycles);
     compare_end(min_frames);
     check_final_status_now();
+    if ((flags & FlagPollStatus) != 0) begin
+      check_status_reads();
+      check_skew_errors();
+    end
   endtask
 
   // Case runs, core restarts and status checks run in one process, so that their code exists once
@@ -1487,6 +1993,17 @@ module cpr_top_tb;
     run_call(RunStatus);
   endtask
 
+  // Play a case again at threshold 128, which every detection and hit of it reaches exactly and no miss
+  // reaches, so the lanes must lock and release as before. A score one short where it decides then shows.
+  task automatic run_case_exact(input string name, input int flags, input int min_frames);
+    case_config = 32'h0000_0280;
+    run_case(name, flags, min_frames);
+    case_config = ConfigReset;
+    check(case_lowest_hit == 128 && case_highest_miss < 128,
+          $sformatf("case %s: detections and hits score %0d or more and misses up to %0d, so threshold 128 changes it",
+                    name, case_lowest_hit, case_highest_miss));
+  endtask
+
   // Tests
 
   task automatic test_offsets();
@@ -1494,11 +2011,14 @@ module cpr_top_tb;
     check_aligned(1'b1);
     run_case("offsets_b", 0, 3);
     check_aligned(1'b1);
+    run_case_exact("offsets_a", 0, 3);
   endtask
 
   task automatic test_hypotheses();
     bit [15:0] union_seen;
-    run_case("hypotheses", FlagPollStatus, 4);
+    run_case("hypotheses", FlagPollStatus, 8);
+    check_aligned(1'b1);
+    run_case_exact("hypotheses", FlagPollStatus, 8);
     union_seen = '0;
     for (int lane = 0; lane < 4; lane++) begin
       union_seen |= hypotheses_seen[lane];
@@ -1548,6 +2068,7 @@ module cpr_top_tb;
 
   task automatic test_fullscale();
     run_case("fullscale", 0, 3);
+    run_case_exact("fullscale", 0, 3);
   endtask
 
   task automatic test_noise();
@@ -1739,42 +2260,55 @@ module cpr_top_tb;
     end
     check(!out_valid_log[(sent + 2) % 64], "ring: the slot of a core request inside a burst did not leave empty");
 
-    // Configuration in use: threshold 129 on lanes 0 and 1, hold on lane 2, hold raised on lane 3 in lock
+    // Configuration in use: threshold 129 on lane 1, hold on lane 2, and hold raised on lanes 0 and 3 in lock
     note("ring: threshold 129 and hold stop lock");
     load_case("offsets_a");
     if (!case_loaded) begin
       return;
     end
     core_restart();
-    ring_write(lane_address(0, 0), 32'h0000_0281);
     ring_write(lane_address(1, 0), 32'h0000_0281);
     ring_write(lane_address(2, 0), 32'h0001_0270);
     compare_begin(FlagSilent);
     start_lines(1);
     data = '0;
-    while (playing() && data[0] !== 1'b1) begin
-      ring_read(lane_address(3, 1), data);
+    value = '0;
+    while (playing() && (data[0] !== 1'b1 || value[0] !== 1'b1)) begin
+      ring_read(lane_address(0, 1), data);
+      ring_read(lane_address(3, 1), value);
     end
-    check(data[0] === 1'b1, "lane 3 did not lock beside lanes that may not");
+    check(data[0] === 1'b1 && value[0] === 1'b1, "lanes 0 and 3 did not lock beside lanes that may not");
+    ring_write(lane_address(0, 0), 32'h0001_0270);
     ring_write(lane_address(3, 0), 32'h0001_0270);
-    ring_read(lane_address(3, 1), data);
-    check(data[0] === 1'b0 && data[23:16] === 8'h0,
-          $sformatf("lane 3 after hold rose in lock: %s, expected unlocked with no loss", status_text(data)));
+    for (int lane = 0; lane < 4; lane += 3) begin
+      ring_read(lane_address(lane, 1), data);
+      check(data[0] === 1'b0 && data[23:16] === 8'h0,
+            $sformatf("lane %0d after hold rose in lock: %s, expected unlocked with no loss", lane, status_text(data)));
+    end
     wait_lines();
     core_wait(FlushCycles);
     compare_end(0);
-    for (int lane = 0; lane < 3; lane++) begin
-      ring_read(lane_address(lane, 1), data);
-      check(data[0] === 1'b0, $sformatf("lane %0d locked with %s", lane, lane < 2 ? "threshold 129" : "hold"));
-      check(data[23:16] === 8'h0, $sformatf("lane %0d counted %0d losses", lane, data[23:16]));
-    end
-    ring_read(lane_address(3, 1), data);
-    check(data[0] === 1'b0 && data[23:16] === 8'h0 && data[10:4] === case_status[3][10:4],
-          $sformatf("lane 3 LANE_STATUS %h (%s) after hold, expected the detection of %h, unlocked, no loss",
-                    data, status_text(data), case_status[3]));
 
-    // Miss limit 0 (as 1) on lane 1, whose fold then ends before the case does, 7 on lane 0, 1 on lane 2,
-    // and a realign in the middle of a frame; the released words stay those of the case
+    // Every lane ends unlocked with no loss and no fold, and the held lanes keep their detection
+    for (int lane = 0; lane < 4; lane++) begin
+      ring_read(lane_address(lane, 1), data);
+      check(data[0] === 1'b0, $sformatf("lane %0d locked with %s", lane, lane == 1 ? "threshold 129" : "hold"));
+      check(data[23:16] === 8'h0, $sformatf("lane %0d counted %0d losses", lane, data[23:16]));
+      if (lane == 0 || lane == 3) begin
+        check(data[10:4] === case_status[lane][10:4],
+              $sformatf("lane %0d LANE_STATUS %h (%s) after hold, expected the detection of %h", lane, data,
+                        status_text(data), case_status[lane]));
+      end
+      ring_read(lane_address(lane, 2), data);
+      value = case_frequency[lane];
+      value[15:14] = value[15:14] - case_status[lane][7:6];
+      check(data === value, $sformatf("lane %0d LANE_FREQUENCY %h with no fold at the end, expected %h", lane, data,
+                                      value));
+    end
+
+    // Miss limit 7 on lane 0, 0 (as 1) on lane 1 and 1 on lane 2, and a realign in the middle of a frame.
+    // The released words stay those of the case. Lanes 1 and 2 leave lock at their first miss, at header
+    // word 1284, so their fold ends at word 1540, before the case's 1553 words do.
     note("ring: miss limits 0, 7 and 1, and a realign in traffic");
     core_restart();
     ring_write(lane_address(0, 0), 32'h0000_0770);
@@ -1803,7 +2337,7 @@ module cpr_top_tb;
                                       status_text(data), lane == 0 ? 7 : lane == 1 ? 0 : lane == 2 ? 1 : 2, value));
       ring_read(lane_address(lane, 2), data);
       value = case_frequency[lane];
-      if (lane == 1) begin
+      if (lane == 1 || lane == 2) begin
         value[15:14] = value[15:14] - case_status[lane][7:6];
       end
       check(data === value, $sformatf("lane %0d LANE_FREQUENCY %h, expected %h", lane, data, value));
@@ -2136,6 +2670,7 @@ module cpr_top_tb;
           compare_begin(0);
           line0_time = -1.0;
           drive_index = 0;
+          lane_words_driven = '{0, 0, 0, 0};
           drive_passes = 1;
           drive_source = SourceLines;
         end else begin
