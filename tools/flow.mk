@@ -11,7 +11,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
 # Fixed threads, so that runs repeat
-LANE_THREADS ?= 8
+LANE_THREADS ?= 4
 
 # Lane build settings
 # COLUMNS stays at the RTL's default unless a run names it
@@ -55,6 +55,7 @@ SYNTH_KEY := $(call hash_text,$(call hash_files,$(LANE_RTL) tools/synth_lane.tcl
 FLOORPLAN_KEY := $(call hash_text,$(SYNTH_KEY) $(call hash_files,$(LANE_FLOW)/config.mk $(LANE_FLOW)/floorplan.mk $(LANE_FLOW)/outline.py $(LANE_FLOW)/bands.tcl $(LANE_FLOW)/pins.tcl $(LANE_FLOW)/macros.tcl $(LANE_FLOW)/regions.tcl $(LANE_FLOW)/tapcell.tcl $(LANE_FLOW)/pdn.tcl $(LANE_FLOW)/floorplan_post.tcl $(LANE_FLOW)/scan_swap.tcl $(LANE_FLOW)/constant_flops.tcl) $(LAYPNR) $(LANE_THREADS) $(PNR_EFFORT) $(PNR_CLOSE_REACHABLE) $(ORFS_DONT_USE))
 PLACE_KEY := $(call hash_text,$(FLOORPLAN_KEY) $(call hash_files,$(LANE_FLOW)/place.mk $(LANE_FLOW)/global_place_post.tcl $(LANE_FLOW)/port_registers.tcl $(LANE_FLOW)/scan_stitch.tcl $(LANE_FLOW)/place_repair.tcl tools/laypnr_options.tcl) $(PNR_AREA_PER_PERIOD))
 REPORT_KEY := $(call hash_text,$(PLACE_KEY) $(call hash_files,$(LANE_FLOW)/report_timing.tcl $(LANE_FLOW)/write_def.tcl $(LANE_FLOW)/record_run.py))
+ABSTRACT_KEY := $(call hash_text,$(REPORT_KEY) $(call hash_files,$(LANE_FLOW)/abstract_lef.tcl $(LANE_FLOW)/abstract_lib.tcl scripts/check_lane_views.py scripts/check_floorplan.py))
 
 # A stage runs again only when its key differs from that of its last run
 stage_stamp = $(LANE_STAMPS)/$(1).key
@@ -67,6 +68,7 @@ $(eval $(call keyed_stage,synth,$(SYNTH_KEY)))
 $(eval $(call keyed_stage,floorplan,$(FLOORPLAN_KEY)))
 $(eval $(call keyed_stage,place,$(PLACE_KEY)))
 $(eval $(call keyed_stage,report,$(REPORT_KEY)))
+$(eval $(call keyed_stage,abstract,$(ABSTRACT_KEY)))
 
 # Synthesis
 $(call stage_stamp,synth):
@@ -113,18 +115,46 @@ $(call stage_stamp,report): | $(call stage_stamp,place)
 	  for mode in func capture mbist shift; do \
 	    SIGNOFF_MODE=$$mode LANE_STAGE=$$stage RESULTS_DIR=$(ORFS_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	      LANE_SDC=$(abspath $(LANE_SDC)) REPORT_OUT=$(abspath $(LANE_BUILD)/timing/$$stage.$$mode.txt) \
-	      $(LAYPNR) -threads 2 -exit $(LANE_FLOW)/report_timing.tcl \
+	      $(LAYPNR) -threads 1 -exit $(LANE_FLOW)/report_timing.tcl \
 	      > $(LANE_BUILD)/timing/$$stage.$$mode.log 2>&1 & \
 	  done; \
-	done; wait
+	  wait; \
+	done
 	$(PYTHON) $(LANE_FLOW)/record_run.py --run $(LANE_RUN) --state $(PLACE_KEY) \
 	  --timing $(LANE_BUILD)/timing --logs $(ORFS_LOGS) --runs runs
 	echo $(REPORT_KEY) > $@
 
-.PHONY: synth-lane floorplan-lane place-lane lane-reports early-lane check-floorplan slvt
+# Views for the top: abstract LEF and a timing view at each corner
+# The views' constraints leave out set_driving_cell, which the timing model
+# would count into every arc through the clock port. Shift mode holds no pin
+# by case analysis and cuts no path, so every port gets its checks and arcs,
+# whose values do not depend on the period.
+LANE_ABSTRACT := $(LANE_BUILD)/abstract
+LANE_CORNERS := SS TT FF
+
+$(call stage_stamp,abstract): | $(call stage_stamp,report)
+	@echo "views of cpr_lane, key $(ABSTRACT_KEY)"
+	rm -f $@
+	mkdir -p $(LANE_ABSTRACT)
+	grep -v '^set_driving_cell' $(LANE_SDC) > $(LANE_ABSTRACT)/views.sdc
+	RESULTS_DIR=$(ORFS_RESULTS) ABSTRACT_DIR=$(abspath $(LANE_ABSTRACT)) \
+	  $(LAYPNR) -threads $(LANE_THREADS) -exit $(LANE_FLOW)/abstract_lef.tcl > $(LANE_ABSTRACT)/lef.log 2>&1 \
+	  || (tail -20 $(LANE_ABSTRACT)/lef.log; exit 1)
+	for corner in $(LANE_CORNERS); do \
+	  echo "timing view of cpr_lane at $$corner"; \
+	  SIGNOFF_MODE=shift LANE_CORNER=$$corner RESULTS_DIR=$(ORFS_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	    VIEWS_SDC=$(abspath $(LANE_ABSTRACT)/views.sdc) LIB_OUT=$(abspath $(LANE_ABSTRACT))/cpr_lane_$$corner.lib \
+	    $(LAYPNR) -threads $(LANE_THREADS) -exit $(LANE_FLOW)/abstract_lib.tcl > $(LANE_ABSTRACT)/$$corner.log 2>&1 \
+	    || { tail -20 $(LANE_ABSTRACT)/$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/check_lane_views.py $(LANE_PLACED_DEF) $(LANE_ABSTRACT)
+	echo $(ABSTRACT_KEY) > $@
+
+.PHONY: synth-lane floorplan-lane place-lane abstract-lane early-lane check-floorplan picture-lane slvt
 synth-lane: $(call stage_stamp,synth)
 floorplan-lane: $(call stage_stamp,floorplan)
 place-lane: $(call stage_stamp,report)
+abstract-lane: $(call stage_stamp,abstract)
 
 early-lane: place-lane
 	$(SIGNOFF) run signoff/cpr_lane.toml --early $(LANE_PLACED_DEF)
@@ -133,6 +163,21 @@ check-floorplan: place-lane
 	$(PYTHON) scripts/check_floorplan.py $(LANE_PLACED_DEF) --config $(LANE_FLOW)/floorplan.mk \
 	  --config $(LANE_FLOW)/place.mk --config $(LANE_FLOW)/config.mk --config $(LANE_FLOW)/check.mk \
 	  --platform $(PLATFORM_DIR) --netlist $(LANE_BUILD)/synth/cpr_lane.v
+
+# Picture of the placed lane, drawn by the open tools
+# The renderer writes full colour, and cells at this scale make noise that
+# compresses badly, so the picture is rewritten with a small palette.
+LANE_PICTURE := doc/images/cpr_lane_placed.png
+LANE_PICTURE_WIDTH ?= 1200
+
+picture-lane: place-lane
+	mkdir -p $(dir $(LANE_PICTURE)) $(LANE_BUILD)/picture
+	PLATFORM_DIR=$(PLATFORM_DIR) LANE_DEF=$(abspath $(LANE_PLACED_DEF)) PICTURE_WIDTH=$(LANE_PICTURE_WIDTH) \
+	  PICTURE_OUT=$(abspath $(LANE_PICTURE)) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui $(LANE_FLOW)/picture.tcl < /dev/null > $(LANE_BUILD)/picture/picture.log 2>&1 \
+	  || (tail -20 $(LANE_BUILD)/picture/picture.log; exit 1)
+	$(PYTHON) scripts/palette_png.py $(LANE_PICTURE)
+	@ls -l $(LANE_PICTURE)
 
 slvt: place-lane
 	$(PYTHON) scripts/slvt_share.py $(LANE_BUILD)/synth/cpr_lane.v $(LANE_PLACED_DEF)

@@ -42,6 +42,12 @@ if {$::env(LANE_COLUMNS) ne ""} {
 }
 link_design $::env(LANE_TOP)
 
+# Keep the status port registers apart from their twins inside
+# A status copy equals some pipeline register of the carrier group, and
+# joined with it, the port's register would be placed beside that group's
+# readers instead of beside its pin.
+set_dont_touch [get_cells stat_*]
+
 # Keep the clock gates that the lane instantiates
 # An always-enabled gate would otherwise be removed, and the columns' gating
 # is part of the lane's power plan.
