@@ -15,7 +15,20 @@ help:
 	@echo "  synth-lane       synthesis of cpr_lane at the slow corner"
 	@echo "  floorplan-lane   outline, pins, macros, bands, taps, grid, scan flops"
 	@echo "  place-lane       placement, scan chains, repair, DEF and mode timing"
+	@echo "  abstract-lane    the lane's LEF and timing views for the top"
 	@echo "  early-lane       early sign-off of the placed lane"
 	@echo "  check-floorplan  placed lane against the floorplan and scan targets"
 	@echo "  slvt             SLVT share of the lane's cells"
+	@echo "Top targets:"
+	@echo "  top              synthesis, floorplan and placement of cpr_top, DEF and mode timing"
+	@echo "  early-top        early sign-off of the placed top"
+	@echo "  record-top       run record of the placed top in runs/"
+	@echo "Other targets:"
+	@echo "  images           pictures of the placed lane and top in doc/images"
+	@echo "  ci               the continuous integration checks"
+
+# Pictures of both placed levels
+.PHONY: images
+images: picture-lane picture-top
+
 include ci.mk

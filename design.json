@@ -109,7 +109,8 @@
   "model": "model/cpr_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "cpr_lane"
   ],
   "platform": "asap7",
   "flow": {

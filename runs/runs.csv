@@ -36,3 +36,8 @@ try-centre-fence,e4305029608bbba8,3_3_place_gp,-95.4,-2369.0,-6.8,0.0965,,
 try-centre-fence,e4305029608bbba8,3_place,8.3,0.0,-6.8,,0,14168.5
 lane-07,24086a9d96025fd2,3_3_place_gp,-95.4,-2369.0,-6.8,0.0965,,
 lane-07,24086a9d96025fd2,3_place,8.3,0.0,-6.8,,0,14168.5
+lane-08,203606e5e93b4af2,3_3_place_gp,-61.3,-6114.7,-6.8,0.0934,,
+lane-08,203606e5e93b4af2,3_place,5.7,0.0,-6.9,,0,14162.4
+lane-09,9e678b8fd45aa9d2,3_3_place_gp,-56.7,-7726.1,-6.9,0.0961,,
+lane-09,9e678b8fd45aa9d2,3_place,1.8,0.0,-6.8,,0,14039.8
+top-04,353bae6b58ca7008,3_6_place_repair_timing,101.1,0.0,3.2,0.0972,,121393

@@ -44,11 +44,11 @@ modes = ["shift", "capture"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 40.0]
 
-# Hardened lane: views from the lane's flow; the top's scratch abstract until then
+# Hardened lane: views that the lane's flow writes from its placed database
 [[macro]]
 name = "cpr_lane"
-lef = "build/cpr_top/abstract/cpr_lane.lef"
-lib = { slow = "build/cpr_top/abstract/cpr_lane_SS.lib", typical = "build/cpr_top/abstract/cpr_lane_TT.lib", fast = "build/cpr_top/abstract/cpr_lane_FF.lib" }
+lef = "build/cpr_lane/abstract/cpr_lane.lef"
+lib = { slow = "build/cpr_lane/abstract/cpr_lane_SS.lib", typical = "build/cpr_lane/abstract/cpr_lane_TT.lib", fast = "build/cpr_lane/abstract/cpr_lane_FF.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"

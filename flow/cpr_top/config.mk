@@ -12,9 +12,8 @@ TOP_BUILD_DIR   ?= $(TOP_PROJECT_DIR)/build/cpr_top
 export SYNTH_NETLIST_FILES = $(TOP_BUILD_DIR)/synth/cpr_top.v
 export SDC_FILE            = $(TOP_PROJECT_DIR)/constraints/cpr_top.sdc
 
-# Lane views
-# The lane's own abstract replaces the scratch one once its flow writes it.
-export TOP_LANE_VIEWS ?= $(TOP_BUILD_DIR)/abstract
+# Lane views, written by the lane's flow from its placed database
+export TOP_LANE_VIEWS ?= $(TOP_PROJECT_DIR)/build/cpr_lane/abstract
 TOP_REGFILE_LEF  = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 TOP_REGFILE_LIB  = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 

@@ -1,14 +1,14 @@
 # Top level floorplan settings
 
 # Outline
-# Two lanes and the spine across, two rows and the channel up, with a port
-# strip at each edge.
-export DIE_AREA  = 0 0 476 300
-export CORE_AREA = 0.972 1.08 475.02 298.89
+# The flow sizes the die from the lane's view: two lanes and the spine
+# across, two rows and the channel up, with a port strip at each edge.
+export TOP_PORT_STRIP   = 8.0
+export TOP_SPINE        = 52.0
+export TOP_ROW_CHANNEL  = 12.0
+export TOP_CORE_MARGIN  = 0.96
 
 # Regions
-export TOP_PORT_STRIP   = 8.0
-export TOP_ROW_CHANNEL  = 12.0
 export TOP_MACRO_GAP    = 4.0
 export TOP_MACRO_SPACING = 1.0
 

@@ -1,4 +1,4 @@
-# Floorplan picture
+# Placed top picture
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -13,10 +13,10 @@ read_def $::env(TOP_DEF)
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 
-# Draw the whole die at a width that the offscreen renderer takes
+# Draw the whole die at a width that keeps the file small
 set die [[ord::get_db_block] getDieArea]
 set dbu [[ord::get_db_block] getDefUnits]
 set area [list 0 0 [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
-save_image -width 1000 -area $area $::env(TOP_PICTURE)
+save_image -width $::env(PICTURE_WIDTH) -area $area $::env(TOP_PICTURE)
 puts "Wrote $::env(TOP_PICTURE)"
 exit

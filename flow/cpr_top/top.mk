@@ -13,17 +13,12 @@ TOP_PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 TOP_RTL := $(sort $(wildcard $(TOP_PROJECT_DIR)/rtl/top/*.sv)) \
   $(addprefix $(TOP_PROJECT_DIR)/rtl/common/,cpr_regfile_128x64.sv cpr_sync.sv cpr_reset_sync.sv cpr_clock_mux.sv cpr_clock_gate.sv)
 TOP_SDC      := $(TOP_PROJECT_DIR)/constraints/cpr_top.sdc
-TOP_LANE_RTL := $(TOP_PROJECT_DIR)/rtl/lane/cpr_lane.sv
 
 # Lane views
-# The lane's flow leaves its abstract in build/cpr_lane/abstract; until then
-# a scratch one stands in, made from the lane's ports and outline.
-TOP_LANE_ABSTRACT := $(TOP_PROJECT_DIR)/build/cpr_lane/abstract
-ifneq ($(wildcard $(TOP_LANE_ABSTRACT)/cpr_lane.lef),)
-TOP_LANE_VIEWS ?= $(TOP_LANE_ABSTRACT)
-else
-TOP_LANE_VIEWS ?= $(TOP_BUILD_DIR)/abstract
-endif
+# The top places against the views that the lane's flow writes from its
+# placed database, and waits for them: the lane's abstract stage runs first.
+TOP_LANE_VIEWS ?= $(TOP_PROJECT_DIR)/build/cpr_lane/abstract
+TOP_LANE_READY := $(call stage_stamp,abstract)
 export TOP_LANE_VIEWS
 
 # Flow folders
@@ -41,21 +36,14 @@ TOP_FLOW      = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Mak
   SKIP_REPORT_METRICS=1 DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_TIMED     = /usr/bin/time -f "$@: %e s" -a -o $(TOP_BUILD_DIR)/times.txt
 
-.PHONY: abstract-top synth-top floorplan-top place-top timing-top def-top picture-top record-top early-top top clean-top
+.PHONY: synth-top floorplan-top place-top timing-top def-top picture-top record-top early-top top clean-top
 
 top: synth-top floorplan-top place-top def-top timing-top
-
-# Scratch lane views
-abstract-top: $(TOP_BUILD_DIR)/abstract/cpr_lane.lef
-
-$(TOP_BUILD_DIR)/abstract/cpr_lane.lef: $(TOP_LANE_RTL) $(TOP_FLOW_DIR)/lane_abstract.py
-	@mkdir -p $(dir $@)
-	python3 $(TOP_FLOW_DIR)/lane_abstract.py --rtl $(TOP_LANE_RTL) --out $(dir $@)
 
 # Synthesis of the top's own logic
 synth-top: $(TOP_BUILD_DIR)/synth/cpr_top.v
 
-$(TOP_BUILD_DIR)/synth/cpr_top.v: $(TOP_RTL) $(TOP_SDC) $(TOP_PROJECT_DIR)/tools/top_synth.tcl | $(TOP_LANE_VIEWS)/cpr_lane.lef
+$(TOP_BUILD_DIR)/synth/cpr_top.v: $(TOP_RTL) $(TOP_SDC) $(TOP_PROJECT_DIR)/tools/top_synth.tcl $(TOP_LANE_READY)
 	@mkdir -p $(dir $@)
 	@echo "synth-top: $(words $(TOP_RTL)) sources, lane views in $(TOP_LANE_VIEWS)"
 	cd $(TOP_PROJECT_DIR) && PLATFORM_DIR=$(TOP_PLATFORM_DIR) TOP_LANE_VIEWS=$(TOP_LANE_VIEWS) \
@@ -64,17 +52,20 @@ $(TOP_BUILD_DIR)/synth/cpr_top.v: $(TOP_RTL) $(TOP_SDC) $(TOP_PROJECT_DIR)/tools
 	  $(TOP_TIMED) $(TOP_SYNTH_RUN) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
 	@python3 $(TOP_FLOW_DIR)/count_cells.py $(dir $@)cpr_top.v | tee $(dir $@)cells.txt
 
-# Floorplan: outline, macros, taps, grid
+# Floorplan: outline from the lane's view, macros, taps, grid
 TOP_FLOORPLAN_INPUTS := $(TOP_SDC) $(TOP_FLOW_DIR)/config.mk $(TOP_FLOW_DIR)/floorplan.mk \
-  $(addprefix $(TOP_FLOW_DIR)/,dont_use.tcl geometry.tcl macros.tcl pins.tcl routing.tcl tapcell.tcl pdn.tcl)
+  $(addprefix $(TOP_FLOW_DIR)/,outline.py dont_use.tcl geometry.tcl macros.tcl pins.tcl routing.tcl tapcell.tcl pdn.tcl)
 
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD_DIR)/synth/cpr_top.v $(TOP_FLOORPLAN_INPUTS) | $(TOP_LANE_VIEWS)/cpr_lane.lef
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD_DIR)/synth/cpr_top.v $(TOP_FLOORPLAN_INPUTS) $(TOP_LANE_READY)
 	@mkdir -p $(TOP_RESULTS)
 	cp $(TOP_BUILD_DIR)/synth/cpr_top.v $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
-	$(TOP_TIMED) $(TOP_FLOW) do-1_synth do-floorplan
+	python3 $(TOP_FLOW_DIR)/outline.py $(TOP_LANE_VIEWS)/cpr_lane.lef \
+	  --settings $(TOP_FLOW_DIR)/floorplan.mk > $(TOP_BUILD_DIR)/outline.txt
+	$(TOP_TIMED) $(TOP_FLOW) DIE_AREA="$$(sed -n 1p $(TOP_BUILD_DIR)/outline.txt)" \
+	  CORE_AREA="$$(sed -n 2p $(TOP_BUILD_DIR)/outline.txt)" do-1_synth do-floorplan
 	@echo "floorplan-top: $@"
 
 # Placement from the saved floorplan
@@ -107,10 +98,18 @@ timing-top: $(TOP_PLACED)
 	@cat $(TOP_BUILD_DIR)/timing/summary.txt
 
 # Picture of the placed top, drawn by the open tools
+# The top's cells are drawn only from about 5 pixels a micron.
+TOP_PICTURE := $(TOP_PROJECT_DIR)/doc/images/cpr_top_placed.png
+TOP_PICTURE_WIDTH ?= 2400
+
 picture-top: $(TOP_BUILD_DIR)/place/cpr_top.def
+	mkdir -p $(dir $(TOP_PICTURE))
 	cd $(TOP_BUILD_DIR)/place && PLATFORM_DIR=$(TOP_PLATFORM_DIR) TOP_LANE_VIEWS=$(TOP_LANE_VIEWS) \
-	  TOP_DEF=$< TOP_PICTURE=$(TOP_BUILD_DIR)/place/cpr_top.png QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -gui $(TOP_FLOW_DIR)/picture.tcl > picture.log 2>&1
+	  TOP_DEF=$< TOP_PICTURE=$(TOP_PICTURE) PICTURE_WIDTH=$(TOP_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui $(TOP_FLOW_DIR)/picture.tcl < /dev/null > picture.log 2>&1 \
+	  || (tail -20 picture.log; exit 1)
+	python3 $(TOP_PROJECT_DIR)/scripts/palette_png.py $(TOP_PICTURE)
+	@ls -l $(TOP_PICTURE)
 
 # Record of a placement run
 TOP_RUN   ?= top-$(shell date +%Y%m%d-%H%M%S)
