@@ -5,9 +5,8 @@ The plan was reviewed against the requirements before design work began,
 by readings that worked concrete cases through it: ordinary operation,
 limits and mode changes, and budgets. A second reading of the plan and the
 requirements added R12 to R16. Each row gives the failing case, its
-severity, the fix, and the test or run that covers it. The status column
-says whether that test or run exists and passes in the project as it stands;
-the README gives the commit.
+severity, the fix, and the test or run that covers it. Where that test or run does not exist yet,
+the row says open, and the README lists it.
 
 .. list-table::
    :header-rows: 1
@@ -115,8 +114,9 @@ the README gives the commit.
      - high
      - In lock every header is scored against all four k' (two columns and
        their complements), and each frame is released with its own k'.
-     - bench ``+test=hypotheses`` (open: no case slips the phase in lock
-       yet)
+     - bench ``+test=hypotheses``: the last frame of every round is
+       turned by one to three quarter turns in lock, and the lane must
+       release it with the matching k'
    * - R13
      - Write-side alignment needs the offset before the frame arrives, so
        the frame whose header resolves the hypothesis is dropped.
@@ -146,4 +146,5 @@ the README gives the commit.
        clock insertion that matches the lanes.
      - medium
      - ``fec_output`` adds a last register stage beside the east edge.
-     - the top's placed timing in ``func`` (open)
+     - the top's timing in ``func`` after its clock tree (open); with
+       ideal clocks the placed top meets setup by 101 ps (run top-04)
