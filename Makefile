@@ -9,6 +9,9 @@ include tools/flow.mk
 # Top level
 -include flow/cpr_top/top.mk
 
+# Netlist simulations
+include tools/netsim.mk
+
 .PHONY: help
 help:
 	@echo "Lane targets:"
@@ -23,6 +26,9 @@ help:
 	@echo "  top              synthesis, floorplan and placement of cpr_top, DEF and mode timing"
 	@echo "  early-top        early sign-off of the placed top"
 	@echo "  record-top       run record of the placed top in runs/"
+	@echo "Netlist simulations:"
+	@echo "  four-state       no control output unknown after reset, RTL and final netlist"
+	@echo "  mbist-tap-sim    IDCODE, BYPASS and MBIST on all 36 macros on the final netlist, and a faulty macro"
 	@echo "Other targets:"
 	@echo "  images           pictures of the placed lane and top in doc/images"
 	@echo "  ci               the continuous integration checks"
