@@ -42,7 +42,8 @@ PNR_OPTIONS := $(abspath tools/laypnr_options.tcl)
 ORFS_SETTINGS = OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(LANE_THREADS) SKIP_REPORT_METRICS=1 \
   DONT_USE_CELLS='$(ORFS_DONT_USE)' PNR_EFFORT=$(PNR_EFFORT) \
   PNR_CLOSE_REACHABLE=$(PNR_CLOSE_REACHABLE) PNR_AREA_PER_PERIOD=$(PNR_AREA_PER_PERIOD) \
-  PRE_GLOBAL_PLACE_TCL=$(PNR_OPTIONS) PRE_RESIZE_TCL=$(PNR_OPTIONS) PRE_DETAIL_PLACE_TCL=$(PNR_OPTIONS)
+  PRE_GLOBAL_PLACE_TCL=$(PNR_OPTIONS) PRE_RESIZE_TCL=$(PNR_OPTIONS) PRE_DETAIL_PLACE_TCL=$(PNR_OPTIONS) \
+  PNR_OPTIONS=$(PNR_OPTIONS)
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(LANE_FLOW)/config.mk) FLOW_HOME=$(FLOW_HOME) \
   WORK_HOME=$(ORFS_WORK) FLOW_VARIANT=base $(ORFS_SETTINGS)
@@ -55,7 +56,11 @@ SYNTH_KEY := $(call hash_text,$(call hash_files,$(LANE_RTL) tools/synth_lane.tcl
 FLOORPLAN_KEY := $(call hash_text,$(SYNTH_KEY) $(call hash_files,$(LANE_FLOW)/config.mk $(LANE_FLOW)/floorplan.mk $(LANE_FLOW)/outline.py $(LANE_FLOW)/bands.tcl $(LANE_FLOW)/pins.tcl $(LANE_FLOW)/macros.tcl $(LANE_FLOW)/regions.tcl $(LANE_FLOW)/tapcell.tcl $(LANE_FLOW)/pdn.tcl $(LANE_FLOW)/floorplan_post.tcl $(LANE_FLOW)/scan_swap.tcl $(LANE_FLOW)/constant_flops.tcl) $(LAYPNR) $(LANE_THREADS) $(PNR_EFFORT) $(PNR_CLOSE_REACHABLE) $(ORFS_DONT_USE))
 PLACE_KEY := $(call hash_text,$(FLOORPLAN_KEY) $(call hash_files,$(LANE_FLOW)/place.mk $(LANE_FLOW)/global_place_post.tcl $(LANE_FLOW)/port_registers.tcl $(LANE_FLOW)/scan_stitch.tcl $(LANE_FLOW)/place_repair.tcl tools/laypnr_options.tcl) $(PNR_AREA_PER_PERIOD))
 REPORT_KEY := $(call hash_text,$(PLACE_KEY) $(call hash_files,$(LANE_FLOW)/report_timing.tcl $(LANE_FLOW)/write_def.tcl $(LANE_FLOW)/record_run.py))
-ABSTRACT_KEY := $(call hash_text,$(REPORT_KEY) $(call hash_files,$(LANE_FLOW)/abstract_lef.tcl $(LANE_FLOW)/abstract_lib.tcl scripts/check_lane_views.py scripts/check_floorplan.py))
+CTS_KEY := $(call hash_text,$(PLACE_KEY) $(call hash_files,$(LANE_FLOW)/route.mk $(LANE_FLOW)/cts_pre.tcl $(LANE_FLOW)/cts_post.tcl))
+ROUTE_KEY := $(call hash_text,$(CTS_KEY) $(call hash_files,$(LANE_FLOW)/global_route_pre.tcl $(LANE_FLOW)/detail_route_pre.tcl))
+FINISH_KEY := $(call hash_text,$(ROUTE_KEY) $(call hash_files,$(LANE_FLOW)/write_final.tcl))
+FINAL_REPORT_KEY := $(call hash_text,$(FINISH_KEY) $(call hash_files,$(LANE_FLOW)/report_timing.tcl $(LANE_FLOW)/record_run.py))
+ABSTRACT_KEY := $(call hash_text,$(FINISH_KEY) $(call hash_files,$(LANE_FLOW)/abstract_lef.tcl $(LANE_FLOW)/abstract_lib.tcl scripts/check_lane_views.py scripts/check_floorplan.py))
 
 # A stage runs again only when its key differs from that of its last run
 stage_stamp = $(LANE_STAMPS)/$(1).key
@@ -68,6 +73,10 @@ $(eval $(call keyed_stage,synth,$(SYNTH_KEY)))
 $(eval $(call keyed_stage,floorplan,$(FLOORPLAN_KEY)))
 $(eval $(call keyed_stage,place,$(PLACE_KEY)))
 $(eval $(call keyed_stage,report,$(REPORT_KEY)))
+$(eval $(call keyed_stage,cts,$(CTS_KEY)))
+$(eval $(call keyed_stage,route,$(ROUTE_KEY)))
+$(eval $(call keyed_stage,finish,$(FINISH_KEY)))
+$(eval $(call keyed_stage,final_report,$(FINAL_REPORT_KEY)))
 $(eval $(call keyed_stage,abstract,$(ABSTRACT_KEY)))
 
 # Synthesis
@@ -124,6 +133,51 @@ $(call stage_stamp,report): | $(call stage_stamp,place)
 	  --timing $(LANE_BUILD)/timing --logs $(ORFS_LOGS) --runs runs
 	echo $(REPORT_KEY) > $@
 
+# Clock tree, with timing repair against the built tree
+LANE_FINAL := $(LANE_BUILD)/final
+ORFS_OUTLINE = DIE_AREA="$$(sed -n 1p $(LANE_BUILD)/outline.txt)" CORE_AREA="$$(sed -n 2p $(LANE_BUILD)/outline.txt)"
+
+$(call stage_stamp,cts): | $(call stage_stamp,report)
+	@echo "clock tree of cpr_lane, key $(CTS_KEY)"
+	rm -f $@ $(call stage_stamp,route) $(call stage_stamp,finish)
+	timeout $(LANE_STAGE_LIMIT) $(ORFS) $(ORFS_OUTLINE) do-cts
+	echo $(CTS_KEY) > $@
+
+# Global and detailed routing, with antenna repair
+$(call stage_stamp,route): | $(call stage_stamp,cts)
+	@echo "routing of cpr_lane, key $(ROUTE_KEY)"
+	rm -f $@ $(call stage_stamp,finish)
+	timeout $(LANE_STAGE_LIMIT) $(ORFS) $(ORFS_OUTLINE) do-route
+	echo $(ROUTE_KEY) > $@
+
+# Fill, final report and GDS, then the hand-off files
+$(call stage_stamp,finish): | $(call stage_stamp,route)
+	@echo "finishing of cpr_lane, key $(FINISH_KEY)"
+	rm -f $@
+	timeout $(LANE_STAGE_LIMIT) $(ORFS) $(ORFS_OUTLINE) do-finish do-gds
+	mkdir -p $(LANE_FINAL)
+	RESULTS_DIR=$(ORFS_RESULTS) FINAL_DIR=$(abspath $(LANE_FINAL)) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYPNR) -threads $(LANE_THREADS) -exit $(LANE_FLOW)/write_final.tcl > $(LANE_FINAL)/write_final.log 2>&1 \
+	  || (tail -20 $(LANE_FINAL)/write_final.log; exit 1)
+	cp $(ORFS_RESULTS)/6_final.gds $(LANE_FINAL)/cpr_lane.gds
+	echo $(FINISH_KEY) > $@
+
+# Routed timing of each mode at both corners, with the flow's parasitics
+$(call stage_stamp,final_report): | $(call stage_stamp,finish)
+	@echo "routed reports of cpr_lane, key $(FINAL_REPORT_KEY)"
+	mkdir -p $(LANE_BUILD)/timing
+	for corner in SS FF; do \
+	  for mode in func capture mbist shift; do \
+	    SIGNOFF_MODE=$$mode LANE_STAGE=6_final LANE_CORNER=$$corner RESULTS_DIR=$(ORFS_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	      LANE_SDC=$(abspath $(LANE_SDC)) LANE_SPEF=$(abspath $(LANE_FINAL))/cpr_lane.spef \
+	      REPORT_OUT=$(abspath $(LANE_BUILD)/timing/6_final.$$mode.$$corner.txt) \
+	      $(LAYPNR) -threads 1 -exit $(LANE_FLOW)/report_timing.tcl \
+	      > $(LANE_BUILD)/timing/6_final.$$mode.$$corner.log 2>&1 & \
+	  done; \
+	done; \
+	wait
+	echo $(FINAL_REPORT_KEY) > $@
+
 # Views for the top: abstract LEF and a timing view at each corner
 # The views' constraints leave out set_driving_cell, which the timing model
 # would count into every arc through the clock port. Shift mode holds no pin
@@ -132,7 +186,7 @@ $(call stage_stamp,report): | $(call stage_stamp,place)
 LANE_ABSTRACT := $(LANE_BUILD)/abstract
 LANE_CORNERS := SS TT FF
 
-$(call stage_stamp,abstract): | $(call stage_stamp,report)
+$(call stage_stamp,abstract): | $(call stage_stamp,finish)
 	@echo "views of cpr_lane, key $(ABSTRACT_KEY)"
 	rm -f $@
 	mkdir -p $(LANE_ABSTRACT)
@@ -143,17 +197,21 @@ $(call stage_stamp,abstract): | $(call stage_stamp,report)
 	for corner in $(LANE_CORNERS); do \
 	  echo "timing view of cpr_lane at $$corner"; \
 	  SIGNOFF_MODE=shift LANE_CORNER=$$corner RESULTS_DIR=$(ORFS_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	    VIEWS_SDC=$(abspath $(LANE_ABSTRACT)/views.sdc) LIB_OUT=$(abspath $(LANE_ABSTRACT))/cpr_lane_$$corner.lib \
+	    VIEWS_SDC=$(abspath $(LANE_ABSTRACT)/views.sdc) LANE_SPEF=$(abspath $(LANE_FINAL))/cpr_lane.spef LIB_OUT=$(abspath $(LANE_ABSTRACT))/cpr_lane_$$corner.lib \
 	    $(LAYPNR) -threads $(LANE_THREADS) -exit $(LANE_FLOW)/abstract_lib.tcl > $(LANE_ABSTRACT)/$$corner.log 2>&1 \
 	    || { tail -20 $(LANE_ABSTRACT)/$$corner.log; exit 1; }; \
 	done
-	$(PYTHON) scripts/check_lane_views.py $(LANE_PLACED_DEF) $(LANE_ABSTRACT)
+	$(PYTHON) scripts/check_lane_views.py $(LANE_FINAL)/cpr_lane.def $(LANE_ABSTRACT)
 	echo $(ABSTRACT_KEY) > $@
 
-.PHONY: synth-lane floorplan-lane place-lane abstract-lane early-lane check-floorplan picture-lane slvt
+.PHONY: synth-lane floorplan-lane place-lane cts-lane route-lane finish-lane report-lane abstract-lane early-lane check-floorplan picture-lane slvt
 synth-lane: $(call stage_stamp,synth)
 floorplan-lane: $(call stage_stamp,floorplan)
 place-lane: $(call stage_stamp,report)
+cts-lane: $(call stage_stamp,cts)
+route-lane: $(call stage_stamp,route)
+finish-lane: $(call stage_stamp,finish)
+report-lane: $(call stage_stamp,final_report)
 abstract-lane: $(call stage_stamp,abstract)
 
 early-lane: place-lane
