@@ -13,11 +13,12 @@ foreach vt {RVT LVT SLVT} {
 }
 read_liberty $library_dir/fakeram_256x64.lib
 
-# Read the placed lane and its constraints without port drivers
-read_db $::env(RESULTS_DIR)/3_place.odb
+# Read the routed lane, its parasitics and its constraints without port drivers
+read_db $::env(RESULTS_DIR)/6_final.odb
+set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(LANE_SPEF)
 
 # Write the view
 write_timing_model -library_name cpr_lane_$corner -cell_name cpr_lane $::env(LIB_OUT)

@@ -28,3 +28,4 @@ export MIN_CLK_ROUTING_LAYER = M4
 
 include $(LANE_FLOW_DIR)/floorplan.mk
 include $(LANE_FLOW_DIR)/place.mk
+include $(LANE_FLOW_DIR)/route.mk

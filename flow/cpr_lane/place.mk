@@ -13,3 +13,4 @@ export POST_GLOBAL_PLACE_TCL = $(LANE_FLOW_DIR)/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(LANE_FLOW_DIR)/place_repair.tcl
 export LANE_TNS_END_PERCENT  = 100
 export LANE_SETUP_MARGIN     = 0
+export SCAN_OUT_BUFFER       = BUFx4_ASAP7_75t_R

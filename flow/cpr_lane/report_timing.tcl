@@ -1,21 +1,36 @@
-# Mode timing of a placed stage at the slow corner
+# Mode timing of a stage at one corner
 
-# Read the slow corner and the stage
+# Read the corner and the stage
+set corner SS
+if {[info exists ::env(LANE_CORNER)]} {
+  set corner $::env(LANE_CORNER)
+}
 foreach vt {RVT LVT SLVT} {
-  foreach library [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_${vt}_SS_nldm_*.lib*] {
+  foreach library [glob $::env(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_*.lib*] {
     read_liberty $library
   }
 }
 read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 read_db $::env(RESULTS_DIR)/$::env(LANE_STAGE).odb
-read_sdc $::env(LANE_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Placed stages have ideal clocks and estimated wires, routed ones their tree
+# and extracted parasitics
+if {[info exists ::env(LANE_SPEF)]} {
+  set ::clock_tree_built 1
+  read_sdc $::env(LANE_SDC)
+  set_propagated_clock [all_clocks]
+  read_spef $::env(LANE_SPEF)
+} else {
+  read_sdc $::env(LANE_SDC)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # Write the figures, then the worst paths
 set report [open $::env(REPORT_OUT) w]
 puts $report "mode $::env(SIGNOFF_MODE)"
 puts $report "stage $::env(LANE_STAGE)"
+puts $report "corner $corner"
 puts $report "setup_wns [sta::worst_slack -max]"
 puts $report "setup_tns [sta::total_negative_slack -max]"
 puts $report "hold_wns [sta::worst_slack -min]"

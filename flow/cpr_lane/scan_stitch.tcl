@@ -40,6 +40,23 @@ proc lane_inputs {inst} {
   }]
 }
 
+# Drive a scan output port through a buffer placed beside it
+proc lane_scan_out_buffer {block port net} {
+  set name [string map {[ _ ] ""} [$port getName]]
+  set master [[ord::get_db] findMaster $::env(SCAN_OUT_BUFFER)]
+  set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+  set out [odb::dbNet_create $block "${name}_buffered"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out
+  $port connect $out
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
 # Hand a scan output port from its constant driver to the chain
 # Follow the buffers back from the port to the tie cell, then feed the last
 # buffer from the chain, so that the port keeps its port buffer.
@@ -49,12 +66,14 @@ proc lane_drive_scan_output {block name net} {
   while {1} {
     set driver [lane_driver $current]
     if {$driver eq "" || [llength [lane_inputs [$driver getInst]]] == 0} {
-      # Nothing but a tie cell stands between: the port joins the chain.
+      # Nothing but a tie cell stands between: a buffer beside the port
+      # drives it from the chain, so that the port's wire and load stay off
+      # the last flop, which may also drive a functional output.
       $port disconnect
-      $port connect $net
       if {$driver ne ""} {
         odb::dbInst_destroy [$driver getInst]
       }
+      lane_scan_out_buffer $block $port $net
       return
     }
     set input [lindex [lane_inputs [$driver getInst]] 0]

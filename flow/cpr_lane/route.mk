@@ -1,0 +1,31 @@
+# Lane clock tree, routing and finishing settings
+
+# Clock tree
+# Timing repair waits for the tree, then the port budgets are taken again from
+# the tree's mean arrival (see cts_post.tcl).
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(LANE_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(LANE_FLOW_DIR)/cts_post.tcl
+export LANE_CLOCK_WIRE_LAYER  = M5
+export LANE_SDC_PATH          = $(PROJECT_DIR)/constraints/cpr_lane.sdc
+
+# Clock buffers in LVT
+# The 5% variation on the tree's insertion comes off every port path twice,
+# so the faster threshold buys back part of the port budget.
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+
+# Repair margins after the tree
+# Flat timing reads hold inside a lane a few ps worse than the lane alone.
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+export TNS_END_PERCENT        = 100
+
+# Global routing
+export PRE_GLOBAL_ROUTE_TCL   = $(LANE_FLOW_DIR)/global_route_pre.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finishing
+# The frame macros have no layout in the kit.
+export GDS_ALLOW_EMPTY        = fakeram.*
+export PRE_DETAIL_ROUTE_TCL   = $(LANE_FLOW_DIR)/detail_route_pre.tcl

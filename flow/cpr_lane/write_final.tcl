@@ -1,0 +1,13 @@
+# Hand-off files of the routed lane
+
+read_db $::env(RESULTS_DIR)/6_final.odb
+set final $::env(FINAL_DIR)
+
+# Write the layout and the netlist
+write_def $final/cpr_lane.def
+write_verilog $final/cpr_lane.v
+
+# Extract parasitics with the platform's rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $final/cpr_lane.spef
+puts "Final: wrote DEF, netlist and parasitics to $final"
