@@ -9,8 +9,10 @@ include tools/flow.mk
 # Top level
 -include flow/cpr_top/top.mk
 
-# Netlist simulations
+# Netlist simulations, scan chains and flat timing
 include tools/netsim.mk
+include tools/shift.mk
+include tools/flat.mk
 
 .PHONY: help
 help:
@@ -29,6 +31,9 @@ help:
 	@echo "Netlist simulations:"
 	@echo "  four-state       no control output unknown after reset, RTL and final netlist"
 	@echo "  mbist-tap-sim    IDCODE, BYPASS and MBIST on all 36 macros on the final netlist, and a faulty macro"
+	@echo "  scan-chains      trace all 32 chains on the final netlists, balance and lockup latches"
+	@echo "  shift-sim        shift a stream through every chain of the final netlist"
+	@echo "  flat-timing      the top with the lanes' netlists and parasitics, every mode at SS and FF"
 	@echo "Other targets:"
 	@echo "  images           pictures of the placed lane and top in doc/images"
 	@echo "  ci               the continuous integration checks"
