@@ -58,7 +58,8 @@ PLACE_KEY := $(call hash_text,$(FLOORPLAN_KEY) $(call hash_files,$(LANE_FLOW)/pl
 REPORT_KEY := $(call hash_text,$(PLACE_KEY) $(call hash_files,$(LANE_FLOW)/report_timing.tcl $(LANE_FLOW)/write_def.tcl $(LANE_FLOW)/record_run.py))
 CTS_KEY := $(call hash_text,$(PLACE_KEY) $(call hash_files,$(LANE_FLOW)/route.mk $(LANE_FLOW)/cts_pre.tcl $(LANE_FLOW)/cts_post.tcl))
 ROUTE_KEY := $(call hash_text,$(CTS_KEY) $(call hash_files,$(LANE_FLOW)/global_route_pre.tcl $(LANE_FLOW)/detail_route_pre.tcl))
-FINISH_KEY := $(call hash_text,$(ROUTE_KEY) $(call hash_files,$(LANE_FLOW)/write_final.tcl))
+ECO_KEY := $(call hash_text,$(ROUTE_KEY) $(call hash_files,$(LANE_FLOW)/eco.tcl))
+FINISH_KEY := $(call hash_text,$(ECO_KEY) $(call hash_files,$(LANE_FLOW)/write_final.tcl))
 FINAL_REPORT_KEY := $(call hash_text,$(FINISH_KEY) $(call hash_files,$(LANE_FLOW)/report_timing.tcl $(LANE_FLOW)/record_run.py))
 ABSTRACT_KEY := $(call hash_text,$(FINISH_KEY) $(call hash_files,$(LANE_FLOW)/abstract_lef.tcl $(LANE_FLOW)/abstract_lib.tcl scripts/check_lane_views.py scripts/check_floorplan.py))
 
@@ -75,6 +76,7 @@ $(eval $(call keyed_stage,place,$(PLACE_KEY)))
 $(eval $(call keyed_stage,report,$(REPORT_KEY)))
 $(eval $(call keyed_stage,cts,$(CTS_KEY)))
 $(eval $(call keyed_stage,route,$(ROUTE_KEY)))
+$(eval $(call keyed_stage,eco,$(ECO_KEY)))
 $(eval $(call keyed_stage,finish,$(FINISH_KEY)))
 $(eval $(call keyed_stage,final_report,$(FINAL_REPORT_KEY)))
 $(eval $(call keyed_stage,abstract,$(ABSTRACT_KEY)))
@@ -146,12 +148,23 @@ $(call stage_stamp,cts): | $(call stage_stamp,report)
 # Global and detailed routing, with antenna repair
 $(call stage_stamp,route): | $(call stage_stamp,cts)
 	@echo "routing of cpr_lane, key $(ROUTE_KEY)"
-	rm -f $@ $(call stage_stamp,finish)
-	timeout $(LANE_STAGE_LIMIT) $(ORFS) $(ORFS_OUTLINE) do-route
+	rm -f $@ $(call stage_stamp,eco)
+	timeout $(LANE_STAGE_LIMIT) $(ORFS) $(ORFS_OUTLINE) do-5_1_grt do-5_2_route
+	cp $(ORFS_RESULTS)/5_2_route.odb $(ORFS_RESULTS)/5_2_route_routed.odb
 	echo $(ROUTE_KEY) > $@
 
+# Routed repair of the last misses, then fillers
+$(call stage_stamp,eco): | $(call stage_stamp,route)
+	@echo "routed repair of cpr_lane, key $(ECO_KEY)"
+	rm -f $@ $(call stage_stamp,finish) $(ORFS_RESULTS)/5_2_route.odb
+	timeout $(LANE_STAGE_LIMIT) $(ORFS) $(ORFS_OUTLINE) RUN_SCRIPT=$(abspath $(LANE_FLOW)/eco.tcl) \
+	  RUN_LOG_NAME_STEM=5_2_eco run
+	test -f $(ORFS_RESULTS)/5_2_route.odb || (echo "eco: no repaired database"; exit 1)
+	timeout $(LANE_STAGE_LIMIT) $(ORFS) $(ORFS_OUTLINE) do-5_3_fillcell do-5_route do-5_route.sdc
+	echo $(ECO_KEY) > $@
+
 # Fill, final report and GDS, then the hand-off files
-$(call stage_stamp,finish): | $(call stage_stamp,route)
+$(call stage_stamp,finish): | $(call stage_stamp,eco)
 	@echo "finishing of cpr_lane, key $(FINISH_KEY)"
 	rm -f $@
 	timeout $(LANE_STAGE_LIMIT) $(ORFS) $(ORFS_OUTLINE) do-finish do-gds
@@ -204,12 +217,20 @@ $(call stage_stamp,abstract): | $(call stage_stamp,finish)
 	$(PYTHON) scripts/check_lane_views.py $(LANE_FINAL)/cpr_lane.def $(LANE_ABSTRACT)
 	echo $(ABSTRACT_KEY) > $@
 
-.PHONY: synth-lane floorplan-lane place-lane cts-lane route-lane finish-lane report-lane abstract-lane early-lane check-floorplan picture-lane slvt
+# Routed lane against slack, router markers and constraint gaps
+.PHONY: check-routed-lane
+check-routed-lane: $(call stage_stamp,final_report)
+	$(PYTHON) scripts/check_routed.py --level cpr_lane \
+	  --timing $(foreach corner,SS FF,$(foreach mode,func capture mbist shift,$(LANE_BUILD)/timing/6_final.$(mode).$(corner).txt)) \
+	  --drc $(ORFS_WORK)/reports/asap7/cpr_lane/base/5_2_eco_markers.txt --pending signoff/pending
+
+.PHONY: synth-lane floorplan-lane place-lane cts-lane route-lane eco-lane finish-lane report-lane abstract-lane early-lane check-floorplan picture-lane slvt
 synth-lane: $(call stage_stamp,synth)
 floorplan-lane: $(call stage_stamp,floorplan)
 place-lane: $(call stage_stamp,report)
 cts-lane: $(call stage_stamp,cts)
 route-lane: $(call stage_stamp,route)
+eco-lane: $(call stage_stamp,eco)
 finish-lane: $(call stage_stamp,finish)
 report-lane: $(call stage_stamp,final_report)
 abstract-lane: $(call stage_stamp,abstract)

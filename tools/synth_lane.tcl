@@ -34,6 +34,11 @@ set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 set_register_policy keep
 set_design_rules -same_polarity
 
+# Keep equal and constant registers too
+# Sign-off's comparison with the RTL pairs registers by name, and could not
+# follow the registers that synthesis joined.
+set_keep_registers
+
 # Read the lane
 if {$::env(LANE_COLUMNS) ne ""} {
   read_rtl -top $::env(LANE_TOP) -parameter COLUMNS=$::env(LANE_COLUMNS) {*}$::env(LANE_RTL)
