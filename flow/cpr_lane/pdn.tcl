@@ -12,7 +12,10 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 define_pdn_grid -name {lane} -voltage_domains {CORE} -pins {M6}
 add_pdn_stripe -grid {lane} -layer {M1} -width {0.018} -followpins
 add_pdn_stripe -grid {lane} -layer {M2} -width {0.018} -followpins
-add_pdn_stripe -grid {lane} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
+# The M5 straps alone carry the current across the reserved bands, where the
+# grid has no M6, so they are nearly twice as wide as the platform's and
+# half again as dense.
+add_pdn_stripe -grid {lane} -layer {M5} -width {0.216} -spacing {0.072} -pitch {3.6} -offset {0.300}
 
 # Lay the M6 straps in the gaps between the reserved bands only
 # Each gap gets its own set of strap pairs, so that no strap or supply pin

@@ -35,6 +35,10 @@ puts $report "setup_wns [sta::worst_slack -max]"
 puts $report "setup_tns [sta::total_negative_slack -max]"
 puts $report "hold_wns [sta::worst_slack -min]"
 puts $report "hold_tns [sta::total_negative_slack -min]"
+with_output_to_variable setup_gaps {
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
+}
+puts $report "setup_gaps [llength [lsearch -all -inline [split $setup_gaps \n] {?*}]]"
 close $report
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
   -fields {fanout cap slew} -digits 1 >> $::env(REPORT_OUT)

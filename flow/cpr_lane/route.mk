@@ -29,3 +29,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # The frame macros have no layout in the kit.
 export GDS_ALLOW_EMPTY        = fakeram.*
 export PRE_DETAIL_ROUTE_TCL   = $(LANE_FLOW_DIR)/detail_route_pre.tcl
+
+# Routed repair of the last misses
+export LANE_ECO_SETUP_MARGIN  = 3
+export LANE_ECO_HOLD_MARGIN   = 8

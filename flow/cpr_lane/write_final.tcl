@@ -3,9 +3,17 @@
 read_db $::env(RESULTS_DIR)/6_final.odb
 set final $::env(FINAL_DIR)
 
-# Write the layout and the netlist
+# Write the layout, and the netlist without fillers, decaps and taps
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
 write_def $final/cpr_lane.def
-write_verilog $final/cpr_lane.v
+write_verilog -remove_cells $physical_only $final/cpr_lane.v
 
 # Extract parasitics with the platform's rules
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
