@@ -36,29 +36,64 @@ TOP_FLOW      = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Mak
   SKIP_REPORT_METRICS=1 DONT_USE_CELLS='$(TOP_DONT_USE)'
 TOP_TIMED     = /usr/bin/time -f "$@: %e s" -a -o $(TOP_BUILD_DIR)/times.txt
 
-.PHONY: synth-top floorplan-top place-top timing-top def-top picture-top record-top early-top top clean-top
+.PHONY: synth-top floorplan-top place-top cts-top route-top eco-top finish-top report-top check-routed-top timing-top def-top picture-top record-top early-top top clean-top
 
-top: synth-top floorplan-top place-top def-top timing-top
+top: def-top timing-top
+
+# Stage keys: a hash of each stage's inputs and of the stage before
+# A stage runs again only when its key differs from that of its last run.
+TOP_STAMPS := $(TOP_BUILD_DIR)/stamps
+top_hash_files = $(shell cat $(1) 2>/dev/null | sha256sum | cut -c1-16)
+top_hash_text = $(shell echo '$(1)' | sha256sum | cut -c1-16)
+top_stamp = $(TOP_STAMPS)/$(1).key
+define top_keyed_stage
+ifneq ($$(shell cat $$(call top_stamp,$(1)) 2>/dev/null),$(2))
+.PHONY: $$(call top_stamp,$(1))
+endif
+endef
+
+TOP_LANE_VIEW_FILES = $(TOP_LANE_VIEWS)/cpr_lane.lef $(TOP_LANE_VIEWS)/cpr_lane_SS.lib $(TOP_LANE_VIEWS)/cpr_lane_FF.lib
+TOP_FLOORPLAN_INPUTS := $(TOP_SDC) $(TOP_FLOW_DIR)/config.mk $(TOP_FLOW_DIR)/floorplan.mk \
+  $(addprefix $(TOP_FLOW_DIR)/,outline.py dont_use.tcl geometry.tcl macros.tcl pins.tcl routing.tcl tapcell.tcl pdn.tcl scan_swap.tcl)
+TOP_PLACE_INPUTS := $(addprefix $(TOP_FLOW_DIR)/,place.mk dont_use.tcl scan_stitch.tcl detail_place_pre.tcl) $(TOP_PROJECT_DIR)/flow/cpr_lane/scan_stitch.tcl
+TOP_CTS_INPUTS := $(addprefix $(TOP_FLOW_DIR)/,route.mk cts_pre.tcl cts_post.tcl clock_trunk.tcl clock_balance.tcl)
+TOP_FINISH_INPUTS := $(TOP_FLOW_DIR)/write_final.tcl $(TOP_LANE_GDS)
+
+TOP_SYNTH_KEY := $(call top_hash_text,$(call top_hash_files,$(TOP_RTL) $(TOP_SDC) $(TOP_PROJECT_DIR)/tools/top_synth.tcl $(TOP_LANE_VIEW_FILES)) $(TOP_THREADS) $(TOP_SYNTH_EFFORT))
+TOP_FLOORPLAN_KEY := $(call top_hash_text,$(TOP_SYNTH_KEY) $(call top_hash_files,$(TOP_FLOORPLAN_INPUTS)) $(TOP_THREADS))
+TOP_PLACE_KEY := $(call top_hash_text,$(TOP_FLOORPLAN_KEY) $(call top_hash_files,$(TOP_PLACE_INPUTS)))
+TOP_CTS_KEY := $(call top_hash_text,$(TOP_PLACE_KEY) $(call top_hash_files,$(TOP_CTS_INPUTS)))
+TOP_ROUTE_KEY := $(call top_hash_text,$(TOP_CTS_KEY))
+TOP_ECO_KEY := $(call top_hash_text,$(TOP_ROUTE_KEY) $(call top_hash_files,$(TOP_FLOW_DIR)/eco.tcl))
+TOP_FINISH_KEY := $(call top_hash_text,$(TOP_ECO_KEY) $(call top_hash_files,$(TOP_FINISH_INPUTS)))
+$(eval $(call top_keyed_stage,synth,$(TOP_SYNTH_KEY)))
+$(eval $(call top_keyed_stage,floorplan,$(TOP_FLOORPLAN_KEY)))
+$(eval $(call top_keyed_stage,place,$(TOP_PLACE_KEY)))
+$(eval $(call top_keyed_stage,cts,$(TOP_CTS_KEY)))
+$(eval $(call top_keyed_stage,route,$(TOP_ROUTE_KEY)))
+$(eval $(call top_keyed_stage,eco,$(TOP_ECO_KEY)))
+$(eval $(call top_keyed_stage,finish,$(TOP_FINISH_KEY)))
 
 # Synthesis of the top's own logic
-synth-top: $(TOP_BUILD_DIR)/synth/cpr_top.v
+synth-top: $(call top_stamp,synth)
 
-$(TOP_BUILD_DIR)/synth/cpr_top.v: $(TOP_RTL) $(TOP_SDC) $(TOP_PROJECT_DIR)/tools/top_synth.tcl $(TOP_LANE_READY)
-	@mkdir -p $(dir $@)
-	@echo "synth-top: $(words $(TOP_RTL)) sources, lane views in $(TOP_LANE_VIEWS)"
+$(call top_stamp,synth): | $(TOP_LANE_READY)
+	@mkdir -p $(TOP_BUILD_DIR)/synth $(TOP_STAMPS)
+	@echo "synth-top: $(words $(TOP_RTL)) sources, lane views in $(TOP_LANE_VIEWS), key $(TOP_SYNTH_KEY)"
+	rm -f $@ $(call top_stamp,floorplan)
 	cd $(TOP_PROJECT_DIR) && PLATFORM_DIR=$(TOP_PLATFORM_DIR) TOP_LANE_VIEWS=$(TOP_LANE_VIEWS) \
-	  TOP_SYNTH_DIR=$(dir $@) TOP_RTL="$(TOP_RTL)" TOP_SDC=$(TOP_SDC) \
+	  TOP_SYNTH_DIR=$(TOP_BUILD_DIR)/synth/ TOP_RTL="$(TOP_RTL)" TOP_SDC=$(TOP_SDC) \
 	  TOP_THREADS=$(TOP_THREADS) TOP_SYNTH_EFFORT=$(TOP_SYNTH_EFFORT) \
-	  $(TOP_TIMED) $(TOP_SYNTH_RUN) > $(dir $@)synth.log 2>&1 || (tail -20 $(dir $@)synth.log; exit 1)
-	@python3 $(TOP_FLOW_DIR)/count_cells.py $(dir $@)cpr_top.v | tee $(dir $@)cells.txt
+	  $(TOP_TIMED) $(TOP_SYNTH_RUN) > $(TOP_BUILD_DIR)/synth/synth.log 2>&1 || (tail -20 $(TOP_BUILD_DIR)/synth/synth.log; exit 1)
+	@python3 $(TOP_FLOW_DIR)/count_cells.py $(TOP_BUILD_DIR)/synth/cpr_top.v | tee $(TOP_BUILD_DIR)/synth/cells.txt
+	echo $(TOP_SYNTH_KEY) > $@
 
-# Floorplan: outline from the lane's view, macros, taps, grid
-TOP_FLOORPLAN_INPUTS := $(TOP_SDC) $(TOP_FLOW_DIR)/config.mk $(TOP_FLOW_DIR)/floorplan.mk \
-  $(addprefix $(TOP_FLOW_DIR)/,outline.py dont_use.tcl geometry.tcl macros.tcl pins.tcl routing.tcl tapcell.tcl pdn.tcl)
+# Floorplan: outline from the lane's view, macros, taps, grid, scan flops
+floorplan-top: $(call top_stamp,floorplan)
 
-floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
-
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD_DIR)/synth/cpr_top.v $(TOP_FLOORPLAN_INPUTS) $(TOP_LANE_READY)
+$(call top_stamp,floorplan): | $(call top_stamp,synth)
+	@echo "floorplan-top: key $(TOP_FLOORPLAN_KEY)"
+	rm -f $@ $(call top_stamp,place)
 	@mkdir -p $(TOP_RESULTS)
 	cp $(TOP_BUILD_DIR)/synth/cpr_top.v $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
@@ -66,26 +101,94 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_BUILD_DIR)/synth/cpr_top.v $(TOP_FLOORPLAN
 	  --settings $(TOP_FLOW_DIR)/floorplan.mk > $(TOP_BUILD_DIR)/outline.txt
 	$(TOP_TIMED) $(TOP_FLOW) DIE_AREA="$$(sed -n 1p $(TOP_BUILD_DIR)/outline.txt)" \
 	  CORE_AREA="$$(sed -n 2p $(TOP_BUILD_DIR)/outline.txt)" do-1_synth do-floorplan
-	@echo "floorplan-top: $@"
+	echo $(TOP_FLOORPLAN_KEY) > $@
 
-# Placement from the saved floorplan
-place-top: $(TOP_PLACED)
+# Placement from the saved floorplan, with the chains stitched
+place-top: $(call top_stamp,place)
 
-$(TOP_PLACED): $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW_DIR)/place.mk $(TOP_FLOW_DIR)/dont_use.tcl
+$(call top_stamp,place): | $(call top_stamp,floorplan)
+	@echo "place-top: key $(TOP_PLACE_KEY)"
+	rm -f $@ $(call top_stamp,cts)
 	$(TOP_TIMED) $(TOP_FLOW) do-place do-3_6_place_repair_timing
-	@echo "place-top: $@"
+	echo $(TOP_PLACE_KEY) > $@
+
+# Clock tree, with timing repair against the built tree
+cts-top: $(call top_stamp,cts)
+
+$(call top_stamp,cts): | $(call top_stamp,place)
+	@echo "cts-top: key $(TOP_CTS_KEY)"
+	rm -f $@ $(call top_stamp,route)
+	$(TOP_TIMED) $(TOP_FLOW) do-cts
+	echo $(TOP_CTS_KEY) > $@
+
+# Global and detailed routing
+route-top: $(call top_stamp,route)
+
+$(call top_stamp,route): | $(call top_stamp,cts)
+	@echo "route-top: key $(TOP_ROUTE_KEY)"
+	rm -f $@ $(call top_stamp,eco)
+	$(TOP_TIMED) $(TOP_FLOW) do-5_1_grt do-5_2_route
+	cp $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_routed.odb
+	echo $(TOP_ROUTE_KEY) > $@
+
+# Routed repair of the last misses, then fillers
+eco-top: $(call top_stamp,eco)
+
+$(call top_stamp,eco): | $(call top_stamp,route)
+	@echo "eco-top: key $(TOP_ECO_KEY)"
+	rm -f $@ $(call top_stamp,finish) $(TOP_RESULTS)/5_2_route.odb
+	$(TOP_TIMED) $(TOP_FLOW) RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco run
+	test -f $(TOP_RESULTS)/5_2_route.odb || (echo "eco-top: no repaired database"; exit 1)
+	$(TOP_TIMED) $(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+	echo $(TOP_ECO_KEY) > $@
+
+# Fill, final report, merged GDS and the hand-off files
+TOP_FINAL := $(TOP_BUILD_DIR)/final
+finish-top: $(call top_stamp,finish)
+
+$(call top_stamp,finish): | $(call top_stamp,eco)
+	@echo "finish-top: key $(TOP_FINISH_KEY)"
+	rm -f $@
+	test -f $(TOP_LANE_GDS) || (echo "finish-top: no lane GDS at $(TOP_LANE_GDS)"; exit 1)
+	$(TOP_TIMED) $(TOP_FLOW) do-finish do-gds
+	@mkdir -p $(TOP_FINAL)
+	cd $(TOP_BUILD_DIR) && RESULTS_DIR=$(TOP_RESULTS) FINAL_DIR=$(TOP_FINAL) PLATFORM_DIR=$(TOP_PLATFORM_DIR) \
+	  $(TOP_PNR_RUN) $(TOP_FLOW_DIR)/write_final.tcl > $(TOP_FINAL)/write_final.log 2>&1 \
+	  || (tail -20 $(TOP_FINAL)/write_final.log; exit 1)
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/cpr_top.gds
+	echo $(TOP_FINISH_KEY) > $@
+
+# Routed timing of every mode at both corners, with the flow's parasitics
+report-top: $(call top_stamp,finish)
+	@mkdir -p $(TOP_BUILD_DIR)/timing
+	cd $(TOP_PROJECT_DIR) && for corner in SS FF; do \
+	  for mode in $(TOP_MODES); do \
+	    SIGNOFF_MODE=$$mode TOP_CORNER=$$corner TOP_ODB=$(TOP_RESULTS)/6_final.odb TOP_SDC=$(TOP_SDC) \
+	      TOP_SPEF=$(TOP_FINAL)/cpr_top.spef TOP_LANE_VIEWS=$(TOP_LANE_VIEWS) PLATFORM_DIR=$(TOP_PLATFORM_DIR) \
+	      REPORT_OUT=$(TOP_BUILD_DIR)/timing/6_final.$$mode.$$corner.txt \
+	      $(TOP_PNR_EXE) -no_init -no_splash -threads 1 -exit $(TOP_FLOW_DIR)/report_routed.tcl \
+	      > $(TOP_BUILD_DIR)/timing/6_final.$$mode.$$corner.log 2>&1 & \
+	  done; \
+	done; \
+	wait
+
+# Routed top against slack, router markers and constraint gaps
+check-routed-top: report-top
+	python3 $(TOP_PROJECT_DIR)/scripts/check_routed.py --level cpr_top \
+	  --timing $(foreach corner,SS FF,$(foreach mode,$(TOP_MODES),$(TOP_BUILD_DIR)/timing/6_final.$(mode).$(corner).txt)) \
+	  --drc $(TOP_WORK)/reports/asap7/cpr_top/base/5_2_eco_markers.txt --pending $(TOP_PROJECT_DIR)/signoff/pending
 
 # Placed design as DEF, for sign-off and the open tools
 def-top: $(TOP_BUILD_DIR)/place/cpr_top.def
 
-$(TOP_BUILD_DIR)/place/cpr_top.def: $(TOP_PLACED)
+$(TOP_BUILD_DIR)/place/cpr_top.def: $(call top_stamp,place)
 	@mkdir -p $(dir $@)
 	cd $(TOP_BUILD_DIR) && TOP_ODB=$< TOP_DEF=$@ $(TOP_PNR_RUN) $(TOP_FLOW_DIR)/write_def.tcl > $(dir $@)write_def.log 2>&1
 
 # Placed timing at the slow corner in each mode
 TOP_MODES ?= func capture mbist shift tap
 
-timing-top: $(TOP_PLACED)
+timing-top: $(call top_stamp,place)
 	@mkdir -p $(TOP_BUILD_DIR)/timing
 	@rm -f $(TOP_BUILD_DIR)/timing/summary.txt
 	cd $(TOP_PROJECT_DIR) && for mode in $(TOP_MODES); do \
@@ -127,3 +230,15 @@ early-top: $(TOP_BUILD_DIR)/place/cpr_top.def
 
 clean-top:
 	rm -rf $(TOP_BUILD_DIR)
+
+# Placed top against the floorplan and scan targets
+.PHONY: check-top-floorplan
+TOP_CHECK_DEF ?= $(TOP_BUILD_DIR)/place/cpr_top.def
+
+check-top-floorplan: $(TOP_CHECK_DEF)
+	python3 $(TOP_PROJECT_DIR)/scripts/check_top_floorplan.py $(TOP_CHECK_DEF) \
+	  --config $(TOP_FLOW_DIR)/config.mk --config $(TOP_FLOW_DIR)/floorplan.mk \
+	  --config $(TOP_FLOW_DIR)/place.mk --config $(TOP_FLOW_DIR)/route.mk \
+	  --config $(TOP_FLOW_DIR)/check.mk \
+	  --define TOP_FLOW_DIR=$(TOP_FLOW_DIR) --lane-lef $(TOP_LANE_VIEWS)/cpr_lane.lef \
+	  --platform $(TOP_PLATFORM_DIR)
