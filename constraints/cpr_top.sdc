@@ -63,8 +63,19 @@ set_timing_derate -late 1.05 -net_delay
 # frame macros, which stand behind every arc of the lane's view.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -early 0.90 -cell_delay [get_cells {u_lane0 u_lane1 u_lane2 u_lane3}]
-set_timing_derate -late 1.10 -cell_delay [get_cells {u_lane0 u_lane1 u_lane2 u_lane3}]
+# Timed flat, with each lane's netlist under its instance, the derate goes
+# on the frame macros alone, as in the lane's own constraints.
+set lane_cells [get_cells {u_lane0 u_lane1 u_lane2 u_lane3}]
+if {[catch {get_property [lindex $lane_cells 0] is_hierarchical} lanes_flat]} {
+  set lanes_flat 0
+}
+if {$lanes_flat} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+} else {
+  set_timing_derate -early 0.90 -cell_delay $lane_cells
+  set_timing_derate -late 1.10 -cell_delay $lane_cells
+}
 
 # MBIST select registers
 # The controller's lane and deskew enables and each collar's registered copy
@@ -209,6 +220,34 @@ if {$top_mode eq "flow"} {
     set_false_path -from [get_ports scan_in*]
     set_false_path -to $scan_outputs
   }
+}
+
+# Chain links outside shift
+# Every mode but shift holds scan_en at 0, so each scan flop takes D and no
+# value on a chain link is sampled. A lockup latch launches on the falling
+# edge into the lane's segment, which no core period could hold, and the
+# links of the top's segments cross the die. They are timed in shift, and
+# the flow repairs only their hold.
+# Timed flat, a lane's scan inputs are pins of a hierarchical instance,
+# where no path ends, so the paths are cut through them.
+set chain_links [concat [get_pins -quiet */SI] [get_pins -quiet scan_lockup_*/D]]
+set lane_links [get_pins -quiet {u_lane*/scan_in*}]
+if {!$lanes_flat} {
+  set chain_links [concat $chain_links $lane_links]
+  set lane_links {}
+}
+if {$top_mode eq "flow"} {
+  set cut [list set_false_path -setup]
+} elseif {$top_mode ne "shift"} {
+  set cut [list set_false_path]
+} else {
+  set cut {}
+}
+if {[llength $cut] && [llength $chain_links]} {
+  {*}$cut -to $chain_links
+}
+if {[llength $cut] && [llength $lane_links]} {
+  {*}$cut -through $lane_links
 }
 
 # Asynchronous resets
