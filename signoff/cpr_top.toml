@@ -1,5 +1,5 @@
 # igil-CPR top
-include = "signoff/cpr_top.limits.toml"
+include = ["signoff/cpr_top.limits.toml", "signoff/cpr_top.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -44,10 +44,11 @@ modes = ["shift", "capture"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 40.0]
 
-# Hardened lane: views that the lane's flow writes from its placed database
+# Hardened lane: views that the lane's flow writes from its routed database
 [[macro]]
 name = "cpr_lane"
 lef = "build/cpr_lane/abstract/cpr_lane.lef"
+gds = "build/cpr_lane/final/cpr_lane.gds"
 lib = { slow = "build/cpr_lane/abstract/cpr_lane_SS.lib", typical = "build/cpr_lane/abstract/cpr_lane_TT.lib", fast = "build/cpr_lane/abstract/cpr_lane_FF.lib" }
 
 [[macro]]
@@ -64,6 +65,12 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, lockup latches and chains are added after synthesis, so the RTL ties scan_out low"
+
+# Lockup latches of the chains, placed by the layout's stitcher
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at every lane crossing and where a chain passes from ring to core flops"
 
 # Activity for power: the acquisition window of the workload run
 [power]

@@ -6,6 +6,7 @@ set die [$block getDieArea]
 set die_width [expr {[$die dx] / double($dbu)}]
 set die_height [expr {[$die dy] / double($dbu)}]
 set strip $::env(TOP_PORT_STRIP)
+set east_strip $::env(TOP_EAST_STRIP)
 set channel $::env(TOP_ROW_CHANNEL)
 
 # Hooks are sourced inside procedures, so procedures here share no variables
@@ -22,7 +23,7 @@ proc snap {value pitch {offset 0.0}} {
 set lane_master [[ord::get_db] findMaster cpr_lane]
 set lane_width [microns [$lane_master getWidth]]
 set lane_height [microns [$lane_master getHeight]]
-set spine [expr {$die_width - 2 * $strip - 2 * $lane_width}]
+set spine [expr {$die_width - $strip - $east_strip - 2 * $lane_width}]
 
 # Row and column origins
 # Row origins sit on the M6 track grid, so that the lanes' pins meet the

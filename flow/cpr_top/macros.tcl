@@ -38,6 +38,16 @@ dict for {lane place} $lane_places {
   puts [format "Macro placement: u_lane%d at (%.3f, %.3f) %s" $lane $x $y $orientation]
 }
 
+# Tell whether an M5 track lies within a span in microns
+proc top_m5_track_within {low high} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+  lassign [$grid getGridPatternX 0] origin count step
+  set first [expr {int(ceil(($low * $dbu - $origin) / double($step)))}]
+  expr {$origin + $first * $step <= $high * $dbu}
+}
+
 # Stack each lane's deskew macros in the spine beside its outputs
 # Lanes 0 and 2 use the west column with pins west, lanes 1 and 3 the east
 # column mirrored so that the pins face east.
@@ -53,9 +63,20 @@ dict for {lane macros} $regfiles {
   if {$lane % 2 == 0} {
     set x [snap [expr {$spine_west + $gap}] 0.054]
     set orientation R0
+    set pin_edge 0.0
   } else {
     set x [snap [expr {$spine_east - $gap - $width}] 0.054]
     set orientation MY
+    set pin_edge [expr {$width - 0.024}]
+  }
+
+  # Keep M5 tracks off the pins' edge
+  # The pins are 24 nm wide. Where an M5 track crossed them, the router
+  # reached them through vias whose M4 ends met the macro's M4 rails, and
+  # left some 1,700 markers along that column, so the column steps a site
+  # toward the spine until no M5 track lies over its pins.
+  while {[top_m5_track_within [expr {$x + $pin_edge}] [expr {$x + $pin_edge + 0.024}]]} {
+    set x [expr {$lane % 2 == 0 ? $x + 0.054 : $x - 0.054}]
   }
   foreach macro {0 1 2} {
     set inst [dict get $macros $macro]
@@ -64,6 +85,7 @@ dict for {lane macros} $regfiles {
     $inst setPlacementStatus FIRM
     puts [format "Macro placement: deskew %d.%d at (%.3f, %.3f) %s" $lane $macro $x $y $orientation]
   }
+
 }
 
 # Keep the last FEC stage beside the east edge

@@ -40,13 +40,14 @@ def main():
     args = parser.parse_args()
     settings = read_settings(args.settings)
     strip = float(settings["TOP_PORT_STRIP"])
+    east_strip = float(settings["TOP_EAST_STRIP"])
     spine = float(settings["TOP_SPINE"])
     channel = float(settings["TOP_ROW_CHANNEL"])
     margin = float(settings["TOP_CORE_MARGIN"])
 
     # Two lanes and the spine across, two rows and the channel up
     width, height = lane_size(args.lef)
-    die_width = round(2 * width + spine + 2 * strip, 3)
+    die_width = round(2 * width + spine + strip + east_strip, 3)
     die_height = round(2 * height + channel + 2 * strip, 3)
 
     # Core on whole sites and rows, a margin inside the die

@@ -78,8 +78,10 @@ foreach {west east edge_span row_bands} [list 0 1 $north_span $north_bands 2 3 $
 
 # FEC outputs on the east edge, each row's words beside its lanes
 # A quarter of each row's bits run through the channel between the rows,
-# where they can be buffered, and leave beside it.
-set channel_reach [span [expr {$channel_low - $channel}] [expr {$north_y + $channel}]]
+# where they can be buffered, and leave beside it. Within one channel's
+# height either side, they stood six pins a micron and left the router's
+# last markers there, so they spread over twice that.
+set channel_reach [span [expr {$channel_low - 2 * $channel}] [expr {$north_y + 2 * $channel}]]
 foreach {lanes edge_span} [list {0 1} $north_span {2 3} $south_span] {
   set names {}
   foreach lane $lanes {
@@ -103,7 +105,7 @@ puts "Pin regions: [llength $spine_pins] control pins on bottom:$spine_span"
 
 # Scan chains under the lanes that they pass through
 set west_span [span $strip $spine_west]
-set east_span [span $spine_east [expr {$die_width - $strip}]]
+set east_span [span $spine_east [expr {$die_width - $east_strip}]]
 foreach {lanes edge_span} [list {0 2} $west_span {1 3} $east_span] {
   set names {}
   foreach lane $lanes {

@@ -1,0 +1,44 @@
+# Top level clock tree, routing and finishing settings
+
+# Clock tree
+# Timing repair waits for the tree, then the port budgets are taken again from
+# the tree's mean arrival (see cts_post.tcl).
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/cts_post.tcl
+export TOP_CLOCK_WIRE_LAYER   = M5
+export TOP_SDC_PATH           = $(TOP_PROJECT_DIR)/constraints/cpr_top.sdc
+export HOLD_SLACK_MARGIN      = 5
+
+# Clock structure
+# A trunk of fixed buffers runs up the spine and along the row channel to the
+# four lane clock pins (clock_trunk.tcl). The tree builder makes the trees of
+# the top's own registers from a tap beside the port, of the ring node behind
+# its clock mux, and of TCK. A balance step then delays the tap, or the trunk,
+# until the top's registers and the lanes' meet in the mean at the slow
+# corner, counting the lanes' insertion from their view. Skew is bounded, or
+# the tree builder spends it on timing. The ring and TCK trees cross to the
+# core clock only through synchronizers and need not wait for it.
+export TOP_TRUNK_CELL     = BUFx16f_ASAP7_75t_L
+export TOP_TRUNK_STEP     = 60.0
+export TOP_CLOCK_TAP_NET  = clock_top
+export TOP_RING_CLOCK_NET = ring_clock
+export TOP_BALANCE_CELL   = BUFx4_ASAP7_75t_L
+export TOP_BALANCE_ROUNDS = 12
+export TOP_BALANCE_WINDOW = 8.0
+export CTS_ARGS = -clk_nets {clock_top ring_clock jtag_tck} -max_skew 25 -no_tree_balance \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# Routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finishing
+# The deskew macros have no layout in the kit, and the lanes' layout is
+# merged from their own run.
+export GDS_ALLOW_EMPTY        = fakeregfile.*
+export ADDITIONAL_GDS         = $(TOP_LANE_GDS)
+
+# Routed repair of the last misses
+export TOP_ECO_SETUP_MARGIN   = 3
+export TOP_ECO_HOLD_MARGIN    = 5

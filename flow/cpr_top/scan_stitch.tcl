@@ -1,0 +1,157 @@
+# Top scan chain stitching by location
+
+source [file join $::env(TOP_FLOW_DIR) .. cpr_lane scan_stitch.tcl]
+
+# Make a lockup latch at a point, clocked from a clock net
+proc top_lockup_latch {block name clock_net x y} {
+  set master [[ord::get_db] findMaster $::env(TOP_LOCKUP_CELL)]
+  set latch [odb::dbInst_create $block $master $name]
+  [$latch findITerm CLK] connect $clock_net
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  return $latch
+}
+
+# Put a latch between a net and a pin, and return the net it drives
+proc top_latch_into {block name clock_net data_net x y} {
+  set latch [top_lockup_latch $block $name $clock_net $x $y]
+  [$latch findITerm D] connect $data_net
+  set out [odb::dbNet_create $block "${name}_q"]
+  [$latch findITerm Q] connect $out
+  return $out
+}
+
+# Return the centre of a lane pin, moved out of the lane by a clearance
+proc top_beside_pin {lane pin_name clearance} {
+  set box [[$lane findITerm $pin_name] getBBox]
+  set lane_box [$lane getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$x - [$lane_box xMin] < [$lane_box xMax] - $x} {
+    set x [expr {[$lane_box xMin] - $clearance}]
+  } else {
+    set x [expr {[$lane_box xMax] + $clearance}]
+  }
+  return [list $x $y]
+}
+
+# Stitch 32 chains through the top and the lanes
+# Chain i runs from scan_in[i] through top segment i, a lockup latch beside
+# the lane, segment i mod 8 of lane i / 8, and a second lockup latch to
+# scan_out[i]. A segment that passes from ring flops to core flops gets a
+# latch there too, because the two trees are built apart.
+proc top_stitch_chains {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lane_chains $::env(TOP_LANE_CHAINS)
+  set lanes 4
+  set chains [expr {$lanes * $lane_chains}]
+  set core_net [[$block findBTerm core_clk] getNet]
+  set clearance [expr {round($::env(TOP_LOCKUP_CLEARANCE) * $dbu)}]
+
+  # Collect the scan flops with their centres and clock nets
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    set clock [[$inst findITerm CLK] getNet]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}] [expr {$clock eq $core_net ? 1 : 0}]]
+  }
+  set total [llength $flops]
+  if {$total < $chains} {
+    utl::error FLW 914 "only $total top scan flops for $chains chains"
+  }
+
+  # Cut the spine's height into equal shares of flops
+  # The southern shares feed the south lanes (chains 16 to 31) and the
+  # northern ones the north lanes (chains 0 to 15).
+  set flops [lsort -integer -index 2 $flops]
+  set half [expr {$chains / 2}]
+  set column [expr {round(3.0 * $dbu)}]
+  set lengths {}
+  set latches 0
+  for {set share 0} {$share < $chains} {incr share} {
+    set chain [expr {$share < $half ? $share + $half : $share - $half}]
+    set lane [$block findInst "u_lane[expr {$chain / $lane_chains}]"]
+    set lane_chain [expr {$chain % $lane_chains}]
+    set first [expr {$share * $total / $chains}]
+    set last [expr {($share + 1) * $total / $chains - 1}]
+    set segment [lrange $flops $first $last]
+
+    # Order the ring flops first, then the core flops, each in narrow columns
+    set keyed [lmap flop $segment {
+      lassign $flop inst x y core
+      set slot [expr {$x / $column}]
+      set rise [expr {$slot % 2 == 0 ? $y : -$y}]
+      list $core $slot $rise $inst
+    }]
+    set keyed [lsort -integer -index 2 $keyed]
+    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+
+    # Chain scan_in through the flops, with a latch where the clock changes
+    set net [lane_port_net $block "scan_in\[$chain\]"]
+    set clock ""
+    set previous ""
+    foreach entry $keyed {
+      set inst [lindex $entry 3]
+      set inst_clock [[$inst findITerm CLK] getNet]
+      if {$clock ne "" && $inst_clock ne $clock} {
+        set box [$previous getBBox]
+        set net [top_latch_into $block "scan_lockup_${chain}_clock" $clock $net [$box xMax] [$box yMin]]
+        incr latches
+      }
+      set pin [$inst findITerm SI]
+      if {[$pin getNet] ne "NULL"} {
+        $pin disconnect
+      }
+      $pin connect $net
+      set net [lane_output_net $block $inst]
+      set clock $inst_clock
+      set previous $inst
+    }
+
+    # Cross into the lane through a latch beside its scan input
+    set pin_name "scan_in\[$lane_chain\]"
+    lassign [top_beside_pin $lane $pin_name $clearance] x y
+    set net [top_latch_into $block "scan_lockup_${chain}_in" $clock $net $x $y]
+    set lane_pin [$lane findITerm $pin_name]
+    if {[$lane_pin getNet] ne "NULL"} {
+      $lane_pin disconnect
+    }
+    $lane_pin connect $net
+
+    # Leave the lane through a latch beside its scan output
+    set pin_name "scan_out\[$lane_chain\]"
+    set lane_pin [$lane findITerm $pin_name]
+    set net [$lane_pin getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_lane_${chain}_out"]
+      $lane_pin connect $net
+    }
+    lassign [top_beside_pin $lane $pin_name $clearance] x y
+    set net [top_latch_into $block "scan_lockup_${chain}_out" $core_net $net $x $y]
+    lane_drive_scan_output $block "scan_out\[$chain\]" $net
+    incr latches 2
+    lappend lengths [llength $keyed]
+  }
+
+  # Remove tie cells that no longer drive anything
+  foreach inst [$block getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    set used 0
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {$net ne "NULL" && [$pin isOutputSignal] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        set used 1
+      }
+    }
+    if {!$used} {
+      odb::dbInst_destroy $inst
+    }
+  }
+  puts "Stitched $chains top segments of [lsort -integer -unique $lengths] flops with $latches lockup latches"
+}
+
+top_stitch_chains
