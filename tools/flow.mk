@@ -60,7 +60,7 @@ CTS_KEY := $(call hash_text,$(PLACE_KEY) $(call hash_files,$(LANE_FLOW)/route.mk
 ROUTE_KEY := $(call hash_text,$(CTS_KEY) $(call hash_files,$(LANE_FLOW)/global_route_pre.tcl $(LANE_FLOW)/detail_route_pre.tcl))
 ECO_KEY := $(call hash_text,$(ROUTE_KEY) $(call hash_files,$(LANE_FLOW)/eco.tcl))
 FINISH_KEY := $(call hash_text,$(ECO_KEY) $(call hash_files,$(LANE_FLOW)/write_final.tcl))
-FINAL_REPORT_KEY := $(call hash_text,$(FINISH_KEY) $(call hash_files,$(LANE_FLOW)/report_timing.tcl $(LANE_FLOW)/record_run.py))
+FINAL_REPORT_KEY := $(call hash_text,$(FINISH_KEY) $(call hash_files,flow/routed_timing.tcl))
 ABSTRACT_KEY := $(call hash_text,$(FINISH_KEY) $(call hash_files,$(LANE_FLOW)/abstract_lef.tcl $(LANE_FLOW)/abstract_lib.tcl scripts/check_lane_views.py scripts/check_floorplan.py))
 
 # A stage runs again only when its key differs from that of its last run
@@ -176,15 +176,18 @@ $(call stage_stamp,finish): | $(call stage_stamp,eco)
 	echo $(FINISH_KEY) > $@
 
 # Routed timing of each mode at both corners, with the flow's parasitics
+# The static timer reads them as sign-off does, one corner a session.
+STA ?= sta
 $(call stage_stamp,final_report): | $(call stage_stamp,finish)
 	@echo "routed reports of cpr_lane, key $(FINAL_REPORT_KEY)"
 	mkdir -p $(LANE_BUILD)/timing
 	for corner in SS FF; do \
 	  for mode in func capture mbist shift; do \
-	    SIGNOFF_MODE=$$mode LANE_STAGE=6_final LANE_CORNER=$$corner RESULTS_DIR=$(ORFS_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	      LANE_SDC=$(abspath $(LANE_SDC)) LANE_SPEF=$(abspath $(LANE_FINAL))/cpr_lane.spef \
-	      REPORT_OUT=$(abspath $(LANE_BUILD)/timing/6_final.$$mode.$$corner.txt) \
-	      $(LAYPNR) -threads 1 -exit $(LANE_FLOW)/report_timing.tcl \
+	    SIGNOFF_MODE=$$mode ROUTED_CORNER=$$corner PLATFORM_DIR=$(PLATFORM_DIR) \
+	      ROUTED_MACRO_LIBS=$(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib ROUTED_TOP=cpr_lane \
+	      ROUTED_NETLIST=$(abspath $(LANE_FINAL))/cpr_lane.v ROUTED_SPEF=$(abspath $(LANE_FINAL))/cpr_lane.spef \
+	      ROUTED_SDC=$(abspath $(LANE_SDC)) REPORT_OUT=$(abspath $(LANE_BUILD)/timing/6_final.$$mode.$$corner.txt) \
+	      $(STA) -no_init -no_splash -exit flow/routed_timing.tcl \
 	      > $(LANE_BUILD)/timing/6_final.$$mode.$$corner.log 2>&1 & \
 	  done; \
 	done; \

@@ -1,0 +1,4 @@
+# Netlist of a placed database
+
+read_db $::env(EQUIV_ODB)
+write_verilog $::env(EQUIV_VERILOG)
