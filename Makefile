@@ -14,6 +14,9 @@ include tools/netsim.mk
 include tools/shift.mk
 include tools/flat.mk
 
+# Equivalence of the layout's netlists with the RTL
+include tools/equiv.mk
+
 .PHONY: help
 help:
 	@echo "Lane targets:"
@@ -34,9 +37,35 @@ help:
 	@echo "  scan-chains      trace all 32 chains on the final netlists, balance and lockup latches"
 	@echo "  shift-sim        shift a stream through every chain of the final netlist"
 	@echo "  flat-timing      the top with the lanes' netlists and parasitics, every mode at SS and FF"
+	@echo "  equiv-lane, equiv-top  the final netlists proved equal to the RTL"
 	@echo "Other targets:"
 	@echo "  images           pictures of the placed lane and top in doc/images"
 	@echo "  ci               the continuous integration checks"
+	@echo "  signoff          both levels to GDS, the sign-off command on each, and the project's scripts"
+
+# Sign-off of both levels from a clean checkout
+# Builds each level to GDS, runs the sign-off command on the lane and then on
+# the top, one whole run at a time, and then the project's own scripts on the
+# final netlists. Its failures are the next work.
+.PHONY: signoff signoff-lane signoff-top signoff-scripts
+signoff: signoff-lane signoff-top signoff-scripts
+	@echo "signoff: both levels and the project's scripts ran; see build/signoff/*/report.json"
+
+signoff-lane:
+	$(MAKE) check-routed-lane abstract-lane
+	signoff run signoff/cpr_lane.toml
+
+signoff-top: signoff-lane
+	$(MAKE) check-routed-top
+	signoff run signoff/cpr_top.toml
+
+signoff-scripts: signoff-top
+	$(MAKE) equiv-lane equiv-top
+	$(MAKE) scan-chains
+	$(MAKE) shift-sim
+	$(MAKE) four-state
+	$(MAKE) mbist-tap-sim
+	$(MAKE) flat-timing
 
 # Pictures of both placed levels
 .PHONY: images

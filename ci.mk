@@ -2,8 +2,8 @@
 
 CI_OUT := build/signoff
 
-.PHONY: ci ci-model ci-lane-function ci-lane-flow ci-floorplan ci-top-function ci-top-flow
-ci: ci-model ci-lane-function ci-lane-flow ci-floorplan ci-top-function ci-top-flow
+.PHONY: ci ci-model ci-lane-function ci-lane-flow ci-floorplan ci-top-function ci-top-flow ci-equiv ci-netlist
+ci: ci-model ci-lane-function ci-lane-flow ci-floorplan ci-top-function ci-top-flow ci-equiv ci-netlist
 	@echo "ci: every step passed"
 
 # Check the reference model and the cases it wrote
@@ -14,21 +14,37 @@ ci-model:
 ci-lane-function:
 	signoff run signoff/cpr_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-lane-function
 
-# Take the lane through placement, judge its constraints and taps, write its views
+# Take the lane to GDS, judge its placed constraints and taps and its routed
+# slack and markers, and write its views
 ci-lane-flow:
 	$(MAKE) place-lane
 	$(MAKE) early-lane
+	$(MAKE) check-routed-lane
 	$(MAKE) abstract-lane
 
-# Hold the placed lane to the floorplan and scan targets
-ci-floorplan: ci-lane-flow
+# Hold both placed levels to the floorplan and scan targets
+ci-floorplan: ci-lane-flow ci-top-flow
 	$(MAKE) check-floorplan
+	$(MAKE) check-top-floorplan
 
 # Run the lock, design, bench, coverage and mutant checks of the top, which reads the lane's views
 ci-top-function: ci-lane-flow
 	signoff run signoff/cpr_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci-top-function
 
-# Take the top through placement against the lane's views and judge it
+# Take the top to GDS against the lane's views and judge it
 ci-top-flow: ci-lane-flow
 	$(MAKE) top
 	$(MAKE) early-top
+	$(MAKE) check-routed-top
+
+# Prove the flow's last netlists of both levels equal to the RTL
+ci-equiv: ci-top-flow
+	$(MAKE) equiv-lane
+	$(MAKE) equiv-top
+
+# Trace and shift the chains, and run the four-state and MBIST runs, on the final netlists
+ci-netlist: ci-top-flow
+	$(MAKE) scan-chains
+	$(MAKE) shift-sim
+	$(MAKE) four-state
+	$(MAKE) mbist-tap-sim

@@ -80,17 +80,3 @@ if {$lane_mode eq "flow"} {
   # shift mode times its setup.
   set_false_path -setup -from [get_ports scan_en]
 }
-
-# Chain ends outside shift
-# scan_in reaches only the first scan flop's SI and scan_out only the last
-# flop of its chain, as the chain trace shows, and every mode but shift
-# holds scan_en at 0, where a scan flop takes D. The flow keeps their hold.
-set chain_ins [get_ports -quiet scan_in*]
-set chain_outs [get_ports -quiet scan_out*]
-if {$lane_mode eq "flow"} {
-  set_false_path -setup -from $chain_ins
-  set_false_path -setup -to $chain_outs
-} elseif {$lane_mode ne "shift"} {
-  set_false_path -from $chain_ins
-  set_false_path -to $chain_outs
-}

@@ -210,44 +210,29 @@ if {$top_mode eq "flow"} {
   # The flow still repairs hold on the chains and on scan_en.
   set_false_path -setup -from [get_ports {scan_in* scan_en}]
   set_false_path -setup -to $scan_outputs
-} elseif {$top_mode ne "shift"} {
-  # Cut the chain ends outside shift, once the chains are stitched
-  # Only shift moves data between scan_in, the chains and scan_out. Until
-  # the layout stitches the chains, scan_in drives nothing and scan_out is
-  # tied low, so there is nothing to cut.
-  set chain_heads [get_pins -quiet -of_objects [get_nets -quiet scan_in*] -filter "direction == input"]
-  if {[llength $chain_heads]} {
-    set_false_path -from [get_ports scan_in*]
-    set_false_path -to $scan_outputs
-  }
 }
 
-# Chain links outside shift
+# Chains outside shift
 # Every mode but shift holds scan_en at 0, so each scan flop takes D and no
-# value on a chain link is sampled. A lockup latch launches on the falling
-# edge into the lane's segment, which no core period could hold, and the
-# links of the top's segments cross the die. They are timed in shift, and
-# the flow repairs only their hold.
-# Timed flat, a lane's scan inputs are pins of a hierarchical instance,
-# where no path ends, so the paths are cut through them.
-set chain_links [concat [get_pins -quiet */SI] [get_pins -quiet scan_lockup_*/D]]
+# value on a chain is sampled. The chains' ports, links and lockup latches
+# are therefore timed at the shift period there too, as fourteen core
+# periods, with hold at the launching edge. A lockup latch launches on the
+# falling edge into a lane's segment, which no single core period could
+# hold. Timed flat, a lane's scan inputs are pins of a hierarchical
+# instance, where no path ends, so those paths are taken through them.
+set chain_links [concat [get_pins -quiet */SI] [get_pins -quiet scan_lockup_*/D] $scan_outputs]
 set lane_links [get_pins -quiet {u_lane*/scan_in*}]
 if {!$lanes_flat} {
   set chain_links [concat $chain_links $lane_links]
   set lane_links {}
 }
-if {$top_mode eq "flow"} {
-  set cut [list set_false_path -setup]
-} elseif {$top_mode ne "shift"} {
-  set cut [list set_false_path]
-} else {
-  set cut {}
-}
-if {[llength $cut] && [llength $chain_links]} {
-  {*}$cut -to $chain_links
-}
-if {[llength $cut] && [llength $lane_links]} {
-  {*}$cut -through $lane_links
+if {$top_mode ne "shift"} {
+  set_multicycle_path -setup 14 -to $chain_links
+  set_multicycle_path -hold 13 -to $chain_links
+  if {[llength $lane_links]} {
+    set_multicycle_path -setup 14 -through $lane_links
+    set_multicycle_path -hold 13 -through $lane_links
+  }
 }
 
 # Asynchronous resets

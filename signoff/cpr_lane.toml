@@ -68,3 +68,12 @@ load_ff = 50.0
 workload = "test=workload,lane_figure"
 from_ns = "acquisition_from_ns"
 to_ns = "acquisition_to_ns"
+
+# CORDIC angle registers whose next state rests on reachable values
+# Synthesis carries the constant bits of the early-angle table into the later
+# stages, which holds for every state that the table can load but not from
+# any start state, where the comparison with the RTL begins. The equivalence
+# check of the layout's netlist against the RTL proves them.
+[[retimed]]
+registers = ["u_carrier.u_freq_estimator.u_angle.*", "u_carrier.u_phase_estimator.u_angle.*"]
+reason = "synthesis propagates the early-angle table's constant bits into later CORDIC stages"

@@ -1,4 +1,4 @@
-# Mode timing of a stage at one corner
+# Mode timing of a placed stage at one corner
 
 # Read the corner and the stage
 set corner SS
@@ -13,18 +13,10 @@ foreach vt {RVT LVT SLVT} {
 read_liberty $::env(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 read_db $::env(RESULTS_DIR)/$::env(LANE_STAGE).odb
 
-# Placed stages have ideal clocks and estimated wires, routed ones their tree
-# and extracted parasitics
-if {[info exists ::env(LANE_SPEF)]} {
-  set ::clock_tree_built 1
-  read_sdc $::env(LANE_SDC)
-  set_propagated_clock [all_clocks]
-  read_spef $::env(LANE_SPEF)
-} else {
-  read_sdc $::env(LANE_SDC)
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
-}
+# Constrain the mode and estimate the wires
+read_sdc $::env(LANE_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
 
 # Write the figures, then the worst paths
 set report [open $::env(REPORT_OUT) w]

@@ -15,8 +15,11 @@ export LANE_SDC_PATH          = $(PROJECT_DIR)/constraints/cpr_lane.sdc
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 
 # Repair margins after the tree
-# Flat timing reads hold inside a lane a few ps worse than the lane alone.
-export HOLD_SLACK_MARGIN      = 10
+# Each hold buffer on an input costs about three times as much at SS as it
+# gives at FF. At 10 ps of margin the inputs took two each and missed setup
+# by 11.5 ps at SS, so the margin is the few ps by which flat timing reads
+# hold inside a lane worse than the lane alone.
+export HOLD_SLACK_MARGIN      = 3
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100
 
@@ -32,4 +35,3 @@ export PRE_DETAIL_ROUTE_TCL   = $(LANE_FLOW_DIR)/detail_route_pre.tcl
 
 # Routed repair of the last misses
 export LANE_ECO_SETUP_MARGIN  = 3
-export LANE_ECO_HOLD_MARGIN   = 8

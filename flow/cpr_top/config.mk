@@ -26,7 +26,6 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(TOP_REGFILE_LIB) $(TOP_LANE_VIEW
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(TOP_REGFILE_LIB) $(TOP_LANE_VIEWS)/cpr_lane_FF.lib
 export ADDITIONAL_LEFS = $(TOP_REGFILE_LEF) $(TOP_LANE_VIEWS)/cpr_lane.lef
 export ADDITIONAL_LIBS = $(TOP_REGFILE_LIB) $(TOP_LANE_VIEWS)/cpr_lane_SS.lib
-export TOP_LANE_GDS ?= $(TOP_PROJECT_DIR)/build/cpr_lane/final/cpr_lane.gds
 
 # Routing
 # M8 and M9 carry power only.

@@ -10,15 +10,30 @@ source $::env(TOP_SDC_PATH)
 set_propagated_clock [all_clocks]
 set rules [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 extract_parasitics {*}$rules
-puts "ECO: before, setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps"
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "ECO: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
 # Repair the last misses on extracted parasitics, and route the changes
 repair_routed_timing -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -hold_margin $::env(TOP_ECO_HOLD_MARGIN) \
   -extract_args $rules
 set markers [finish_route]
 extract_parasitics {*}$rules
-puts "ECO: after, setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps, hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps, $markers router markers"
+set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "ECO: after, setup %.1f ps, hold %.1f ps, %d router markers" $setup_after $hold_after $markers]
+
+# Keep the routed database unless the repair gained
+# Once routed again, a repair that the tool took back can still end worse,
+# so the worse of setup and hold must not fall.
+if {min($setup_after, $hold_after) < min($setup_before, $hold_before)} {
+  puts "ECO: the repair lost slack, so the routed database stands"
+  file copy -force $::env(RESULTS_DIR)/5_2_route_routed.odb $::env(RESULTS_DIR)/5_2_route.odb
+  set markers [llength [regexp -all -inline -line {^violation type:} \
+    [read [open $::env(REPORTS_DIR)/5_route_drc.rpt]]]]
+} else {
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+}
 set report [open $::env(REPORTS_DIR)/5_2_eco_markers.txt w]
 puts $report "markers $markers"
 close $report
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

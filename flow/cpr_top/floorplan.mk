@@ -6,7 +6,9 @@
 export TOP_PORT_STRIP   = 8.0
 # The east strip holds the last FEC stage and its port buffers, two cells a
 # bit, which spilled into the channel's mouth at 8 um and overflowed there.
-export TOP_EAST_STRIP   = 16.0
+# At 16 um the router still left about 150 markers where the channel's
+# wires turn into the strip.
+export TOP_EAST_STRIP   = 24.0
 # The spine holds two columns of deskew macros, 8.4 um wide, with their
 # pins facing the lanes, and the top's logic between them.
 export TOP_SPINE        = 68.0

@@ -30,13 +30,16 @@ export CTS_ARGS = -clk_nets {clock_top ring_clock jtag_tck} -max_skew 25 -no_tre
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # Routing
+export POST_DETAIL_ROUTE_TCL  = $(TOP_FLOW_DIR)/detail_route_post.tcl
+export TOP_ROUTE_CALLS        = 2
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Finishing
-# The deskew macros have no layout in the kit, and the lanes' layout is
-# merged from their own run.
-export GDS_ALLOW_EMPTY        = fakeregfile.*
+export PRE_FINAL_REPORT_TCL   = $(TOP_FLOW_DIR)/final_report_pre.tcl
+# The deskew macros and the lanes' frame macros have no layout in the kit,
+# and the lanes' layout is merged from their own run.
+export GDS_ALLOW_EMPTY        = fakeregfile.* fakeram.*
 export ADDITIONAL_GDS         = $(TOP_LANE_GDS)
 
 # Routed repair of the last misses

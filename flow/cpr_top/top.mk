@@ -56,8 +56,10 @@ TOP_LANE_VIEW_FILES = $(TOP_LANE_VIEWS)/cpr_lane.lef $(TOP_LANE_VIEWS)/cpr_lane_
 TOP_FLOORPLAN_INPUTS := $(TOP_SDC) $(TOP_FLOW_DIR)/config.mk $(TOP_FLOW_DIR)/floorplan.mk \
   $(addprefix $(TOP_FLOW_DIR)/,outline.py dont_use.tcl geometry.tcl macros.tcl pins.tcl routing.tcl tapcell.tcl pdn.tcl scan_swap.tcl)
 TOP_PLACE_INPUTS := $(addprefix $(TOP_FLOW_DIR)/,place.mk dont_use.tcl scan_stitch.tcl detail_place_pre.tcl) $(TOP_PROJECT_DIR)/flow/cpr_lane/scan_stitch.tcl
-TOP_CTS_INPUTS := $(addprefix $(TOP_FLOW_DIR)/,route.mk cts_pre.tcl cts_post.tcl clock_trunk.tcl clock_balance.tcl)
-TOP_FINISH_INPUTS := $(TOP_FLOW_DIR)/write_final.tcl $(TOP_LANE_GDS)
+TOP_CTS_INPUTS := $(addprefix $(TOP_FLOW_DIR)/,route.mk cts_pre.tcl cts_post.tcl clock_trunk.tcl clock_balance.tcl detail_route_post.tcl)
+TOP_LANE_GDS ?= $(TOP_PROJECT_DIR)/build/cpr_lane/final/cpr_lane.gds
+export TOP_LANE_GDS
+TOP_FINISH_INPUTS := $(TOP_FLOW_DIR)/write_final.tcl $(TOP_FLOW_DIR)/final_report_pre.tcl $(TOP_LANE_GDS)
 
 TOP_SYNTH_KEY := $(call top_hash_text,$(call top_hash_files,$(TOP_RTL) $(TOP_SDC) $(TOP_PROJECT_DIR)/tools/top_synth.tcl $(TOP_LANE_VIEW_FILES)) $(TOP_THREADS) $(TOP_SYNTH_EFFORT))
 TOP_FLOORPLAN_KEY := $(call top_hash_text,$(TOP_SYNTH_KEY) $(call top_hash_files,$(TOP_FLOORPLAN_INPUTS)) $(TOP_THREADS))
@@ -159,14 +161,16 @@ $(call top_stamp,finish): | $(call top_stamp,eco)
 	echo $(TOP_FINISH_KEY) > $@
 
 # Routed timing of every mode at both corners, with the flow's parasitics
+# The static timer reads them as sign-off does, one corner a session.
 report-top: $(call top_stamp,finish)
 	@mkdir -p $(TOP_BUILD_DIR)/timing
 	cd $(TOP_PROJECT_DIR) && for corner in SS FF; do \
 	  for mode in $(TOP_MODES); do \
-	    SIGNOFF_MODE=$$mode TOP_CORNER=$$corner TOP_ODB=$(TOP_RESULTS)/6_final.odb TOP_SDC=$(TOP_SDC) \
-	      TOP_SPEF=$(TOP_FINAL)/cpr_top.spef TOP_LANE_VIEWS=$(TOP_LANE_VIEWS) PLATFORM_DIR=$(TOP_PLATFORM_DIR) \
+	    SIGNOFF_MODE=$$mode ROUTED_CORNER=$$corner PLATFORM_DIR=$(TOP_PLATFORM_DIR) ROUTED_TOP=cpr_top \
+	      ROUTED_MACRO_LIBS="$(TOP_PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(TOP_LANE_VIEWS)/cpr_lane_@CORNER@.lib" \
+	      ROUTED_NETLIST=$(TOP_FINAL)/cpr_top.v ROUTED_SPEF=$(TOP_FINAL)/cpr_top.spef ROUTED_SDC=$(TOP_SDC) \
 	      REPORT_OUT=$(TOP_BUILD_DIR)/timing/6_final.$$mode.$$corner.txt \
-	      $(TOP_PNR_EXE) -no_init -no_splash -threads 1 -exit $(TOP_FLOW_DIR)/report_routed.tcl \
+	      sta -no_init -no_splash -exit flow/routed_timing.tcl \
 	      > $(TOP_BUILD_DIR)/timing/6_final.$$mode.$$corner.log 2>&1 & \
 	  done; \
 	done; \
