@@ -246,15 +246,15 @@ check-floorplan: place-lane
 	  --config $(LANE_FLOW)/place.mk --config $(LANE_FLOW)/config.mk --config $(LANE_FLOW)/check.mk \
 	  --platform $(PLATFORM_DIR) --netlist $(LANE_BUILD)/synth/cpr_lane.v
 
-# Picture of the placed lane, drawn by the open tools
+# Picture of the routed lane, drawn by the open tools
 # The renderer writes full colour, and cells at this scale make noise that
 # compresses badly, so the picture is rewritten with a small palette.
-LANE_PICTURE := doc/images/cpr_lane_placed.png
+LANE_PICTURE := doc/images/cpr_lane.png
 LANE_PICTURE_WIDTH ?= 1200
 
-picture-lane: place-lane
+picture-lane: $(call stage_stamp,finish)
 	mkdir -p $(dir $(LANE_PICTURE)) $(LANE_BUILD)/picture
-	PLATFORM_DIR=$(PLATFORM_DIR) LANE_DEF=$(abspath $(LANE_PLACED_DEF)) PICTURE_WIDTH=$(LANE_PICTURE_WIDTH) \
+	PLATFORM_DIR=$(PLATFORM_DIR) LANE_DEF=$(abspath $(LANE_FINAL))/cpr_lane.def PICTURE_WIDTH=$(LANE_PICTURE_WIDTH) \
 	  PICTURE_OUT=$(abspath $(LANE_PICTURE)) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui $(LANE_FLOW)/picture.tcl < /dev/null > $(LANE_BUILD)/picture/picture.log 2>&1 \
 	  || (tail -20 $(LANE_BUILD)/picture/picture.log; exit 1)
