@@ -401,6 +401,17 @@ Setup uncertainty on ``core_clk`` is 21 ps and hold uncertainty 8 ps. In
 so the ring node is pipelined for the core period. The TAP stays on
 ``jtag_tck`` and off the scan chains.
 
+The lane's tree starts at its clock pin in the middle of its south edge and
+is built by the layout tool in LVT clock buffers. At the top a trunk of
+fixed buffers runs from the clock port up the spine to the middle of the row
+channel, then west and east along the channel to a buffer between each pair
+of lane clock pins, so that all four lanes see the same wire and cells. The
+top's own registers, latches and deskew macros hang from a tap beside the
+port, on a tree that the layout tool builds. A balance step then delays the
+tap, or the trunk, one buffer at a time until the mean clock arrival at the
+top's registers and at the lanes' registers (the lane pin plus the lane's
+insertion from its timing view) lie within one buffer's delay at SS.
+
 Every crossing is a two-flop synchronizer (``cpr_sync``), a four-phase
 handshake whose data is held stable while it is sampled, or a level that is
 static while it is read. Each is bounded by set_max_delay of one core period.
@@ -501,14 +512,17 @@ carrier recovery alone is about 73,000 cells, because its 112 full-rate
 multipliers and their pipeline registers are far larger than the plan
 assumed, although its cells are smaller than the plan's average. Two
 columns come nearest the estimate, so ``COLUMNS`` is 2, and a lane acquires
-within 8 frames. The lane is 18% over the estimate in cells at 2 columns.
+within 8 frames. Synthesis keeps every register under its own name, equal
+and constant ones too, so that sign-off can compare the netlist with the
+RTL register by register, and the lane comes to 90,449 cells at 2 columns,
+22% over the estimate.
 
 With six ``fakeram_256x64`` of 16.72 x 42.0 um (4,213 um2) and 58%
 utilization, the lane at 2 columns needs (12,547 + 4,213) / 0.58 = 28,900
 um2. The height stays 136 um for any ``COLUMNS``, because the top's wires
-that cross the lane do not shrink with it, so the lane is about 214 x 136
-um, close to the plan's 204 x 136 um at 3:2. The flow computes the width
-from the synthesized area, and the README gives the outline of each run.
+that cross the lane do not shrink with it, so the lane is about 221 x 136
+um, near the plan's 204 x 136 um at 3:2. The flow computes the width from
+the synthesized area, and the README gives the outline of each run.
 
 .. list-table::
    :header-rows: 1
@@ -517,20 +531,20 @@ from the synthesized area, and the README gives the outline of each run.
      - width x height
      - contents
    * - lane
-     - about 214 x 136 um
+     - about 221 x 136 um
      - one ``cpr_lane`` at 2 columns
    * - spine
-     - 52 x 284 um
-     - the top's logic and the 12 deskew macros
+     - 68 x 284 um
+     - the top's logic and the 12 deskew macros, each column 12 um from its lanes
    * - channel between the rows
      - 12 um
      - the clock trunk to the four lane clock pins, part of ``fec_data``
    * - port strips
-     - 8 um at the west, east and south edges
-     - port buffers
+     - 8 um at the west and south edges, 24 um at the east edge
+     - port buffers, and in the east strip the last stage of ``fec_output``
    * - die
-     - about 496 x 300 um
-     - 2 x 214 + 52 + 2 x 8 wide, 2 x 136 + 12 + 2 x 8 high
+     - about 541 x 300 um
+     - 2 x 221 + 68 + 8 + 24 wide, 2 x 136 + 12 + 2 x 8 high
 
 Inside a lane the estimators and the derotator fill the west half, the
 correlator columns the centre, and the two banks lie along the north and
@@ -541,9 +555,19 @@ output registers lie between the banks at the east edge.
 
 In the spine the deskew macros of lanes 0 and 2 stand in a column on its
 west side (R0, pins west) and those of lanes 1 and 3 on its east side (MY,
-pins east), each next to where its lane's outputs arrive. The MBIST
-controller, TAP, ring node and reset logic sit at the south end, next to
-their pins.
+pins east), each next to where its lane's outputs arrive. Their pins are
+24 nm squares every third M4 track, and a column stands where no M5 track
+crosses its pins, because the router could not reach pins under an M5
+track without breaking the spacing to the macro's M4 rails. Each column
+keeps 12 um to its lanes, for its pins and for every wire into the lanes'
+near edge. The MBIST controller, TAP, ring node and reset logic sit at the
+south end, next to their pins.
+
+The east strip is 24 um wide. It holds the last stage of ``fec_output`` and
+each FEC port's inverter and buffer, which join that stage's placement
+group. At 8 um they spilled into the mouth of the row channel, and at 16 um
+the router still left markers where the channel's wires turn into the
+strip.
 
 Lanes route M1 to M6 and the top routes to M7. M8 and M9 carry power only.
 M6 has 2,125 tracks over the lane's 136 um. A lane keeps one third of them
@@ -587,7 +611,10 @@ Power
 -----
 
 The lane's grid is M1 and M2 rails with M5 and M6 straps, and its supply
-pins are the M6 straps outside the reserved bands. The top adds M7 straps to
+pins are the M6 straps outside the reserved bands. Across the bands only
+the M5 straps carry the current, so they are 0.216 um wide at a 3.6 um
+pitch; at the platform's 0.12 um and 5.4 um the lane dropped 1.38%, most
+in the bands. The top adds M7 straps to
 reach them, and M8 and M9 meshes under 50 um bumps that alternate VDD and
 VSS over the whole outline. IR analysis feeds each net at its own bumps, as
 points under each bump's footprint on M9.
@@ -603,14 +630,22 @@ Test
 
 There are 32 scan chains. Chain i runs from ``scan_in[i]`` through a top
 segment, a lockup latch, segment i mod 8 of lane i / 8, and a second lockup
-latch to ``scan_out[i]``. Both latches of a chain are in the top, beside the
-lane's scan pins, so the lane's segments are plain flops and the lane's
-shift budget needs no falling-edge allowance. A lockup latch also stands
+latch to ``scan_out[i]``. Both latches of a chain are in the top, so the
+lane's segments are plain flops and the lane's shift budget needs no
+falling-edge allowance. The first stands beside the lane's scan input. The
+second stands beside the chain's ``scan_out`` port, because it opens on the
+falling edge, and beside the lane it would leave half the shift period for
+the wire to the south edge, where the port's budget takes 45% of it. A lockup latch also stands
 wherever a top segment passes between clock trees, such as from ring flops
 to core flops in ``scan_mode``. Chains are stitched by location after global
 placement. The lane's eight segments are equal within one flop, and so are
 the top's 32, so the longest chain is within 2% of the shortest. Clock gates
-are ``ICGx*`` with their test enable on ``scan_en``. Capture is
-launch-on-capture at the core clock with ``scan_en`` low. The TAP's flops,
+are ``ICGx*`` with their test enable on ``scan_en``; at 2 columns the lane
+has none. ``scan_en`` reaches every scan flop through a buffer tree that the
+layout builds at each level. Capture is launch-on-capture at the core clock
+with ``scan_en`` low. Every mode but ``shift`` holds ``scan_en`` at 0, so no
+value on a chain is sampled there, and the chains' links, lockup latches
+and ports are held to 14 core periods, the shift period, by a maximum delay.
+The shift bench asserts that ``scan_en`` is never high at a faster clock. The TAP's flops,
 which have an asynchronous clear, and the reset synchronizers stay off the
 chains.

@@ -41,3 +41,17 @@ lane-08,203606e5e93b4af2,3_place,5.7,0.0,-6.9,,0,14162.4
 lane-09,9e678b8fd45aa9d2,3_3_place_gp,-56.7,-7726.1,-6.9,0.0961,,
 lane-09,9e678b8fd45aa9d2,3_place,1.8,0.0,-6.8,,0,14039.8
 top-04,353bae6b58ca7008,3_6_place_repair_timing,101.1,0.0,3.2,0.0972,,121393
+lane-10,70a56ef40e4b77a8,3_3_place_gp,-56.7,-7726.1,-6.9,0.0961,,
+lane-10,70a56ef40e4b77a8,3_place,1.8,0.0,-6.8,,0,14039.8
+lane-10,8a9c404830840cae,3_3_place_gp,-56.7,-7570.4,-6.9,0.0961,,
+lane-10,8a9c404830840cae,3_place,11.8,0.0,-7.0,,0,14034.3
+lane-11,5bff7e1a5c8a8b0a,3_3_place_gp,-179.2,-18770.0,-6.9,0.0963,,
+lane-11,5bff7e1a5c8a8b0a,3_place,-0.6,-1.1,-6.8,,0,14736.1
+lane-12,9e341b1a2cfc07cb,3_3_place_gp,-179.2,-18770.0,-6.9,0.0963,,
+lane-12,9e341b1a2cfc07cb,3_place,-2.4,-2.4,-6.8,,0,14777.0
+lane-13,5bff7e1a5c8a8b0a,3_3_place_gp,-179.2,-18770.0,-6.9,0.0963,,
+lane-13,5bff7e1a5c8a8b0a,3_place,-0.6,-1.1,-6.8,,0,14736.1
+lane-10,8a9c404830840cae,6_final,-2.5,-12.9,5.7,,1,14570.9
+lane-11,5bff7e1a5c8a8b0a,6_final,-14.6,,8.5,,1,
+lane-12,9e341b1a2cfc07cb,6_final,-36.5,,1.1,,1,
+lane-13,5bff7e1a5c8a8b0a,6_final,4.2,0.0,4.6,,1,15265.7

@@ -21,6 +21,19 @@ module scan_shift_tb;
   // Core clock at the shift rate
   always #(HalfPeriodNs) core_clk = ~core_clk;
 
+  // Check that the chains shift no faster than fourteen core periods
+  // Outside shift the constraints time every chain link as a 14-cycle path,
+  // which holds only while scan_en is high at this rate or slower.
+  localparam real CorePeriodNs = 0.709;
+  realtime last_shift_edge = 0.0;
+  always @(posedge core_clk) begin
+    if (scan_en && last_shift_edge > 0.0) begin
+      assert ($realtime - last_shift_edge >= 14 * CorePeriodNs)
+        else $error("scan shift: scan_en high with a clock period of %0.3f ns", $realtime - last_shift_edge);
+    end
+    last_shift_edge = scan_en ? $realtime : 0.0;
+  end
+
 `ifdef SCAN_DESIGN_CPR_LANE
   // Lane alone, every other input held low
   cpr_lane dut (

@@ -1,4 +1,4 @@
-# Placed lane picture
+# Lane picture
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
