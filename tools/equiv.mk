@@ -143,6 +143,13 @@ $(EQUIV_TOP)/in/ref.v: $(TOP_RTL) rtl/lane/cpr_lane.sv $(EQUIV_TOP)/settings.txt
 	  --findings $(@D)/findings.txt -o $@ $(TOP_RTL) rtl/lane/cpr_lane.sv > $(@D)/ref.log 2>&1 \
 	  || (tail -20 $(@D)/ref.log; exit 1)
 
+# Copy the stages with the lane's box, as the designs read it
+# Each stage file is read alone, and one that instantiates the lanes without
+# defining them leaves the search with no stages to follow.
+$(EQUIV_TOP)/in/stages/hints.lec: $(EQUIV_TOP)/synth/stages/hints.lec $(EQUIV_TOP)/in/ref.v tools/equiv_stage_boxes.py
+	$(PYTHON) tools/equiv_stage_boxes.py $(EQUIV_TOP)/synth/stages $(EQUIV_TOP)/in/ref.v.boxes $(EQUIV_TOP)/in/stages
+	@touch $@
+
 # Check a copy of the netlist without its scan outputs, with the lanes'
 # scan inputs tied as in the RTL
 define equiv_top_check
@@ -151,9 +158,10 @@ $(PYTHON) tools/equiv_netlist.py $(1) $(EQUIV_TOP)/in/$(2).v --top cpr_top --rem
   --boxes $(EQUIV_TOP)/in/ref.v.boxes --tie-pin cpr_lane.scan_in
 $(call equiv_job,tools/equiv_top.job,in/$(2).v,out_$(2),$(call equiv_liberty_list,$(EQUIV_TOP_MACRO_LIB)),$(EQUIV_WALL)) > $(EQUIV_TOP)/$(2).job
 $(EQUIV_RUN) $(EQUIV_TOP) $(2).job out_$(2) equiv-top $(EQUIV_WALL) $(3)
+@grep -m1 "ladder left out" $(EQUIV_TOP)/out_$(2)/stdout.txt | cut -c1-200 | sed 's/^/equiv-top: note, stages unread: /'
 endef
 
-equiv-top: $(EQUIV_TOP)/synth/stages/hints.lec $(EQUIV_TOP)/in/ref.v
+equiv-top: $(EQUIV_TOP)/in/stages/hints.lec $(EQUIV_TOP)/in/ref.v
 	$(call equiv_top_check,$(EQUIV_TOP_NETLIST),net,)
 
 # Show that each check fails on a netlist with one gate changed
@@ -166,7 +174,7 @@ equiv-lane-bad: $(EQUIV_LANE)/synth/stages/hints.lec $(EQUIV_LANE)/in/ref.v
 	$(PYTHON) tools/equiv_bad_copy.py $(EQUIV_LANE_NETLIST) $(EQUIV_ROOT)/bad/cpr_lane.v --port $(EQUIV_LANE_BAD_PORT)
 	$(call equiv_lane_check,$(EQUIV_ROOT)/bad/cpr_lane.v,bad,--expect-fail)
 
-equiv-top-bad: $(EQUIV_TOP)/synth/stages/hints.lec $(EQUIV_TOP)/in/ref.v
+equiv-top-bad: $(EQUIV_TOP)/in/stages/hints.lec $(EQUIV_TOP)/in/ref.v
 	@mkdir -p $(EQUIV_ROOT)/bad
 	$(PYTHON) tools/equiv_bad_copy.py $(EQUIV_TOP_NETLIST) $(EQUIV_ROOT)/bad/cpr_top.v --port $(EQUIV_TOP_BAD_PORT)
 	$(call equiv_top_check,$(EQUIV_ROOT)/bad/cpr_top.v,bad,--expect-fail)
