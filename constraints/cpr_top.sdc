@@ -214,11 +214,14 @@ if {$top_mode eq "flow"} {
 
 # Chains outside shift
 # Every mode but shift holds scan_en at 0, so each scan flop takes D and no
-# value on a chain is sampled. The chains' ports, links and lockup latches
-# are therefore timed at the shift period there too, as fourteen core
-# periods, with hold at the launching edge. A lockup latch launches on the
-# falling edge into a lane's segment, which no single core period could
-# hold. Timed flat, a lane's scan inputs are pins of a hierarchical
+# value on a chain is sampled. A lockup latch launches on the falling edge
+# into a lane's segment, which no single core period could hold, and where a
+# chain passes between the ring and core clocks its link would count as a
+# crossing. Sign-off's modes therefore drop the checks of the scan flops' SI
+# pins, of the lockup latches' D pins and of the lanes' scan inputs, and hold
+# the scan outputs to the shift period. The layout flow instead bounds every
+# link by the shift period, so that it repairs their hold and leaves their
+# setup to shift. Timed flat, a lane's scan inputs are pins of a hierarchical
 # instance, where no path ends, so those paths are taken through them.
 set chain_links [concat [get_pins -quiet */SI] [get_pins -quiet scan_lockup_*/D] $scan_outputs]
 set lane_links [get_pins -quiet {u_lane*/scan_in*}]
@@ -226,13 +229,22 @@ if {!$lanes_flat} {
   set chain_links [concat $chain_links $lane_links]
   set lane_links {}
 }
-if {$top_mode ne "shift"} {
-  set_multicycle_path -setup 14 -to $chain_links
-  set_multicycle_path -hold 13 -to $chain_links
+if {$top_mode eq "flow"} {
+  set shift_limit [expr {14 * $core_period}]
+  set_max_delay $shift_limit -from [all_clocks] -to $chain_links
   if {[llength $lane_links]} {
-    set_multicycle_path -setup 14 -through $lane_links
-    set_multicycle_path -hold 13 -through $lane_links
+    set_max_delay $shift_limit -from [all_clocks] -through $lane_links
   }
+} elseif {$top_mode ne "shift"} {
+  set_disable_timing -from CLK -to SI [get_lib_cells -quiet */SDFH*]
+  set_disable_timing -from CLK -to D [get_lib_cells -quiet */DLL*]
+  if {!$lanes_flat} {
+    foreach chain_pin [get_lib_pins -quiet */cpr_lane/scan_in*] {
+      set_disable_timing -from core_clk -to [get_name $chain_pin] [get_lib_cells */cpr_lane]
+    }
+  }
+  set_multicycle_path -setup 14 -to $scan_outputs
+  set_multicycle_path -hold 13 -to $scan_outputs
 }
 
 # Asynchronous resets

@@ -33,6 +33,7 @@ with_output_to_variable setup_gaps {
   check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 }
 puts $report "setup_gaps [llength [lsearch -all -inline [split $setup_gaps \n] {?*}]]"
+puts $report $setup_gaps
 close $report
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
   -fields {fanout cap slew} -digits 1 >> $::env(REPORT_OUT)

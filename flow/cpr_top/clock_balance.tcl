@@ -45,6 +45,13 @@ proc top_balance_tap {corner} {
       return
     }
 
+    # Stop where a buffer turned the gap over: a buffer is the step
+    if {$round > 0 && $gap * $last_gap < 0} {
+      puts "Clock balance: the last buffer turned the gap over, so the balance stops within one buffer"
+      return
+    }
+    set last_gap $gap
+
     # Put a buffer ahead of the later side's first cell
     set first [$block findInst [expr {$gap > 0 ? "clock_top_tap" : "clock_trunk_spine0"}]]
     set input [$first findITerm A]
@@ -66,4 +73,127 @@ proc top_balance_tap {corner} {
     detailed_placement
   }
   puts "Clock balance: stopped after $::env(TOP_BALANCE_ROUNDS) rounds"
+}
+
+# Return the mean arrival of a clock at the clock pins of a set of registers
+# Registers on another clock, such as the TAP's, are passed by.
+proc top_mean_arrival {pins corner {clock core_clk}} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+    set head "($clock ^) r "
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+      continue
+    }
+    set total [expr {$total + ($early + $late) / 2.0}]
+    incr count
+  }
+  if {$count == 0} {
+    set sample ""
+    if {[llength $pins]} {
+      with_output_to_variable sample {report_arrival -scene $corner -digits 6 [lindex $pins 0]}
+    }
+    utl::error FLW 926 "no $clock arrival at any of [llength $pins] registers: $sample"
+  }
+  expr {$total / $count}
+}
+
+# Balance the ring node's tree in scan mode against the core registers
+# In scan mode the ring node takes core_clk through its clock mux. Left as a
+# sink of the top's tree, the mux input arrives with the registers and the
+# ring tree comes on top of that, about 150 ps late at SS, which broke hold
+# at the ring ports in shift and capture. The mux input moves to the tap's
+# own net, ahead of the top's tree, and gets one buffer at a time until the
+# ring registers meet the core registers in the mean.
+proc top_balance_ring {corner} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set ring_port_net [[$block findBTerm ring_clk] getNet]
+  set select_net [[$block findBTerm scan_mode] getNet]
+  set mux ""
+  foreach pin [[$block findNet $::env(TOP_RING_CLOCK_NET)] getITerms] {
+    if {[$pin isOutputSignal]} {
+      set mux [$pin getInst]
+    }
+  }
+  if {$mux eq ""} {
+    utl::error FLW 925 "no driver of the ring clock net"
+  }
+  # Synthesis builds the mux from a complex gate that may take core_clk on
+  # more than one input: every input on a net of the top's tree moves.
+  set test_pins {}
+  foreach pin [$mux getITerms] {
+    if {![$pin isInputSignal]} continue
+    set net [$pin getNet]
+    if {$net ne "NULL" && $net ne $ring_port_net && $net ne $select_net && [$net getSigType] eq "CLOCK"} {
+      lappend test_pins $pin
+    }
+  }
+  if {![llength $test_pins]} {
+    utl::error FLW 927 "no input of [$mux getName] is on the core clock tree"
+  }
+  set test_pin [lindex $test_pins 0]
+  set tap_net [[[$block findInst clock_top_tap] findITerm Y] getNet]
+  $mux setDoNotTouch 0
+  foreach pin $test_pins {
+    $pin disconnect
+    $pin connect $tap_net
+  }
+
+  # Sort the registers into the ring node's and the others
+  set ring_pins {}
+  set core_pins {}
+  set core_count 0
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} continue
+    if {[string match u_ring_node.* [get_full_name $cell]]} {
+      lappend ring_pins $pin
+    } elseif {[incr core_count] % 8 == 0} {
+      # Every eighth core register stands in for the mean, to keep the rounds short
+      lappend core_pins $pin
+    }
+  }
+
+  # Take the ring tree below the mux from ring_clk, which this mode times
+  # In scan mode the ring registers see the arrival at the mux's test input,
+  # the mux and that same tree.
+  set ring_input ""
+  foreach pin [$mux getITerms] {
+    if {[$pin getNet] eq $ring_port_net} {
+      set ring_input [get_pins [$mux getName]/[[$pin getMTerm] getName]]
+    }
+  }
+  set test_input [get_pins [$mux getName]/[[$test_pin getMTerm] getName]]
+  set last_gap 0.0
+  for {set round 0} {$round < $::env(TOP_BALANCE_ROUNDS)} {incr round} {
+    estimate_parasitics -placement
+    set tree [expr {[top_mean_arrival $ring_pins $corner ring_clk] - [top_mean_arrival [list $ring_input] $corner ring_clk]}]
+    set ring [expr {[top_mean_arrival [list $test_input] $corner] + $tree}]
+    set core [top_mean_arrival $core_pins $corner]
+    set gap [expr {$core - $ring}]
+    puts [format "Ring balance: core registers %.1f ps, ring registers in scan mode %.1f ps, gap %.1f ps" $core $ring $gap]
+    if {$gap <= $::env(TOP_BALANCE_WINDOW) || ($round > 0 && $gap * $last_gap < 0)} break
+    set last_gap $gap
+
+    # Put a buffer ahead of the mux's test input
+    set net [$test_pin getNet]
+    set name "clock_ring_balance$round"
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_BALANCE_CELL)] $name]
+    set out [odb::dbNet_create $block "${name}_out"]
+    $out setSigType CLOCK
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $out
+    foreach pin $test_pins {
+      $pin disconnect
+      $pin connect $out
+    }
+    set box [$mux getBBox]
+    $cell setLocation [$box xMin] [expr {[$box yMin] + 270 * ($round + 1)}]
+    $cell setPlacementStatus PLACED
+    $cell setDoNotTouch 1
+    detailed_placement
+  }
 }

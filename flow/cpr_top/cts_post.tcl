@@ -9,6 +9,7 @@ set_propagated_clock [all_clocks]
 # Delay the top's tap to the lanes' registers
 source $::env(TOP_FLOW_DIR)/clock_balance.tcl
 top_balance_tap slow
+top_balance_ring slow
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max -digits 1

@@ -15,8 +15,10 @@ set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "ECO: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
 # Repair the last misses on extracted parasitics, and route the changes
+# The last misses are a few ps on the lane inputs that cross a west lane, so
+# the repair may also move the clocks of late registers.
 repair_routed_timing -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -hold_margin $::env(TOP_ECO_HOLD_MARGIN) \
-  -extract_args $rules
+  -all_gains -extract_args $rules
 set markers [finish_route]
 extract_parasitics {*}$rules
 set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]

@@ -65,7 +65,8 @@ dict for {lane macros} $regfiles {
     set orientation R0
     set pin_edge 0.0
   } else {
-    set x [snap [expr {$spine_east - $gap - $width}] 0.054]
+    # Round toward the lanes, so that the gap stays within the plain channel
+    set x [expr {[snap [expr {$spine_east - $gap - $width}] 0.054] + 0.054}]
     set orientation MY
     set pin_edge [expr {$width - 0.024}]
   }
@@ -74,9 +75,10 @@ dict for {lane macros} $regfiles {
   # The pins are 24 nm wide. Where an M5 track crossed them, the router
   # reached them through vias whose M4 ends met the macro's M4 rails, and
   # left some 1,700 markers along that column, so the column steps a site
-  # toward the spine until no M5 track lies over its pins.
+  # toward its lanes, which keeps the gap within the 12 um of a plain
+  # channel, until no M5 track lies over its pins.
   while {[top_m5_track_within [expr {$x + $pin_edge}] [expr {$x + $pin_edge + 0.024}]]} {
-    set x [expr {$lane % 2 == 0 ? $x + 0.054 : $x - 0.054}]
+    set x [expr {$lane % 2 == 0 ? $x - 0.054 : $x + 0.054}]
   }
   foreach macro {0 1 2} {
     set inst [dict get $macros $macro]

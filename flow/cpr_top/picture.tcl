@@ -1,4 +1,4 @@
-# Placed top picture
+# Top picture
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef

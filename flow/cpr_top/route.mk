@@ -39,7 +39,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export PRE_FINAL_REPORT_TCL   = $(TOP_FLOW_DIR)/final_report_pre.tcl
 # The deskew macros and the lanes' frame macros have no layout in the kit,
 # and the lanes' layout is merged from their own run.
-export GDS_ALLOW_EMPTY        = fakeregfile.* fakeram.*
+export GDS_ALLOW_EMPTY        = fake.*
 export ADDITIONAL_GDS         = $(TOP_LANE_GDS)
 
 # Routed repair of the last misses

@@ -35,9 +35,39 @@ proc top_beside_pin {lane pin_name clearance} {
   return [list $x $y]
 }
 
+# Hand a scan output port from its constant driver to the chain
+# In the top the port's tie cell also holds the constant bits of the lane
+# status registers, so the tie cell stays while it has other loads, and a
+# buffer beside the port drives it from the chain.
+proc top_drive_scan_output {block name net} {
+  set port [$block findBTerm $name]
+  set tied [$port getNet]
+  $port disconnect
+  if {$tied ne "NULL"} {
+    set driver [lane_driver $tied]
+    if {$driver ne "" && [llength [lane_inputs [$driver getInst]]] == 0
+        && [llength [$tied getITerms]] == 1 && [llength [$tied getBTerms]] == 0} {
+      odb::dbInst_destroy [$driver getInst]
+    } elseif {[$tied getName] eq $name} {
+      # A net named after the port would be the port itself in the netlist
+      $tied rename "[string map {[ _ ] ""} $name]_tie"
+    }
+  }
+  lane_scan_out_buffer $block $port $net
+}
+
+# Return a point inside the core beside a port, in database units
+proc top_inside_port {block name clearance} {
+  set box [[$block findBTerm $name] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $clearance), [$core xMax] - $clearance)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $clearance), [$core yMax] - $clearance)}]
+  return [list $x $y]
+}
+
 # Stitch 32 chains through the top and the lanes
 # Chain i runs from scan_in[i] through top segment i, a lockup latch beside
-# the lane, segment i mod 8 of lane i / 8, and a second lockup latch to
+# the lane, segment i mod 8 of lane i / 8, and a second lockup latch beside
 # scan_out[i]. A segment that passes from ring flops to core flops gets a
 # latch there too, because the two trees are built apart.
 proc top_stitch_chains {} {
@@ -122,7 +152,10 @@ proc top_stitch_chains {} {
     }
     $lane_pin connect $net
 
-    # Leave the lane through a latch beside its scan output
+    # Leave through a latch beside the chain's scan_out port
+    # The latch opens on the falling edge, so beside the lane's pin it would
+    # leave half the shift period for the wire to the south edge, where the
+    # port's budget takes 45% of it.
     set pin_name "scan_out\[$lane_chain\]"
     set lane_pin [$lane findITerm $pin_name]
     set net [$lane_pin getNet]
@@ -130,9 +163,9 @@ proc top_stitch_chains {} {
       set net [odb::dbNet_create $block "scan_lane_${chain}_out"]
       $lane_pin connect $net
     }
-    lassign [top_beside_pin $lane $pin_name $clearance] x y
+    lassign [top_inside_port $block "scan_out\[$chain\]" $clearance] x y
     set net [top_latch_into $block "scan_lockup_${chain}_out" $core_net $net $x $y]
-    lane_drive_scan_output $block "scan_out\[$chain\]" $net
+    top_drive_scan_output $block "scan_out\[$chain\]" $net
     incr latches 2
     lappend lengths [llength $keyed]
   }

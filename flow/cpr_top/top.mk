@@ -187,7 +187,7 @@ def-top: $(TOP_BUILD_DIR)/place/cpr_top.def
 
 $(TOP_BUILD_DIR)/place/cpr_top.def: $(call top_stamp,place)
 	@mkdir -p $(dir $@)
-	cd $(TOP_BUILD_DIR) && TOP_ODB=$< TOP_DEF=$@ $(TOP_PNR_RUN) $(TOP_FLOW_DIR)/write_def.tcl > $(dir $@)write_def.log 2>&1
+	cd $(TOP_BUILD_DIR) && TOP_ODB=$(TOP_PLACED) TOP_DEF=$@ $(TOP_PNR_RUN) $(TOP_FLOW_DIR)/write_def.tcl > $(dir $@)write_def.log 2>&1
 
 # Placed timing at the slow corner in each mode
 TOP_MODES ?= func capture mbist shift tap
@@ -204,15 +204,15 @@ timing-top: $(call top_stamp,place)
 	done
 	@cat $(TOP_BUILD_DIR)/timing/summary.txt
 
-# Picture of the placed top, drawn by the open tools
+# Picture of the routed top, drawn by the open tools
 # The top's cells are drawn only from about 5 pixels a micron.
-TOP_PICTURE := $(TOP_PROJECT_DIR)/doc/images/cpr_top_placed.png
+TOP_PICTURE := $(TOP_PROJECT_DIR)/doc/images/cpr_top.png
 TOP_PICTURE_WIDTH ?= 2400
 
-picture-top: $(TOP_BUILD_DIR)/place/cpr_top.def
-	mkdir -p $(dir $(TOP_PICTURE))
-	cd $(TOP_BUILD_DIR)/place && PLATFORM_DIR=$(TOP_PLATFORM_DIR) TOP_LANE_VIEWS=$(TOP_LANE_VIEWS) \
-	  TOP_DEF=$< TOP_PICTURE=$(TOP_PICTURE) PICTURE_WIDTH=$(TOP_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
+picture-top: $(call top_stamp,finish)
+	mkdir -p $(dir $(TOP_PICTURE)) $(TOP_BUILD_DIR)/picture
+	cd $(TOP_BUILD_DIR)/picture && PLATFORM_DIR=$(TOP_PLATFORM_DIR) TOP_LANE_VIEWS=$(TOP_LANE_VIEWS) \
+	  TOP_DEF=$(TOP_FINAL)/cpr_top.def TOP_PICTURE=$(TOP_PICTURE) PICTURE_WIDTH=$(TOP_PICTURE_WIDTH) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -gui $(TOP_FLOW_DIR)/picture.tcl < /dev/null > picture.log 2>&1 \
 	  || (tail -20 picture.log; exit 1)
 	python3 $(TOP_PROJECT_DIR)/scripts/palette_png.py $(TOP_PICTURE)
