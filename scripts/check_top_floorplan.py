@@ -768,22 +768,38 @@ def check_bands(layout, settings, report):
     shapes += [("pin", box) for pin in layout.pins.values() for layer, box in pin["boxes"] if layer == "M6"]
     covered = defaultdict(set)
     outside = defaultdict(int)
+    edge_reach = round(number(settings, "TOP_CHECK_PIN_REACH") * layout.dbu)
     for kind, box in shapes:
         for lane, lane_box in lane_boxes.items():
             if not overlaps(box, lane_box):
+                continue
+            # Wires that end on a lane pin reach only just over the lane's edge
+            if min(box[2], lane_box[2]) - max(box[0], lane_box[0]) <= edge_reach:
                 continue
             home = [key for key, band in placed.items() if key[0] == lane and band[1] <= box[1] and box[3] <= band[3]]
             if not home or kind in ("vertical", "pin"):
                 outside[kind] += 1
                 continue
-            covered[home[0]].update((kind, y) for y in tracks if box[1] - half_track < y < box[3] + half_track)
+            span = (max(box[0], lane_box[0]), min(box[2], lane_box[2]))
+            covered[home[0]].update((kind, y, span) for y in tracks if box[1] - half_track < y < box[3] + half_track)
     if outside:
         problems.append("over a lane outside its bands: "
                         + ", ".join(f"{count} {kind} shapes" for kind, count in outside.items()))
 
-    # Measure the fullest band
+    # Measure the fullest band as wires across it
+    # A band's use is the largest count of its tracks that carry a wire at
+    # any one place along the lane, which is what crossing wires compete for.
     def share(key, kinds):
-        return len({y for kind, y in covered[key] if kind in kinds}) / per_band[key]
+        spans = defaultdict(list)
+        for kind, y, span in covered[key]:
+            if kind in kinds:
+                spans[y].append(span)
+        cuts = sorted({edge for runs in spans.values() for run in runs for edge in run})
+        most = 0
+        for low, high in zip(cuts, cuts[1:]):
+            middle = (low + high) / 2
+            most = max(most, sum(1 for runs in spans.values() if any(a <= middle <= b for a, b in runs)))
+        return most / per_band[key]
 
     fullest = max(placed, key=lambda key: share(key, ("supply", "signal")))
     total = share(fullest, ("supply", "signal"))
@@ -794,7 +810,7 @@ def check_bands(layout, settings, report):
                  f"{len(bands)} bands a lane of {min(per_band.values())} to {max(per_band.values())} tracks; "
                  f"routing script adjusts M6 by {min(values):.2f} over the lanes, so the router takes up to "
                  f"{use:.2f}; the top's supply straps cover up to {supply:.2f} of a band; "
-                 + (f"fullest band {total:.2f} with the routed wires" if layout.m6_wires
+                 + (f"fullest band {total:.2f} at one place with the routed wires" if layout.m6_wires
                     else "no routed wires in this DEF to count")
                  + f"; at most {limit:.2f}"
                  + (f"; {'; '.join(problems)}" if problems else ""))
@@ -858,7 +874,11 @@ def check_scan(layout, settings, report):
         found = []
         for inst, pin in loads.get(net, []):
             if inst == "PIN":
-                found.append(("port", pin))
+                # A flop of the last FEC stage also reaches its fec_data
+                # port through the port's inverter and buffer; only scan
+                # outputs end a chain.
+                if pin.startswith("scan_out["):
+                    found.append(("port", pin))
                 continue
             master = layout.components[inst][0]
             if fnmatch.fnmatch(master, flop_pattern) and pin == "SI":
@@ -927,11 +947,14 @@ def check_scan(layout, settings, report):
                 fault = f"chain {chain} lacks a lockup latch on each side of {wanted[0]}"
             else:
                 lengths.append(sum(1 for step in path[:entry] if step[0] == "flop"))
-                pin_in = wanted[1]
-                pin_out = pin_in.replace("scan_in", "scan_out")
-                for latch, pin in ((before[1], pin_in), (after[0][1], pin_out)):
-                    layer, rect = library.macros[lane_master]["pins"][pin]["rects"][0]
-                    target = layout.point(wanted[0], (rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2)
+                # The entry latch stands beside the lane's scan input, the exit
+                # latch beside the chain's scan_out port.
+                layer, rect = library.macros[lane_master]["pins"][wanted[1]]["rects"][0]
+                entry_target = layout.point(wanted[0], (rect[0] + rect[2]) / 2, (rect[1] + rect[3]) / 2)
+                port_boxes = layout.pins.get(f"scan_out[{chain}]", {}).get("boxes") or [(None, (0, 0, 0, 0))]
+                port = port_boxes[0][1]
+                exit_target = ((port[0] + port[2]) / 2, (port[1] + port[3]) / 2)
+                for latch, target in ((before[1], entry_target), (after[0][1], exit_target)):
                     box = layout.box(latch)
                     centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
                     distances.append(abs(centre[0] - target[0]) + abs(centre[1] - target[1]))
@@ -957,7 +980,7 @@ def check_scan(layout, settings, report):
                      + (f"; {'; '.join(faults[:4])}" if faults else ""))
     far = [distance for distance in distances if distance > reach]
     report.check("lockup latches", len(distances) == 2 * chains and not far,
-                 f"{len(distances)} of {2 * chains} lane scan pins with their lockup latch traced, {len(far)} beyond "
+                 f"{len(distances)} of {2 * chains} lockup latches traced beside their lane scan input or scan_out port, {len(far)} beyond "
                  f"{um(reach, layout)} um" + (f", farthest {um(max(distances), layout)} um" if distances else "")
                  + f" ({len(latches)} {latch_pattern} in the top)")
 

@@ -225,11 +225,13 @@ module four_state_tb;
   end
 
   // Core outputs
+  // scan_out is left out: once the chains are stitched it carries the last
+  // flop of each chain, a datapath register without reset, which is known
+  // only after a shift.
   always @(negedge core_clk) begin
     if (core_checking && !done) begin
       expect_known("fec_valid", $isunknown(fec_valid), $sformatf("%b", fec_valid));
       expect_known("fec_frame", $isunknown(fec_frame), $sformatf("%b", fec_frame));
-      expect_known("scan_out", $isunknown(scan_out), $sformatf("%b", scan_out));
       expect_known("u_lane0.out_valid", $isunknown(dut.u_lane0.out_valid), $sformatf("%b", dut.u_lane0.out_valid));
       expect_known("u_lane0.out_frame", $isunknown(dut.u_lane0.out_frame), $sformatf("%b", dut.u_lane0.out_frame));
       expect_known("u_lane1.out_valid", $isunknown(dut.u_lane1.out_valid), $sformatf("%b", dut.u_lane1.out_valid));
