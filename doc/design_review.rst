@@ -52,8 +52,8 @@ the row says open, and the README lists it.
      - high
      - Every register that feeds back is reset, the two loops through their
        load mux.
-     - four-state simulation of the control outputs after reset (open, see
-       the README)
+     - ``make four-state``: no control output unknown after the resets, on
+       the RTL and on the routed netlists of both levels
    * - R5
      - 204 um of unbuffered M6 (2.5 kOhm, 37 fF) behind a DFFHQNx1 takes
        about 330 ps with a 570 ps slew, so the FEC path misses by about 40
@@ -62,8 +62,8 @@ the row says open, and the README lists it.
      - Each crossing is budgeted as driver and wire, the lane's ``out_*``
        carry 50 fF in its constraints (45 fF in the plan, for a lane of 204 um), and every crossing starts at a
        BUFx4 or larger.
-     - the top's placed timing with the lane's views, and flat timing
-       (open)
+     - the top's routed timing with the lane's views at SS and FF, and
+       ``make flat-timing`` (see the README for the figures)
    * - R6
      - The deskew holds a word for 128 cycles and reads two cycles after
        the latest marker, so at 129 cycles of skew it pairs frame N with
@@ -86,22 +86,25 @@ the row says open, and the README lists it.
      - A lockup latch wherever a chain changes clock tree, the ring node
        pipelined for the core period, and its ports on ``core_clk`` in
        ``capture``.
-     - flat timing in ``shift`` and ``capture`` (open), the sign-off
-       command's unconstrained-endpoint check in CI
+     - the top's routed timing in ``shift`` and ``capture`` at SS and FF,
+       with the ring tree balanced to the core registers in scan mode,
+       ``make flat-timing``, and the routed checks of unconstrained ends in
+       CI
    * - R9
      - A lockup latch at the end of a lane's segment opens at the falling
        edge, about 2.1 ns after the lane's 70% output budget allows.
      - medium
      - Both latches of a chain sit in the top, beside the lane's scan pins.
-     - flat ``shift`` timing and the shift simulation through all 32 chains
-       (open)
+     - the top's routed ``shift`` timing and ``make shift-sim`` through all
+       32 chains of the routed netlists
    * - R10
      - Over lane 1 about 600 top wires meet 531 usable band tracks.
      - medium
      - At most 70% of the band tracks, about 200 bits of ``fec_data``
        through the channel, the low-rate outputs of lanes 1 and 3 down the
        east strip, and the top's own adjustment over the bands.
-     - top global routing (open) and the floorplan check of wires per band
+     - the top's routing with no overflow and no router marker, and
+       ``make check-top-floorplan`` on the routed top (wires per band)
    * - R11
      - At 2 columns a lane of 3:2 shrinks to 115 um and 599 band tracks,
        which the unchanged crossing demand fills.
@@ -146,5 +149,5 @@ the row says open, and the README lists it.
        clock insertion that matches the lanes.
      - medium
      - ``fec_output`` adds a last register stage beside the east edge.
-     - the top's timing in ``func`` after its clock tree (open); with
-       ideal clocks the placed top meets setup by 101 ps (run top-04)
+     - the top's routed timing in ``func`` at SS and FF, with the last stage
+       in the east strip

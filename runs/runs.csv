@@ -55,3 +55,4 @@ lane-10,8a9c404830840cae,6_final,-2.5,-12.9,5.7,,1,14570.9
 lane-11,5bff7e1a5c8a8b0a,6_final,-14.6,,8.5,,1,
 lane-12,9e341b1a2cfc07cb,6_final,-36.5,,1.1,,1,
 lane-13,5bff7e1a5c8a8b0a,6_final,4.2,0.0,4.6,,1,15265.7
+top-09,7d1c273735a106f2,6_final,-3.6,,6.2,,0,3913.7

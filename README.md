@@ -10,117 +10,140 @@ four lanes and hands 4 x 192 bits a cycle, with a frame marker, to the FEC.
 It has a register ring, 32 scan chains, March C- MBIST over its 36 SRAMs and
 an IEEE 1149.1 TAP.
 
-The design is **not signed off**. It is an RTL and placement trial: see
-"State" below.
+The design is **not signed off**. The lane partition gives SIGNOFF PASS;
+the top is routed to GDS and its sign-off run still has open items (see
+"State").
 
-![lane after placement (run lane-09)](doc/images/cpr_lane_placed.png)
+![routed top (run top-09)](doc/images/cpr_top.png)
 
-The placed lane (run lane-09): the carrier recovery in the west half, the
-columns in the centre, the two banks of three SRAMs in the east half, and
-the four M6 bands kept free for the top. The placed top is in
-`doc/images/cpr_top_placed.png`.
+The routed top (run top-09): the four lanes about the spine, the deskew
+macros in two columns in the spine, and the last FEC stage in the east
+strip. The routed lane alone is in `doc/images/cpr_lane.png`.
 
 ## Targets and results
 
-Figures are from commit `7228ebe` and the runs it reproduces: placement
-runs lane-09 and top-04 (`runs/`), and the bench and mutant runs of
-`make ci`. Placement figures use placement parasitics and ideal clocks, at
-the slow corner, so they are estimates until the clock tree and routing
-exist.
+Figures are from commit `81e4b89` and the runs it names (`runs/`): the lane
+from run lane-13 and its whole sign-off run (`runs/signoff-lane-13.rst`),
+the top from run top-09. Timing of the top is the static timer's on the
+routed netlist with the flow's parasitics, every mode at SS and FF, and
+paths into the frame and deskew macros rest on their typical-only views, so
+they are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS, lane | 0.709 ns, WNS no worse than -35 ps at placement | +1.8 ps setup in func, capture and mbist, TNS 0 | lane-09 |
-| core clock at SS, top | 0.709 ns, against the lane's views | +101.1 ps setup in every mode, hold +3.2 ps | top-04 |
-| every mode closed at SS and FF with OCV | all five modes, both corners | not judged: no clock tree, routing or FF timing yet | |
-| SLVT share | at most 35% of cells | lane 10.1% at synthesis, 5.1% placed | lane-09 |
-| lane cells | about 74,000 (estimate) | 84,810 at synthesis, 88,815 placed, at 2 columns | lane-09 |
-| top's own cells | about 28,000 (estimate) | 10,667 at synthesis | top-04 |
-| lane outline | about 3:2 at 58% | 212.1 x 136 um, 58% at the floorplan, 65.1% placed | lane-09 |
-| die | 2x2 lanes about the spine | 492.2 x 300 um | top-04 |
-| SRAMs placed | 36 | 24 in the lanes, 12 in the spine | lane-09, top-04 |
+| core clock, lane | 0.709 ns, every mode at SS and FF with OCV | sign-off PASS: setup +5.3 ps (SS), hold +4.5 ps (FF) | lane-13 |
+| core clock, top | 0.709 ns, every mode at SS and FF with OCV | setup -0.6 ps (func, mbist, tap) and -3.6 ps (capture) at SS, hold +6.2 ps at FF, shift +194.7 ps | top-09 |
+| flat timing across both levels | no negative slack | setup -21.2 ps at SS on lane 1 and 3 inputs, hold -0.6 ps at FF (5 ends) | `make flat-timing`, top-09 |
+| skew, lane register to top register | about 30 ps | up to 55.6 ps at SS, means 386.3 and 370.5 ps | `make flat-timing` |
+| static IR drop | 0.8% lane, 1.6% top at the workload's power | lane 0.68% (VDD), 0.56% (VSS); top 38% and 69% in run top-08 | lane-13, top-08 |
+| SLVT share | at most 35% of cells | lane 3.3%, top 18.7%, 4.5% of all | lane-13, top-09 |
+| lane cells | about 74,000 (estimate) | 90,443 at synthesis, 99,215 placed and routed, at 2 columns | lane-13 |
+| top's own cells | about 28,000 (estimate) | 10,678 at synthesis, 32,730 routed (clock tree, repair and hold buffers) | top-09 |
+| lane outline | about 3:2 at 58% | 220.752 x 136 um, 66.7% of the core in cells and macros | lane-13 |
+| die | 2x2 lanes about the spine | 541.504 x 300 um, 79.3% of the core in cells and macros | top-09 |
+| SRAMs placed | 36 | 24 in the lanes, 12 in the spine | lane-13, top-09 |
 | throughput in lock | 64 symbols a cycle (16 a lane) | 64 at the top, 16 a lane | bench `+test=workload` |
-| bench | self-checking, at most 12 runs, under 40 s | 11 runs pass, 17.2 s in Verilator, all pass in the simulator too | `make ci` |
-| coverage | 90% of lines and branches | passes at both levels | `make ci` |
-| mutants | 26 of 30, and 14 of 20 in control logic | top 26/30 and 18/20, lane 28/30 and 17/20 | `make ci` |
-| scan | 32 chains, longest within 2% of shortest | lane: 8 segments of 2,138 or 2,139 flops; top segments and lockup latches not stitched yet | lane-09 |
-| MBIST and TAP | March C- on 36 macros, IDCODE through the TAP | pass in RTL simulation; not yet on a netlist | bench `+test=mbist`, `+test=tap` |
-| static IR drop | 0.8% lane, 1.6% top at the workload's power | not measured | |
-| sign-off | SIGNOFF PASS at every level | not run whole: `--only lock,design,bench,coverage,mutants` passes and `--early` gives PARTIAL with every check passing, at both levels | `make ci` |
-
+| scan | 32 chains, longest within 2% of shortest | 2,330 to 2,332 flops (ratio 1.0009), 64 lockup latches at the lane crossings | `make scan-chains`, top-09 |
+| shift simulation | every chain on the final netlist | 32 chains, 2,077 bits shifted, none wrong | `make shift-sim`, top-09 |
+| MBIST and TAP | March C- on 36 macros, IDCODE through the TAP, on the final netlist | IDCODE 0x1C9A7001, BYPASS, MBIST done with no fail flag; a stuck bit flags its macro alone | `make mbist-tap-sim`, top-09 |
+| four-state reset | no control output unknown after reset | none unknown on RTL and on the routed netlists | `make four-state`, top-09 |
+| equivalence | final netlists equal to the RTL | lane 34 s and top 4 s, both proved | `make equiv-lane equiv-top` |
+| coverage | 90% of lines and branches | lane 99.6% and 99.6%; top passes | sign-off, `make ci` |
+| mutants | 26 of 30, and 14 of 20 in control logic | lane 28/30 and 17/20; top 26/30 and 18/20 | `make ci` |
+| power at the workload | (IR analysis only) | lane 146.7 mW at TT | lane-13 |
+| sign-off | SIGNOFF PASS at every level | lane PASS; top open | `runs/signoff-lane-13.rst` |
 
 ## State
+
+The RTL is frozen at commit `81e4b89`. From there on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit.
 
 What is closed:
 
 * The specification, interface description, design review table and
-  integration notes in `doc/`.
-* The full RTL of both levels, the bit-true model, the 13 generated cases
-  and the bench, which passes with mutants at both levels.
-* Constraints of every mode at both levels, synthesis, a designed floorplan
-  and placement of both levels with scan flops swapped in, the lane's eight
-  chains stitched by location, and the lane's LEF and Liberty views written
-  from its placed database.
+  integration notes in `doc/`, the full RTL, the bit-true model and its
+  cases, and the bench, with coverage and mutants at both levels.
+* The lane: synthesis, floorplan, 8 scan chains of 2,209 or 2,210 flops,
+  clock tree, routing, GDS and its LEF and Liberty views at SS, TT and FF,
+  each from a session of its own. Its whole sign-off run passes every check
+  (`runs/signoff-lane-13.rst`), and its figures are recorded in
+  `runs/signoff.csv`.
+* The top: synthesis, floorplan, 32 chains with lockup latches, the clock
+  trunk and balanced trees, routing with no router marker, GDS merged with
+  the lanes', and the project's own scripts on its final netlist: scan
+  trace and shift, four-state, MBIST and TAP, and equivalence.
 
-What is open, with its figure (each sign-off item also stands in
-`signoff/pending`):
+What is open, with its figure (each item also stands in `signoff/pending`):
 
-* `COLUMNS` is 2, the size nearest the estimate, because the lane came to
-  110,721 cells at 8 columns. At 2 columns it is still 15% over the
-  estimate, mostly in the carrier recovery. Acquisition takes up to 8 frames.
-* No clock tree, routing, GDS, parasitics, IR drop or whole sign-off run at
-  either level. The lane's views rest on a placed lane with ideal clocks.
-* The lane meets setup by only 1.8 ps at placement.
-* The top's segments of the 32 scan chains and their lockup latches are not
-  stitched, and the shift simulation, the four-state simulation, flat
-  timing and the equivalence check are not written yet.
-* A trial global route of the top overflowed at the south-east corner,
-  where the east and south port strips meet (run top-03).
+* Top setup misses of 0.6 and 3.6 ps at SS on five `lane_data` inputs of
+  lanes 1 and 3, which cross a west lane to `u_lane_feed`; flat timing reads
+  them 21.2 ps short, because there the mean clock arrival of the port
+  budgets includes the lanes' registers.
+* Skew between lane and top registers up to 55.6 ps (plan: about 30 ps),
+  and a port-register skew of 55 ps at the last FEC stage in the east strip
+  (limit 35.45 ps).
+* The top's grid does not carry the lanes' current: 38% and 69% of static
+  drop in run top-08. The M7, M8 and M9 meshes between the bumps and the
+  lanes' M6 pins need to be redesigned.
+* The sign-off command compares the lanes' scan inputs, which the stitcher
+  drives from lockup latches, with the RTL's constant 0, since `[[inserted]]`
+  takes only the top's own ports; this is a row with the reason 'tool:', and
+  the project's equivalence check proves the top with scan held off.
+* One routed M6 wire of the top reaches more than 1 um over a lane outside
+  its bands.
+* `COLUMNS` is 2, the size nearest the estimate. Keeping every register for
+  the comparison with the RTL took the lane to 90,443 cells, 22% over the
+  estimate.
 
 Weaknesses found and left as they are:
 
 * The frequency estimator's fixed-point scaling loses precision at small
-  input amplitudes. At an amplitude of 40 its estimate was off by up to 30
-  phase units a symbol and locks became unreliable, so the cases use an
-  amplitude of 45.
-* The mutants that survive are listed with their reasons in
-  `runs/mutants-01.rst`: the MBIST compare and clear cannot be shown without
-  a memory model that fails, and a few popcount and correlator bits have no
-  decision in the cases that depends on them.
+  input amplitudes (the cases use an amplitude of 45).
+* The surviving mutants are listed in `runs/mutants-01.rst`.
 * The frequency and phase estimators repeat about 50 lines of block
-  summing, which could be one module.
-
+  summing.
+* The routed repair (`eco.tcl`) reads port timing differently from the
+  static timer and sign-off, because the port budgets' reference register
+  comes out differently; it keeps the routed database when it ends worse.
+* The top's chain links are checked for hold in the layout flow, but sign-off
+  drops their checks outside shift; the shift bench asserts that the chains
+  never shift faster than fourteen core periods.
+* The lane's routed layout keeps one router marker, a via 11 nm below the
+  die at its clock pin; sign-off's routing check passes.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, pictures |
 | `rtl/` | SystemVerilog: `lane/` (the partition `cpr_lane`), `top/` (`cpr_top`), `common/` (wrappers) |
 | `model/` | bit-true Python model of the lane and the stimulus channel |
 | `tests/` | the case generator, its self-checks and the generated cases |
-| `tb/` | the self-checking top-level bench and the simulation models of the macros and cells |
+| `tb/` | the top-level bench, the four-state, MBIST and TAP, and scan shift benches, and the macro and cell models |
 | `constraints/` | SDC of each level, every mode in one file selected by `SIGNOFF_MODE` |
-| `flow/` | floorplan, power grid, placement and scan scripts of each level (OpenROAD commands) |
-| `scripts/` | the project's own checks (floorplan and scan targets, SLVT share) |
+| `flow/` | floorplan, power grid, placement, scan, clock tree, routing, repair and report scripts of each level (OpenROAD commands), and flat timing |
+| `scripts/` | the project's own checks: floorplan and scan targets, scan chains, routed slack and markers, bump feed points, SLVT share |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
-| `signoff/` | sign-off configurations and the specification's locked limits |
-| `runs/` | the table of runs and a record of each run that decided something |
+| `signoff/` | sign-off configurations, the specification's locked limits and the open items |
+| `runs/` | the table of runs, a record of each run that decided something, and the recorded sign-off figures |
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off,
 and the synthesis, layout, simulation and equivalence tools named in
-`tools/README.rst`, with OpenROAD-flow-scripts, OpenROAD, Yosys, Verilator,
-KLayout and Python 3 with NumPy and pytest.
+`tools/README.rst`, with OpenROAD-flow-scripts, OpenROAD, the static timer
+`sta`, Yosys, Verilator, KLayout and Python 3 with NumPy and pytest.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model self-checks, sign-off of lock, design, bench, coverage and mutants at both levels, both levels through placement, early sign-off of each placed level, the floorplan check |
+| `make ci` | the test command: model self-checks, sign-off of lock, design, bench, coverage and mutants at both levels, both levels to GDS with their routed checks and early sign-off, the floorplan checks, equivalence, and the scan, four-state and MBIST runs on the final netlists |
+| `make signoff` | both levels to GDS, the sign-off command on the lane and then the top, and the project's scripts, flat timing included |
 | `tb/run_bench.sh` | every bench run in Verilator (`--sim` for the simulator) |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` |
-| `make place-lane`, `make top` | the lane and the top through placement |
-| `make check-floorplan`, `make slvt` | the project's floorplan and threshold checks |
-| `make abstract-lane`, `make images` | the lane's LEF and Liberty views, and the layout pictures |
+| `make report-lane`, `make check-routed-top` | a level to GDS with its routed timing and checks |
+| `make scan-chains shift-sim four-state mbist-tap-sim` | the project's netlist runs on the final netlists |
+| `make flat-timing`, `make equiv-lane equiv-top` | flat timing and equivalence |
+| `make check-floorplan`, `make check-top-floorplan`, `make slvt` | the project's floorplan and threshold checks |
+| `make images` | the layout pictures of both levels |
