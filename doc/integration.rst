@@ -60,5 +60,17 @@ Hand-off views
 --------------
 
 The hand-off is the GDS, the lane's LEF and Liberty views per corner, the
-netlists, the SPEF and the SDC of each mode. See the README for which of
-them the present state of the project provides.
+netlists, the SPEF and the SDC of each mode. The flow writes them into
+``build/<level>/final`` (``cpr_lane.def``, ``.gds``, ``.v`` and ``.spef``,
+and the same for ``cpr_top``, whose GDS holds the lanes') and
+``build/cpr_lane/abstract`` (``cpr_lane.lef`` and ``cpr_lane_SS.lib``,
+``_TT.lib`` and ``_FF.lib``). The SDC of every mode is
+``constraints/<level>.sdc`` with ``SIGNOFF_MODE`` set to the mode. The
+README says which of them are signed off.
+
+The lane's Liberty views are timing models of the routed lane with its
+extracted parasitics, each written in a session with only its corner's
+libraries and from constraints without ``set_driving_cell``. Their
+``min_clock_tree_path`` and ``max_clock_tree_path`` give the lane's own
+insertion delay (about 177 to 216 ps at SS for a sharp clock edge), which
+the top's clock balance adds to the arrival at the lane's clock pin.
