@@ -1,5 +1,7 @@
 #!/usr/bin/env python3
 # Routed layout against slack, router markers and constraint gaps
+# A miss passes only where signoff/pending lists it under this script's own
+# key, routed_timing_LEVEL or routed_markers_LEVEL.
 
 import argparse
 import re
@@ -57,7 +59,7 @@ def main():
         setup = float(figures["setup_wns"])
         hold = float(figures["hold_wns"])
         gaps = int(figures["setup_gaps"])
-        listed = f"{args.level}:slack" in pending
+        listed = f"routed_timing_{args.level}" in pending
         if gaps:
             print(f"FAIL {name}: {gaps} lines of unconstrained endpoints or other gaps")
             failures += 1
@@ -76,7 +78,7 @@ def main():
         markers = None
         failures += 1
     if markers is not None:
-        listed = f"{args.level}:routing" in pending
+        listed = f"routed_markers_{args.level}" in pending
         if markers == 0:
             print("PASS router: no markers")
         elif listed:
