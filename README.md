@@ -24,18 +24,18 @@ strip. The routed lane alone is in `doc/images/cpr_lane.png`.
 
 Figures are from commit `81e4b89` and the runs it names (`runs/`): the lane
 from run lane-13 and its whole sign-off run (`runs/signoff-lane-13.rst`),
-the top from run top-09. Timing of the top is the static timer's on the
-routed netlist with the flow's parasitics, every mode at SS and FF, and
-paths into the frame and deskew macros rest on their typical-only views, so
-they are estimates.
+the top from run top-09 and its whole sign-off run
+(`runs/signoff-top-09.rst`). Paths into the frame and deskew macros rest on
+their typical-only views, so they are estimates, and so are power and IR
+drop.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, lane | 0.709 ns, every mode at SS and FF with OCV | sign-off PASS: setup +5.3 ps (SS), hold +4.5 ps (FF) | lane-13 |
-| core clock, top | 0.709 ns, every mode at SS and FF with OCV | setup -0.6 ps (func, mbist, tap) and -3.6 ps (capture) at SS, hold +6.2 ps at FF, shift +194.7 ps | top-09 |
+| core clock, top | 0.709 ns, every mode at SS and FF with OCV | sign-off: setup +0.7 ps, hold +8.3 ps, every mode; the static timer on the flow's parasitics reads -0.6 ps (func) and -3.6 ps (capture) at SS | top-09 |
 | flat timing across both levels | no negative slack | setup -21.2 ps at SS on lane 1 and 3 inputs, hold -0.6 ps at FF (5 ends) | `make flat-timing`, top-09 |
 | skew, lane register to top register | about 30 ps | up to 55.6 ps at SS, means 386.3 and 370.5 ps | `make flat-timing` |
-| static IR drop | 0.8% lane, 1.6% top at the workload's power | lane 0.68% (VDD), 0.56% (VSS); top 38% and 69% in run top-08 | lane-13, top-08 |
+| static IR drop | 0.8% lane, 1.6% top at the workload's power | lane 0.68% (VDD), 0.56% (VSS); top 38.1% and 68.8% | lane-13, top-09 |
 | SLVT share | at most 35% of cells | lane 3.3%, top 18.7%, 4.5% of all | lane-13, top-09 |
 | lane cells | about 74,000 (estimate) | 90,443 at synthesis, 99,215 placed and routed, at 2 columns | lane-13 |
 | top's own cells | about 28,000 (estimate) | 10,678 at synthesis, 32,730 routed (clock tree, repair and hold buffers) | top-09 |
@@ -48,10 +48,10 @@ they are estimates.
 | MBIST and TAP | March C- on 36 macros, IDCODE through the TAP, on the final netlist | IDCODE 0x1C9A7001, BYPASS, MBIST done with no fail flag; a stuck bit flags its macro alone | `make mbist-tap-sim`, top-09 |
 | four-state reset | no control output unknown after reset | none unknown on RTL and on the routed netlists | `make four-state`, top-09 |
 | equivalence | final netlists equal to the RTL | lane 34 s and top 4 s, both proved | `make equiv-lane equiv-top` |
-| coverage | 90% of lines and branches | lane 99.6% and 99.6%; top passes | sign-off, `make ci` |
+| coverage | 90% of lines and branches | lane 99.6% and 99.6%; top 99.4% and 97.8% | sign-off |
 | mutants | 26 of 30, and 14 of 20 in control logic | lane 28/30 and 17/20; top 26/30 and 18/20 | `make ci` |
-| power at the workload | (IR analysis only) | lane 146.7 mW at TT | lane-13 |
-| sign-off | SIGNOFF PASS at every level | lane PASS; top open | `runs/signoff-lane-13.rst` |
+| power at the workload | (IR analysis only) | lane 146.7 mW, whole chip 729.2 mW at TT | lane-13, top-09 |
+| sign-off | SIGNOFF PASS at every level | lane PASS; top FAIL, 21 checks passed (crossings, drc, electrical failed; equiv, rtl, ir and clocks open) | `runs/signoff-lane-13.rst`, `runs/signoff-top-09.rst` |
 
 ## State
 
@@ -75,20 +75,27 @@ What is closed:
 
 What is open, with its figure (each item also stands in `signoff/pending`):
 
-* Top setup misses of 0.6 and 3.6 ps at SS on five `lane_data` inputs of
-  lanes 1 and 3, which cross a west lane to `u_lane_feed`; flat timing reads
-  them 21.2 ps short, because there the mean clock arrival of the port
-  budgets includes the lanes' registers.
+* Five `lane_data` inputs of lanes 1 and 3, which cross a west lane to
+  `u_lane_feed`: sign-off passes them by 0.7 ps, the static timer on the
+  flow's parasitics reads them 0.6 and 3.6 ps short at SS, and flat timing
+  21.2 ps short, because there the mean clock arrival of the port budgets
+  includes the lanes' registers.
+* 2,744 DRC markers of rule M4.W.3 (an upright M4 wire at an even multiple
+  of the minimum width) in the top's routing.
 * Skew between lane and top registers up to 55.6 ps (plan: about 30 ps),
   and a port-register skew of 55 ps at the last FEC stage in the east strip
   (limit 35.45 ps).
-* The top's grid does not carry the lanes' current: 38% and 69% of static
-  drop in run top-08. The M7, M8 and M9 meshes between the bumps and the
+* The top's grid does not carry the lanes' current: 38.1% and 68.8% of
+  static drop (run top-09). The M7, M8 and M9 meshes between the bumps and the
   lanes' M6 pins need to be redesigned.
 * The sign-off command compares the lanes' scan inputs, which the stitcher
   drives from lockup latches, with the RTL's constant 0, since `[[inserted]]`
   takes only the top's own ports; this is a row with the reason 'tool:', and
   the project's equivalence check proves the top with scan held off.
+* The stitcher put one synchronizer first stage last in its segment, so it
+  also drives a lockup latch, which the crossing check refuses; a chain must
+  pass from a first stage straight to its second stage.
+* `ring_clk` reaches the ring node's clock mux with no port buffer.
 * One routed M6 wire of the top reaches more than 1 um over a lane outside
   its bands.
 * `COLUMNS` is 2, the size nearest the estimate. Keeping every register for
