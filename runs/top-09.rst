@@ -77,7 +77,8 @@ Static timer, netlist and flow parasitics, every mode:
      - +6.2 ps
 
 The misses are five ``lane_data`` inputs of lanes 1 and 3, which cross a
-west lane to ``u_lane_feed``. The routed repair gained in its own session
+west lane to ``u_lane_feed``. The sign-off run, with its own extraction,
+passes every mode: setup +0.7 ps and hold +8.3 ps (``runs/signoff-top-09.rst``). The routed repair gained in its own session
 (setup -1.5 to +4.4 ps), which reads the port budgets' reference register
 differently. No router marker remains. Die 541.504 x 300 um; 32,730 cells of
 the top's own (18.7% SLVT) and 16 macros; 79.3% of the core is cells and
