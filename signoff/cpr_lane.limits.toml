@@ -33,3 +33,9 @@ uncertainty_ns = [0.008, 0.021]
 [[goal]]
 figure = "bench_locked_symbols_per_cycle"
 min = 16
+
+# Outline at RTL freeze: 220.752 x 136 um, sized at 58% utilization from the
+# synthesized lane (30,022 um2), with 1% for later synthesis
+[[goal]]
+figure = "die_area_um2"
+max = 30300

@@ -98,3 +98,10 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_locked_symbols_per_cycle"
 min = 64
+
+# Outline at RTL freeze: 541.504 x 300 um, four lanes at 58% utilization
+# about the spine, 12 um channel and port strips (162,451 um2), with the
+# lanes' 1% for later synthesis
+[[goal]]
+figure = "die_area_um2"
+max = 164000
