@@ -69,10 +69,10 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 # Scan is stitched in the layout
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0, scan_mode = 0, "u_lane0/scan_in[0]" = 0, "u_lane0/scan_in[1]" = 0, "u_lane0/scan_in[2]" = 0, "u_lane0/scan_in[3]" = 0, "u_lane0/scan_in[4]" = 0, "u_lane0/scan_in[5]" = 0, "u_lane0/scan_in[6]" = 0, "u_lane0/scan_in[7]" = 0, "u_lane1/scan_in[0]" = 0, "u_lane1/scan_in[1]" = 0, "u_lane1/scan_in[2]" = 0, "u_lane1/scan_in[3]" = 0, "u_lane1/scan_in[4]" = 0, "u_lane1/scan_in[5]" = 0, "u_lane1/scan_in[6]" = 0, "u_lane1/scan_in[7]" = 0, "u_lane2/scan_in[0]" = 0, "u_lane2/scan_in[1]" = 0, "u_lane2/scan_in[2]" = 0, "u_lane2/scan_in[3]" = 0, "u_lane2/scan_in[4]" = 0, "u_lane2/scan_in[5]" = 0, "u_lane2/scan_in[6]" = 0, "u_lane2/scan_in[7]" = 0, "u_lane3/scan_in[0]" = 0, "u_lane3/scan_in[1]" = 0, "u_lane3/scan_in[2]" = 0, "u_lane3/scan_in[3]" = 0, "u_lane3/scan_in[4]" = 0, "u_lane3/scan_in[5]" = 0, "u_lane3/scan_in[6]" = 0, "u_lane3/scan_in[7]" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, lockup latches and chains are added after synthesis, so the RTL ties scan_out low"
+reason = "scan flops, lockup latches and chains are added after synthesis, so the RTL ties scan_out and the lanes' scan_in pins low; a lane reads scan_in only while scan_en is high, which the shift simulation covers"
 
 # Lockup latches of the chains, placed by the layout's stitcher
 [[allow]]
