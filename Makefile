@@ -17,6 +17,9 @@ include tools/flat.mk
 # Equivalence of the layout's netlists with the RTL
 include tools/equiv.mk
 
+# Hand-off views of both levels
+include tools/handoff.mk
+
 .PHONY: help
 help:
 	@echo "Lane targets:"
@@ -39,6 +42,7 @@ help:
 	@echo "  flat-timing      the top with the lanes' netlists and parasitics, every mode at SS and FF"
 	@echo "  equiv-lane, equiv-top  the final netlists proved equal to the RTL"
 	@echo "Other targets:"
+	@echo "  handoff          every hand-off view of both levels in build/handoff, read back, with MANIFEST.rst"
 	@echo "  images           pictures of the placed lane and top in doc/images"
 	@echo "  ci               the continuous integration checks"
 	@echo "  signoff          both levels to GDS, the sign-off command on each, and the project's scripts"

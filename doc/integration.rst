@@ -59,14 +59,70 @@ during the run.
 Hand-off views
 --------------
 
-The hand-off is the GDS, the lane's LEF and Liberty views per corner, the
-netlists, the SPEF and the SDC of each mode. The flow writes them into
-``build/<level>/final`` (``cpr_lane.def``, ``.gds``, ``.v`` and ``.spef``,
-and the same for ``cpr_top``, whose GDS holds the lanes') and
-``build/cpr_lane/abstract`` (``cpr_lane.lef`` and ``cpr_lane_SS.lib``,
-``_TT.lib`` and ``_FF.lib``). The SDC of every mode is
-``constraints/<level>.sdc`` with ``SIGNOFF_MODE`` set to the mode. The
-README says which of them are signed off.
+``make handoff`` gathers the views that you need of both levels into
+``build/handoff`` and reads each one back with the tool that takes it. It
+works from the routed databases and never runs a layout stage itself, so run
+``finish-lane``, ``abstract-lane`` and ``finish-top`` first. If a database or
+final file is missing, it stops and names the file. Give the run a name, as
+in ``make handoff HANDOFF_RUN=top-09``. ``LANE_BUILD``, ``TOP_BUILD_DIR``,
+``LANE_ODB``, ``TOP_ODB`` and ``HANDOFF_DIR`` point it at other builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - files
+     - made
+   * - GDS
+     - ``cpr_top.gds`` (the top merged with its four lanes), ``cpr_lane.gds``
+     - copied from ``build/<level>/final``
+   * - LEF
+     - ``cpr_lane.lef``, ``cpr_top.lef``
+     - the lane's abstract that the top uses, copied, and a new abstract of
+       the top for your chip
+   * - Liberty
+     - ``cpr_lane_SS.lib``, ``_TT.lib``, ``_FF.lib`` and the same for
+       ``cpr_top``
+     - the lane's copied, the top's written in the functional mode, one
+       corner a session
+   * - netlist
+     - ``cpr_lane.v``, ``cpr_top.v``
+     - the final netlists, as simulated
+   * - LVS netlist
+     - ``cpr_lane.def``, ``cpr_top.def``
+     - the routed DEF, which the sign-off LVS check compares with the GDS
+   * - SPEF
+     - ``<level>_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - extracted from the final database with the platform's rules
+   * - SDC
+     - ``<level>_<mode>.sdc``, for every sign-off mode of the level
+     - the level's constraints read in the mode and written out resolved
+
+``MANIFEST.rst`` lists every file with its level, corner or mode, run,
+commit and checksum, the result of its read-back, and the notes that apply
+to it. The read-back logs are in ``readback/`` and those of the sessions
+that wrote views in ``log/``. A read shows that the file parses, links to
+its netlist or technology and holds what its row counts. No read compares
+timing between views, and the README says which levels are signed off.
+
+The abstract of ``cpr_top`` has its signal pins on the west, east and
+south edges. Every layer up to M7 is blocked over the outline, drawn back
+from the edges that carry pins on that layer by the pins' depth and
+0.2 um, so that your router can reach them. M8 is blocked only where the
+top's own straps run, and your wiring can pass between them. Connect your
+supply to the VDD and VSS pins on M9, which are the top's 1.6 um straps,
+one every 50 um, alternating between the two nets.
+
+The Liberty views of ``cpr_top`` hold the functional mode only, with
+``scan_mode``, ``scan_en`` and the MBIST selects at 0. The test modes
+(shift, capture, mbist and tap) are left out of them. Time those modes on
+the netlist with its parasitics and the SDC of the mode. The top's views
+also leave out exceptions given with ``-through`` or ``-to``, such as the
+multicycle paths to the scan outputs, so they can be stricter than the
+constraints there. Paths through the frame buffers (``fakeram_256x64``) and
+the deskew buffers (``fakeregfile_128x64``) rest on macros with a typical
+Liberty view only, so the figures through them at SS and FF are estimates,
+as the manifest notes for each view.
 
 The lane's Liberty views are timing models of the routed lane with its
 extracted parasitics, each written in a session with only its corner's
@@ -74,3 +130,11 @@ libraries and from constraints without ``set_driving_cell``. Their
 ``min_clock_tree_path`` and ``max_clock_tree_path`` give the lane's own
 insertion delay (about 177 to 216 ps at SS for a sharp clock edge), which
 the top's clock balance adds to the arrival at the lane's clock pin.
+
+The ASAP7 extraction rules hold one model, so the SS, TT and FF parasitics
+of a level are equal. The SDC of each mode is written with all three
+corners loaded. Each port budget then names one reference register that
+suits every corner, where the sign-off run picks it one corner at a time
+and can name another. Library cells are named by pattern, so the file
+reads in a session of any one corner, and clocks are propagated, as the
+sign-off run times them.
