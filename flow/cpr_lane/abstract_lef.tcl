@@ -130,4 +130,52 @@ foreach line $lines {
 }
 close $output
 file delete $raw
+
+# Give each M6 supply strap as segments centred on the top's M7 straps
+# The top's IR analysis feeds a block's current in at the centre of each of
+# its pin shapes. One shape a strap put a strap's whole share at the lane's
+# middle, and the drop along the strap from the top's vias to that point
+# (about 25 mV at 10 mA) read as the top's. Segments the length of the top's
+# M7 pitch, each centred on a crossing with the top's M7 straps of its net,
+# spread the current as the lane's cells draw it. The centres are lane
+# coordinates of the top's macro grid over the lanes (flow/cpr_top/pdn.tcl).
+set segment_pitch 10.8
+set segment_centre [dict create VDD 2.96 VSS 2.0]
+set input [open $::env(ABSTRACT_DIR)/cpr_lane.lef r]
+set lines [split [read $input] "\n"]
+close $input
+set output [open $::env(ABSTRACT_DIR)/cpr_lane.lef w]
+set net ""
+set layer ""
+set segments 0
+foreach line $lines {
+  set words [string trim $line]
+  if {[regexp {^PIN (VDD|VSS)$} $words -> name]} {
+    set net $name
+  } elseif {[string match "END VDD" $words] || [string match "END VSS" $words]} {
+    set net ""
+  } elseif {[regexp {^LAYER\s+(\S+)\s*;$} $words -> name]} {
+    set layer $name
+  }
+  if {$net ne "" && $layer eq "M6" && [regexp {^RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;$} $words -> x0 y0 x1 y1]} {
+    set centre [dict get $segment_centre $net]
+    set cut [expr {$centre + $segment_pitch / 2.0}]
+    while {$cut <= $x0} {
+      set cut [expr {$cut + $segment_pitch}]
+    }
+    set start $x0
+    while {$cut < $x1 - 1.0} {
+      puts $output [format "        RECT %.3f %s %.3f %s ;" $start $y0 $cut $y1]
+      incr segments
+      set start $cut
+      set cut [expr {$cut + $segment_pitch}]
+    }
+    puts $output [format "        RECT %.3f %s %s %s ;" $start $y0 $x1 $y1]
+    incr segments
+    continue
+  }
+  puts $output $line
+}
+close $output
+puts "Abstract: $segments M6 supply pin segments"
 puts "Abstract: wrote $::env(ABSTRACT_DIR)/cpr_lane.lef"

@@ -33,5 +33,6 @@ export FOOTPRINT_TCL       = $(LANE_FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW_DIR)/macros.tcl
 export TAPCELL_TCL         = $(LANE_FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(LANE_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(LANE_FLOW_DIR)/supply_vias.tcl
 export POST_FLOORPLAN_TCL  = $(LANE_FLOW_DIR)/floorplan_post.tcl
 

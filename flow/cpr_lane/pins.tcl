@@ -131,12 +131,13 @@ proc lane_place_pins {} {
   lane_place_side [lane_port_order $inputs $input_buses] $scan_inputs 0
   lane_place_side [lane_port_order $outputs $output_buses] $scan_outputs $width
 
-  # Clock at the middle of the south edge, on the lowest M6 track
+  # Clock at the middle of the south edge, on the second M6 track
   # M6 runs east to west, so the placer would move a forced pin to a side
-  # edge: place it where it stands instead.
+  # edge: place it where it stands instead. On the lowest track the router's
+  # via to the pin reached 11 nm below the die.
   set centre [expr {round($width / 2 / 0.048) * 0.048}]
-  set lowest [expr {double([lindex [lane_m6_tracks] 0]) / $dbu}]
-  place_pin -pin_name core_clk -layer M6 -location [list $centre $lowest] \
+  set track [expr {double([lindex [lane_m6_tracks] 1]) / $dbu}]
+  place_pin -pin_name core_clk -layer M6 -location [list $centre $track] \
     -pin_size {0.32 0.032}
 }
 
