@@ -10,15 +10,18 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.416 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.416 -pitch 5.4 -offset 2.0
 
 # Meshes under the bumps
-# Bumps stand on a 50 um grid in columns that alternate VDD and VSS, so each
-# net has an M9 strap under every other column and M8 ties the columns.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 11.7
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 48.4 -pitch 100.0 -offset 24.2
+# M8 and M9 carry power alone, so each is filled with strap pairs at the
+# widest strap (2 um) and the spacing that wide metal needs (1 um). The pair
+# pitch of 6.25 um divides the 50 um bump pitch, and the M9 straps stand
+# 1.5625 um off the bump centres, so that every bump of either net covers
+# three straps of its own net.
+add_pdn_stripe -grid top -layer M8 -width 1.984 -spacing 1.141 -pitch 6.25 -offset 1.0
+add_pdn_stripe -grid top -layer M9 -width 1.984 -spacing 1.141 -pitch 6.25 -offset 0.5905
 
 # Vias between the layers
 # The deck wants the M6 to M7 and M8 to M9 cuts further apart than the
