@@ -33,8 +33,15 @@ if {!$ring_on_core} {
 # Synthesis builds the mux from a complex gate, and with scan_mode at 0 the
 # timer still passes core_clk through it. While the ring clock runs, every
 # input of the gate but ring_clk is therefore disabled.
+# The walk passes the clock buffer beside the port to reach the gate.
 if {!$ring_on_core} {
   set ring_pins [get_pins -quiet -of_objects [get_nets ring_clk] -filter "direction == input"]
+  while {[llength $ring_pins] == 1} {
+    set cell [get_cells -of_objects $ring_pins]
+    if {[llength [get_pins -of_objects $cell -filter "direction == input"]] > 1} break
+    set output [get_pins -of_objects $cell -filter "direction == output"]
+    set ring_pins [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  }
   set ring_names [lmap pin $ring_pins {get_full_name $pin}]
   foreach mux [lsort -unique [lmap pin $ring_pins {get_full_name [get_cells -of_objects $pin]}]] {
     foreach other [get_pins -of_objects [get_cells $mux] -filter "direction == input"] {

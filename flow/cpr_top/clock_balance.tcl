@@ -26,50 +26,118 @@ proc top_lane_insertion {} {
   expr {([lindex $values 0] + [lindex $values 1]) / 2.0}
 }
 
-# Delay the tap or the trunk one buffer at a time until the means meet
+# Put a balance buffer ahead of an instance's input and return it
+proc top_balance_buffer {name first} {
+  set block [ord::get_db_block]
+  set input [$first findITerm A]
+  set net [$input getNet]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_BALANCE_CELL)] $name]
+  set out [odb::dbNet_create $block "${name}_out"]
+  $out setSigType CLOCK
+  [$cell findITerm A] connect $net
+  [$cell findITerm Y] connect $out
+  $first setDoNotTouch 0
+  $input disconnect
+  $input connect $out
+  $first setDoNotTouch 1
+  set box [$first getBBox]
+  $cell setLocation [$box xMin] [expr {[$box yMin] + 270}]
+  $cell setPlacementStatus PLACED
+  $cell setDoNotTouch 1
+  return $cell
+}
+
+# Take a balance buffer out again
+proc top_balance_remove {cell first} {
+  set block [ord::get_db_block]
+  set input [$first findITerm A]
+  set in_net [[$cell findITerm A] getNet]
+  set out_net [[$cell findITerm Y] getNet]
+  $first setDoNotTouch 0
+  $input disconnect
+  $input connect $in_net
+  $first setDoNotTouch 1
+  $cell setDoNotTouch 0
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $out_net
+}
+
+# Delay each group's tap one buffer at a time until its registers meet the
+# lanes' registers in the mean
+# A group that a buffer turned over keeps the nearer of its last two
+# settings. Where the south group, which hangs from the port, is late, the
+# trunk is delayed instead, and with it every other group.
 proc top_balance_tap {corner} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set insertion [top_lane_insertion]
   set lane_pins [get_pins {u_lane0/core_clk u_lane1/core_clk u_lane2/core_clk u_lane3/core_clk}]
+  set registers {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} continue
+    set name [get_full_name $cell]
+    if {[string match u_lane?/* $name] || [string match u_ring_node.* $name]} continue
+    set box [[sta::sta_to_db_inst $cell] getBBox]
+    set group [top_sink_group [expr {([$box xMin] + [$box xMax]) / 2}] \
+      [expr {([$box yMin] + [$box yMax]) / 2}] $::top_clock_lanes]
+    if {[dict exists $::top_clock_groups $group]} {
+      dict lappend registers $group $pin
+    }
+  }
+  set done {}
+  set last_gap {}
+  set last_cell {}
   for {set round 0} {$round < $::env(TOP_BALANCE_ROUNDS)} {incr round} {
     estimate_parasitics -placement
     set lanes 0.0
     foreach pin $lane_pins {
       set lanes [expr {$lanes + ([top_clock_arrival $pin $corner] + $insertion) / 4.0}]
     }
-    set top [mean_clock_arrival core_clk $corner]
-    set gap [expr {$lanes - $top}]
-    puts [format "Clock balance: lane registers %.1f ps, top registers %.1f ps, gap %.1f ps" $lanes $top $gap]
-    if {abs($gap) <= $::env(TOP_BALANCE_WINDOW)} {
-      return
+    set gaps {}
+    foreach {group pins} $registers {
+      dict set gaps $group [expr {$lanes - [top_mean_arrival $pins $corner]}]
+    }
+    puts [format "Clock balance: lane registers %.1f ps, gaps %s" $lanes \
+      [join [lmap {group gap} $gaps {format "%s %.1f" $group $gap}] ", "]]
+
+    # Delay the trunk where the south group is late
+    if {[dict get $gaps south] < -$::env(TOP_BALANCE_WINDOW) && "south" ni $done} {
+      top_balance_buffer "clock_balance_trunk$round" [$block findInst clock_trunk_spine0]
+      detailed_placement
+      continue
     }
 
-    # Stop where a buffer turned the gap over: a buffer is the step
-    if {$round > 0 && $gap * $last_gap < 0} {
-      puts "Clock balance: the last buffer turned the gap over, so the balance stops within one buffer"
+    # Delay each early group, or settle one that turned over
+    set changed 0
+    foreach {group gap} $gaps {
+      if {$group in $done} continue
+      set tap [$block findInst clock_top_tap_$group]
+      if {[dict exists $last_gap $group] && $gap * [dict get $last_gap $group] < 0} {
+        if {abs($gap) > abs([dict get $last_gap $group])} {
+          top_balance_remove [dict get $last_cell $group] $tap
+          set changed 1
+        }
+        lappend done $group
+        continue
+      }
+      if {$gap <= $::env(TOP_BALANCE_WINDOW)} {
+        if {$gap < -$::env(TOP_BALANCE_WINDOW)} {
+          puts [format "Clock balance: the %s group is %.1f ps late and hangs from the trunk" $group [expr {-$gap}]]
+        }
+        lappend done $group
+        continue
+      }
+      # Far from the lanes, insert half the buffers that the gap asks for
+      set count [expr {max(1, int($gap / (2.0 * $::env(TOP_BALANCE_STEP))))}]
+      dict set last_gap $group $gap
+      for {set index 0} {$index < $count} {incr index} {
+        dict set last_cell $group [top_balance_buffer "clock_balance_${group}${round}_$index" $tap]
+      }
+      set changed 1
+    }
+    if {!$changed} {
       return
     }
-    set last_gap $gap
-
-    # Put a buffer ahead of the later side's first cell
-    set first [$block findInst [expr {$gap > 0 ? "clock_top_tap" : "clock_trunk_spine0"}]]
-    set input [$first findITerm A]
-    set net [$input getNet]
-    set name "clock_balance$round"
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_BALANCE_CELL)] $name]
-    set out [odb::dbNet_create $block "${name}_out"]
-    $out setSigType CLOCK
-    [$cell findITerm A] connect $net
-    [$cell findITerm Y] connect $out
-    $first setDoNotTouch 0
-    $input disconnect
-    $input connect $out
-    $first setDoNotTouch 1
-    set box [$first getBBox]
-    $cell setLocation [$box xMin] [expr {[$box yMin] + 270}]
-    $cell setPlacementStatus PLACED
-    $cell setDoNotTouch 1
     detailed_placement
   }
   puts "Clock balance: stopped after $::env(TOP_BALANCE_ROUNDS) rounds"
@@ -110,7 +178,7 @@ proc top_mean_arrival {pins corner {clock core_clk}} {
 proc top_balance_ring {corner} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set ring_port_net [[$block findBTerm ring_clk] getNet]
+  set ring_port_net [$block findNet $::env(TOP_RING_PORT_NET)]
   set select_net [[$block findBTerm scan_mode] getNet]
   set mux ""
   foreach pin [[$block findNet $::env(TOP_RING_CLOCK_NET)] getITerms] {
@@ -135,7 +203,7 @@ proc top_balance_ring {corner} {
     utl::error FLW 927 "no input of [$mux getName] is on the core clock tree"
   }
   set test_pin [lindex $test_pins 0]
-  set tap_net [[[$block findInst clock_top_tap] findITerm Y] getNet]
+  set tap_net [[[$block findInst clock_top_tap_south] findITerm Y] getNet]
   $mux setDoNotTouch 0
   foreach pin $test_pins {
     $pin disconnect

@@ -22,13 +22,47 @@ proc top_pin_centre {pin} {
   list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 }
 
-# Build the trunk and hand the top's sinks to their own tap
+# Return the group of a sink by where it stands against the lanes
+# The strips outside the lanes, the south strip and the spine with the row
+# channel each get a tap and a tree of their own.
+proc top_sink_group {x y lanes} {
+  lassign $lanes west east south north
+  if {$x < $west} {
+    return west
+  } elseif {$x > $east} {
+    return east
+  } elseif {$y < $south} {
+    return south
+  } elseif {$y > $north} {
+    return north
+  }
+  return spine
+}
+
+# Make a tap buffer at a point that drives a new clock net, and return it
+proc top_clock_tap {name master x y in_net out_name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set out [odb::dbNet_create $block $out_name]
+  $out setSigType CLOCK
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  [$cell findITerm A] connect $in_net
+  [$cell findITerm Y] connect $out
+  $cell setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $cell setPlacementStatus PLACED
+  $cell setDoNotTouch 1
+  return $out
+}
+
+# Build the trunk and hand the top's sinks to the taps of their groups
 # The trunk runs from the clock port up the spine to the middle of the row
 # channel, then west and east along the channel to a buffer between each
 # pair of lane clock pins, so that all four lanes see the same wire and the
-# same cells. Every other sink of core_clk moves to a tap beside the port,
-# whose tree the tree builder makes and the balance step delays to the
-# lanes' registers.
+# same cells. The top's sinks hang from taps off the trunk: the west and
+# east strips from the channel branches, the spine, channel and north strip
+# from the top of the spine, and the south strip from beside the port. One
+# tap for all of them left the east strip about 55 ps late. The balance step
+# then delays each tap until its registers meet the lanes' in the mean.
 proc top_build_clock_trunk {} {
   set block [ord::get_db_block]
   set master $::env(TOP_TRUNK_CELL)
@@ -40,34 +74,34 @@ proc top_build_clock_trunk {} {
   set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
   set base_y [expr {[$core yMin] / double($dbu) + 1.0}]
 
-  # Find the lane clock pins and the middle of the channel
+  # Find the lane clock pins, the lanes' extent and the middle of the channel
   set lane_pins {}
   set channel_y 0.0
+  set extent {}
   foreach lane {0 1 2 3} {
-    set pin [[$block findInst u_lane$lane] findITerm core_clk]
+    set inst [$block findInst u_lane$lane]
+    set pin [$inst findITerm core_clk]
     lappend lane_pins $pin
     set channel_y [expr {$channel_y + [lindex [top_pin_centre $pin] 1] / 4.0}]
+    set box [$inst getBBox]
+    lappend extent [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
   }
+  set lanes [list [tcl::mathfunc::min {*}[lmap box $extent {lindex $box 0}]] \
+    [tcl::mathfunc::max {*}[lmap box $extent {lindex $box 1}]] \
+    [tcl::mathfunc::min {*}[lmap box $extent {lindex $box 2}]] \
+    [tcl::mathfunc::max {*}[lmap box $extent {lindex $box 3}]]]
   set west_x [expr {([lindex [top_pin_centre [lindex $lane_pins 0]] 0] + [lindex [top_pin_centre [lindex $lane_pins 2]] 0]) / 2.0}]
   set east_x [expr {([lindex [top_pin_centre [lindex $lane_pins 1]] 0] + [lindex [top_pin_centre [lindex $lane_pins 3]] 0]) / 2.0}]
 
-  # Move the top's own sinks to the tap
-  set sinks [lmap pin [$port_net getITerms] {
-    if {[[$pin getInst] getName] in {u_lane0 u_lane1 u_lane2 u_lane3}} continue
-    set pin
-  }]
-  set tap_net [odb::dbNet_create $block $::env(TOP_CLOCK_TAP_NET)]
-  $tap_net setSigType CLOCK
-  foreach pin $sinks {
-    $pin disconnect
-    $pin connect $tap_net
+  # Sort the top's own sinks into groups
+  set groups [dict create west {} east {} south {} north {} spine {}]
+  foreach pin [$port_net getITerms] {
+    set inst [$pin getInst]
+    if {[$inst getName] in {u_lane0 u_lane1 u_lane2 u_lane3}} continue
+    set box [$inst getBBox]
+    set group [top_sink_group [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $lanes]
+    dict lappend groups $group $pin
   }
-  set tap [odb::dbInst_create $block [[ord::get_db] findMaster $master] clock_top_tap]
-  [$tap findITerm A] connect $port_net
-  [$tap findITerm Y] connect $tap_net
-  $tap setLocation [expr {round(($port_x + 2.0) * $dbu)}] [expr {round($base_y * $dbu)}]
-  $tap setPlacementStatus PLACED
-  $tap setDoNotTouch 1
 
   # Run the trunk up the spine in equal steps
   set step $::env(TOP_TRUNK_STEP)
@@ -78,11 +112,14 @@ proc top_build_clock_trunk {} {
     set y [expr {$base_y + $index * $rise / $steps}]
     set net [top_clock_buffer clock_trunk_spine$index $master [expr {$port_x - 2.0}] $y $net]
   }
+  set spine_net $net
 
   # Split west and east along the channel, one buffer for each pair of lanes
   set centre_y [expr {$channel_y - 0.5}]
+  set branch_nets {}
   foreach side {west east} x [list $west_x $east_x] {
     set branch [top_clock_buffer clock_trunk_${side}0 $master $port_x $centre_y $net]
+    dict set branch_nets $side $branch
     set leaf [top_clock_buffer clock_trunk_${side}1 $master $x $centre_y $branch]
     foreach lane [expr {$side eq "west" ? {0 2} : {1 3}}] {
       set pin [lindex $lane_pins $lane]
@@ -90,8 +127,38 @@ proc top_build_clock_trunk {} {
       $pin connect $leaf
     }
   }
-  puts [format "Clock trunk: %d spine steps to y %.1f, branches at x %.1f and %.1f, %d sinks on the tap" \
-    $steps $channel_y $west_x $east_x [llength $sinks]]
+
+  # Hang each group's tap at the centre of its sinks
+  set sources [dict create south $port_net spine $spine_net north $spine_net \
+    west [dict get $branch_nets west] east [dict get $branch_nets east]]
+  set ::top_clock_groups {}
+  set ::top_clock_lanes $lanes
+  foreach group {south spine north west east} {
+    set pins [dict get $groups $group]
+    if {![llength $pins]} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      set box [[$pin getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    set x [expr {$sum_x / [llength $pins]}]
+    set y [expr {$sum_y / [llength $pins]}]
+    if {$group eq "south"} {
+      set x [expr {$port_x + 2.0}]
+      set y $base_y
+    }
+    set tap_net [top_clock_tap clock_top_tap_$group $master $x $y [dict get $sources $group] "$::env(TOP_CLOCK_TAP_NET)_$group"]
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $tap_net
+    }
+    dict set ::top_clock_groups $group [llength $pins]
+    puts [format "Clock trunk: %s tap at (%.1f, %.1f) with %d sinks" $group $x $y [llength $pins]]
+  }
+  puts [format "Clock trunk: %d spine steps to y %.1f, branches at x %.1f and %.1f" \
+    $steps $channel_y $west_x $east_x]
 }
 
 # Name the ring node's clock net, which the tree builder is given by name
@@ -108,5 +175,31 @@ proc top_name_ring_clock {} {
   utl::error FLW 922 "no clock mux found on ring_clk"
 }
 
+# Buffer ring_clk at its port
+# The port would otherwise meet the ring node's clock mux with no cell
+# between, and take the mux input's load and slew from the pin.
+proc top_buffer_ring_port {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set port [$block findBTerm ring_clk]
+  set port_net [$port getNet]
+  set net [odb::dbNet_create $block $::env(TOP_RING_PORT_NET)]
+  $net setSigType CLOCK
+  foreach pin [$port_net getITerms] {
+    $pin disconnect
+    $pin connect $net
+  }
+  set box [$port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + round(1.0 * $dbu)), [$core xMax] - round(2.0 * $dbu))}]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_RING_PORT_CELL)] clock_ring_port]
+  [$cell findITerm A] connect $port_net
+  [$cell findITerm Y] connect $net
+  $cell setLocation $x [expr {[$core yMin] + round(1.0 * $dbu)}]
+  $cell setPlacementStatus PLACED
+  $cell setDoNotTouch 1
+}
+
 top_build_clock_trunk
 top_name_ring_clock
+top_buffer_ring_port

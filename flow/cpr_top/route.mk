@@ -13,20 +13,24 @@ export HOLD_SLACK_MARGIN      = 5
 # Clock structure
 # A trunk of fixed buffers runs up the spine and along the row channel to the
 # four lane clock pins (clock_trunk.tcl). The tree builder makes the trees of
-# the top's own registers from a tap beside the port, of the ring node behind
-# its clock mux, and of TCK. A balance step then delays the tap, or the trunk,
-# until the top's registers and the lanes' meet in the mean at the slow
-# corner, counting the lanes' insertion from their view. Skew is bounded, or
+# the top's own registers from one tap for each group (south strip, spine
+# with channel, north strip, west strip, east strip), of the ring node behind
+# its clock mux, and of TCK. A balance step then delays each tap, or the
+# trunk, until each group's registers and the lanes' meet in the mean at the
+# slow corner, counting the lanes' insertion from their view. Skew is bounded, or
 # the tree builder spends it on timing. The ring and TCK trees cross to the
 # core clock only through synchronizers and need not wait for it.
 export TOP_TRUNK_CELL     = BUFx16f_ASAP7_75t_L
 export TOP_TRUNK_STEP     = 60.0
 export TOP_CLOCK_TAP_NET  = clock_top
 export TOP_RING_CLOCK_NET = ring_clock
-export TOP_BALANCE_CELL   = BUFx4_ASAP7_75t_L
+export TOP_RING_PORT_NET  = ring_clock_port
+export TOP_RING_PORT_CELL = BUFx4f_ASAP7_75t_L
+export TOP_BALANCE_CELL   = BUFx2_ASAP7_75t_L
 export TOP_BALANCE_ROUNDS = 12
-export TOP_BALANCE_WINDOW = 8.0
-export CTS_ARGS = -clk_nets {clock_top ring_clock jtag_tck} -max_skew 25 -no_tree_balance \
+export TOP_BALANCE_WINDOW = 5.0
+export TOP_BALANCE_STEP   = 15.0
+export CTS_ARGS = -clk_nets {clock_top_south clock_top_spine clock_top_north clock_top_west clock_top_east ring_clock jtag_tck} -max_skew 25 -no_tree_balance \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # Routing
