@@ -93,6 +93,37 @@ proc top_stitch_chains {} {
     utl::error FLW 914 "only $total top scan flops for $chains chains"
   }
 
+  # Keep each synchronizer's second stage right behind its first stage
+  # The pair travels as one entry, so that no segment ends on a first stage
+  # and the first stage drives no lockup latch.
+  set by_name {}
+  foreach flop $flops {
+    dict set by_name [[lindex $flop 0] getName] $flop
+  }
+  set followers {}
+  foreach flop $flops {
+    set name [[lindex $flop 0] getName]
+    if {[string first first_stage $name] < 0} continue
+    set partner ""
+    foreach stage {q rst_n} {
+      set candidate [string map [list first_stage $stage] $name]
+      if {[dict exists $by_name $candidate]} {
+        set partner [lindex [dict get $by_name $candidate] 0]
+        break
+      }
+    }
+    if {$partner eq ""} {
+      utl::error FLW 915 "no second stage among the scan flops for $name"
+    }
+    dict set followers $name $partner
+  }
+  set seconds [lmap partner [dict values $followers] {$partner getName}]
+  set flops [lmap flop $flops {
+    if {[[lindex $flop 0] getName] in $seconds} continue
+    set flop
+  }]
+  set total [llength $flops]
+
   # Cut the spine's height into equal shares of flops
   # The southern shares feed the south lanes (chains 16 to 31) and the
   # northern ones the north lanes (chains 0 to 15).
@@ -122,6 +153,7 @@ proc top_stitch_chains {} {
 
     # Chain scan_in through the flops, with a latch where the clock changes
     set net [lane_port_net $block "scan_in\[$chain\]"]
+    set length 0
     set clock ""
     set previous ""
     foreach entry $keyed {
@@ -132,14 +164,21 @@ proc top_stitch_chains {} {
         set net [top_latch_into $block "scan_lockup_${chain}_clock" $clock $net [$box xMax] [$box yMin]]
         incr latches
       }
-      set pin [$inst findITerm SI]
-      if {[$pin getNet] ne "NULL"} {
-        $pin disconnect
+      set stages [list $inst]
+      if {[dict exists $followers [$inst getName]]} {
+        lappend stages [dict get $followers [$inst getName]]
       }
-      $pin connect $net
-      set net [lane_output_net $block $inst]
+      foreach stage $stages {
+        set pin [$stage findITerm SI]
+        if {[$pin getNet] ne "NULL"} {
+          $pin disconnect
+        }
+        $pin connect $net
+        set net [lane_output_net $block $stage]
+        incr length
+      }
       set clock $inst_clock
-      set previous $inst
+      set previous [lindex $stages end]
     }
 
     # Cross into the lane through a latch beside its scan input
@@ -167,7 +206,7 @@ proc top_stitch_chains {} {
     set net [top_latch_into $block "scan_lockup_${chain}_out" $core_net $net $x $y]
     top_drive_scan_output $block "scan_out\[$chain\]" $net
     incr latches 2
-    lappend lengths [llength $keyed]
+    lappend lengths $length
   }
 
   # Remove tie cells that no longer drive anything
