@@ -758,6 +758,19 @@ def check_bands(layout, settings, report):
                                    box[2], max(point[1] for point in corners))
     per_band = {key: sum(1 for y in tracks if band[1] <= y <= band[3]) for key, band in placed.items()}
 
+    # Place the view's M6 obstructions, whose gaps outside the bands are the
+    # windows that the view opens to its own pins
+    windows_closed = {}
+    for lane, name in lanes.items():
+        rects = []
+        for layer, box in layout.library.macros[master]["obstructions"]:
+            if layer != "M6":
+                continue
+            corners = [layout.point(name, box[0], box[1]), layout.point(name, box[2], box[3])]
+            rects.append((min(p[0] for p in corners), min(p[1] for p in corners),
+                          max(p[0] for p in corners), max(p[1] for p in corners)))
+        windows_closed[lane] = rects
+
     # Take the band tracks that the top's own M6 covers over each lane
     # Supply vias are left out, since the top reaches the lanes' straps through them.
     lane_boxes = {lane: layout.box(name) for lane, name in lanes.items()}
@@ -768,6 +781,7 @@ def check_bands(layout, settings, report):
     shapes += [("pin", box) for pin in layout.pins.values() for layer, box in pin["boxes"] if layer == "M6"]
     covered = defaultdict(set)
     outside = defaultdict(int)
+    first_outside = {}
     edge_reach = round(number(settings, "TOP_CHECK_PIN_REACH") * layout.dbu)
     for kind, box in shapes:
         for lane, lane_box in lane_boxes.items():
@@ -778,13 +792,19 @@ def check_bands(layout, settings, report):
                 continue
             home = [key for key, band in placed.items() if key[0] == lane and band[1] <= box[1] and box[3] <= band[3]]
             if not home or kind in ("vertical", "pin"):
+                # A wire in a pin window of the view reaches that pin
+                if kind != "pin" and not any(overlaps(box, rect) for rect in windows_closed[lane]):
+                    continue
                 outside[kind] += 1
+                first_outside.setdefault(kind, (lane, box))
                 continue
             span = (max(box[0], lane_box[0]), min(box[2], lane_box[2]))
             covered[home[0]].update((kind, y, span) for y in tracks if box[1] - half_track < y < box[3] + half_track)
     if outside:
         problems.append("over a lane outside its bands: "
-                        + ", ".join(f"{count} {kind} shapes" for kind, count in outside.items()))
+                        + ", ".join(f"{count} {kind} shapes (first in {first_outside[kind][0]} at "
+                                    + ", ".join(f"{value / layout.dbu:.3f}" for value in first_outside[kind][1]) + " um)"
+                                    for kind, count in outside.items()))
 
     # Measure the fullest band as wires across it
     # A band's use is the largest count of its tracks that carry a wire at
