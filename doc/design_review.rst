@@ -4,7 +4,11 @@ Design review
 The plan was reviewed against the requirements before design work began,
 by readings that worked concrete cases through it: ordinary operation,
 limits and mode changes, and budgets. A second reading of the plan and the
-requirements added R12 to R16. Each row gives the failing case, its
+requirements added R12 to R16. The changes to the top's supply grid, the
+lane's supply vias and pins, the top's clock structure and the chain order
+that closed the top's first full pass were reviewed in the same way, by a
+reading given only the requirements and the changes, which added R17 to
+R24. Each row gives the failing case, its
 severity, the fix, and the test or run that covers it. Where that test or run does not exist yet,
 the row says open, and the README lists it.
 
@@ -151,3 +155,68 @@ the row says open, and the README lists it.
      - ``fec_output`` adds a last register stage beside the east edge.
      - the top's routed timing in ``func`` at SS and FF, with the last stage
        in the east strip
+   * - R17
+     - The register-file columns of the spine draw 83 mA each from a strip
+       9 um wide (9.7 mW a macro as sign-off counts it), and every grid
+       variant with 0.12 um M5 straps left them at 12.4 mV (VDD) and
+       13.7 mV (VSS) against the top's 11.2 mV, 5 mV of it below M7.
+     - high
+     - M5 straps widened to 0.216 um at 5.4 um (placed trial 1.55% and
+       1.58%), bumps fed at eight points along each strap under the
+       footprint.
+     - sign-off ``ir`` on the routed top
+   * - R18
+     - Pin segments of 10.8 um centred on the M7 crossings would reach
+       2.4 to 3.6 um beyond the lane's outline at its ends.
+     - none
+     - The segments are cut from each strap's own shape, so the end
+       segments are shorter and none leaves the strap.
+     - ``check_lane_views.py`` (supply pins on M6) and sign-off
+       ``macros`` at the top
+   * - R19
+     - With the lane's current fed at the top's crossings and the lane's
+       own analysis feeding its M6 straps whole, the M6 between crossings
+       is counted at neither level: 47.6 uA/um over 10.8 um of 1.32 ohm/um
+       is about 0.9 mV.
+     - medium
+     - Counted by hand against the lane's share: the lane reads 4.42 mV
+       (run lane-14), and 4.42 + 0.92 = 5.34 mV stays under its 5.6 mV.
+     - sign-off ``ir`` of run lane-14 and this estimate; no check adds the
+       two
+   * - R20
+     - One cut in place of two on each frame-macro supply via doubles V4
+       there (5.9 to 11.8 ohm) and could take the lane past its 0.8%.
+     - medium
+     - The lane's sign-off was run again on the changed lane.
+     - sign-off ``ir`` of run lane-14: 0.632% (VDD), 0.558% (VSS)
+   * - R21
+     - The register files' own M4 pins are 96 nm tall too, so their vias
+       could draw M4.W.3 in the top's GDS.
+     - low
+     - The register files are top-level macros, which sign-off draws as
+       their LEF pins, so the landing merges with the pin; run top-09 had
+       no marker there.
+     - sign-off ``drc`` on the routed top
+   * - R22
+     - The 1.5625 um strap offset could put strap edges off the 1 nm grid.
+     - low
+     - The grid generator places straps on the manufacturing grid.
+     - sign-off ``drc`` and ``routing`` on the routed top
+   * - R23
+     - Balance steps of about 20 ps leave a group up to 10 ps off the
+       lanes' mean, and with 25 ps trees the worst lane-to-top pair can
+       pass the 30 ps target.
+     - medium
+     - A smaller balance buffer (BUFx2) and a group that a buffer turns
+       over keeps the nearer of its two settings.
+     - sign-off ``clocks`` (port register skew) and ``make flat-timing``
+       (clock levels) on the routed top
+   * - R24
+     - A chain passes between flops of different tap groups with no
+       lockup latch, where the two trees can be up to about 38 ps apart.
+     - medium
+     - Both ends are on one clock, so the hop is a timed path: shift mode
+       is timed for hold at SS and FF and repaired by the flow, which
+       leaves scan_en free.
+     - sign-off ``slack`` in shift mode and ``make shift-sim`` on the final
+       netlist

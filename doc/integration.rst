@@ -110,8 +110,10 @@ south edges. Every layer up to M7 is blocked over the outline, drawn back
 from the edges that carry pins on that layer by the pins' depth and
 0.2 um, so that your router can reach them. M8 is blocked only where the
 top's own straps run, and your wiring can pass between them. Connect your
-supply to the VDD and VSS pins on M9, which are the top's 1.6 um straps,
-one every 50 um, alternating between the two nets.
+supply to the VDD and VSS pins on M9, which are the top's 1.984 um straps,
+VDD and VSS alternating in pairs every 6.25 um. The bumps stand on a 50 um
+pitch and alternate between the nets in both directions, and each bump
+covers three straps of its own net.
 
 The Liberty views of ``cpr_top`` hold the functional mode only, with
 ``scan_mode``, ``scan_en`` and the MBIST selects at 0. The test modes

@@ -614,16 +614,128 @@ The lane's grid is M1 and M2 rails with M5 and M6 straps, and its supply
 pins are the M6 straps outside the reserved bands. Across the bands only
 the M5 straps carry the current, so they are 0.216 um wide at a 3.6 um
 pitch; at the platform's 0.12 um and 5.4 um the lane dropped 1.38%, most
-in the bands. The top adds M7 straps to
-reach them, and M8 and M9 meshes under 50 um bumps that alternate VDD and
-VSS over the whole outline. IR analysis feeds each net at its own bumps, as
-points under each bump's footprint on M9.
+in the bands. The lane's M4 to M5 vias onto its frame macros' supply pins
+have a 72 nm landing with one cut, because the generated 96 nm landing is
+an even multiple of the M4 width, which the deck forbids where the macro
+itself is not drawn (M4.W.3 in the top's GDS).
 
 Static drop is linear in current, so the limit of 3% at 1.25 times
 acquisition power is 2.4% at the acquisition workload's power. The two
 levels' drops add, and the limit is shared as 1.6% for the top and 0.8% for
 the lane. The acquisition workload runs every column on random symbols, and
 the macros are taken at 3.5 mW for each 256x64 and 2 mW for each 128x64.
+Sign-off adds those figures to the power that the macros' Liberty gives at
+the workload, so each deskew register file counts 9.7 mW (7.7 + 2.0).
+
+Top grid
+~~~~~~~~
+
+The top's budget is 1.6% of 0.7 V, 11.2 mV, from a bump to a lane's supply
+pin or a cell of the top. Sign-off feeds each net at points on M9 under its
+bumps, and injects a hard block's current at the centre of each of its
+supply pin shapes. The currents at the acquisition workload (run top-09)
+are the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - power
+     - current on each rail
+   * - one lane
+     - 146.7 mW
+     - 0.210 A
+   * - twelve deskew register files
+     - 12 x 9.7 mW
+     - 0.167 A, in two columns of the spine
+   * - the top's cells
+     - about 25 mW
+     - 0.036 A
+   * - die
+     - 0.729 W
+     - 1.04 A
+
+Bumps stand on a 50 um pitch and alternate VDD and VSS from bump to bump in
+both directions, so each net has 33 bumps at 31.5 mA each, and every point
+of the die lies within 50 um of a bump of each net. The resistances are the
+kit's as sign-off takes them: 0.401 ohm a square on M7, M8 and M9, 0.38 on
+M6 and 0.463 on M5, and 8.2 ohm a cut of V6 and V7, 6.3 of V8 and 11.8 of V4
+and V5.
+
+The budget falls into three parts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - budget
+     - design
+   * - spreading from a bump in M9 and M8
+     - 7 mV
+     - straps of 1.984 um at 1.141 um spacing, pairs every 6.25 um on both
+       layers, 31.7% of each layer a net; V8 arrays at a 0.114 um cut pitch
+   * - M8 down to a lane pin
+     - 1 mV
+     - M7 straps of 0.544 um at a 5.4 um pair pitch, and M7 straps at
+       10.8 um aligned to each lane, with 2 x 3 cuts of V6 onto its pins
+   * - M8 down to a cell or a register file
+     - 3 mV
+     - M7 as above, M6 straps of 0.288 um at 2.7 um and M5 straps of
+       0.216 um at 5.4 um
+   * - margin
+     - 0.2 mV
+     -
+
+The spreading follows from the sheet that a net sees, 0.401 / 0.317 = 1.26
+ohm a square in each direction, and the area that a bump feeds, a diamond
+of 5,000 um2 (a circle of 40 um radius) fed over its 16 um footprint (about
+9 um): 31.5 mA x 1.26 / 2 pi x (ln(40 / 9) - 1/2) = 6.1 mV, more where the
+register files draw 10 W/mm2. The 6.25 um pitch divides the bump pitch, and
+the M9 straps stand 1.5625 um off the bump centres, so that every bump
+covers three straps of its own net, each fed at eight points along its
+16 um under the footprint. The earlier meshes, 1.6 um straps every 50 um on
+M8 and every 100 um on M9 (6% and 3% of the layers), left a sheet of 6 and
+12 ohm a square and read 38% and 69% (run top-09), most of it along M9.
+
+A lane's current enters its 20 M6 straps of each net. Given as one pin shape
+a strap, the analysis put a strap's whole 10.5 mA at its middle, and the
+drop along 0.288 um of M6 (1.3 ohm a micron) from the nearest V6 read about
+45 mV. The lane's view therefore gives each strap as segments of 10.8 um,
+each centred on a crossing with the top's lane-aligned M7 strap of its net,
+where the lane's cells draw the current in fact, so that 0.5 mA enters at
+each crossing through six cuts (1.4 ohm, 0.7 mV).
+
+Placed trials with sign-off's resistances and powers read the following
+worst drops (the runs are recorded in runs/try-top-grid.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - meshes of run top-09
+     - 38.1%
+     - 68.8%
+   * - dense M8 and M9
+     - 7.5%
+     - 5.6%
+   * - and lane pins as segments
+     - 3.1%
+     - 3.7%
+   * - and M6 at 2.7 um, M7 at 5.4 um
+     - 1.87%
+     - 2.38%
+   * - and bumps alternating in both directions, three straps a bump
+     - 1.77%
+     - 1.96%
+   * - and M5 at 0.216 um
+     - 1.55%
+     - 1.58%
+
+In the last trial the lanes' pins see about 4.5 mV and the top's cells
+under 9 mV; the register files are the worst places, since each column of
+six draws 83 mA from a strip 9 um wide.
 
 Test
 ----

@@ -56,3 +56,7 @@ lane-11,5bff7e1a5c8a8b0a,6_final,-14.6,,8.5,,1,
 lane-12,9e341b1a2cfc07cb,6_final,-36.5,,1.1,,1,
 lane-13,5bff7e1a5c8a8b0a,6_final,4.2,0.0,4.6,,1,15265.7
 top-09,7d1c273735a106f2,6_final,-3.6,,6.2,,0,3913.7
+lane-14a,c58682413c40959c,3_3_place_gp,-99.3,-4889.5,-6.9,0.0970,,
+lane-14a,c58682413c40959c,3_place,2.4,0.0,-6.8,,0,14736.9
+lane-14,ebcf1d92fff1e2f3,3_3_place_gp,-57.5,-4991.9,-6.9,0.0965,,
+lane-14,ebcf1d92fff1e2f3,3_place,3.9,0.0,-6.8,,0,14769.6
