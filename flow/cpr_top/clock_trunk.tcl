@@ -23,14 +23,17 @@ proc top_pin_centre {pin} {
 }
 
 # Return the group of a sink by where it stands against the lanes
-# The strips outside the lanes, the south strip and the spine with the row
-# channel each get a tap and a tree of their own.
+# The strips outside the lanes, the south strip, the thirds of the east
+# strip and the spine with the row channel each get a tap and a tree of
+# their own.
 proc top_sink_group {x y lanes} {
   lassign $lanes west east south north
   if {$x < $west} {
     return west
   } elseif {$x > $east} {
-    return east
+    # The east strip runs the die's height with 770 sinks, and one tree
+    # there spread them over 62 ps, so each third of it has its own.
+    return east[expr {min(2, max(0, int(3.0 * ($y - $south) / ($north - $south))))}]
   } elseif {$y < $south} {
     return south
   } elseif {$y > $north} {
@@ -94,7 +97,7 @@ proc top_build_clock_trunk {} {
   set east_x [expr {([lindex [top_pin_centre [lindex $lane_pins 1]] 0] + [lindex [top_pin_centre [lindex $lane_pins 3]] 0]) / 2.0}]
 
   # Sort the top's own sinks into groups
-  set groups [dict create west {} east {} south {} north {} spine {}]
+  set groups [dict create west {} east0 {} east1 {} east2 {} south {} north {} spine {}]
   foreach pin [$port_net getITerms] {
     set inst [$pin getInst]
     if {[$inst getName] in {u_lane0 u_lane1 u_lane2 u_lane3}} continue
@@ -130,10 +133,11 @@ proc top_build_clock_trunk {} {
 
   # Hang each group's tap at the centre of its sinks
   set sources [dict create south $port_net spine $spine_net north $spine_net \
-    west [dict get $branch_nets west] east [dict get $branch_nets east]]
+    west [dict get $branch_nets west] east0 [dict get $branch_nets east] \
+    east1 [dict get $branch_nets east] east2 [dict get $branch_nets east]]
   set ::top_clock_groups {}
   set ::top_clock_lanes $lanes
-  foreach group {south spine north west east} {
+  foreach group {south spine north west east0 east1 east2} {
     set pins [dict get $groups $group]
     if {![llength $pins]} continue
     set sum_x 0.0

@@ -41,6 +41,8 @@ export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
 export IO_CONSTRAINTS      = $(TOP_FLOW_DIR)/pins.tcl
 export TAPCELL_TCL         = $(TOP_FLOW_DIR)/tapcell.tcl
 export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+export PRE_PDN_TCL         = $(TOP_FLOW_DIR)/pdn_pre.tcl
+export POST_PDN_TCL        = $(TOP_FLOW_DIR)/pdn_post.tcl
 export PRE_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/dont_use.tcl
 
 # Scan flops

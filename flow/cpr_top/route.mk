@@ -14,7 +14,7 @@ export HOLD_SLACK_MARGIN      = 5
 # A trunk of fixed buffers runs up the spine and along the row channel to the
 # four lane clock pins (clock_trunk.tcl). The tree builder makes the trees of
 # the top's own registers from one tap for each group (south strip, spine
-# with channel, north strip, west strip, east strip), of the ring node behind
+# with channel, north strip, west strip, each third of the east strip), of the ring node behind
 # its clock mux, and of TCK. A balance step then delays each tap, or the
 # trunk, until each group's registers and the lanes' meet in the mean at the
 # slow corner, counting the lanes' insertion from their view. Skew is bounded, or
@@ -30,7 +30,7 @@ export TOP_BALANCE_CELL   = BUFx2_ASAP7_75t_L
 export TOP_BALANCE_ROUNDS = 12
 export TOP_BALANCE_WINDOW = 5.0
 export TOP_BALANCE_STEP   = 15.0
-export CTS_ARGS = -clk_nets {clock_top_south clock_top_spine clock_top_north clock_top_west clock_top_east ring_clock jtag_tck} -max_skew 25 -no_tree_balance \
+export CTS_ARGS = -clk_nets {clock_top_south clock_top_spine clock_top_north clock_top_west clock_top_east0 clock_top_east1 clock_top_east2 ring_clock jtag_tck} -max_skew 25 -no_tree_balance \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # Routing

@@ -54,7 +54,7 @@ endef
 
 TOP_LANE_VIEW_FILES = $(TOP_LANE_VIEWS)/cpr_lane.lef $(TOP_LANE_VIEWS)/cpr_lane_SS.lib $(TOP_LANE_VIEWS)/cpr_lane_FF.lib
 TOP_FLOORPLAN_INPUTS := $(TOP_SDC) $(TOP_FLOW_DIR)/config.mk $(TOP_FLOW_DIR)/floorplan.mk \
-  $(addprefix $(TOP_FLOW_DIR)/,outline.py dont_use.tcl geometry.tcl macros.tcl pins.tcl routing.tcl tapcell.tcl pdn.tcl scan_swap.tcl)
+  $(addprefix $(TOP_FLOW_DIR)/,outline.py dont_use.tcl geometry.tcl macros.tcl pins.tcl routing.tcl tapcell.tcl pdn.tcl pdn_bands.tcl pdn_pre.tcl pdn_post.tcl scan_swap.tcl)
 TOP_PLACE_INPUTS := $(addprefix $(TOP_FLOW_DIR)/,place.mk dont_use.tcl scan_stitch.tcl detail_place_pre.tcl) $(TOP_PROJECT_DIR)/flow/cpr_lane/scan_stitch.tcl
 TOP_CTS_INPUTS := $(addprefix $(TOP_FLOW_DIR)/,route.mk cts_pre.tcl cts_post.tcl clock_trunk.tcl clock_balance.tcl detail_route_post.tcl)
 TOP_LANE_GDS ?= $(TOP_PROJECT_DIR)/build/cpr_lane/final/cpr_lane.gds
@@ -141,6 +141,10 @@ $(call top_stamp,eco): | $(call top_stamp,route)
 	rm -f $@ $(call top_stamp,finish) $(TOP_RESULTS)/5_2_route.odb
 	$(TOP_TIMED) $(TOP_FLOW) RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco run
 	test -f $(TOP_RESULTS)/5_2_route.odb || (echo "eco-top: no repaired database"; exit 1)
+	mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_flow.odb
+	$(TOP_TIMED) $(TOP_FLOW) SIGNOFF_MODE=capture TOP_ECO_FROM=5_2_route_flow.odb \
+	  RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_capture run
+	test -f $(TOP_RESULTS)/5_2_route.odb || (echo "eco-top: no repaired database in capture mode"; exit 1)
 	$(TOP_TIMED) $(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	echo $(TOP_ECO_KEY) > $@
 
