@@ -1,31 +1,174 @@
 Integration notes
 =================
 
-These notes are for you if you place ``cpr_top`` in a chip. The ports and
+These notes are for you if you place ``cpr_top`` in a chip. The top is a
+hard block of 541.504 x 300 um (run top-10) with its signal pins on the
+west, east and south edges and its supply pins on M9. The ports and
 registers are in the interface description, and the function behind them in
 the specification.
 
-Clocks and resets
------------------
+Clocks
+------
 
-``core_clk`` runs at 1.41 GHz in mission mode and at 100 MHz during scan
-shift. ``ring_clk`` (125 MHz) and ``jtag_tck`` (50 MHz) are asynchronous to
-it and to each other. Hold each reset low for at least its minimum length
-(40 ns for ``core_rst_n`` and ``ring_rst_n``, 10 ns for ``jtag_trst_n``)
-while its clock runs. ``core_rst_n`` needs ``ring_clk`` running too, because
-the ring side must see it to end an access in progress. With no probe
-attached, tie ``jtag_trst_n`` low and stop TCK. MBIST then stays off.
+The three clocks enter on the south edge at the foot of the spine, where
+the top's abstract gives their pins. ``ring_clk`` and ``jtag_tck`` are
+asynchronous to ``core_clk`` and to each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - at the port (run top-10)
+     - insertion at SS, TT and FF
+   * - ``core_clk``
+     - 709 ps (1.41 GHz) in ``func``, ``capture``, ``mbist`` and ``tap``,
+       10 ns (100 MHz) in ``shift``
+     - two balance buffers (``BUFx2``), ahead of the clock trunk and of
+       the south group's tap
+     - 464.6, 351.7 and 287.2 ps
+   * - ``ring_clk``
+     - 8 ns (125 MHz) in ``func``, ``mbist`` and ``tap``, held at 0 in
+       ``shift`` and ``capture``
+     - a port buffer (``BUFx4f``) ahead of the ring node's clock mux
+     - 138.6, 98.6 and 76.5 ps
+   * - ``jtag_tck``
+     - 20 ns (50 MHz) in every mode
+     - the root buffer of the TCK tree (``BUFx8``)
+     - 303.4, 234.6 and 194.8 ps
+
+The insertion is the mean clock arrival at the top's registers, measured
+from the pin, as the clock items of the sign-off run of top-10 report it in
+``func``. The port budgets below count from that arrival, so a register of
+yours that talks to a port of the top should see its clock edge at the same
+time as the top's registers.
+
+The ``core_clk`` trunk is a chain of fixed buffers from the port up the
+spine to the middle of the row channel, and from there west and east to a
+buffer between each pair of lane clock pins, so that the four lanes see the
+same wire and cells. The top's own registers, latches and deskew macros
+hang from five taps off the trunk (south strip, spine with the channel,
+north strip, west strip and east strip). A balance step delays the taps or
+the trunk until the mean arrival at each group meets that at the lanes'
+registers, which is the lane's pin plus the lane's own insertion from its
+timing view. In ``scan_mode`` the ring node takes ``core_clk`` through the
+clock mux, so ``shift`` and ``capture`` have no ring clock.
+
+Sign-off holds the registers on port paths within 5% of the period of the
+mean, which is 35.45 ps for ``core_clk``. In the sign-off run of top-10
+those of ``core_clk`` lie up to 64 ps from the mean at SS, with the last FEC
+stage in the east strip clocked latest (``fec_data[276]`` at 528.7 ps), and
+this item is open. Those of ``ring_clk`` and ``jtag_tck`` lie within 4 ps
+of theirs.
+
+Resets
+------
+
+Hold each reset low for at least its minimum length while its clock runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - released
+   * - ``core_rst_n``
+     - 40 ns (5 ring cycles)
+     - through a synchronizer on ``core_clk``
+   * - ``ring_rst_n``
+     - 40 ns (5 ring cycles)
+     - through a synchronizer on ``ring_clk``
+   * - ``jtag_trst_n``
+     - 10 ns
+     - directly, at the TAP's clear pins
+
+``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
+through their synchronizers, so you can change them at any time.
+``core_rst_n`` needs ``ring_clk`` running too, because the ring side must see
+it to end an access in progress. A lane word is accepted from 3 core cycles
+after ``core_rst_n`` rises, and words before are dropped.
+
+``jtag_trst_n`` has the budget of the other JTAG inputs, so release it as
+you would change ``jtag_tms``. With no probe attached, tie ``jtag_trst_n``
+low and stop TCK. MBIST then stays off.
+
+Port budgets
+------------
+
+The top's constraints give each port group a share of the clock period
+outside the top, as its input or output delay. That share is yours, for
+your own register's clock to output or setup and the wiring to the pin, and
+the top keeps the rest. Your share counts from the mean clock arrival at the
+top's registers (see Clocks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - ``func``, ``mbist`` and ``tap``
+     - ``capture``
+     - ``shift``
+   * - ``lane_data``, ``lane_valid`` (in)
+     - west
+     - 355 ps (50%)
+     - 355 ps (50%)
+     - 5 ns (50%)
+   * - ``fec_data``, ``fec_valid``, ``fec_frame`` (out)
+     - east
+     - 284 ps (40%)
+     - 284 ps (40%)
+     - 4 ns (40%)
+   * - ``ring_in_valid``, ``ring_in_data`` (in)
+     - south
+     - 3.6 ns of ``ring_clk`` (45%)
+     - 355 ps of ``core_clk`` (50%)
+     - 5 ns of ``core_clk`` (50%)
+   * - ``ring_out_valid``, ``ring_out_data`` (out)
+     - south
+     - 3.6 ns of ``ring_clk`` (45%)
+     - 284 ps of ``core_clk`` (40%)
+     - 4 ns of ``core_clk`` (40%)
+   * - ``jtag_tms``, ``jtag_tdi``, ``jtag_trst_n`` (in), ``jtag_tdo``
+       (out)
+     - south
+     - 9 ns of ``jtag_tck`` (45%)
+     - 9 ns (45%)
+     - 9 ns (45%)
+   * - ``scan_in``, ``scan_en``, ``scan_mode`` (in), ``scan_out`` (out)
+     - south
+     - 319 ps (45%), nothing sampled
+     - 319 ps (45%), nothing sampled
+     - 4.5 ns (45%)
+
+The top keeps the rest of the period, less 21 ps of setup uncertainty on
+every clock. At 709 ps that is 333 ps from a lane input to its first
+register and 404 ps from the clock edge at the last FEC stage to the port.
+The scan ports carry nothing that is sampled outside ``shift``, because
+``scan_en`` is held at 0 there and ``scan_out`` is held to 14 core periods.
+The minimum delay is 0 at every port, so the top's hold timing assumes that
+your inputs change no earlier than the clock edge at its registers and that
+your registers need no hold time after it.
+
+The constraints drive every input from a ``BUFx2_ASAP7_75t_R`` and load
+every output with 5 fF. Drive the inputs at least as strongly and keep each
+output's load at 5 fF or less, or time the boundary again with your own
+drivers and loads. Every input meets a port buffer inside the top, except
+``lane_valid[3]`` in run top-10, where the routed repair removed it. That
+item is open.
 
 Lane inputs
 -----------
 
-Drive each lane's word and valid from a register, with the input budget of
-355 ps. The four lanes may have different valid patterns. The skew between
-the lanes' frames at ``lane_data`` must stay within 125 core cycles. The
-deskew flags skew of 126 to 129 cycles and overflow in TOP_STATUS, but
-markers carry no frame number, so skew of 130 to 255 cycles pairs frame N of
-one lane with frame N + 1 of another without any error. Equalizer latency
-differences must therefore be bounded by design.
+Drive each lane's word and valid from a register. The four lanes may have
+different valid patterns. The skew between the lanes' frames at
+``lane_data`` must stay within 125 core cycles (design review, R15). Beyond
+that the deskew sets the late lane's sticky skew error in TOP_STATUS, drops
+``fec_valid`` and starts a new alignment. Markers carry no frame number, so
+skew of 130 to 255 cycles can set the error once, at the first alignment,
+and then pairs frame N of one lane with frame N + 1 of another with no
+further error. Equalizer latency differences must therefore be bounded by
+design.
 
 Latency
 -------
@@ -39,22 +182,130 @@ is high every cycle, which is 64 symbols a cycle.
 Acquisition
 -----------
 
-At 8 columns a lane tests 8 hypotheses a frame and acquires within two
-frames once its estimators have settled. The first frame whose header is
-detected is released. Set the detection threshold through LANE_CONFIG
-(default 112 of 128 bits) and the number of missed headers that ends lock
-(default 2).
+The lanes are hardened at 2 columns. A lane then tests 2 hypotheses a frame
+and acquires within 8 frames once its estimators have settled. The first
+frame whose header is detected is released. Set the detection threshold
+through LANE_CONFIG (default 112 of 128 bits) and the number of missed
+headers that ends lock (default 2).
+
+Bumps and supply
+----------------
+
+The top's grid is designed for a bump array that you provide. The bumps
+have a 16 um footprint on a 50 um pitch, centred at (25 + 50i, 25 + 50j) um
+from the die's south-west corner, with VSS where i + j is even and VDD where
+it is odd. The nets therefore alternate from bump to bump in both
+directions, and each net has 33 bumps. Sign-off feeds each net at eight
+points along every strap under a bump's footprint, so the drop in your
+package and bumps lies outside the budgets below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - grid
+     - in the abstract
+   * - M9
+     - straps of 1.984 um running north to south, VDD and VSS in pairs
+       every 6.25 um, 1.141 um apart, 1.5625 um off each bump's centre, so
+       that every bump covers three straps of its own net
+     - the supply pins
+   * - M8
+     - the same straps running east to west
+     - blocked where the straps run
+   * - M7 to M5
+     - straps down to the lanes' M6 supply pins, the top's cells and the
+       deskew register files
+     - blocked
+
+The supply is 0.7 V. The specification's limit is 3% of static drop at
+1.25 times acquisition power, which is 2.4% at the acquisition workload
+because the drop is linear in current. The two levels' drops add, and the
+limit is shared as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - budget at the workload
+     - measured
+   * - the top, from a bump to a lane's supply pin or a cell of the top
+     - 1.6% (11.2 mV)
+     - see the README for the figure of the signed-off run
+   * - each lane, from its supply pins to its cells
+     - 0.8% (5.6 mV)
+     - 0.632% (VDD) and 0.558% (VSS), run lane-14
+
+The acquisition workload runs every correlator column on random symbols.
+The currents below are at TT in ``func``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - load
+     - power
+     - current on each rail
+     - run
+   * - one lane
+     - 144.3 mW
+     - 0.206 A
+     - sign-off of run lane-14
+   * - twelve deskew register files
+     - 12 x 9.7 mW
+     - 0.166 A
+     - sign-off of run top-10
+   * - the top's own cells
+     - about 26 mW
+     - 0.037 A
+     - sign-off of run top-10
+   * - die
+     - 719.9 mW, about 0.72 W
+     - about 1.03 A, 31 mA a bump
+     - sign-off of run top-10
+
+The specification's grid design used the 146.7 mW of run lane-13's
+sign-off for a lane. At 1.25 times the workload the die of run top-10
+draws about 1.29 A on each rail.
+
+Routing over the top
+--------------------
+
+The top routes its signals on M1 to M7 and keeps M8 and M9 for its supply.
+Its abstract blocks every layer up to M7 over the outline, drawn back from
+the edges that carry pins on that layer by the pins' depth and 0.2 um, so
+that your router can reach them. M8 is blocked only where the top's own
+straps run, and your wiring can pass between them. Connect your supply to
+the VDD and VSS pins on M9.
+
+Inside the top, the wires that cross a lane run on unbuffered M6 in four
+bands that the lane keeps free, each of 177 tracks (708 of the lane's 2,125
+M6 tracks), centred at one, three, five and seven eighths of the lane's
+height. The top fills at most 70% of the band tracks over any lane, about
+500 wires. These bands lie under the top's M6 keep-out and are not open to
+your routing. In run top-10 the top's grid straps on M6 crossed the lanes
+in the bands, and the fullest band read 0.76 of its tracks. That item is
+open.
 
 Test
 ----
 
 ``scan_mode`` selects the test clock for the ring domain and must be static
-in each test mode. ``scan_en`` is the shift enable and the clock gates'
-test enable. The 32 chains each pass through one lane segment and two
-lockup latches in the top. MBIST is run through the TAP: write MBIST_CTRL
-with the macro select and start 1, poll MBIST_STATUS until done, and read
-the 36 fail flags. The lanes and deskew buffers under test drop traffic
-during the run.
+in each test mode. Change it only while ``core_clk`` and ``ring_clk`` are
+both stopped low. ``scan_en`` is the shift enable. At 2 columns the netlists
+hold no clock gates, so ``scan_en`` enables nothing else. Shift at 100 MHz,
+the period at which ``shift`` is timed.
+
+Chain i runs from ``scan_in[i]`` through a segment of the top's flops, an
+entry lockup latch, segment i mod 8 of lane i / 8, and an exit lockup latch
+to ``scan_out[i]``. Chains that pass from ring flops to core flops in their
+top segment have a third latch at that change (seven chains in run top-09).
+The scan pins lie on the south edge, west of the spine for the chains of
+lanes 0 and 2 and east of it for those of lanes 1 and 3. The test mode
+description gives the shift and capture sequence and the chains one by one.
+
+MBIST is run through the TAP: write MBIST_CTRL with the macro select and
+start 1, poll MBIST_STATUS until done, and read the 36 fail flags. The lanes
+and deskew buffers under test drop traffic during the run.
 
 Hand-off views
 --------------
@@ -105,15 +356,8 @@ that wrote views in ``log/``. A read shows that the file parses, links to
 its netlist or technology and holds what its row counts. No read compares
 timing between views, and the README says which levels are signed off.
 
-The abstract of ``cpr_top`` has its signal pins on the west, east and
-south edges. Every layer up to M7 is blocked over the outline, drawn back
-from the edges that carry pins on that layer by the pins' depth and
-0.2 um, so that your router can reach them. M8 is blocked only where the
-top's own straps run, and your wiring can pass between them. Connect your
-supply to the VDD and VSS pins on M9, which are the top's 1.984 um straps,
-VDD and VSS alternating in pairs every 6.25 um. The bumps stand on a 50 um
-pitch and alternate between the nets in both directions, and each bump
-covers three straps of its own net.
+Place the top from ``cpr_top.lef``, whose keep-outs and supply pins are
+given under Routing over the top.
 
 The Liberty views of ``cpr_top`` hold the functional mode only, with
 ``scan_mode``, ``scan_en`` and the MBIST selects at 0. The test modes
@@ -130,8 +374,9 @@ The lane's Liberty views are timing models of the routed lane with its
 extracted parasitics, each written in a session with only its corner's
 libraries and from constraints without ``set_driving_cell``. Their
 ``min_clock_tree_path`` and ``max_clock_tree_path`` give the lane's own
-insertion delay (about 177 to 216 ps at SS for a sharp clock edge), which
-the top's clock balance adds to the arrival at the lane's clock pin.
+insertion delay (about 175 to 223 ps at SS for a sharp clock edge in the
+views of run lane-14), which the top's clock balance adds to the arrival at
+the lane's clock pin.
 
 The ASAP7 extraction rules hold one model, so the SS, TT and FF parasitics
 of a level are equal. The SDC of each mode is written with all three

@@ -922,6 +922,7 @@ def check_scan(layout, settings, report):
     lengths = []
     faults = []
     distances = []
+    farthest_latch = []
     for chain in range(chains):
         net = net_of.get(("PIN", f"scan_in[{chain}]"))
         if net is None:
@@ -978,6 +979,7 @@ def check_scan(layout, settings, report):
                     box = layout.box(latch)
                     centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
                     distances.append(abs(centre[0] - target[0]) + abs(centre[1] - target[1]))
+                    farthest_latch.append((distances[-1], latch))
         if fault:
             faults.append(fault)
         else:
@@ -999,9 +1001,10 @@ def check_scan(layout, settings, report):
                      + f", {stitched} of {len(scan_flops)} top scan flops stitched"
                      + (f"; {'; '.join(faults[:4])}" if faults else ""))
     far = [distance for distance in distances if distance > reach]
+    worst_latch = max(farthest_latch)[1] if farthest_latch else ""
     report.check("lockup latches", len(distances) == 2 * chains and not far,
                  f"{len(distances)} of {2 * chains} lockup latches traced beside their lane scan input or scan_out port, {len(far)} beyond "
-                 f"{um(reach, layout)} um" + (f", farthest {um(max(distances), layout)} um" if distances else "")
+                 f"{um(reach, layout)} um" + (f", farthest {um(max(distances), layout)} um ({worst_latch})" if distances else "")
                  + f" ({len(latches)} {latch_pattern} in the top)")
 
 
