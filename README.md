@@ -55,6 +55,22 @@ drop.
 
 ## State
 
+Latest closure work (commits after `44de9d2`): the lane was rebuilt as run
+lane-14 and its whole sign-off run passes every check (IR 0.632% and
+0.558% against 0.8%, setup +4.6 ps, hold +4.7 ps; `runs/signoff-lane-14.rst`).
+The top's supply grid was redesigned from a resistance budget (specification,
+section Power, Top grid; trials in `runs/try-top-grid.rst`), and the whole
+sign-off run of run top-10 passes `ir` at the top for the first time, with
+`crossings`, `equiv` and `rtl` (`runs/signoff-top-10.rst`). Run top-10 still
+failed `clocks` (port register skew 64 ps), `slack` (hold -11.5 ps at FF in
+shift and capture), `electrical` (one port without buffer), `drc` (V6 spacing)
+and `lvs` (one short); run top-11 (commit `1a8ab66`) addresses the first four
+and passes the flow's own timing in every mode at SS and FF, but its whole
+sign-off run was not finished in this session. Every open item stands in
+`signoff/pending`. The test-mode note (`doc/test_mode.rst`) and `make
+handoff` are new. The rest of this section describes the state before this
+work where it is not superseded by the above.
+
 The RTL is frozen at commit `81e4b89`. From there on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
 
