@@ -122,12 +122,26 @@ proc top_stitch_chains {} {
     if {[[lindex $flop 0] getName] in $seconds} continue
     set flop
   }]
-  set total [llength $flops]
 
   # Cut the spine's height into equal shares of flops
   # The southern shares feed the south lanes (chains 16 to 31) and the
   # northern ones the north lanes (chains 0 to 15).
+  # A pair counts twice, and each share ends where the count of flops
+  # reaches its part of the total.
   set flops [lsort -integer -index 2 $flops]
+  set bounds [list 0]
+  set count 0
+  set share 1
+  set index 0
+  foreach flop $flops {
+    incr index
+    incr count [expr {[dict exists $followers [[lindex $flop 0] getName]] ? 2 : 1}]
+    if {$share < $chains && $count >= round(double($share) * $total / $chains)} {
+      lappend bounds $index
+      incr share
+    }
+  }
+  lappend bounds [llength $flops]
   set half [expr {$chains / 2}]
   set column [expr {round(3.0 * $dbu)}]
   set lengths {}
@@ -136,8 +150,8 @@ proc top_stitch_chains {} {
     set chain [expr {$share < $half ? $share + $half : $share - $half}]
     set lane [$block findInst "u_lane[expr {$chain / $lane_chains}]"]
     set lane_chain [expr {$chain % $lane_chains}]
-    set first [expr {$share * $total / $chains}]
-    set last [expr {($share + 1) * $total / $chains - 1}]
+    set first [lindex $bounds $share]
+    set last [expr {[lindex $bounds [expr {$share + 1}]] - 1}]
     set segment [lrange $flops $first $last]
 
     # Order the ring flops first, then the core flops, each in narrow columns
