@@ -314,8 +314,12 @@ def check_pins(layout, settings, report):
         if layer != "M6":
             wrong_layer.append(name)
         if name == "core_clk":
+            # The clock pin stands on the second M6 track, so that the
+            # router's via to it lies inside the outline: accept a shape
+            # that starts within 0.2 um of the south edge.
             middle = (die[0] + die[2]) / 2
-            on_side = y1 <= die[1] and abs((x1 + x2) / 2 - middle) <= 0.02 * (die[2] - die[0])
+            near = 0.2 * layout.dbu
+            on_side = y1 <= die[1] + near and abs((x1 + x2) / 2 - middle) <= 0.02 * (die[2] - die[0])
         elif pin["direction"] == "INPUT":
             on_side = x1 <= die[0]
         else:
