@@ -2,9 +2,19 @@
 
 CI_OUT := build/signoff
 
-.PHONY: ci ci-model ci-lane-function ci-lane-flow ci-floorplan ci-top-function ci-top-flow ci-equiv ci-netlist
-ci: ci-model ci-lane-function ci-lane-flow ci-floorplan ci-top-function ci-top-flow ci-equiv ci-netlist
-	@echo "ci: every step passed"
+# The steps run side by side where their prerequisites allow: the lane's
+# sign-off checks beside its flow, then the top's beside its flow, then the
+# netlist runs, equivalence and floorplan checks together. Each flow keeps
+# its own pinned thread count, so four jobs stay within the cores.
+CI_JOBS ?= 4
+
+.PHONY: ci ci-steps ci-model ci-lane-function ci-lane-flow ci-floorplan ci-top-function ci-top-flow ci-equiv ci-netlist
+ci:
+	@echo "ci: start $$(date -u +%H:%M:%S)"
+	$(MAKE) -j$(CI_JOBS) --output-sync=target ci-steps
+	@echo "ci: every step passed, end $$(date -u +%H:%M:%S)"
+
+ci-steps: ci-model ci-lane-function ci-lane-flow ci-floorplan ci-top-function ci-top-flow ci-equiv ci-netlist
 
 # Check the reference model and the cases it wrote
 ci-model:
