@@ -58,7 +58,7 @@ PLACE_KEY := $(call hash_text,$(FLOORPLAN_KEY) $(call hash_files,$(LANE_FLOW)/pl
 REPORT_KEY := $(call hash_text,$(PLACE_KEY) $(call hash_files,$(LANE_FLOW)/report_timing.tcl $(LANE_FLOW)/write_def.tcl $(LANE_FLOW)/record_run.py))
 CTS_KEY := $(call hash_text,$(PLACE_KEY) $(call hash_files,$(LANE_FLOW)/route.mk $(LANE_FLOW)/cts_pre.tcl $(LANE_FLOW)/cts_post.tcl))
 ROUTE_KEY := $(call hash_text,$(CTS_KEY) $(call hash_files,$(LANE_FLOW)/global_route_pre.tcl $(LANE_FLOW)/detail_route_pre.tcl))
-ECO_KEY := $(call hash_text,$(ROUTE_KEY) $(call hash_files,$(LANE_FLOW)/eco.tcl))
+ECO_KEY := $(call hash_text,$(ROUTE_KEY) $(call hash_files,tools/eco_lane.tcl))
 FINISH_KEY := $(call hash_text,$(ECO_KEY) $(call hash_files,$(LANE_FLOW)/write_final.tcl))
 FINAL_REPORT_KEY := $(call hash_text,$(FINISH_KEY) $(call hash_files,flow/routed_timing.tcl))
 ABSTRACT_KEY := $(call hash_text,$(FINISH_KEY) $(call hash_files,$(LANE_FLOW)/abstract_lef.tcl $(LANE_FLOW)/abstract_lib.tcl scripts/check_lane_views.py scripts/check_floorplan.py))
@@ -157,7 +157,7 @@ $(call stage_stamp,route): | $(call stage_stamp,cts)
 $(call stage_stamp,eco): | $(call stage_stamp,route)
 	@echo "routed repair of cpr_lane, key $(ECO_KEY)"
 	rm -f $@ $(call stage_stamp,finish) $(ORFS_RESULTS)/5_2_route.odb
-	timeout $(LANE_STAGE_LIMIT) $(ORFS) $(ORFS_OUTLINE) RUN_SCRIPT=$(abspath $(LANE_FLOW)/eco.tcl) \
+	timeout $(LANE_STAGE_LIMIT) $(ORFS) $(ORFS_OUTLINE) RUN_SCRIPT=$(abspath tools/eco_lane.tcl) \
 	  RUN_LOG_NAME_STEM=5_2_eco run
 	test -f $(ORFS_RESULTS)/5_2_route.odb || (echo "eco: no repaired database"; exit 1)
 	timeout $(LANE_STAGE_LIMIT) $(ORFS) $(ORFS_OUTLINE) do-5_3_fillcell do-5_route do-5_route.sdc
