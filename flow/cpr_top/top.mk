@@ -66,7 +66,7 @@ TOP_FLOORPLAN_KEY := $(call top_hash_text,$(TOP_SYNTH_KEY) $(call top_hash_files
 TOP_PLACE_KEY := $(call top_hash_text,$(TOP_FLOORPLAN_KEY) $(call top_hash_files,$(TOP_PLACE_INPUTS)))
 TOP_CTS_KEY := $(call top_hash_text,$(TOP_PLACE_KEY) $(call top_hash_files,$(TOP_CTS_INPUTS)))
 TOP_ROUTE_KEY := $(call top_hash_text,$(TOP_CTS_KEY))
-TOP_ECO_KEY := $(call top_hash_text,$(TOP_ROUTE_KEY) $(call top_hash_files,$(TOP_FLOW_DIR)/eco.tcl))
+TOP_ECO_KEY := $(call top_hash_text,$(TOP_ROUTE_KEY) $(call top_hash_files,$(TOP_PROJECT_DIR)/tools/eco_top.tcl))
 TOP_FINISH_KEY := $(call top_hash_text,$(TOP_ECO_KEY) $(call top_hash_files,$(TOP_FINISH_INPUTS)))
 $(eval $(call top_keyed_stage,synth,$(TOP_SYNTH_KEY)))
 $(eval $(call top_keyed_stage,floorplan,$(TOP_FLOORPLAN_KEY)))
@@ -139,11 +139,11 @@ eco-top: $(call top_stamp,eco)
 $(call top_stamp,eco): | $(call top_stamp,route)
 	@echo "eco-top: key $(TOP_ECO_KEY)"
 	rm -f $@ $(call top_stamp,finish) $(TOP_RESULTS)/5_2_route.odb
-	$(TOP_TIMED) $(TOP_FLOW) RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco run
+	$(TOP_TIMED) $(TOP_FLOW) RUN_SCRIPT=$(TOP_PROJECT_DIR)/tools/eco_top.tcl RUN_LOG_NAME_STEM=5_2_eco run
 	test -f $(TOP_RESULTS)/5_2_route.odb || (echo "eco-top: no repaired database"; exit 1)
 	mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_flow.odb
 	$(TOP_TIMED) $(TOP_FLOW) SIGNOFF_MODE=capture TOP_ECO_FROM=5_2_route_flow.odb \
-	  RUN_SCRIPT=$(TOP_FLOW_DIR)/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_capture run
+	  RUN_SCRIPT=$(TOP_PROJECT_DIR)/tools/eco_top.tcl RUN_LOG_NAME_STEM=5_2_eco_capture run
 	test -f $(TOP_RESULTS)/5_2_route.odb || (echo "eco-top: no repaired database in capture mode"; exit 1)
 	$(TOP_TIMED) $(TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	echo $(TOP_ECO_KEY) > $@
@@ -224,7 +224,7 @@ picture-top: $(call top_stamp,finish)
 
 # Record of a placement run
 TOP_RUN   ?= top-$(shell date +%Y%m%d-%H%M%S)
-TOP_STATE  = $(shell cat $(TOP_RTL) $(TOP_SDC) $(wildcard $(TOP_FLOW_DIR)/*.tcl $(TOP_FLOW_DIR)/*.mk) | sha256sum | cut -c1-16)
+TOP_STATE  = $(shell cat $(TOP_RTL) $(TOP_SDC) $(wildcard $(TOP_FLOW_DIR)/*.tcl $(TOP_FLOW_DIR)/*.mk) $(TOP_PROJECT_DIR)/tools/eco_top.tcl | sha256sum | cut -c1-16)
 
 record-top:
 	python3 $(TOP_FLOW_DIR)/record_run.py --run $(TOP_RUN) --state $(TOP_STATE) \
