@@ -11,7 +11,8 @@ set_global_routing_layer_adjustment M3-$::env(MAX_ROUTING_LAYER) 0.10
 
 # Hold the top to 70% of the lanes' M6 bands
 # The lane's view blocks M6 outside its bands, so the adjustment over each
-# lane's outline leaves 70% of the band tracks to the top.
+# lane's outline leaves TOP_BAND_USE of the band tracks to the global router,
+# under the 70% to leave room for the detailed router's doglegs.
 source $::env(TOP_FLOW_DIR)/geometry.tcl
 set band_adjustment [expr {1.0 - $::env(TOP_BAND_USE)}]
 foreach x [list $west_x $east_x] {
