@@ -5,7 +5,9 @@ CI_OUT := build/signoff
 # The steps run side by side where their prerequisites allow: the lane's
 # sign-off checks beside its flow, then the top's beside its flow, then the
 # netlist runs, equivalence and floorplan checks together. Each flow keeps
-# its own pinned thread count, so four jobs stay within the cores.
+# its own pinned thread count, so four jobs stay within the cores. Each
+# step's own make runs with -j1, since the stock flow's stages must run one
+# after another.
 CI_JOBS ?= 4
 
 .PHONY: ci ci-steps ci-model ci-lane-function ci-lane-flow ci-floorplan ci-top-function ci-top-flow ci-equiv ci-netlist
@@ -27,15 +29,15 @@ ci-lane-function:
 # Take the lane to GDS, judge its placed constraints and taps and its routed
 # slack and markers, and write its views
 ci-lane-flow:
-	$(MAKE) place-lane
-	$(MAKE) early-lane
-	$(MAKE) check-routed-lane
-	$(MAKE) abstract-lane
+	$(MAKE) -j1 place-lane
+	$(MAKE) -j1 early-lane
+	$(MAKE) -j1 check-routed-lane
+	$(MAKE) -j1 abstract-lane
 
 # Hold both placed levels to the floorplan and scan targets
 ci-floorplan: ci-lane-flow ci-top-flow
-	$(MAKE) check-floorplan
-	$(MAKE) check-top-floorplan
+	$(MAKE) -j1 check-floorplan
+	$(MAKE) -j1 check-top-floorplan
 
 # Run the lock, design, bench, coverage and mutant checks of the top, which reads the lane's views
 ci-top-function: ci-lane-flow
@@ -43,18 +45,18 @@ ci-top-function: ci-lane-flow
 
 # Take the top to GDS against the lane's views and judge it
 ci-top-flow: ci-lane-flow
-	$(MAKE) top
-	$(MAKE) early-top
-	$(MAKE) check-routed-top
+	$(MAKE) -j1 top
+	$(MAKE) -j1 early-top
+	$(MAKE) -j1 check-routed-top
 
 # Prove the flow's last netlists of both levels equal to the RTL
 ci-equiv: ci-top-flow
-	$(MAKE) equiv-lane
-	$(MAKE) equiv-top
+	$(MAKE) -j1 equiv-lane
+	$(MAKE) -j1 equiv-top
 
 # Trace and shift the chains, and run the four-state and MBIST runs, on the final netlists
 ci-netlist: ci-top-flow
-	$(MAKE) scan-chains
-	$(MAKE) shift-sim
-	$(MAKE) four-state
-	$(MAKE) mbist-tap-sim
+	$(MAKE) -j1 scan-chains
+	$(MAKE) -j1 shift-sim
+	$(MAKE) -j1 four-state
+	$(MAKE) -j1 mbist-tap-sim
