@@ -24,11 +24,8 @@ export TOP_MACRO_SPACING = 1.0
 
 # Band use over the lanes
 # The lanes keep a third of their M6 tracks free in bands, and the top fills
-# at most 70% of them. The global router plans 55% of them: in run top-11 it
-# planned 70% and the detailed router's doglegs took one band of lane 3 to
-# 79% at one place (mean 64% along the lane), while 11 of the 16 bands stayed
-# under 15% on average.
-export TOP_BAND_USE = 0.55
+# at most 70% of them.
+export TOP_BAND_USE = 0.70
 
 # Keep-outs around macros
 export MACRO_PLACE_HALO  = 1.0 1.0

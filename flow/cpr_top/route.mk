@@ -34,6 +34,11 @@ export CTS_ARGS = -clk_nets {clock_top_south clock_top_spine clock_top_north clo
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # Routing
+# The stock flow sources FASTROUTE_TCL only at the floorplan, and the layer
+# adjustments outlive it in the database but the region adjustments over the
+# lanes do not: run top-11's global route took the full bands. The routing
+# settings are therefore set again ahead of global routing.
+export PRE_GLOBAL_ROUTE_TCL   = $(TOP_FLOW_DIR)/routing.tcl
 export POST_DETAIL_ROUTE_TCL  = $(TOP_FLOW_DIR)/detail_route_post.tcl
 export TOP_ROUTE_CALLS        = 2
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
