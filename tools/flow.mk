@@ -61,7 +61,7 @@ ROUTE_KEY := $(call hash_text,$(CTS_KEY) $(call hash_files,$(LANE_FLOW)/global_r
 ECO_KEY := $(call hash_text,$(ROUTE_KEY) $(call hash_files,tools/eco_lane.tcl))
 FINISH_KEY := $(call hash_text,$(ECO_KEY) $(call hash_files,$(LANE_FLOW)/write_final.tcl))
 FINAL_REPORT_KEY := $(call hash_text,$(FINISH_KEY) $(call hash_files,flow/routed_timing.tcl))
-ABSTRACT_KEY := $(call hash_text,$(FINISH_KEY) $(call hash_files,$(LANE_FLOW)/abstract_lef.tcl $(LANE_FLOW)/abstract_lib.tcl scripts/check_lane_views.py scripts/check_floorplan.py))
+ABSTRACT_KEY := $(call hash_text,$(FINISH_KEY) $(call hash_files,$(LANE_FLOW)/abstract_lef.tcl $(LANE_FLOW)/abstract_lib.tcl scripts/lane_edge_obstructions.py scripts/check_lane_views.py scripts/check_floorplan.py))
 
 # A stage runs again only when its key differs from that of its last run
 stage_stamp = $(LANE_STAMPS)/$(1).key
@@ -210,6 +210,8 @@ $(call stage_stamp,abstract): | $(call stage_stamp,finish)
 	RESULTS_DIR=$(ORFS_RESULTS) ABSTRACT_DIR=$(abspath $(LANE_ABSTRACT)) \
 	  $(LAYPNR) -threads $(LANE_THREADS) -exit $(LANE_FLOW)/abstract_lef.tcl > $(LANE_ABSTRACT)/lef.log 2>&1 \
 	  || (tail -20 $(LANE_ABSTRACT)/lef.log; exit 1)
+	$(PYTHON) scripts/lane_edge_obstructions.py $(LANE_FINAL)/cpr_lane.def $(LANE_ABSTRACT)/cpr_lane.lef \
+	  --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 	for corner in $(LANE_CORNERS); do \
 	  echo "timing view of cpr_lane at $$corner"; \
 	  SIGNOFF_MODE=shift LANE_CORNER=$$corner RESULTS_DIR=$(ORFS_RESULTS) PLATFORM_DIR=$(PLATFORM_DIR) \
