@@ -8,7 +8,8 @@ requirements added R12 to R16. The changes to the top's supply grid, the
 lane's supply vias and pins, the top's clock structure and the chain order
 that closed the top's first full pass were reviewed in the same way, by a
 reading given only the requirements and the changes, which added R17 to
-R24. Each row gives the failing case, its
+R24. The feed of the strips' clock taps and the balance by the lanes'
+leaves, which followed run top-11, added R25 to R27. Each row gives the failing case, its
 severity, the fix, and the test or run that covers it. Where that test or run does not exist yet,
 the row says open, and the README lists it.
 
@@ -220,3 +221,31 @@ the row says open, and the README lists it.
        leaves scan_en free.
      - sign-off ``slack`` in shift mode and ``make shift-sim`` on the final
        netlist
+   * - R25
+     - A group that its own tap buffer turned late would make the balance
+       step delay both lane leaves, every other group again, and so on up
+       to the round limit, adding about 15 ps to every sink each round.
+     - high
+     - Only a group with no balance buffer of its own can delay the lane
+       leaves, and one that its own buffer turned over keeps the nearer of
+       its two settings.
+     - the balance log of the clock tree stage, and sign-off ``clocks`` on
+       the routed top
+   * - R26
+     - A group mean settled up to 7.5 ps from the lanes' plus 25 ps of tree
+       skew can reach 37 ps across port registers, over the 35.45 ps limit.
+     - medium
+     - None in the step itself. BUFx2 steps keep the group means within
+       about 9 ps, and the limit is judged by sign-off in every mode and
+       corner.
+     - sign-off ``clocks`` (port register skew) on the routed top
+   * - R27
+     - With the east taps on a chain, the west branch net still runs on to
+       the west tap while the east one ends at its leaf, so the two lane
+       columns could be up to about 58 ps apart by wire delay, which the
+       step, balancing to the four lanes' mean, cannot see.
+     - medium
+     - The west tap takes a chain of its own, so each branch net ends at
+       its lane leaf and one chain buffer.
+     - ``make flat-timing`` (clock levels) and sign-off ``clocks`` on the
+       routed top

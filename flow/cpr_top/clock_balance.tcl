@@ -101,8 +101,37 @@ proc top_balance_tap {corner} {
       [join [lmap {group gap} $gaps {format "%s %.1f" $group $gap}] ", "]]
 
     # Delay the trunk where the south group is late
-    if {[dict get $gaps south] < -$::env(TOP_BALANCE_WINDOW) && "south" ni $done} {
+    # Not where the south group's own buffer turned it late, which is
+    # settled below, or trunk and tap would take buffers in turn.
+    if {[dict get $gaps south] < -$::env(TOP_BALANCE_WINDOW) && "south" ni $done
+        && ![dict exists $last_cell south]} {
       top_balance_buffer "clock_balance_trunk$round" [$block findInst clock_trunk_spine0]
+      detailed_placement
+      continue
+    }
+
+    # Delay the lanes where a group that hangs from a branch is late
+    # The east strip's outer thirds hang from longer chains than the lanes'
+    # leaves (33 ps late in trial top-14), so both lane leaves take balance
+    # buffers alike, and the groups that then turn early are delayed below.
+    # A group with balance buffers of its own that turned late is settled
+    # below instead.
+    set latest 0.0
+    foreach {group gap} $gaps {
+      if {$group ne "south" && $group ni $done && ![dict exists $last_cell $group] && $gap < $latest} {
+        set latest $gap
+      }
+    }
+    if {$latest < -$::env(TOP_BALANCE_WINDOW)} {
+      set count [expr {max(1, int(-$latest / (2.0 * $::env(TOP_BALANCE_STEP))))}]
+      for {set index 0} {$index < $count} {incr index} {
+        foreach side {west east} {
+          top_balance_buffer "clock_balance_lanes${round}_${side}$index" [$block findInst clock_trunk_${side}1]
+        }
+      }
+      puts [format "Clock balance: a group is %.1f ps late, so both lane leaves take %d buffers" [expr {-$latest}] $count]
+      # Every group is weighed again against the later lanes
+      set done {}
       detailed_placement
       continue
     }

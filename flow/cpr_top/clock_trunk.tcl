@@ -57,6 +57,26 @@ proc top_clock_tap {name master x y in_net out_name} {
   return $out
 }
 
+# Run a chain of clock buffers from a net towards a point, first along x and
+# then along y, one buffer each step, and return the net at its end
+# The east taps hung from the channel branch by one wire of some 400 um, whose
+# slew (0.66 ns) broke the clock slew limit, and whose wire delay, which does
+# not scale with the corner, left the east strip 97 ps late at FF (run
+# top-11).
+proc top_clock_chain {prefix master net x0 y0 x1 y1 step} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set index 0
+  for {set reach $step} {$reach < $length} {set reach [expr {$reach + $step}]} {
+    set along [expr {min($reach, abs($x1 - $x0))}]
+    set x [expr {$x0 + ($x1 >= $x0 ? $along : -$along)}]
+    set rise [expr {max(0.0, $reach - abs($x1 - $x0))}]
+    set y [expr {$y0 + ($y1 >= $y0 ? $rise : -$rise)}]
+    set net [top_clock_buffer ${prefix}$index $master $x $y $net]
+    incr index
+  }
+  return $net
+}
+
 # Build the trunk and hand the top's sinks to the taps of their groups
 # The trunk runs from the clock port up the spine to the middle of the row
 # channel, then west and east along the channel to a buffer between each
@@ -132,9 +152,46 @@ proc top_build_clock_trunk {} {
   }
 
   # Hang each group's tap at the centre of its sinks
+  # The west and east strips' taps are fed by chains of buffers along the
+  # channel and up or down the strip. Each buffer drives at most
+  # TOP_CLOCK_CHAIN_STEP of wire, which keeps the slew far under the limit
+  # with fewer stages than the trunk's step would give.
   set sources [dict create south $port_net spine $spine_net north $spine_net \
     west [dict get $branch_nets west] east0 [dict get $branch_nets east] \
     east1 [dict get $branch_nets east] east2 [dict get $branch_nets east]]
+  set centres {}
+  foreach group {south spine north west east0 east1 east2} {
+    set pins [dict get $groups $group]
+    if {![llength $pins]} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      set box [[$pin getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    dict set centres $group [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+  }
+  set chain_step $::env(TOP_CLOCK_CHAIN_STEP)
+
+  # The west tap takes a chain of its own too, so that each branch net ends
+  # at its lane leaf and one chain buffer, and both lane columns see alike.
+  if {[dict exists $centres west]} {
+    lassign [dict get $centres west] x y
+    dict set sources west [top_clock_chain clock_trunk_west_ $master [dict get $branch_nets west] \
+      $port_x $centre_y $x $y $chain_step]
+  }
+  set east_groups [lmap group {east0 east1 east2} {expr {[dict exists $centres $group] ? $group : [continue]}}]
+  if {[llength $east_groups]} {
+    set strip_x [expr {[tcl::mathop::+ {*}[lmap group $east_groups {lindex [dict get $centres $group] 0}]] / [llength $east_groups]}]
+    set strip_net [top_clock_chain clock_trunk_strip $master [dict get $branch_nets east] \
+      $port_x $centre_y $strip_x $centre_y $chain_step]
+    foreach group $east_groups {
+      lassign [dict get $centres $group] x y
+      dict set sources $group [top_clock_chain clock_trunk_${group}_ $master $strip_net \
+        $strip_x $centre_y $x $y $chain_step]
+    }
+  }
   set ::top_clock_groups {}
   set ::top_clock_lanes $lanes
   foreach group {south spine north west east0 east1 east2} {

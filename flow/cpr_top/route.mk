@@ -22,12 +22,13 @@ export HOLD_SLACK_MARGIN      = 5
 # core clock only through synchronizers and need not wait for it.
 export TOP_TRUNK_CELL     = BUFx16f_ASAP7_75t_L
 export TOP_TRUNK_STEP     = 60.0
+export TOP_CLOCK_CHAIN_STEP = 120.0
 export TOP_CLOCK_TAP_NET  = clock_top
 export TOP_RING_CLOCK_NET = ring_clock
 export TOP_RING_PORT_NET  = ring_clock_port
 export TOP_RING_PORT_CELL = BUFx4f_ASAP7_75t_L
 export TOP_BALANCE_CELL   = BUFx2_ASAP7_75t_L
-export TOP_BALANCE_ROUNDS = 12
+export TOP_BALANCE_ROUNDS = 16
 export TOP_BALANCE_WINDOW = 5.0
 export TOP_BALANCE_STEP   = 15.0
 export CTS_ARGS = -clk_nets {clock_top_south clock_top_spine clock_top_north clock_top_west clock_top_east0 clock_top_east1 clock_top_east2 ring_clock jtag_tck} -max_skew 25 -no_tree_balance \
