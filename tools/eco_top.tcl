@@ -21,6 +21,14 @@ source $::env(TOP_SDC_PATH)
 set_propagated_clock [all_clocks]
 set rules [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 extract_parasitics {*}$rules
+
+# Take the port budgets' reference register again on the extracted wires
+# The constraints pick the register nearest the mean clock arrival when
+# they are read, which before extraction was another register than the
+# routed reports' and sign-off's, 7 ps apart (trial top-20).
+source $::env(TOP_SDC_PATH)
+set_propagated_clock [all_clocks]
+extract_parasitics {*}$rules
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "ECO: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
