@@ -44,6 +44,9 @@ proc top_balance_buffer {name first} {
   $cell setLocation [$box xMin] [expr {[$box yMin] + 270}]
   $cell setPlacementStatus PLACED
   $cell setDoNotTouch 1
+  if {[$first getGroup] ne "NULL"} {
+    [$first getGroup] addInst $cell
+  }
   return $cell
 }
 

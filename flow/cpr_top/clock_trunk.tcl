@@ -77,6 +77,25 @@ proc top_clock_chain {prefix master net x0 y0 x1 y1 step} {
   return $net
 }
 
+# Put a clock cell that stands in the east strip into the strip's group
+# The detailed placer keeps cells outside a group out of its region, and so
+# had moved the east taps up to 93 um away from their sinks (trial top-23).
+proc top_join_strip {inst} {
+  set block [ord::get_db_block]
+  set group [$block findGroup fec_last_stage]
+  if {$group eq "NULL" || [$inst getGroup] ne "NULL"} {
+    return 0
+  }
+  lassign [$inst getLocation] x y
+  foreach box [[$group getRegion] getBoundaries] {
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      $group addInst $inst
+      return 1
+    }
+  }
+  return 0
+}
+
 # Build the trunk and hand the top's sinks to the taps of their groups
 # The trunk runs from the clock port up the spine to the middle of the row
 # channel, then west and east along the channel to a buffer between each
@@ -153,24 +172,38 @@ proc top_build_clock_trunk {} {
 
   # Hang each group's tap at the centre of its sinks
   # The west and east strips' taps are fed by chains of buffers along the
-  # channel and up or down the strip. Each buffer drives at most
-  # TOP_CLOCK_CHAIN_STEP of wire, which keeps the slew far under the limit
-  # with fewer stages than the trunk's step would give.
+  # channel and up or down the strip. Along the channel each buffer drives
+  # at most TOP_CLOCK_CHAIN_STEP of wire, which keeps the slew far under the
+  # limit with fewer stages than the trunk's step would give; along the
+  # strip the trunk's step holds.
   set sources [dict create south $port_net spine $spine_net north $spine_net \
     west [dict get $branch_nets west] east0 [dict get $branch_nets east] \
     east1 [dict get $branch_nets east] east2 [dict get $branch_nets east]]
+  # Place a strip's tap halfway along its sinks
+  # The tap of the north third of the east strip stood at the mean of its
+  # sinks, 80 um from the farthest, which read 55 ps late at FF by wire
+  # delay (trial top-20).
   set centres {}
   foreach group {south spine north west east0 east1 east2} {
     set pins [dict get $groups $group]
     if {![llength $pins]} continue
     set sum_x 0.0
     set sum_y 0.0
+    set low_y {}
+    set high_y {}
     foreach pin $pins {
       set box [[$pin getInst] getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
       set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set sum_y [expr {$sum_y + $y}]
+      set low_y [expr {$low_y eq "" ? $y : min($low_y, $y)}]
+      set high_y [expr {$high_y eq "" ? $y : max($high_y, $y)}]
     }
-    dict set centres $group [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+    set y [expr {$sum_y / [llength $pins]}]
+    if {$group in {west east0 east1 east2}} {
+      set y [expr {($low_y + $high_y) / 2.0}]
+    }
+    dict set centres $group [list [expr {$sum_x / [llength $pins]}] $y]
   }
   set chain_step $::env(TOP_CLOCK_CHAIN_STEP)
 
@@ -189,7 +222,7 @@ proc top_build_clock_trunk {} {
     foreach group $east_groups {
       lassign [dict get $centres $group] x y
       dict set sources $group [top_clock_chain clock_trunk_${group}_ $master $strip_net \
-        $strip_x $centre_y $x $y $chain_step]
+        $strip_x $centre_y $x $y $step]
     }
   }
   set ::top_clock_groups {}
@@ -197,15 +230,7 @@ proc top_build_clock_trunk {} {
   foreach group {south spine north west east0 east1 east2} {
     set pins [dict get $groups $group]
     if {![llength $pins]} continue
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach pin $pins {
-      set box [[$pin getInst] getBBox]
-      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    }
-    set x [expr {$sum_x / [llength $pins]}]
-    set y [expr {$sum_y / [llength $pins]}]
+    lassign [dict get $centres $group] x y
     if {$group eq "south"} {
       set x [expr {$port_x + 2.0}]
       set y $base_y
@@ -218,8 +243,14 @@ proc top_build_clock_trunk {} {
     dict set ::top_clock_groups $group [llength $pins]
     puts [format "Clock trunk: %s tap at (%.1f, %.1f) with %d sinks" $group $x $y [llength $pins]]
   }
-  puts [format "Clock trunk: %d spine steps to y %.1f, branches at x %.1f and %.1f" \
-    $steps $channel_y $west_x $east_x]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[string match clock_top_tap_* [$inst getName]] || [string match clock_trunk_* [$inst getName]]} {
+      incr joined [top_join_strip $inst]
+    }
+  }
+  puts [format "Clock trunk: %d spine steps to y %.1f, branches at x %.1f and %.1f, %d cells in the east strip's group" \
+    $steps $channel_y $west_x $east_x $joined]
 }
 
 # Name the ring node's clock net, which the tree builder is given by name

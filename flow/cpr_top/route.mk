@@ -22,7 +22,7 @@ export HOLD_SLACK_MARGIN      = 5
 # core clock only through synchronizers and need not wait for it.
 export TOP_TRUNK_CELL     = BUFx16f_ASAP7_75t_L
 export TOP_TRUNK_STEP     = 60.0
-export TOP_CLOCK_CHAIN_STEP = 120.0
+export TOP_CLOCK_CHAIN_STEP = 60.0
 export TOP_CLOCK_TAP_NET  = clock_top
 export TOP_RING_CLOCK_NET = ring_clock
 export TOP_RING_PORT_NET  = ring_clock_port
@@ -53,5 +53,7 @@ export GDS_ALLOW_EMPTY        = fake.*
 export ADDITIONAL_GDS         = $(TOP_LANE_GDS)
 
 # Routed repair of the last misses
-export TOP_ECO_SETUP_MARGIN   = 3
+# Sign-off's extraction read setup about 8 ps below the flow's own in
+# trials top-19 and top-20, so the repair aims at 12 ps.
+export TOP_ECO_SETUP_MARGIN   = 12
 export TOP_ECO_HOLD_MARGIN    = 5
