@@ -9,7 +9,8 @@ top wire over one of them (a short between two of lane 1's outputs in the
 GDS trace of run top-11). This script reads the routed lane's DEF and the
 technology LEF, finds every M6 shape of the lane's signal nets that the
 abstract's M6 obstructions do not cover, and adds it to them, less the pin
-shapes of its own net, which the top must still reach.
+shapes of its own net, which the top must still reach, and less the wires
+that run on from those pins.
 
 It fails if a via in the DEF has no definition, if the abstract has no M6
 obstruction section, or if a shape would cover another net's pin.
@@ -245,10 +246,11 @@ def main():
         for own in pins.get(net, []):
             pieces = subtract(pieces, own)
         for piece in pieces:
-            # A sliver where a wire's end runs past its own pin adds nothing
-            # that the pin's own spacing does not keep
-            thin = min(piece[2] - piece[0], piece[3] - piece[1]) < round(0.02 * dbu)
-            if thin and any(touches(piece, own) for own in pins.get(net, [])):
+            # A wire that runs on from its own pin stays open, since as an
+            # obstruction it would sit in the end-of-line keep-out of the
+            # top's wire on that pin (2,107 markers of sign-off's routing
+            # check on trial top-25); the pin itself keeps other nets off it.
+            if any(touches(piece, own) for own in pins.get(net, [])):
                 continue
             for other, pin in pin_boxes:
                 if other != net and not (piece[2] <= pin[0] or piece[0] >= pin[2] or piece[3] <= pin[1] or piece[1] >= pin[3]):
