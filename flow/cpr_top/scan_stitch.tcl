@@ -128,15 +128,32 @@ proc top_stitch_chains {} {
   # northern ones the north lanes (chains 0 to 15).
   # A pair counts twice, and each share ends where the count of flops
   # reaches its part of the total.
-  set flops [lsort -integer -index 2 $flops]
+  # Where a pair would run one past a share's end, the next single flop
+  # takes its place, so every share ends on its count (a pair across the
+  # cut had left top segments of 120 to 123 flops in trial top-26).
+  set rest [lsort -integer -index 2 $flops]
+  set flops {}
   set bounds [list 0]
   set count 0
   set share 1
   set index 0
-  foreach flop $flops {
+  while {[llength $rest]} {
+    set target [expr {round(double($share) * $total / $chains)}]
+    set pick 0
+    if {$share < $chains && [dict exists $followers [[lindex $rest 0 0] getName]] && $count + 2 > $target} {
+      for {set next 1} {$next < [llength $rest]} {incr next} {
+        if {![dict exists $followers [[lindex $rest $next 0] getName]]} {
+          set pick $next
+          break
+        }
+      }
+    }
+    set flop [lindex $rest $pick]
+    set rest [lreplace $rest $pick $pick]
+    lappend flops $flop
     incr index
     incr count [expr {[dict exists $followers [[lindex $flop 0] getName]] ? 2 : 1}]
-    if {$share < $chains && $count >= round(double($share) * $total / $chains)} {
+    if {$share < $chains && $count >= $target} {
       lappend bounds $index
       incr share
     }
