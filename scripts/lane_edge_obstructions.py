@@ -10,7 +10,7 @@ GDS trace of run top-11). This script reads the routed lane's DEF and the
 technology LEF, finds every M6 shape of the lane's signal nets that the
 abstract's M6 obstructions do not cover, and adds it to them, less the pin
 shapes of its own net, which the top must still reach, and less the wires
-that run on from those pins.
+and vias of that net within 0.2 um of those pins.
 
 It fails if a via in the DEF has no definition, if the abstract has no M6
 obstruction section, or if a shape would cover another net's pin.
@@ -188,6 +188,10 @@ def subtract(rects, cut):
     return result
 
 
+def bloat(box, margin):
+    return (box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)
+
+
 def touches(a, b):
     return not (a[2] < b[0] or a[0] > b[2] or a[3] < b[1] or a[1] > b[3])
 
@@ -238,6 +242,7 @@ def main():
         sys.exit(1)
 
     pin_boxes = [(net, box) for net, boxes in pins.items() for box in boxes]
+    near = round(0.2 * dbu)
     added = []
     for net, box in shapes:
         if covered(box, obstructions):
@@ -246,11 +251,12 @@ def main():
         for own in pins.get(net, []):
             pieces = subtract(pieces, own)
         for piece in pieces:
-            # A wire that runs on from its own pin stays open, since as an
-            # obstruction it would sit in the end-of-line keep-out of the
-            # top's wire on that pin (2,107 markers of sign-off's routing
-            # check on trial top-25); the pin itself keeps other nets off it.
-            if any(touches(piece, own) for own in pins.get(net, [])):
+            # A wire or via of the pin's own net within 0.2 um of the pin stays
+            # open, since as an obstruction it would sit in the end-of-line
+            # keep-out of the top's wire on that pin (2,107 markers of
+            # sign-off's routing check on trial top-25, 171 on run top-27 from
+            # vias 29 nm beside their pins); the pin keeps other nets off it.
+            if any(touches(piece, bloat(own, near)) for own in pins.get(net, [])):
                 continue
             for other, pin in pin_boxes:
                 if other != net and not (piece[2] <= pin[0] or piece[0] >= pin[2] or piece[3] <= pin[1] or piece[1] >= pin[3]):
