@@ -2,7 +2,7 @@ Integration notes
 =================
 
 These notes are for you if you place ``cpr_top`` in a chip. The top is a
-hard block of 541.504 x 300 um (run top-10) with its signal pins on the
+hard block of 541.504 x 300 um (run top-28) with its signal pins on the
 west, east and south edges and its supply pins on M9. The ports and
 registers are in the interface description, and the function behind them in
 the specification.
@@ -19,26 +19,26 @@ asynchronous to ``core_clk`` and to each other.
 
    * - clock
      - period
-     - at the port (run top-10)
+     - at the port (run top-28)
      - insertion at SS, TT and FF
    * - ``core_clk``
      - 709 ps (1.41 GHz) in ``func``, ``capture``, ``mbist`` and ``tap``,
        10 ns (100 MHz) in ``shift``
-     - two balance buffers (``BUFx2``), ahead of the clock trunk and of
-       the south group's tap
-     - 464.6, 351.7 and 287.2 ps
+     - the first buffer of the clock trunk (``BUFx16f``) and the south
+       group's balance buffers (``BUFx2``) ahead of its tap
+     - 443.4, 339.1 and 279.2 ps
    * - ``ring_clk``
      - 8 ns (125 MHz) in ``func``, ``mbist`` and ``tap``, held at 0 in
        ``shift`` and ``capture``
      - a port buffer (``BUFx4f``) ahead of the ring node's clock mux
-     - 138.6, 98.6 and 76.5 ps
+     - 145.6, 103.3 and 79.3 ps
    * - ``jtag_tck``
      - 20 ns (50 MHz) in every mode
      - the root buffer of the TCK tree (``BUFx8``)
-     - 303.4, 234.6 and 194.8 ps
+     - 335.0, 257.1 and 212.1 ps
 
 The insertion is the mean clock arrival at the top's registers, measured
-from the pin, as the clock items of the sign-off run of top-10 report it in
+from the pin, as the clock items of the sign-off run of top-28 report it in
 ``func``. The port budgets below count from that arrival, so a register of
 yours that talks to a port of the top should see its clock edge at the same
 time as the top's registers.
@@ -47,19 +47,20 @@ The ``core_clk`` trunk is a chain of fixed buffers from the port up the
 spine to the middle of the row channel, and from there west and east to a
 buffer between each pair of lane clock pins, so that the four lanes see the
 same wire and cells. The top's own registers, latches and deskew macros
-hang from five taps off the trunk (south strip, spine with the channel,
-north strip, west strip and east strip). A balance step delays the taps or
-the trunk until the mean arrival at each group meets that at the lanes'
-registers, which is the lane's pin plus the lane's own insertion from its
-timing view. In ``scan_mode`` the ring node takes ``core_clk`` through the
+hang from seven taps off the trunk (south strip, spine with the channel,
+north strip, west strip and each third of the east strip). The west and
+east taps are fed by chains of buffers, 60 um a stage. A balance step
+delays the taps, the trunk or both lane leaves until the mean arrival at
+each group meets that at the lanes' registers, which is the lane's pin plus
+the lane's own insertion from its timing view. It balances at SS only. In ``scan_mode`` the ring node takes ``core_clk`` through the
 clock mux, so ``shift`` and ``capture`` have no ring clock.
 
 Sign-off holds the registers on port paths within 5% of the period of the
-mean, which is 35.45 ps for ``core_clk``. In the sign-off run of top-10
-those of ``core_clk`` lie up to 64 ps from the mean at SS, with the last FEC
-stage in the east strip clocked latest (``fec_data[276]`` at 528.7 ps), and
-this item is open. Those of ``ring_clk`` and ``jtag_tck`` lie within 4 ps
-of theirs.
+mean, which is 35.45 ps for ``core_clk``. In the sign-off run of top-28
+those of ``core_clk`` lie within 19.2 ps of the mean at SS and 30.2 ps at
+TT, and up to 39.6 ps at FF, where three ``u_lane_feed`` registers are
+early, so this item is open at FF. Those of ``ring_clk`` and ``jtag_tck``
+lie within 7 ps of theirs.
 
 Resets
 ------
@@ -153,9 +154,8 @@ your registers need no hold time after it.
 The constraints drive every input from a ``BUFx2_ASAP7_75t_R`` and load
 every output with 5 fF. Drive the inputs at least as strongly and keep each
 output's load at 5 fF or less, or time the boundary again with your own
-drivers and loads. Every input meets a port buffer inside the top, except
-``lane_valid[3]`` in run top-10, where the routed repair removed it. That
-item is open.
+drivers and loads. Every port meets a port buffer inside the top (run
+top-28).
 
 Lane inputs
 -----------
@@ -231,7 +231,7 @@ limit is shared as follows.
      - measured
    * - the top, from a bump to a lane's supply pin or a cell of the top
      - 1.6% (11.2 mV)
-     - see the README for the figure of the signed-off run
+     - 1.533% (VDD) and 1.533% (VSS), run top-28
    * - each lane, from its supply pins to its cells
      - 0.8% (5.6 mV)
      - 0.632% (VDD) and 0.558% (VSS), run lane-14
@@ -253,18 +253,18 @@ The currents below are at TT in ``func``.
    * - twelve deskew register files
      - 12 x 9.7 mW
      - 0.166 A
-     - sign-off of run top-10
+     - sign-off of run top-28
    * - the top's own cells
      - about 26 mW
      - 0.037 A
      - sign-off of run top-10
    * - die
-     - 719.9 mW, about 0.72 W
+     - 719.0 mW, about 0.72 W
      - about 1.03 A, 31 mA a bump
-     - sign-off of run top-10
+     - sign-off of run top-28
 
 The specification's grid design used the 146.7 mW of run lane-13's
-sign-off for a lane. At 1.25 times the workload the die of run top-10
+sign-off for a lane. At 1.25 times the workload the die of run top-28
 draws about 1.29 A on each rail.
 
 Routing over the top
@@ -282,9 +282,8 @@ bands that the lane keeps free, each of 177 tracks (708 of the lane's 2,125
 M6 tracks), centred at one, three, five and seven eighths of the lane's
 height. The top fills at most 70% of the band tracks over any lane, about
 500 wires. These bands lie under the top's M6 keep-out and are not open to
-your routing. In run top-10 the top's grid straps on M6 crossed the lanes
-in the bands, and the fullest band read 0.76 of its tracks. That item is
-open.
+your routing. In run top-28 the fullest band reads 0.59 of its tracks at
+its fullest place, and the top's grid keeps its M6 straps off the bands.
 
 Test
 ----
@@ -298,7 +297,7 @@ the period at which ``shift`` is timed.
 Chain i runs from ``scan_in[i]`` through a segment of the top's flops, an
 entry lockup latch, segment i mod 8 of lane i / 8, and an exit lockup latch
 to ``scan_out[i]``. Chains that pass from ring flops to core flops in their
-top segment have a third latch at that change (seven chains in run top-09).
+top segment have a third latch at that change (seven chains in run top-28).
 The scan pins lie on the south edge, west of the spine for the chains of
 lanes 0 and 2 and east of it for those of lanes 1 and 3. The test mode
 description gives the shift and capture sequence and the chains one by one.
@@ -315,7 +314,7 @@ Hand-off views
 works from the routed databases and never runs a layout stage itself, so run
 ``finish-lane``, ``abstract-lane`` and ``finish-top`` first. If a database or
 final file is missing, it stops and names the file. Give the run a name, as
-in ``make handoff HANDOFF_RUN=top-09``. ``LANE_BUILD``, ``TOP_BUILD_DIR``,
+in ``make handoff HANDOFF_RUN=top-28``. ``LANE_BUILD``, ``TOP_BUILD_DIR``,
 ``LANE_ODB``, ``TOP_ODB`` and ``HANDOFF_DIR`` point it at other builds.
 
 .. list-table::

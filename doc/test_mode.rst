@@ -9,7 +9,7 @@ chain passes through one of the eight segments of one lane. The 36 macros
 each lane in the top) are tested by a March C- controller in the top, which
 you select, start and read through a JTAG TAP. The TAP has no boundary-scan
 register. The figures in this note are those of the final netlists of run
-top-09 (top) and run lane-13 (lane) unless another run is named.
+top-28 (top) and run lane-14 (lane) unless another run is named.
 
 Test pins
 ---------
@@ -201,11 +201,10 @@ Every budget below is counted from the mean clock arrival at the registers.
      - 6 ns after the rising edge
      - 425 ps after the rising edge (284 ps budget)
 
-The timing of run top-09 passes every mode at sign-off, with its own
-extraction, by +0.7 ps of setup and +8.3 ps of hold in the worst mode. The
-flow's static timer read
-+194.7 ps of setup in shift and -3.6 ps in capture, from five ``lane_data``
-inputs of lanes 1 and 3.
+At sign-off, with its own extraction, the timing of run top-28 passes
+every mode but capture, where one input of the ring node misses setup by
+0.05 ps at SS, and holds by 3.05 ps at FF. The flow's static timer reads +66.5 ps of setup in
+shift and +9.4 ps in capture at SS, and +6.5 ps of hold in shift at FF.
 
 TCK runs at up to 50 MHz. The constraints take ``jtag_tms``, ``jtag_tdi``
 and ``jtag_trst_n`` as arriving up to 9 ns after the rising edge of TCK and
@@ -282,7 +281,7 @@ The chain tracer (``scripts/scan_chains.py``, ``make scan-chains``) finds
 with 71 lockup latches (32 entry, 32 exit and 7 ring to core). Chains are
 2,330 to 2,332 flops long, a ratio of 1.0009. The table below is generated
 by ``scripts/chain_table.py`` from the tracer's report on the final netlists
-of runs top-09 and lane-13. To renew it after ``make scan-chains``, run
+of runs top-28 and lane-14. To renew it after ``make scan-chains``, run
 ``python3 scripts/chain_table.py build/shift/top/chains.json --doc
 doc/test_mode.rst``.
 
@@ -302,39 +301,39 @@ doc/test_mode.rst``.
      - scan_out
    * - ``scan_in[0]``, ``scan_out[0]``
      - lane 0, segment 0
-     - 122
+     - 121
      - 2209
-     - 2331
+     - 2330
      - entry, exit
-     - inverted
+     - true
    * - ``scan_in[1]``, ``scan_out[1]``
      - lane 0, segment 1
-     - 121
+     - 122
      - 2210
-     - 2331
+     - 2332
      - entry, exit
-     - inverted
+     - true
    * - ``scan_in[2]``, ``scan_out[2]``
      - lane 0, segment 2
-     - 122
+     - 121
      - 2209
-     - 2331
+     - 2330
      - entry, exit
-     - inverted
+     - true
    * - ``scan_in[3]``, ``scan_out[3]``
      - lane 0, segment 3
-     - 121
+     - 122
      - 2210
-     - 2331
+     - 2332
      - entry, exit
-     - inverted
+     - true
    * - ``scan_in[4]``, ``scan_out[4]``
      - lane 0, segment 4
-     - 122
+     - 121
      - 2209
-     - 2331
+     - 2330
      - entry, exit
-     - inverted
+     - true
    * - ``scan_in[5]``, ``scan_out[5]``
      - lane 0, segment 5
      - 122
@@ -344,32 +343,32 @@ doc/test_mode.rst``.
      - true
    * - ``scan_in[6]``, ``scan_out[6]``
      - lane 0, segment 6
-     - 121
+     - 122
      - 2209
-     - 2330
+     - 2331
      - entry, exit
-     - true
+     - inverted
    * - ``scan_in[7]``, ``scan_out[7]``
      - lane 0, segment 7
-     - 122
+     - 121
      - 2210
-     - 2332
+     - 2331
      - entry, exit
-     - true
+     - inverted
    * - ``scan_in[8]``, ``scan_out[8]``
      - lane 1, segment 0
-     - 121
+     - 122
      - 2209
-     - 2330
+     - 2331
      - entry, exit
-     - true
+     - inverted
    * - ``scan_in[9]``, ``scan_out[9]``
      - lane 1, segment 1
-     - 122
+     - 121
      - 2210
-     - 2332
+     - 2331
      - entry, exit
-     - true
+     - inverted
    * - ``scan_in[10]``, ``scan_out[10]``
      - lane 1, segment 2
      - 122
@@ -379,32 +378,32 @@ doc/test_mode.rst``.
      - inverted
    * - ``scan_in[11]``, ``scan_out[11]``
      - lane 1, segment 3
-     - 121
+     - 122
      - 2210
-     - 2331
+     - 2332
      - entry, exit
-     - inverted
+     - true
    * - ``scan_in[12]``, ``scan_out[12]``
      - lane 1, segment 4
-     - 122
+     - 121
      - 2209
-     - 2331
+     - 2330
      - entry, exit
-     - inverted
+     - true
    * - ``scan_in[13]``, ``scan_out[13]``
      - lane 1, segment 5
-     - 121
+     - 122
      - 2210
-     - 2331
+     - 2332
      - entry, exit
-     - inverted
+     - true
    * - ``scan_in[14]``, ``scan_out[14]``
      - lane 1, segment 6
-     - 122
+     - 121
      - 2209
-     - 2331
+     - 2330
      - entry, exit
-     - inverted
+     - true
    * - ``scan_in[15]``, ``scan_out[15]``
      - lane 1, segment 7
      - 122
@@ -414,74 +413,74 @@ doc/test_mode.rst``.
      - true
    * - ``scan_in[16]``, ``scan_out[16]``
      - lane 2, segment 0
-     - 121 (80 ring)
+     - 122 (68 ring)
      - 2209
-     - 2330
+     - 2331
      - ring to core, entry, exit
-     - true
+     - inverted
    * - ``scan_in[17]``, ``scan_out[17]``
      - lane 2, segment 1
-     - 122 (12 ring)
+     - 121 (21 ring)
      - 2210
-     - 2332
+     - 2331
      - ring to core, entry, exit
-     - true
+     - inverted
    * - ``scan_in[18]``, ``scan_out[18]``
      - lane 2, segment 2
-     - 121 (47 ring)
+     - 122 (32 ring)
      - 2209
-     - 2330
+     - 2331
      - ring to core, entry, exit
-     - true
+     - inverted
    * - ``scan_in[19]``, ``scan_out[19]``
      - lane 2, segment 3
-     - 122 (33 ring)
+     - 121 (37 ring)
      - 2210
-     - 2332
+     - 2331
      - ring to core, entry, exit
-     - true
+     - inverted
    * - ``scan_in[20]``, ``scan_out[20]``
      - lane 2, segment 4
-     - 121 (27 ring)
+     - 122 (35 ring)
      - 2209
-     - 2330
+     - 2331
      - ring to core, entry, exit
-     - true
+     - inverted
    * - ``scan_in[21]``, ``scan_out[21]``
      - lane 2, segment 5
-     - 122 (26 ring)
+     - 122 (33 ring)
      - 2210
      - 2332
      - ring to core, entry, exit
      - true
    * - ``scan_in[22]``, ``scan_out[22]``
      - lane 2, segment 6
-     - 122 (6 ring)
+     - 121 (5 ring)
      - 2209
-     - 2331
+     - 2330
      - ring to core, entry, exit
-     - inverted
+     - true
    * - ``scan_in[23]``, ``scan_out[23]``
      - lane 2, segment 7
-     - 121
+     - 122
      - 2210
-     - 2331
+     - 2332
      - entry, exit
-     - inverted
+     - true
    * - ``scan_in[24]``, ``scan_out[24]``
      - lane 3, segment 0
-     - 122
+     - 121
      - 2209
-     - 2331
+     - 2330
      - entry, exit
-     - inverted
+     - true
    * - ``scan_in[25]``, ``scan_out[25]``
      - lane 3, segment 1
-     - 121
+     - 122
      - 2210
-     - 2331
+     - 2332
      - entry, exit
-     - inverted
+     - true
    * - ``scan_in[26]``, ``scan_out[26]``
      - lane 3, segment 2
      - 122
@@ -491,32 +490,32 @@ doc/test_mode.rst``.
      - inverted
    * - ``scan_in[27]``, ``scan_out[27]``
      - lane 3, segment 3
-     - 122
+     - 121
      - 2210
-     - 2332
+     - 2331
      - entry, exit
-     - true
+     - inverted
    * - ``scan_in[28]``, ``scan_out[28]``
      - lane 3, segment 4
-     - 121
+     - 122
      - 2209
-     - 2330
+     - 2331
      - entry, exit
-     - true
+     - inverted
    * - ``scan_in[29]``, ``scan_out[29]``
      - lane 3, segment 5
-     - 122
+     - 121
      - 2210
-     - 2332
+     - 2331
      - entry, exit
-     - true
+     - inverted
    * - ``scan_in[30]``, ``scan_out[30]``
      - lane 3, segment 6
-     - 121
+     - 122
      - 2209
-     - 2330
+     - 2331
      - entry, exit
-     - true
+     - inverted
    * - ``scan_in[31]``, ``scan_out[31]``
      - lane 3, segment 7
      - 122
@@ -659,11 +658,11 @@ timing alone.
      - result
    * - chain trace
      - ``make scan-chains``
-     - final netlists of runs top-09 and lane-13
+     - final netlists of runs top-28 and lane-14
      - 32 chains, all 74,595 scan flops, 71 latches, pass
    * - shift, top
      - ``make shift-sim``
-     - an earlier top netlist (see below)
+     - final netlists of runs top-28 and lane-14
      - 2,396 cycles at 10 ns, 2,077 bits checked, none wrong or unknown
    * - shift, lane
      - ``make shift-sim SHIFT_LEVEL=lane``
@@ -671,32 +670,25 @@ timing alone.
      - 8 chains, 516 bits shifted, none wrong (run lane-13)
    * - MBIST and TAP
      - ``make mbist-tap-sim``
-     - an earlier top netlist (see below)
+     - final netlists of runs top-28 and lane-14
      - IDCODE, BYPASS, an unused code and a run on all 36 macros pass. With
        a stuck bit in frame macro 4 of lane 2, fail bit 16 alone is set.
    * - four-state
      - ``make four-state``
-     - RTL and an earlier top netlist (see below)
+     - RTL and the final netlists of runs top-28 and lane-14
      - no control output unknown over 5,000 core cycles after the resets
    * - gate-level bench
-     - sign-off of run top-09, tests ``tap`` and ``mbist``
-     - final netlist of run top-09
+     - sign-off of run top-28, tests ``tap`` and ``mbist``
+     - final netlist of run top-28
      - pass from three random initial states and with every register
        starting at 1
 
-The top shift, MBIST-TAP and four-state runs on record read the top
-netlist as it stood before the final write of run top-09. The trace made
-with them has 70 lockup latches, since chain 22 lacks
-``scan_lockup_22_clock``, and its latches stand at slightly different
-places. These three runs have not been repeated on the final netlist, whose
-chains have only been traced. The capture cycle has not been simulated at
-any level.
+The capture cycle has not been simulated at any level.
 
-The sign-off run of top-09 leaves two items about the chains. Its crossing
-check fails because the first stage of ``u_ring_node.u_acknowledge_sync``
-feeds ``scan_lockup_22_clock`` as well as its second stage. Its
-equivalence check leaves open the 32 lane ``scan_in`` pins, which the
-stitcher drives in the layout, so the chain wiring is checked only by the
+In run top-28's sign-off the crossing check passes, since each
+synchronizer's second stage follows its first in the chain, and the
+equivalence check passes with the 32 lane ``scan_in`` pins held at 0, as
+they are outside shift. The chain wiring itself is checked only by the
 trace and the shift simulation.
 
 This release contains no ATPG pattern set and no fault coverage figure.

@@ -10,110 +10,102 @@ four lanes and hands 4 x 192 bits a cycle, with a frame marker, to the FEC.
 It has a register ring, 32 scan chains, March C- MBIST over its 36 SRAMs and
 an IEEE 1149.1 TAP.
 
-The design is **not signed off**. The lane partition gives SIGNOFF PASS;
-the top is routed to GDS and its sign-off run still has open items (see
-"State").
+The design is **not signed off**. The lane partition gives SIGNOFF PASS.
+The top (run top-28) passes 27 of the sign-off command's checks and fails
+two by small margins: setup -0.05 ps on one capture-mode path, and port
+register skew at FF (39.6 ps against 35.45 ps). Release 1.0 is not made.
+See "State".
 
-![routed top (run top-09)](doc/images/cpr_top.png)
+![routed top (run top-28)](doc/images/cpr_top.png)
 
-The routed top (run top-09): the four lanes about the spine, the deskew
+The routed top (run top-28): the four lanes about the spine, the deskew
 macros in two columns in the spine, and the last FEC stage in the east
 strip. The routed lane alone is in `doc/images/cpr_lane.png`.
 
 ## Targets and results
 
-Figures are from commit `81e4b89` and the runs it names (`runs/`): the lane
-from run lane-13 and its whole sign-off run (`runs/signoff-lane-13.rst`),
-the top from run top-09 and its whole sign-off run
-(`runs/signoff-top-09.rst`). Paths into the frame and deskew macros rest on
-their typical-only views, so they are estimates, and so are power and IR
-drop.
+Figures are from commit `0c4d36a` and the runs it names (`runs/`): the lane
+from run lane-14 and its whole sign-off run (`runs/signoff-lane-14.rst`),
+the top from run top-28 and its whole sign-off run
+(`runs/signoff-top-28.rst`), and the project's scripts on the final
+netlists of those runs. Paths into the frame and deskew macros rest on their
+typical-only views, so they are estimates, and so are power and IR drop.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, lane | 0.709 ns, every mode at SS and FF with OCV | sign-off PASS: setup +5.3 ps (SS), hold +4.5 ps (FF) | lane-13 |
-| core clock, top | 0.709 ns, every mode at SS and FF with OCV | sign-off: setup +0.7 ps, hold +8.3 ps, every mode; the static timer on the flow's parasitics reads -0.6 ps (func) and -3.6 ps (capture) at SS | top-09 |
-| flat timing across both levels | no negative slack | setup -21.2 ps at SS on lane 1 and 3 inputs, hold -0.6 ps at FF (5 ends) | `make flat-timing`, top-09 |
-| skew, lane register to top register | about 30 ps | up to 55.6 ps at SS, means 386.3 and 370.5 ps | `make flat-timing` |
-| static IR drop | 0.8% lane, 1.6% top at the workload's power | lane 0.68% (VDD), 0.56% (VSS); top 38.1% and 68.8% | lane-13, top-09 |
-| SLVT share | at most 35% of cells | lane 3.3%, top 18.7%, 4.5% of all | lane-13, top-09 |
-| lane cells | about 74,000 (estimate) | 90,443 at synthesis, 99,215 placed and routed, at 2 columns | lane-13 |
-| top's own cells | about 28,000 (estimate) | 10,678 at synthesis, 32,730 routed (clock tree, repair and hold buffers) | top-09 |
-| lane outline | about 3:2 at 58% | 220.752 x 136 um, 66.7% of the core in cells and macros | lane-13 |
-| die | 2x2 lanes about the spine | 541.504 x 300 um, 79.3% of the core in cells and macros | top-09 |
-| SRAMs placed | 36 | 24 in the lanes, 12 in the spine | lane-13, top-09 |
+| core clock, lane | 0.709 ns, every mode at SS and FF with OCV | sign-off PASS: setup +4.6 ps (SS), hold +4.7 ps (FF) | lane-14 |
+| core clock, top | 0.709 ns, every mode at SS and FF with OCV | sign-off: setup -0.05 ps (capture, SS, one end), every other mode passes; hold +3.05 ps (FF). The flow's timer on its own parasitics: setup +9.4 ps (capture) and +11.8 ps (func) at SS, hold +6.5 ps at FF | top-28 |
+| flat timing across both levels | no negative slack | setup +3.7 ps (capture, SS); hold -16.4 ps at FF on 49 `ring_out_data` outputs in capture and shift; every session also fails on 36 hierarchical names in the constraints | `make flat-timing`, top-28 |
+| skew, lane register to top register | about 30 ps | means 7.7 ps (SS) and 5.8 ps (FF) apart; worst pair 55.4 ps at SS and 71.9 ps at FF | `make flat-timing`, top-28 |
+| port register skew | 5% of the period (35.45 ps) at every corner | 19.2 ps at SS, 30.2 ps at TT, 39.6 ps at FF on 3 of 1,252 port registers | top-28 |
+| static IR drop | 0.8% lane, 1.6% top at the workload's power | lane 0.632% (VDD), 0.558% (VSS); top 1.533% (VDD), 1.533% (VSS) | lane-14, top-28 |
+| SLVT share | at most 35% of cells | lane 7.1%, top 21.2%, 8.2% of all | lane-14, top-28 |
+| lane cells | about 74,000 (estimate) | 90,443 at synthesis, 96,421 placed and routed with taps and fill, at 2 columns | lane-14 |
+| top's own cells | about 28,000 (estimate) | 10,945 at synthesis, 33,829 routed (clock tree, repair and hold buffers) | top-28 |
+| lane outline | about 3:2 at 58% | 220.752 x 136 um | lane-14 |
+| die | 2x2 lanes about the spine | 541.504 x 300 um (162,451 um2, goal 164,000 um2) | top-28 |
+| SRAMs placed | 36 | 24 in the lanes, 12 in the spine | lane-14, top-28 |
 | throughput in lock | 64 symbols a cycle (16 a lane) | 64 at the top, 16 a lane | bench `+test=workload` |
-| scan | 32 chains, longest within 2% of shortest | 2,330 to 2,332 flops (ratio 1.0009), 64 lockup latches at the lane crossings | `make scan-chains`, top-09 |
-| shift simulation | every chain on the final netlist | 32 chains, 2,077 bits shifted, none wrong | `make shift-sim`, top-09 |
-| MBIST and TAP | March C- on 36 macros, IDCODE through the TAP, on the final netlist | IDCODE 0x1C9A7001, BYPASS, MBIST done with no fail flag; a stuck bit flags its macro alone | `make mbist-tap-sim`, top-09 |
-| four-state reset | no control output unknown after reset | none unknown on RTL and on the routed netlists | `make four-state`, top-09 |
-| equivalence | final netlists equal to the RTL | lane 34 s and top 4 s, both proved | `make equiv-lane equiv-top` |
+| scan | 32 chains, longest within 2% of shortest | 2,330 to 2,332 flops (ratio 1.0009), 64 lockup latches at the lane crossings | `make scan-chains`, top-28 |
+| shift simulation | every chain on the final netlist | 32 chains, 2,077 bits shifted, none wrong | `make shift-sim`, top-28 |
+| MBIST and TAP | March C- on 36 macros, IDCODE through the TAP, on the final netlist | IDCODE 0x1C9A7001, BYPASS, MBIST done with no fail flag; a stuck bit flags its macro alone | `make mbist-tap-sim`, top-28 |
+| four-state reset | no control output unknown after reset | none unknown on RTL and on the routed netlists | `make four-state`, top-28 |
+| equivalence | final netlists equal to the RTL | both proved, with scan held off | `make equiv-lane equiv-top`, lane-14, top-28 |
 | coverage | 90% of lines and branches | lane 99.6% and 99.6%; top 99.4% and 97.8% | sign-off |
 | mutants | 26 of 30, and 14 of 20 in control logic | lane 28/30 and 17/20; top 26/30 and 18/20 | `make ci` |
-| power at the workload | (IR analysis only) | lane 146.7 mW, whole chip 729.2 mW at TT | lane-13, top-09 |
-| sign-off | SIGNOFF PASS at every level | lane PASS; top FAIL, 21 checks passed (crossings, drc, electrical failed; equiv, rtl, ir and clocks open) | `runs/signoff-lane-13.rst`, `runs/signoff-top-09.rst` |
+| power at the workload | (IR analysis only) | lane 146.7 mW, whole chip 719.0 mW at TT | lane-14, top-28 |
+| CI | about 30 minutes | `make ci` took 27 minutes on a fresh clone of commit `964ba44` | `.ci/run` |
+| sign-off | SIGNOFF PASS at every level | lane PASS; top FAIL, 27 checks passed, slack and clocks failed | `runs/signoff-lane-14.rst`, `runs/signoff-top-28.rst` |
 
 ## State
-
-Latest closure work (commits after `44de9d2`): the lane was rebuilt as run
-lane-14 and its whole sign-off run passes every check (IR 0.632% and
-0.558% against 0.8%, setup +4.6 ps, hold +4.7 ps; `runs/signoff-lane-14.rst`).
-The top's supply grid was redesigned from a resistance budget (specification,
-section Power, Top grid; trials in `runs/try-top-grid.rst`), and the whole
-sign-off run of run top-10 passes `ir` at the top for the first time, with
-`crossings`, `equiv` and `rtl` (`runs/signoff-top-10.rst`). Run top-10 still
-failed `clocks` (port register skew 64 ps), `slack` (hold -11.5 ps at FF in
-shift and capture), `electrical` (one port without buffer), `drc` (V6 spacing)
-and `lvs` (one short); run top-11 (commit `1a8ab66`) addresses the first four
-and passes the flow's own timing in every mode at SS and FF, but its whole
-sign-off run was not finished in this session. Every open item stands in
-`signoff/pending`. The test-mode note (`doc/test_mode.rst`) and `make
-handoff` are new. The rest of this section describes the state before this
-work where it is not superseded by the above.
 
 The RTL is frozen at commit `81e4b89`. From there on an RTL change needs a
 reason from a report, a review or a failing test, written in its commit.
 
 What is closed:
 
-* The specification, interface description, design review table and
-  integration notes in `doc/`, the full RTL, the bit-true model and its
-  cases, and the bench, with coverage and mutants at both levels.
-* The lane: synthesis, floorplan, 8 scan chains of 2,209 or 2,210 flops,
-  clock tree, routing, GDS and its LEF and Liberty views at SS, TT and FF,
-  each from a session of its own. Its whole sign-off run passes every check
-  (`runs/signoff-lane-13.rst`), and its figures are recorded in
-  `runs/signoff.csv`.
-* The top: synthesis, floorplan, 32 chains with lockup latches, the clock
-  trunk and balanced trees, routing with no router marker, GDS merged with
-  the lanes', and the project's own scripts on its final netlist: scan
-  trace and shift, four-state, MBIST and TAP, and equivalence.
+* The specification, interface description, design review table, test-mode
+  note and integration notes in `doc/`, the full RTL, the bit-true model
+  and its cases, and the bench, with coverage and mutants at both levels.
+* The lane (run lane-14): synthesis, floorplan, 8 scan chains of 2,209 or
+  2,210 flops, clock tree, routing, GDS and its LEF and Liberty views at
+  SS, TT and FF, each from a session of its own. Its whole sign-off run
+  gives SIGNOFF PASS (`runs/signoff-lane-14.rst`).
+* The top (run top-28): synthesis, floorplan, the supply grid from its
+  resistance budget, 32 chains with lockup latches, the clock trunk with a
+  balanced tree for each group of the top's registers, routing with no
+  router marker, and GDS merged with the lanes'. Its whole sign-off run passes 27 checks, routing, drc, lvs, ir, crossings, equivalence and electrical among them (`runs/signoff-top-28.rst`).
+* The project's scripts on the final netlists of runs top-28 and lane-14:
+  scan trace and shift, four-state, MBIST and TAP, equivalence of both
+  levels, the placed floorplan checks of both levels and the SLVT share.
+* `make handoff`: every hand-off view written from the final databases and
+  read back by the tool that takes it (29 views, run top-27's build; the
+  views of run top-28 are made by the same command).
 
 What is open, with its figure (each item also stands in `signoff/pending`):
 
-* Five `lane_data` inputs of lanes 1 and 3, which cross a west lane to
-  `u_lane_feed`: sign-off passes them by 0.7 ps, the static timer on the
-  flow's parasitics reads them 0.6 and 3.6 ps short at SS, and flat timing
-  21.2 ps short, because there the mean clock arrival of the port budgets
-  includes the lanes' registers.
-* 2,744 DRC markers of rule M4.W.3 (an upright M4 wire at an even multiple
-  of the minimum width) in the top's routing.
-* Skew between lane and top registers up to 55.6 ps (plan: about 30 ps),
-  and a port-register skew of 55 ps at the last FEC stage in the east strip
-  (limit 35.45 ps).
-* The top's grid does not carry the lanes' current: 38.1% and 68.8% of
-  static drop (run top-09). The M7, M8 and M9 meshes between the bumps and the
-  lanes' M6 pins need to be redesigned.
-* The sign-off command compares the lanes' scan inputs, which the stitcher
-  drives from lockup latches, with the RTL's constant 0, since `[[inserted]]`
-  takes only the top's own ports; this is a row with the reason 'tool:', and
-  the project's equivalence check proves the top with scan held off.
-* The stitcher put one synchronizer first stage last in its segment, so it
-  also drives a lockup latch, which the crossing check refuses; a chain must
-  pass from a first stage straight to its second stage.
-* `ring_clk` reaches the ring node's clock mux with no port buffer.
-* One routed M6 wire of the top reaches more than 1 um over a lane outside
-  its bands.
+* Top setup in capture mode: -0.05 ps at SS on one end, from
+  `ring_in_data[34]` to the ring node, which in scan mode runs on
+  `core_clk` through its mux about 60 ps before the port reference. The
+  flow's timer reads +9.4 ps there. Trials top-21, top-25 and top-27
+  passed this item.
+* Port register skew at FF: 39.6 ps on 3 of 1,252 port registers (limit
+  35.45 ps), `u_lane_feed` registers early. The tree is balanced at SS
+  alone, and the chain-fed east strip scales less from SS to FF than the
+  spine's balance buffers. SS and TT pass, and trials top-25 and top-27
+  passed at every corner.
+* Skew between lane and top registers in flat timing: up to 55.4 ps at SS
+  and 71.9 ps at FF (plan: about 30 ps). The means lie within 7.7 ps, but
+  the lanes' own registers spread over about 100 ps, the west lanes are
+  17.3 ps earlier than the east ones, and the top's trees add their own
+  spread.
+* Flat timing: no negative setup slack (+3.7 ps), but hold -16.4 ps at FF
+  on the 49 `ring_out_data` outputs in capture and shift, which flat timing
+  holds to the mean of lane and top registers. Its summary also fails,
+  because the top's constraints name the four lane instances and their 32
+  `scan_in` pins, which are hierarchical in flat timing. That fix is a
+  change to the constraints, which rebuilds the top.
+* Release 1.0: not made, since the top does not give SIGNOFF PASS.
 * `COLUMNS` is 2, the size nearest the estimate. Keeping every register for
   the comparison with the RTL took the lane to 90,443 cells, 22% over the
   estimate.
@@ -125,14 +117,30 @@ Weaknesses found and left as they are:
 * The surviving mutants are listed in `runs/mutants-01.rst`.
 * The frequency and phase estimators repeat about 50 lines of block
   summing.
-* The routed repair (`eco.tcl`) reads port timing differently from the
-  static timer and sign-off, because the port budgets' reference register
-  comes out differently; it keeps the routed database when it ends worse.
+* Sign-off's extraction reads setup a few ps below the flow's own, so the
+  top's routed repair aims at 12 ps of setup; the two figures of run top-28
+  are given side by side in `runs/top-28.rst`.
 * The top's chain links are checked for hold in the layout flow, but sign-off
   drops their checks outside shift; the shift bench asserts that the chains
   never shift faster than fourteen core periods.
-* The lane's routed layout keeps one router marker, a via 11 nm below the
-  die at its clock pin; sign-off's routing check passes.
+* The lane's abstract leaves open the lane's own M6 wires that run on from
+  a side pin (a 0.2 um stretch beside each pin), since as obstructions they
+  broke the end-of-line rule of the top's wires on those pins. A top wire of
+  another net could still land on one from above; sign-off's GDS trace
+  finds no short in run top-28.
+* The clock tree is balanced at SS only, so its groups drift apart at FF,
+  where the east strip's clock, on more wire than the others, gains less.
+
+## Continuous integration
+
+`.ci/run` installs pytest and NumPy, checks that the tools are present, and
+runs `make ci`: the model self-checks, the sign-off command's lock, design,
+bench, coverage and mutant checks at both levels, both levels to GDS with
+their routed checks and early sign-off, the floorplan and scan checks,
+equivalence, and the scan, four-state and MBIST runs on the final
+netlists. The steps run four at a time where their prerequisites allow.
+`make ci` took 27 minutes on a fresh clone of commit `964ba44` on this
+machine, while other runs shared its cores.
 
 ## Layout of the repository
 
