@@ -78,9 +78,9 @@ What is closed:
 * The project's scripts on the final netlists of runs top-28 and lane-14:
   scan trace and shift, four-state, MBIST and TAP, equivalence of both
   levels, the placed floorplan checks of both levels and the SLVT share.
-* `make handoff`: every hand-off view written from the final databases and
-  read back by the tool that takes it (29 views, run top-27's build; the
-  views of run top-28 are made by the same command).
+* `make handoff`: 29 hand-off views of runs top-28 and lane-14 written from
+  the final databases and read back by the tool that takes it, with their
+  manifest.
 
 What is open, with its figure (each item also stands in `signoff/pending`):
 
@@ -178,3 +178,4 @@ and the synthesis, layout, simulation and equivalence tools named in
 | `make flat-timing`, `make equiv-lane equiv-top` | flat timing and equivalence |
 | `make check-floorplan`, `make check-top-floorplan`, `make slvt` | the project's floorplan and threshold checks |
 | `make images` | the layout pictures of both levels |
+| `make handoff HANDOFF_RUN=NAME` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) with their manifest, each read back |
