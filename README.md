@@ -53,7 +53,7 @@ typical-only views, so they are estimates, and so are power and IR drop.
 | equivalence | final netlists equal to the RTL | both proved, with scan held off | `make equiv-lane equiv-top`, lane-14, top-28 |
 | coverage | 90% of lines and branches | lane 99.6% and 99.6%; top 99.4% and 97.8% | sign-off |
 | mutants | 26 of 30, and 14 of 20 in control logic | lane 28/30 and 17/20; top 26/30 and 18/20 | `make ci` |
-| power at the workload | (IR analysis only) | lane 146.7 mW, whole chip 719.0 mW at TT | lane-14, top-28 |
+| power at the workload | (IR analysis only) | lane 144.3 mW, whole chip 719.0 mW at TT | lane-14, top-28 |
 | CI | about 30 minutes | `make ci` took 27 minutes on a fresh clone of commit `964ba44` | `.ci/run` |
 | sign-off | SIGNOFF PASS at every level | lane PASS; top FAIL, 27 checks passed, slack and clocks failed | `runs/signoff-lane-14.rst`, `runs/signoff-top-28.rst` |
 
