@@ -54,7 +54,7 @@ typical-only views, so they are estimates, and so are power and IR drop.
 | coverage | 90% of lines and branches | lane 99.6% and 99.6%; top 99.4% and 97.8% | sign-off |
 | mutants | 26 of 30, and 14 of 20 in control logic | lane 28/30 and 17/20; top 26/30 and 18/20 | `make ci` |
 | power at the workload | (IR analysis only) | lane 144.3 mW, whole chip 719.0 mW at TT | lane-14, top-28 |
-| CI | about 30 minutes | `make ci` took 27 minutes on a fresh clone of commit `964ba44` | `.ci/run` |
+| CI | about 30 minutes | `make ci` took 25 minutes on a fresh clone of commit `305b1ad` | `.ci/run` |
 | sign-off | SIGNOFF PASS at every level | lane PASS; top FAIL, 27 checks passed, slack and clocks failed | `runs/signoff-lane-14.rst`, `runs/signoff-top-28.rst` |
 
 ## State
@@ -139,8 +139,9 @@ bench, coverage and mutant checks at both levels, both levels to GDS with
 their routed checks and early sign-off, the floorplan and scan checks,
 equivalence, and the scan, four-state and MBIST runs on the final
 netlists. The steps run four at a time where their prerequisites allow.
-`make ci` took 27 minutes on a fresh clone of commit `964ba44` on this
-machine, while other runs shared its cores.
+`make ci` took 25 minutes (20:04 to 20:29) on a fresh clone of commit
+`305b1ad` on this machine, with a hand-off build sharing its cores at the
+start, and every step passed.
 
 ## Layout of the repository
 
