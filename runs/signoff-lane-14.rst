@@ -67,3 +67,5 @@ Figures at the slow corner (SS), the fast corner (FF) and the workload:
    timed_endpoints=1.6165e+05
    exceptions=5
    excepted_endpoints=0
+
+A second whole run of the same lane, with ``--record``, at commit ``b32dc81`` gave the same figures and verdict (``SIGNOFF PASS cpr_lane: 28 passed``), and wrote them to ``runs/signoff.csv`` in place of run lane-13's.
