@@ -71,15 +71,15 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # Timed flat, with each lane's netlist under its instance, the derate goes
-# on the frame macros alone, as in the lane's own constraints.
-set lane_cells [get_cells {u_lane0 u_lane1 u_lane2 u_lane3}]
-if {[catch {get_property [lindex $lane_cells 0] is_hierarchical} lanes_flat]} {
-  set lanes_flat 0
-}
+# on the frame macros alone, as in the lane's own constraints. The lanes are
+# flat where no timing view of the lane is loaded, so that flat timing never
+# queries a hierarchical instance.
+set lanes_flat [expr {![llength [get_lib_cells -quiet */cpr_lane]]}]
 if {$lanes_flat} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 } else {
+  set lane_cells [get_cells {u_lane0 u_lane1 u_lane2 u_lane3}]
   set_timing_derate -early 0.90 -cell_delay $lane_cells
   set_timing_derate -late 1.10 -cell_delay $lane_cells
 }
@@ -228,20 +228,15 @@ if {$top_mode eq "flow"} {
 # pins, of the lockup latches' D pins and of the lanes' scan inputs, and hold
 # the scan outputs to the shift period. The layout flow instead bounds every
 # link by the shift period, so that it repairs their hold and leaves their
-# setup to shift. Timed flat, a lane's scan inputs are pins of a hierarchical
-# instance, where no path ends, so those paths are taken through them.
+# setup to shift. Timed flat, the lanes' scan inputs are hierarchical pins,
+# and their chains end at the lanes' own scan flops.
 set chain_links [concat [get_pins -quiet */SI] [get_pins -quiet scan_lockup_*/D] $scan_outputs]
-set lane_links [get_pins -quiet {u_lane*/scan_in*}]
 if {!$lanes_flat} {
-  set chain_links [concat $chain_links $lane_links]
-  set lane_links {}
+  set chain_links [concat $chain_links [get_pins -quiet {u_lane*/scan_in*}]]
 }
 if {$top_mode eq "flow"} {
   set shift_limit [expr {14 * $core_period}]
   set_max_delay $shift_limit -from [all_clocks] -to $chain_links
-  if {[llength $lane_links]} {
-    set_max_delay $shift_limit -from [all_clocks] -through $lane_links
-  }
 } elseif {$top_mode ne "shift"} {
   set_disable_timing -from CLK -to SI [get_lib_cells -quiet */SDFH*]
   set_disable_timing -from CLK -to D [get_lib_cells -quiet */DLL*]
