@@ -9,7 +9,9 @@ lane's supply vias and pins, the top's clock structure and the chain order
 that closed the top's first full pass were reviewed in the same way, by a
 reading given only the requirements and the changes, which added R17 to
 R24. The feed of the strips' clock taps and the balance by the lanes'
-leaves, which followed run top-11, added R25 to R27. Each row gives the failing case, its
+leaves, which followed run top-11, added R25 to R27, and the balance
+judged at both corners, which followed run top-28, added R28 to R32. Each
+row gives the failing case, its
 severity, the fix, and the test or run that covers it. Where that test or run does not exist yet,
 the row says open, and the README lists it.
 
@@ -249,3 +251,56 @@ the row says open, and the README lists it.
        its lane leaf and one chain buffer.
      - ``make flat-timing`` (clock levels) and sign-off ``clocks`` on the
        routed top
+   * - R28
+     - Judged on the mean of the SS and FF gaps, one balance buffer moves a
+       group by about 13.5 ps against a 10 ps window, so the south group
+       could turn late from its own buffer, delay the trunk and every other
+       group, turn early again, and repeat up to the round limit.
+     - high
+     - The rules of R25 hold for the mean gap. A group that its own buffer
+       turned over keeps the nearer of its two settings and is settled, and
+       the trunk is delayed only where the south group is late without a
+       buffer of its own.
+     - the balance log of the clock tree stage, and sign-off ``clocks`` on
+       the routed top
+   * - R29
+     - The ring node's mux hangs from the south tap, after the south
+       group's balance buffers, so each buffer that the south group takes
+       makes the ring about 16.5 ps later at SS in scan mode. At 34 ps over
+       the port registers' mean, the ring registers come within 1.5 ps of
+       the port skew limit, and the ring step could only add delay.
+     - high
+     - A late ring moves its mux input one buffer up the south feed at a
+       time, an early one takes a buffer of its own, and a step that turned
+       the ring over is taken back where it left the ring further off.
+     - the ring lines of the balance log, and sign-off ``clocks`` and
+       ``slack`` in shift and capture mode
+   * - R30
+     - East registers at 442 ps of insertion plus the 284 ps output budget
+       and 21 ps of uncertainty would exceed the 709 ps period.
+     - none
+     - No fault. The port budgets count from the mean clock arrival at the
+       registers, so a register at the mean sees the whole budget, and the
+       insertion delay drops out.
+     - sign-off ``slack`` in every mode
+   * - R31
+     - Averaging the corners cannot remove the difference between them. A
+       chain of LVT BUFx2 shrinks to 0.56 of its SS delay at FF, the tree
+       builder's wider buffers and wires to about 0.61, so the south group's
+       15-buffer chain alone leaves about 15 ps between its SS and FF gaps,
+       and the worst port register can stay over 35.45 ps at one corner.
+     - medium
+     - The balance buffers are SLVT BUFx2, whose light-load delay shrinks
+       to 0.62 of its SS value at FF against 0.59 for the LVT cell, near the
+       trees' own ratio. What remains is judged by sign-off at each corner.
+     - sign-off ``clocks`` (port register skew) at SS, TT and FF
+   * - R32
+     - A scan hop from a south register at 254 ps to an east register at
+       291 ps at FF needs about 72 ps of data delay for hold, more than a
+       direct hop of 25 ps.
+     - medium
+     - The layout flow bounds every chain link by the shift period in its
+       own mode, so hold on every hop is repaired, and lockup latches stand
+       only at the partition crossings.
+     - sign-off ``slack`` in shift mode at FF, and ``make shift-sim`` on
+       the final netlist

@@ -11,19 +11,25 @@ proc top_clock_arrival {pin corner} {
   expr {($early + $late) / 2.0}
 }
 
-# Return the lane's own insertion delay at the slow corner from its view
+# Return the lane's own insertion delay at one corner from its view
 # The view gives the early and late tree path, each against the slew at the
 # clock pin; the first entries stand for the trunk's sharp edge.
-proc top_lane_insertion {} {
-  set text [read [open $::env(TOP_LANE_VIEWS)/cpr_lane_SS.lib]]
+proc top_lane_insertion {corner} {
+  set view [dict get {slow SS fast FF} $corner]
+  set text [read [open $::env(TOP_LANE_VIEWS)/cpr_lane_$view.lib]]
   set values {}
   foreach kind {min_clock_tree_path max_clock_tree_path} {
     if {![regexp "timing_type : $kind;\\s*cell_rise\\(\\w+\\) .\\s*values\\(.(\[0-9.\]+)" $text -> value]} {
-      utl::error FLW 924 "no $kind in the lane's slow view"
+      utl::error FLW 924 "no $kind in the lane's $view view"
     }
     lappend values $value
   }
   expr {([lindex $values 0] + [lindex $values 1]) / 2.0}
+}
+
+# Return the mean of a list
+proc top_mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
 # Put a balance buffer ahead of an instance's input and return it
@@ -69,10 +75,12 @@ proc top_balance_remove {cell first} {
 # lanes' registers in the mean
 # A group that a buffer turned over keeps the nearer of its last two
 # settings. Where the south group, which hangs from the port, is late, the
-# trunk is delayed instead, and with it every other group.
-proc top_balance_tap {corner} {
+# trunk is delayed instead, and with it every other group. Each gap is the
+# mean of the corners' gaps, because buffer chains and wire-heavy trees
+# shrink by different shares from SS to FF (the south group, on a chain of
+# 15 buffers, was 4 ps early at SS and 25 ps early at FF in run top-28).
+proc top_balance_tap {corners} {
   set block [ord::get_db_block]
-  set insertion [top_lane_insertion]
   set lane_pins [get_pins {u_lane0/core_clk u_lane1/core_clk u_lane2/core_clk u_lane3/core_clk}]
   set registers {}
   foreach pin [all_registers -clock_pins -edge_triggered] {
@@ -92,16 +100,20 @@ proc top_balance_tap {corner} {
   set last_cell {}
   for {set round 0} {$round < $::env(TOP_BALANCE_ROUNDS)} {incr round} {
     estimate_parasitics -placement
-    set lanes 0.0
-    foreach pin $lane_pins {
-      set lanes [expr {$lanes + ([top_clock_arrival $pin $corner] + $insertion) / 4.0}]
-    }
     set gaps {}
-    foreach {group pins} $registers {
-      dict set gaps $group [expr {$lanes - [top_mean_arrival $pins $corner]}]
+    foreach corner $corners {
+      set insertion [top_lane_insertion $corner]
+      set lanes [top_mean [lmap pin $lane_pins {expr {[top_clock_arrival $pin $corner] + $insertion}}]]
+      set corner_gaps {}
+      foreach {group pins} $registers {
+        dict set corner_gaps $group [expr {$lanes - [top_mean_arrival $pins $corner]}]
+        dict lappend gaps $group [dict get $corner_gaps $group]
+      }
+      puts [format "Clock balance at %s: lane registers %.1f ps, gaps %s" $corner $lanes \
+        [join [lmap {group gap} $corner_gaps {format "%s %.1f" $group $gap}] ", "]]
     }
-    puts [format "Clock balance: lane registers %.1f ps, gaps %s" $lanes \
-      [join [lmap {group gap} $gaps {format "%s %.1f" $group $gap}] ", "]]
+    set gaps [dict map {group values} $gaps {top_mean $values}]
+    puts [format "Clock balance: mean gaps %s" [join [lmap {group gap} $gaps {format "%s %.1f" $group $gap}] ", "]]
 
     # Delay the trunk where the south group is late
     # Not where the south group's own buffer turned it late, which is
@@ -205,9 +217,10 @@ proc top_mean_arrival {pins corner {clock core_clk}} {
 # sink of the top's tree, the mux input arrives with the registers and the
 # ring tree comes on top of that, about 150 ps late at SS, which broke hold
 # at the ring ports in shift and capture. The mux input moves to the tap's
-# own net, ahead of the top's tree, and gets one buffer at a time until the
-# ring registers meet the core registers in the mean.
-proc top_balance_ring {corner} {
+# own net, ahead of the top's tree, and moves one balance buffer up the
+# tap's feed, or gets one buffer of its own, at a time until the ring
+# registers meet the core registers in the mean of the corners.
+proc top_balance_ring {corners} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set ring_port_net [$block findNet $::env(TOP_RING_PORT_NET)]
@@ -268,18 +281,72 @@ proc top_balance_ring {corner} {
   }
   set test_input [get_pins [$mux getName]/[[$test_pin getMTerm] getName]]
   set last_gap 0.0
+  set last_step {}
   for {set round 0} {$round < $::env(TOP_BALANCE_ROUNDS)} {incr round} {
     estimate_parasitics -placement
-    set tree [expr {[top_mean_arrival $ring_pins $corner ring_clk] - [top_mean_arrival [list $ring_input] $corner ring_clk]}]
-    set ring [expr {[top_mean_arrival [list $test_input] $corner] + $tree}]
-    set core [top_mean_arrival $core_pins $corner]
-    set gap [expr {$core - $ring}]
-    puts [format "Ring balance: core registers %.1f ps, ring registers in scan mode %.1f ps, gap %.1f ps" $core $ring $gap]
-    if {$gap <= $::env(TOP_BALANCE_WINDOW) || ($round > 0 && $gap * $last_gap < 0)} break
+    set gaps {}
+    foreach corner $corners {
+      set tree [expr {[top_mean_arrival $ring_pins $corner ring_clk] - [top_mean_arrival [list $ring_input] $corner ring_clk]}]
+      set ring [expr {[top_mean_arrival [list $test_input] $corner] + $tree}]
+      set core [top_mean_arrival $core_pins $corner]
+      lappend gaps [expr {$core - $ring}]
+      puts [format "Ring balance at %s: core registers %.1f ps, ring registers in scan mode %.1f ps, gap %.1f ps" \
+        $corner $core $ring [lindex $gaps end]]
+    }
+    set gap [top_mean $gaps]
+
+    # Keep the nearer of the last two settings where a step turned the ring over
+    if {[llength $last_step] && $gap * $last_gap < 0} {
+      if {abs($gap) > abs($last_gap)} {
+        lassign $last_step kind object
+        if {$kind eq "buffer"} {
+          set in_net [[$object findITerm A] getNet]
+          set out_net [[$object findITerm Y] getNet]
+          foreach pin $test_pins {
+            $pin disconnect
+            $pin connect $in_net
+          }
+          $object setDoNotTouch 0
+          odb::dbInst_destroy $object
+          odb::dbNet_destroy $out_net
+        } else {
+          foreach pin $test_pins {
+            $pin disconnect
+            $pin connect $object
+          }
+        }
+        puts "Ring balance: the last step is taken back"
+      }
+      break
+    }
+    if {abs($gap) <= $::env(TOP_BALANCE_WINDOW)} break
     set last_gap $gap
+    set net [$test_pin getNet]
+
+    # Move a late ring one balance buffer up the south tap's feed
+    # The south group's own balance buffers come ahead of the tap, so the
+    # ring, which hangs from that tap, is late whenever they are.
+    if {$gap < 0} {
+      set driver ""
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver [$pin getInst]
+        }
+      }
+      if {$driver eq "" || !([string match clock_balance_south* [$driver getName]] || [$driver getName] eq "clock_top_tap_south")} {
+        puts [format "Ring balance: the ring is %.1f ps late at the head of the south feed" [expr {-$gap}]]
+        break
+      }
+      set upstream [[$driver findITerm A] getNet]
+      foreach pin $test_pins {
+        $pin disconnect
+        $pin connect $upstream
+      }
+      set last_step [list move $net]
+      continue
+    }
 
     # Put a buffer ahead of the mux's test input
-    set net [$test_pin getNet]
     set name "clock_ring_balance$round"
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_BALANCE_CELL)] $name]
     set out [odb::dbNet_create $block "${name}_out"]
@@ -294,6 +361,7 @@ proc top_balance_ring {corner} {
     $cell setLocation [$box xMin] [expr {[$box yMin] + 270 * ($round + 1)}]
     $cell setPlacementStatus PLACED
     $cell setDoNotTouch 1
+    set last_step [list buffer $cell]
     detailed_placement
   }
 }

@@ -45,8 +45,8 @@ detailed_placement
 
 # Delay the top's tap to the lanes' registers
 source $::env(TOP_FLOW_DIR)/clock_balance.tcl
-top_balance_tap slow
-top_balance_ring slow
+top_balance_tap {slow fast}
+top_balance_ring {slow fast}
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max -digits 1

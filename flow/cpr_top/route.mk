@@ -27,7 +27,7 @@ export TOP_CLOCK_TAP_NET  = clock_top
 export TOP_RING_CLOCK_NET = ring_clock
 export TOP_RING_PORT_NET  = ring_clock_port
 export TOP_RING_PORT_CELL = BUFx4f_ASAP7_75t_L
-export TOP_BALANCE_CELL   = BUFx2_ASAP7_75t_L
+export TOP_BALANCE_CELL   = BUFx2_ASAP7_75t_SL
 export TOP_BALANCE_ROUNDS = 16
 export TOP_BALANCE_WINDOW = 5.0
 export TOP_BALANCE_STEP   = 15.0
@@ -54,6 +54,7 @@ export ADDITIONAL_GDS         = $(TOP_LANE_GDS)
 
 # Routed repair of the last misses
 # Sign-off's extraction read setup about 8 ps below the flow's own in
-# trials top-19 and top-20, so the repair aims at 12 ps.
+# trials top-19 and top-20, and hold about 6 ps below it in trials top-29
+# and top-30, so the repair aims at 12 ps of setup and 10 ps of hold.
 export TOP_ECO_SETUP_MARGIN   = 12
-export TOP_ECO_HOLD_MARGIN    = 5
+export TOP_ECO_HOLD_MARGIN    = 10
