@@ -72,9 +72,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 # Timed flat, with each lane's netlist under its instance, the derate goes
 # on the frame macros alone, as in the lane's own constraints. The lanes are
-# flat where no timing view of the lane is loaded, so that flat timing never
-# queries a hierarchical instance.
-set lanes_flat [expr {![llength [get_lib_cells -quiet */cpr_lane]]}]
+# flat where no library of the lane's timing views is loaded, so that flat
+# timing never queries a hierarchical instance or a missing view.
+set lanes_flat [expr {![llength [get_libs -quiet cpr_lane_*]]}]
 if {$lanes_flat} {
   set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
   set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
@@ -193,7 +193,16 @@ if {$ring_on_core} {
 set_input_delay {*}$ring_outside -max $ring_input_budget $ring_inputs
 set_input_delay {*}$ring_outside -min 0.0 $ring_inputs
 set_output_delay {*}$ring_outside -max $ring_output_budget $ring_outputs
-set_output_delay {*}$ring_outside -min 0.0 $ring_outputs
+
+# Hold the ring outputs further in the routed repair
+# Flat timing takes the port reference from the lanes' registers too, which
+# left the ring outputs 1.6 ps short of hold at FF in scan mode (run top-32)
+# where the top alone passed, so the layout flow may ask for more.
+set ring_output_hold 0.0
+if {$ring_on_core && [info exists ::env(TOP_RING_OUTPUT_HOLD)]} {
+  set ring_output_hold [expr {-$::env(TOP_RING_OUTPUT_HOLD)}]
+}
+set_output_delay {*}$ring_outside -min $ring_output_hold $ring_outputs
 
 # JTAG ports
 # jtag_trst_n has the same budget, so its recovery and removal at the TAP's

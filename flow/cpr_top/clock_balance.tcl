@@ -79,6 +79,8 @@ proc top_balance_remove {cell first} {
 # mean of the corners' gaps, because buffer chains and wire-heavy trees
 # shrink by different shares from SS to FF (the south group, on a chain of
 # 15 buffers, was 4 ps early at SS and 25 ps early at FF in run top-28).
+# Each group aims that far ahead of the lanes, since routed top registers
+# came about 8 ps later against the lanes than the placed estimate.
 proc top_balance_tap {corners} {
   set block [ord::get_db_block]
   set lane_pins [get_pins {u_lane0/core_clk u_lane1/core_clk u_lane2/core_clk u_lane3/core_clk}]
@@ -112,7 +114,7 @@ proc top_balance_tap {corners} {
       puts [format "Clock balance at %s: lane registers %.1f ps, gaps %s" $corner $lanes \
         [join [lmap {group gap} $corner_gaps {format "%s %.1f" $group $gap}] ", "]]
     }
-    set gaps [dict map {group values} $gaps {top_mean $values}]
+    set gaps [dict map {group values} $gaps {expr {[top_mean $values] - $::env(TOP_BALANCE_AIM)}}]
     puts [format "Clock balance: mean gaps %s" [join [lmap {group gap} $gaps {format "%s %.1f" $group $gap}] ", "]]
 
     # Delay the trunk where the south group is late

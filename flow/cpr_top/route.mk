@@ -31,6 +31,7 @@ export TOP_BALANCE_CELL   = BUFx2_ASAP7_75t_SL
 export TOP_BALANCE_ROUNDS = 16
 export TOP_BALANCE_WINDOW = 5.0
 export TOP_BALANCE_STEP   = 15.0
+export TOP_BALANCE_AIM    = 8.0
 export CTS_ARGS = -clk_nets {clock_top_south clock_top_spine clock_top_north clock_top_west clock_top_east0 clock_top_east1 clock_top_east2 ring_clock jtag_tck} -max_skew 25 -no_tree_balance \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
@@ -58,3 +59,4 @@ export ADDITIONAL_GDS         = $(TOP_LANE_GDS)
 # and top-30, so the repair aims at 12 ps of setup and 10 ps of hold.
 export TOP_ECO_SETUP_MARGIN   = 12
 export TOP_ECO_HOLD_MARGIN    = 10
+export TOP_RING_OUTPUT_HOLD   = 10
