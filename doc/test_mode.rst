@@ -9,7 +9,7 @@ chain passes through one of the eight segments of one lane. The 36 macros
 each lane in the top) are tested by a March C- controller in the top, which
 you select, start and read through a JTAG TAP. The TAP has no boundary-scan
 register. The figures in this note are those of the final netlists of run
-top-28 (top) and run lane-14 (lane) unless another run is named.
+top-34 (top) and run lane-14 (lane) unless another run is named.
 
 Test pins
 ---------
@@ -281,7 +281,7 @@ The chain tracer (``scripts/scan_chains.py``, ``make scan-chains``) finds
 with 71 lockup latches (32 entry, 32 exit and 7 ring to core). Chains are
 2,330 to 2,332 flops long, a ratio of 1.0009. The table below is generated
 by ``scripts/chain_table.py`` from the tracer's report on the final netlists
-of runs top-28 and lane-14. To renew it after ``make scan-chains``, run
+of runs top-34 and lane-14. To renew it after ``make scan-chains``, run
 ``python3 scripts/chain_table.py build/shift/top/chains.json --doc
 doc/test_mode.rst``.
 
@@ -658,11 +658,11 @@ timing alone.
      - result
    * - chain trace
      - ``make scan-chains``
-     - final netlists of runs top-28 and lane-14
+     - final netlists of runs top-34 and lane-14
      - 32 chains, all 74,595 scan flops, 71 latches, pass
    * - shift, top
      - ``make shift-sim``
-     - final netlists of runs top-28 and lane-14
+     - final netlists of runs top-34 and lane-14
      - 2,396 cycles at 10 ns, 2,077 bits checked, none wrong or unknown
    * - shift, lane
      - ``make shift-sim SHIFT_LEVEL=lane``
@@ -670,22 +670,22 @@ timing alone.
      - 8 chains, 516 bits shifted, none wrong (run lane-13)
    * - MBIST and TAP
      - ``make mbist-tap-sim``
-     - final netlists of runs top-28 and lane-14
+     - final netlists of runs top-34 and lane-14
      - IDCODE, BYPASS, an unused code and a run on all 36 macros pass. With
        a stuck bit in frame macro 4 of lane 2, fail bit 16 alone is set.
    * - four-state
      - ``make four-state``
-     - RTL and the final netlists of runs top-28 and lane-14
+     - RTL and the final netlists of runs top-34 and lane-14
      - no control output unknown over 5,000 core cycles after the resets
    * - gate-level bench
-     - sign-off of run top-28, tests ``tap`` and ``mbist``
-     - final netlist of run top-28
+     - sign-off of run top-34, tests ``tap`` and ``mbist``
+     - final netlist of run top-34
      - pass from three random initial states and with every register
        starting at 1
 
 The capture cycle has not been simulated at any level.
 
-In run top-28's sign-off the crossing check passes, since each
+In run top-34's sign-off the crossing check passes, since each
 synchronizer's second stage follows its first in the chain, and the
 equivalence check passes with the 32 lane ``scan_in`` pins held at 0, as
 they are outside shift. The chain wiring itself is checked only by the

@@ -17,17 +17,17 @@ cpr_lane,wire_length_um,421059
 cpr_top,bench_acquisition_from_ns,249.2
 cpr_top,bench_acquisition_to_ns,557.3
 cpr_top,bench_locked_symbols_per_cycle,64
-cpr_top,cell_area_um2,3913.69
+cpr_top,cell_area_um2,3936.19
 cpr_top,core_area_um2,160673
 cpr_top,die_area_um2,162451
 cpr_top,excepted_endpoints,1488
 cpr_top,exceptions,23
-cpr_top,hold_slack_ns,0.00305
+cpr_top,hold_slack_ns,0.005088
 cpr_top,max_delays_ns,0.709
 cpr_top,multicycles,27
 cpr_top,period_ns,0.709
-cpr_top,power_mw,718.969
-cpr_top,setup_slack_ns,-4.8e-05
+cpr_top,power_mw,719.449
+cpr_top,setup_slack_ns,0.011643
 cpr_top,synth_cells,10945
 cpr_top,timed_endpoints,42373
-cpr_top,wire_length_um,883167
+cpr_top,wire_length_um,854319
