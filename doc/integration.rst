@@ -2,7 +2,7 @@ Integration notes
 =================
 
 These notes are for you if you place ``cpr_top`` in a chip. The top is a
-hard block of 541.504 x 300 um (run top-28) with its signal pins on the
+hard block of 541.504 x 300 um (run top-34) with its signal pins on the
 west, east and south edges and its supply pins on M9. The ports and
 registers are in the interface description, and the function behind them in
 the specification.
@@ -19,14 +19,14 @@ asynchronous to ``core_clk`` and to each other.
 
    * - clock
      - period
-     - at the port (run top-28)
+     - at the port (run top-34)
      - insertion at SS, TT and FF
    * - ``core_clk``
      - 709 ps (1.41 GHz) in ``func``, ``capture``, ``mbist`` and ``tap``,
        10 ns (100 MHz) in ``shift``
      - the first buffer of the clock trunk (``BUFx16f``) and the south
-       group's balance buffers (``BUFx2``) ahead of its tap
-     - 443.4, 339.1 and 279.2 ps
+       group's balance buffers (SLVT ``BUFx2``) ahead of its tap
+     - 446.8, 344.2 and 286.3 ps
    * - ``ring_clk``
      - 8 ns (125 MHz) in ``func``, ``mbist`` and ``tap``, held at 0 in
        ``shift`` and ``capture``
@@ -35,10 +35,10 @@ asynchronous to ``core_clk`` and to each other.
    * - ``jtag_tck``
      - 20 ns (50 MHz) in every mode
      - the root buffer of the TCK tree (``BUFx8``)
-     - 335.0, 257.1 and 212.1 ps
+     - 336.7, 258.2 and 212.9 ps
 
 The insertion is the mean clock arrival at the top's registers, measured
-from the pin, as the clock items of the sign-off run of top-28 report it in
+from the pin, as the clock items of the sign-off run of top-34 report it in
 ``func``. The port budgets below count from that arrival, so a register of
 yours that talks to a port of the top should see its clock edge at the same
 time as the top's registers.
@@ -52,15 +52,17 @@ north strip, west strip and each third of the east strip). The west and
 east taps are fed by chains of buffers, 60 um a stage. A balance step
 delays the taps, the trunk or both lane leaves until the mean arrival at
 each group meets that at the lanes' registers, which is the lane's pin plus
-the lane's own insertion from its timing view. It balances at SS only. In ``scan_mode`` the ring node takes ``core_clk`` through the
+the lane's own insertion from its timing view. Each decision is taken on
+the mean of the gaps at SS and FF, and each group aims 8 ps ahead of the
+lanes, because routing makes the top's registers about that much later
+against the lanes than the placed estimate. In ``scan_mode`` the ring node takes ``core_clk`` through the
 clock mux, so ``shift`` and ``capture`` have no ring clock.
 
 Sign-off holds the registers on port paths within 5% of the period of the
-mean, which is 35.45 ps for ``core_clk``. In the sign-off run of top-28
-those of ``core_clk`` lie within 19.2 ps of the mean at SS and 30.2 ps at
-TT, and up to 39.6 ps at FF, where three ``u_lane_feed`` registers are
-early, so this item is open at FF. Those of ``ring_clk`` and ``jtag_tck``
-lie within 7 ps of theirs.
+mean, which is 35.45 ps for ``core_clk``. In the sign-off run of top-34
+those of ``core_clk`` lie within 29.2 ps of the mean at SS, 17.6 ps at TT
+and 24.4 ps at FF in every mode. Those of ``ring_clk`` and ``jtag_tck`` lie
+within 4 ps of theirs.
 
 Resets
 ------
@@ -155,7 +157,7 @@ The constraints drive every input from a ``BUFx2_ASAP7_75t_R`` and load
 every output with 5 fF. Drive the inputs at least as strongly and keep each
 output's load at 5 fF or less, or time the boundary again with your own
 drivers and loads. Every port meets a port buffer inside the top (run
-top-28).
+top-34).
 
 Lane inputs
 -----------
@@ -231,7 +233,7 @@ limit is shared as follows.
      - measured
    * - the top, from a bump to a lane's supply pin or a cell of the top
      - 1.6% (11.2 mV)
-     - 1.533% (VDD) and 1.533% (VSS), run top-28
+     - 1.534% (VDD) and 1.534% (VSS), run top-34
    * - each lane, from its supply pins to its cells
      - 0.8% (5.6 mV)
      - 0.632% (VDD) and 0.558% (VSS), run lane-14
@@ -253,18 +255,18 @@ The currents below are at TT in ``func``.
    * - twelve deskew register files
      - 12 x 9.7 mW
      - 0.166 A
-     - sign-off of run top-28
+     - sign-off of run top-34
    * - the top's own cells
      - about 26 mW
      - 0.037 A
      - sign-off of run top-10
    * - die
-     - 719.0 mW, about 0.72 W
+     - 719.4 mW, about 0.72 W
      - about 1.03 A, 31 mA a bump
-     - sign-off of run top-28
+     - sign-off of run top-34
 
 The specification's grid design used the 146.7 mW of run lane-13's
-sign-off for a lane. At 1.25 times the workload the die of run top-28
+sign-off for a lane. At 1.25 times the workload the die of run top-34
 draws about 1.29 A on each rail.
 
 Routing over the top
@@ -282,7 +284,7 @@ bands that the lane keeps free, each of 177 tracks (708 of the lane's 2,125
 M6 tracks), centred at one, three, five and seven eighths of the lane's
 height. The top fills at most 70% of the band tracks over any lane, about
 500 wires. These bands lie under the top's M6 keep-out and are not open to
-your routing. In run top-28 the fullest band reads 0.59 of its tracks at
+your routing. In run top-34 the fullest band reads 0.66 of its tracks at
 its fullest place, and the top's grid keeps its M6 straps off the bands.
 
 Test
@@ -297,7 +299,7 @@ the period at which ``shift`` is timed.
 Chain i runs from ``scan_in[i]`` through a segment of the top's flops, an
 entry lockup latch, segment i mod 8 of lane i / 8, and an exit lockup latch
 to ``scan_out[i]``. Chains that pass from ring flops to core flops in their
-top segment have a third latch at that change (seven chains in run top-28).
+top segment have a third latch at that change (seven chains in run top-34).
 The scan pins lie on the south edge, west of the spine for the chains of
 lanes 0 and 2 and east of it for those of lanes 1 and 3. The test mode
 description gives the shift and capture sequence and the chains one by one.
@@ -314,7 +316,7 @@ Hand-off views
 works from the routed databases and never runs a layout stage itself, so run
 ``finish-lane``, ``abstract-lane`` and ``finish-top`` first. If a database or
 final file is missing, it stops and names the file. Give the run a name, as
-in ``make handoff HANDOFF_RUN=top-28``. ``LANE_BUILD``, ``TOP_BUILD_DIR``,
+in ``make handoff HANDOFF_RUN=top-34``. ``LANE_BUILD``, ``TOP_BUILD_DIR``,
 ``LANE_ODB``, ``TOP_ODB`` and ``HANDOFF_DIR`` point it at other builds.
 
 .. list-table::

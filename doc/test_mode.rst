@@ -201,10 +201,12 @@ Every budget below is counted from the mean clock arrival at the registers.
      - 6 ns after the rising edge
      - 425 ps after the rising edge (284 ps budget)
 
-At sign-off, with its own extraction, the timing of run top-28 passes
-every mode but capture, where one input of the ring node misses setup by
-0.05 ps at SS, and holds by 3.05 ps at FF. The flow's static timer reads +66.5 ps of setup in
-shift and +9.4 ps in capture at SS, and +6.5 ps of hold in shift at FF.
+At sign-off, with its own extraction, the timing of run top-34 passes
+every mode. Setup holds by 329.2 ps in shift and 11.6 ps in capture at SS,
+and hold by 5.1 ps in both at FF. The flow's static timer reads +38.4 ps of
+setup in shift and +11.3 ps in capture at SS, and +10.5 ps of hold in both
+at FF. Flat timing across both levels passes capture and shift at SS and
+FF, with hold at +2.8 ps (SS) and +5.2 ps (FF).
 
 TCK runs at up to 50 MHz. The constraints take ``jtag_tms``, ``jtag_tdi``
 and ``jtag_trst_n`` as arriving up to 9 ns after the rising edge of TCK and
