@@ -10,52 +10,53 @@ four lanes and hands 4 x 192 bits a cycle, with a frame marker, to the FEC.
 It has a register ring, 32 scan chains, March C- MBIST over its 36 SRAMs and
 an IEEE 1149.1 TAP.
 
-The design is **not signed off**. The lane partition gives SIGNOFF PASS.
-The top (run top-28) passes 27 of the sign-off command's checks and fails
-two by small margins: setup -0.05 ps on one capture-mode path, and port
-register skew at FF (39.6 ps against 35.45 ps). Release 1.0 is not made.
-See "State".
+Both levels give SIGNOFF PASS: the lane partition (run lane-14) and the
+top with its four lanes (run top-34), each in a whole sign-off run of its
+own, and the project's scripts pass on their final netlists. One target of
+the plan stays open: lane and top registers lie up to 55.8 ps apart, where
+the plan asks for about 30 ps. Release 1.0 is made from commit `a6e286c`.
+See "State" and "Release 1.0".
 
-![routed top (run top-28)](doc/images/cpr_top.png)
+![routed top (run top-34)](doc/images/cpr_top.png)
 
-The routed top (run top-28): the four lanes about the spine, the deskew
+The routed top (run top-34): the four lanes about the spine, the deskew
 macros in two columns in the spine, and the last FEC stage in the east
 strip. The routed lane alone is in `doc/images/cpr_lane.png`.
 
 ## Targets and results
 
-Figures are from commit `0c4d36a` and the runs it names (`runs/`): the lane
+Figures are from commit `a6e286c` and the runs it names (`runs/`): the lane
 from run lane-14 and its whole sign-off run (`runs/signoff-lane-14.rst`),
-the top from run top-28 and its whole sign-off run
-(`runs/signoff-top-28.rst`), and the project's scripts on the final
+the top from run top-34 and its whole sign-off run
+(`runs/signoff-top-34.rst`), and the project's scripts on the final
 netlists of those runs. Paths into the frame and deskew macros rest on their
 typical-only views, so they are estimates, and so are power and IR drop.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, lane | 0.709 ns, every mode at SS and FF with OCV | sign-off PASS: setup +4.6 ps (SS), hold +4.7 ps (FF) | lane-14 |
-| core clock, top | 0.709 ns, every mode at SS and FF with OCV | sign-off: setup -0.05 ps (capture, SS, one end), every other mode passes; hold +3.05 ps (FF). The flow's timer on its own parasitics: setup +9.4 ps (capture) and +11.8 ps (func) at SS, hold +6.5 ps at FF | top-28 |
-| flat timing across both levels | no negative slack | setup +3.7 ps (capture, SS); hold -16.4 ps at FF on 49 `ring_out_data` outputs in capture and shift; every session also fails on 36 hierarchical names in the constraints | `make flat-timing`, top-28 |
-| skew, lane register to top register | about 30 ps | means 7.7 ps (SS) and 5.8 ps (FF) apart; worst pair 55.4 ps at SS and 71.9 ps at FF | `make flat-timing`, top-28 |
-| port register skew | 5% of the period (35.45 ps) at every corner | 19.2 ps at SS, 30.2 ps at TT, 39.6 ps at FF on 3 of 1,252 port registers | top-28 |
-| static IR drop | 0.8% lane, 1.6% top at the workload's power | lane 0.632% (VDD), 0.558% (VSS); top 1.533% (VDD), 1.533% (VSS) | lane-14, top-28 |
-| SLVT share | at most 35% of cells | lane 7.1%, top 21.2%, 8.2% of all | lane-14, top-28 |
+| core clock, top | 0.709 ns, every mode at SS and FF with OCV | sign-off PASS: setup +11.6 ps (capture, SS), hold +5.1 ps (capture and shift, FF). The flow's timer on its own parasitics: setup +11.3 ps at SS, hold +10.5 ps at FF | top-34 |
+| flat timing across both levels | no negative slack | setup +9.8 ps (SS), hold +2.8 ps (SS) and +5.2 ps (FF), in all ten sessions; no hierarchical or unmatched name in the constraints | `make flat-timing`, top-34 |
+| skew, lane register to top register | about 30 ps | means 7.8 ps (SS) and 1.4 ps (FF) apart; worst pair 55.8 ps at SS and 47.5 ps at FF | `make flat-timing`, top-34 |
+| port register skew | 5% of the period (35.45 ps) at every corner | 29.2 ps at SS, 17.6 ps at TT, 24.4 ps at FF | top-34 |
+| static IR drop | 0.8% lane, 1.6% top at the workload's power | lane 0.632% (VDD), 0.558% (VSS); top 1.534% (VDD), 1.534% (VSS) | lane-14, top-34 |
+| SLVT share | at most 35% of cells | lane 7.1%, top 26.8%, 8.7% of all | lane-14, top-34 |
 | lane cells | about 74,000 (estimate) | 90,443 at synthesis, 96,421 placed and routed with taps and fill, at 2 columns | lane-14 |
-| top's own cells | about 28,000 (estimate) | 10,945 at synthesis, 33,829 routed (clock tree, repair and hold buffers) | top-28 |
+| top's own cells | about 28,000 (estimate) | 10,945 at synthesis, 33,760 routed (clock tree, repair and hold buffers) | top-34 |
 | lane outline | about 3:2 at 58% | 220.752 x 136 um | lane-14 |
-| die | 2x2 lanes about the spine | 541.504 x 300 um (162,451 um2, goal 164,000 um2) | top-28 |
-| SRAMs placed | 36 | 24 in the lanes, 12 in the spine | lane-14, top-28 |
+| die | 2x2 lanes about the spine | 541.504 x 300 um (162,451 um2, goal 164,000 um2) | top-34 |
+| SRAMs placed | 36 | 24 in the lanes, 12 in the spine | lane-14, top-34 |
 | throughput in lock | 64 symbols a cycle (16 a lane) | 64 at the top, 16 a lane | bench `+test=workload` |
-| scan | 32 chains, longest within 2% of shortest | 2,330 to 2,332 flops (ratio 1.0009), 64 lockup latches at the lane crossings | `make scan-chains`, top-28 |
-| shift simulation | every chain on the final netlist | 32 chains, 2,077 bits shifted, none wrong | `make shift-sim`, top-28 |
-| MBIST and TAP | March C- on 36 macros, IDCODE through the TAP, on the final netlist | IDCODE 0x1C9A7001, BYPASS, MBIST done with no fail flag; a stuck bit flags its macro alone | `make mbist-tap-sim`, top-28 |
-| four-state reset | no control output unknown after reset | none unknown on RTL and on the routed netlists | `make four-state`, top-28 |
-| equivalence | final netlists equal to the RTL | both proved, with scan held off | `make equiv-lane equiv-top`, lane-14, top-28 |
+| scan | 32 chains, longest within 2% of shortest | 2,330 to 2,332 flops (ratio 1.0009), 64 lockup latches at the lane crossings | `make scan-chains`, top-34 |
+| shift simulation | every chain on the final netlist | 32 chains, 2,077 bits shifted, none wrong | `make shift-sim`, top-34 |
+| MBIST and TAP | March C- on 36 macros, IDCODE through the TAP, on the final netlist | IDCODE 0x1C9A7001, BYPASS, MBIST done with no fail flag; a stuck bit flags its macro alone | `make mbist-tap-sim`, top-34 |
+| four-state reset | no control output unknown after reset | none unknown on RTL and on the routed netlists | `make four-state`, top-34 |
+| equivalence | final netlists equal to the RTL | both proved, with scan held off | `make equiv-lane equiv-top`, lane-14, top-34 |
 | coverage | 90% of lines and branches | lane 99.6% and 99.6%; top 99.4% and 97.8% | sign-off |
 | mutants | 26 of 30, and 14 of 20 in control logic | lane 28/30 and 17/20; top 26/30 and 18/20 | `make ci` |
-| power at the workload | (IR analysis only) | lane 144.3 mW, whole chip 719.0 mW at TT | lane-14, top-28 |
-| CI | about 30 minutes | `make ci` took 25 minutes on a fresh clone of commit `305b1ad` | `.ci/run` |
-| sign-off | SIGNOFF PASS at every level | lane PASS; top FAIL, 27 checks passed, slack and clocks failed | `runs/signoff-lane-14.rst`, `runs/signoff-top-28.rst` |
+| power at the workload | (IR analysis only) | lane 144.3 mW, whole chip 719.4 mW at TT | lane-14, top-34 |
+| CI | about 30 minutes | `.ci/run` took 31 minutes on a fresh clone of commit `eb34b0c`, beside the top's release run | `.ci/run` |
+| sign-off | SIGNOFF PASS at every level | lane PASS (29 checks), top PASS (29 checks) | `runs/signoff-lane-14.rst`, `runs/signoff-top-34.rst` |
 
 ## State
 
@@ -71,41 +72,31 @@ What is closed:
   2,210 flops, clock tree, routing, GDS and its LEF and Liberty views at
   SS, TT and FF, each from a session of its own. Its whole sign-off run
   gives SIGNOFF PASS (`runs/signoff-lane-14.rst`).
-* The top (run top-28): synthesis, floorplan, the supply grid from its
+* The top (run top-34): synthesis, floorplan, the supply grid from its
   resistance budget, 32 chains with lockup latches, the clock trunk with a
-  balanced tree for each group of the top's registers, routing with no
-  router marker, and GDS merged with the lanes'. Its whole sign-off run passes 27 checks, routing, drc, lvs, ir, crossings, equivalence and electrical among them (`runs/signoff-top-28.rst`).
-* The project's scripts on the final netlists of runs top-28 and lane-14:
+  balanced tree for each group of the top's registers, balanced at SS and
+  FF together, routing with no router marker, and GDS merged with the
+  lanes'. Its whole sign-off run gives SIGNOFF PASS
+  (`runs/signoff-top-34.rst`).
+* Flat timing across both levels: no negative setup or hold slack in any
+  mode at SS or FF, and the constraints name no hierarchical object there.
+* The project's scripts on the final netlists of runs top-34 and lane-14:
   scan trace and shift, four-state, MBIST and TAP, equivalence of both
-  levels, the placed floorplan checks of both levels and the SLVT share.
-* `make handoff`: 29 hand-off views of runs top-28 and lane-14 written from
-  the final databases and read back by the tool that takes it, with their
-  manifest.
+  levels, the placed floorplan checks of both levels, the routed top
+  floorplan check and the SLVT share.
+* `make handoff HANDOFF_RUN=top-34`: 29 hand-off views of runs top-34 and
+  lane-14 written from the final databases and read back by the tool that
+  takes each, with their manifest.
 
-What is open, with its figure (each item also stands in `signoff/pending`):
+What is open, with its figure (it also stands in `signoff/pending`):
 
-* Top setup in capture mode: -0.05 ps at SS on one end, from
-  `ring_in_data[34]` to the ring node, which in scan mode runs on
-  `core_clk` through its mux about 60 ps before the port reference. The
-  flow's timer reads +9.4 ps there. Trials top-21, top-25 and top-27
-  passed this item.
-* Port register skew at FF: 39.6 ps on 3 of 1,252 port registers (limit
-  35.45 ps), `u_lane_feed` registers early. The tree is balanced at SS
-  alone, and the chain-fed east strip scales less from SS to FF than the
-  spine's balance buffers. SS and TT pass, and trials top-25 and top-27
-  passed at every corner.
-* Skew between lane and top registers in flat timing: up to 55.4 ps at SS
-  and 71.9 ps at FF (plan: about 30 ps). The means lie within 7.7 ps, but
-  the lanes' own registers spread over about 100 ps, the west lanes are
-  17.3 ps earlier than the east ones, and the top's trees add their own
-  spread.
-* Flat timing: no negative setup slack (+3.7 ps), but hold -16.4 ps at FF
-  on the 49 `ring_out_data` outputs in capture and shift, which flat timing
-  holds to the mean of lane and top registers. Its summary also fails,
-  because the top's constraints name the four lane instances and their 32
-  `scan_in` pins, which are hierarchical in flat timing. That fix is a
-  change to the constraints, which rebuilds the top.
-* Release 1.0: not made, since the top does not give SIGNOFF PASS.
+* Skew between lane and top registers in flat timing: up to 55.8 ps at SS
+  and 47.5 ps at FF (plan: about 30 ps). The means lie within 7.8 ps, but
+  the lanes' own registers spread over about 103 ps at SS (393.5 to
+  496.6 ps in lane 0), more than the target alone, so the worst pair stays
+  over it whatever the top's balance. Closing it needs a lane clock tree
+  with less spread, which rebuilds the lane. Runs top-28, top-30 and
+  top-34 each balanced the top differently, and none could close it.
 * `COLUMNS` is 2, the size nearest the estimate. Keeping every register for
   the comparison with the RTL took the lane to 90,443 cells, 22% over the
   estimate.
@@ -117,9 +108,13 @@ Weaknesses found and left as they are:
 * The surviving mutants are listed in `runs/mutants-01.rst`.
 * The frequency and phase estimators repeat about 50 lines of block
   summing.
-* Sign-off's extraction reads setup a few ps below the flow's own, so the
-  top's routed repair aims at 12 ps of setup; the two figures of run top-28
-  are given side by side in `runs/top-28.rst`.
+* Sign-off's extraction reads setup a few ps and hold about 5 ps below the
+  flow's own, so the top's routed repair aims at 12 ps of setup and 10 ps
+  of hold. The two figures of run top-34 stand side by side in
+  `runs/signoff-top-34.rst`.
+* The layout flow holds the ring outputs 10 ps further in scan mode than
+  the constraints ask, because flat timing, whose port reference the lanes'
+  registers set, read them 1.6 ps short of hold at FF in trial top-32.
 * The top's chain links are checked for hold in the layout flow, but sign-off
   drops their checks outside shift; the shift bench asserts that the chains
   never shift faster than fourteen core periods.
@@ -127,9 +122,24 @@ Weaknesses found and left as they are:
   a side pin (a 0.2 um stretch beside each pin), since as obstructions they
   broke the end-of-line rule of the top's wires on those pins. A top wire of
   another net could still land on one from above; sign-off's GDS trace
-  finds no short in run top-28.
-* The clock tree is balanced at SS only, so its groups drift apart at FF,
-  where the east strip's clock, on more wire than the others, gains less.
+  finds no short in run top-34.
+* The ring node's clock in scan mode hangs from the south tap and scales
+  from SS to FF like a buffer chain, so it lies 22.6 ps after the top's
+  registers at SS and 9.8 ps before them at FF (placed estimate of run
+  top-34).
+
+## Release 1.0
+
+Release 1.0 signs off both levels from the RTL, constraints, flow and
+sign-off configuration of commit `a6e286c`. `signoff run --release` gave
+SIGNOFF PASS on `cpr_lane` (29 checks, build of run lane-14) and on
+`cpr_top` (30 checks, build of run top-34), each comparing its figures with
+`runs/signoff.csv` (`runs/release-1.0.rst`). It leaves open the lane-to-top
+register skew above, which the sign-off command does not measure, and
+contains no ATPG pattern set or fault coverage figure. From this release on
+the released RTL and scripts stay as they are: a later change is a
+scripted ECO on the released databases with a sign-off configuration of its
+own.
 
 ## Continuous integration
 
@@ -139,9 +149,10 @@ bench, coverage and mutant checks at both levels, both levels to GDS with
 their routed checks and early sign-off, the floorplan and scan checks,
 equivalence, and the scan, four-state and MBIST runs on the final
 netlists. The steps run four at a time where their prerequisites allow.
-`make ci` took 25 minutes (20:04 to 20:29) on a fresh clone of commit
-`305b1ad` on this machine, with a hand-off build sharing its cores at the
-start, and every step passed.
+`.ci/run` took 31 minutes (00:05 to 00:37, `make ci` included) on a fresh
+clone of commit `eb34b0c` on this machine, with an empty HOME, while the
+top's release sign-off run shared its cores, and every step passed. Later
+commits change only documents and records.
 
 ## Layout of the repository
 
