@@ -127,6 +127,32 @@ figure.
 ``make signoff`` from a clean checkout
 --------------------------------------
 
-A clean clone of commit ``deb84f9`` runs ``make signoff`` (both levels from
-synthesis, each level's whole sign-off, then the project's scripts and flat
-timing). Its result is not in yet at this commit.
+A clean clone of commit ``deb84f9`` (the design files of ``a6e286c``) ran
+``make signoff``: both levels from synthesis, each level's whole sign-off,
+then the project's scripts and flat timing. It took 78 minutes (00:47 to
+02:04) and rebuilt both levels exactly: the routed repair of the top read
+the same lines as run top-34's, and each level's ``record`` check matched
+``runs/signoff.csv``.
+
+::
+
+   SIGNOFF PASS cpr_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cpr_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   equiv-lane: PASS
+   equiv-top: PASS
+   scan chains: PASS (32 chains traced, 0 failures, 7.4 s)
+   scan shift: PASS, 2077 bits checked on 32 chains
+   four-state: RTL and netlist pass
+   mbist-tap-sim: netlist passes, and its faulty macro is flagged alone
+   flat timing: capture SS setup WNS 10.5 ps (0 ends), hold WNS 2.8 ps (0 ends)
+   flat timing: capture FF setup WNS 132.0 ps (0 ends), hold WNS 5.2 ps (0 ends)
+   clock levels: core_clk at SS, lanes 438.9 ps and top 446.8 ps on average, worst pair 55.8 ps apart
+   clock levels: core_clk at FF, lanes 287.8 ps and top 286.3 ps on average, worst pair 47.5 ps apart
+   flat summary: FAIL
+
+``make signoff`` ends with an error, since the flat summary fails on the
+clock-level target (the open item above) while all ten flat timing sessions
+pass. The ``lock`` check was not applicable in the clone, which stands
+where the locked limits are not beside it; the release runs above passed
+it. The input hashes in both release reports match the files of commit
+``a6e286c``.

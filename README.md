@@ -12,7 +12,9 @@ an IEEE 1149.1 TAP.
 
 Both levels give SIGNOFF PASS: the lane partition (run lane-14) and the
 top with its four lanes (run top-34), each in a whole sign-off run of its
-own, and the project's scripts pass on their final netlists. One target of
+own, and the project's scripts pass on their final netlists. A `make
+signoff` from a clean checkout rebuilt both levels exactly and gave SIGNOFF
+PASS at both (`runs/release-1.0.rst`). One target of
 the plan stays open: lane and top registers lie up to 55.8 ps apart, where
 the plan asks for about 30 ps. Release 1.0 is made from commit `a6e286c`.
 See "State" and "Release 1.0".
