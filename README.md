@@ -99,6 +99,8 @@ What is open, with its figure (it also stands in `signoff/pending`):
   over it whatever the top's balance. Closing it needs a lane clock tree
   with less spread, which rebuilds the lane. Runs top-28, top-30 and
   top-34 each balanced the top differently, and none could close it.
+  `make signoff` and `make flat-timing` end with an error on this item
+  alone.
 * `COLUMNS` is 2, the size nearest the estimate. Keeping every register for
   the comparison with the RTL took the lane to 90,443 cells, 22% over the
   estimate.
