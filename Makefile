@@ -20,6 +20,9 @@ include tools/equiv.mk
 # Hand-off views of both levels
 include tools/handoff.mk
 
+# Release 1.1 ECO on the lane
+include tools/eco.mk
+
 .PHONY: help
 help:
 	@echo "Lane targets:"
