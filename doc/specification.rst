@@ -30,17 +30,24 @@ Levels
    * - partition
      - ``cpr_lane``
      - ``u_lane0`` to ``u_lane3``
-     - 74,000 at 8 columns, 87,164 measured at 2
+     - 74,000 at 8 columns; 90,443 standard cells at 2 (run lane-14)
      - 6 x ``fakeram_256x64``
    * - top
      - ``cpr_top``
      - one
-     - 28,000
+     - 28,000; 10,945 at synthesis (run top-34)
      - 12 x ``fakeregfile_128x64``, 4 x ``cpr_lane``
 
 The lane is hardened once and placed four times. Its parameter ``COLUMNS``
 (correlator columns, 2 to 8) sets the size, and its default is 2. A lane with C columns
 tests C hypotheses a frame, so acquisition takes ceil(16/C) frames.
+
+The top's own logic comes to 10,945 cells at synthesis (run top-34), well
+under the estimate of 28,000: 4,069 registers, 3,993 buffers and ties, and
+2,883 other cells. The deskew keeps its words in the twelve register files,
+and the deskew and the output path only register and select words, so little
+logic stands between the top's registers. With the clock tree and the repair
+and hold buffers, the routed top has 33,760 cells.
 
 Number formats
 --------------
@@ -401,16 +408,72 @@ Setup uncertainty on ``core_clk`` is 21 ps and hold uncertainty 8 ps. In
 so the ring node is pipelined for the core period. The TAP stays on
 ``jtag_tck`` and off the scan chains.
 
-The lane's tree starts at its clock pin in the middle of its south edge and
-is built by the layout tool in LVT clock buffers. At the top a trunk of
-fixed buffers runs from the clock port up the spine to the middle of the row
-channel, then west and east along the channel to a buffer between each pair
-of lane clock pins, so that all four lanes see the same wire and cells. The
-top's own registers, latches and deskew macros hang from a tap beside the
-port, on a tree that the layout tool builds. A balance step then delays the
-tap, or the trunk, one buffer at a time until the mean clock arrival at the
-top's registers and at the lanes' registers (the lane pin plus the lane's
-insertion from its timing view) lie within one buffer's delay at SS.
+Clock trees
+~~~~~~~~~~~
+
+At the top a trunk of fixed LVT buffers runs from the clock port up the
+spine to the middle of the row channel, then west and east along the channel
+to a buffer between each pair of lane clock pins, so that all four lanes see
+the same wire and cells. The top's own registers, latches and deskew macros
+are sorted into seven groups by where they stand: the south strip, the spine
+with the row channel, the north strip, the west strip and each third of the
+east strip. Each group has a tap at the middle of its sinks, fed from the
+trunk by a chain of buffers, and a tree that the layout tool builds under
+the tap. A balance step then delays each tap, or the trunk, one SLVT buffer
+at a time until the mean clock arrival at the group's registers meets the
+lanes' registers (the lane pin plus the lane's insertion from its timing
+view). Each decision takes the mean of the gaps at SS and FF.
+
+In release 1.0 the lane's tree is built by the layout tool alone from its
+clock pin in the middle of the south edge. In release 1.1 the lane takes a
+designed tree, as an ECO on the released placement:
+
+- a buffer beside the clock pin drives a stem to the core's centre;
+- an H-tree of fixed BUFx16f buffers splits the core into quarters twice,
+  so that each of 16 taps stands at the centre of a 55 x 34 um region and
+  sees the same cells and wire from the pin;
+- each clock pin, the frame macros' included, hangs from the tap of its
+  region, and the layout tool builds only the leaf trees under the taps,
+  with clusters of at most 40 sinks and 30 um;
+- a balance step gives each tap the cell size and the number of delay
+  buffers that bring the mean arrival of its sinks nearest the latest tap,
+  on the mean of SS and FF.
+
+Skew budget
+~~~~~~~~~~~
+
+A lane register and a top register must see the clock within about 30 ps of
+each other, at SS and at FF. Each register's figure is the midpoint of its
+early and late arrival in flat timing, and a latch is measured at the
+falling edge less half a period. If the lanes' registers (all four lanes)
+span S_lanes, the top's registers and latches span S_top, and their means
+differ by D, the worst pair is about (S_lanes + S_top) / 2 + D. The budget
+at each corner is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - budget
+     - release 1.0, SS / FF
+   * - S_lanes, all four lanes' registers
+     - 18 ps
+     - 38.0 / 32.5 ps
+   * - S_top, the top's registers and latches
+     - 24 ps
+     - 63.9 / 40.9 ps
+   * - D, lanes' mean against the top's
+     - 6 ps
+     - 7.9 / 1.5 ps
+   * - worst pair
+     - 27 ps, with 3 ps for asymmetry
+     - 55.8 / 47.5 ps
+
+The lane's own tree takes 14 ps of S_lanes and the trunk's two branches the
+other 4. The top meets S_top only if every group's path scales like the
+lanes' from SS to FF and its latches' falling edge comes with its
+registers' rising edge. The release 1.0 figures come from the clock survey
+of runs lane-14 and top-34.
 
 Every crossing is a two-flop synchronizer (``cpr_sync``), a four-phase
 handshake whose data is held stable while it is sampled, or a level that is
@@ -514,8 +577,9 @@ assumed, although its cells are smaller than the plan's average. Two
 columns come nearest the estimate, so ``COLUMNS`` is 2, and a lane acquires
 within 8 frames. Synthesis keeps every register under its own name, equal
 and constant ones too, so that sign-off can compare the netlist with the
-RTL register by register, and the lane comes to 90,449 cells at 2 columns,
-22% over the estimate.
+RTL register by register, and the lane comes to 90,449 cells at 2 columns
+(run lane-14): 90,443 standard cells, as sign-off counts them, and the six
+frame macros. That is 22% over the estimate.
 
 With six ``fakeram_256x64`` of 16.72 x 42.0 um (4,213 um2) and 58%
 utilization, the lane at 2 columns needs (12,547 + 4,213) / 0.58 = 28,900

@@ -63,8 +63,11 @@ The insertion is 204.4 ps at SS and 128.3 ps at FF on average. Five stages of
 The top and the flat design
 ---------------------------
 
-The top's trunk reaches the lane clock pins at about 232 ps at SS, so a lane
-register's arrival in the flat design is about 436 to 441 ps. The top's own
+The top's trunk reaches the lane clock pins at 242.5 ps (lanes 0 and 2) and
+247.6 ps (lanes 1 and 3) at SS. In the flat design the lane's registers then
+average 436.4 and 441.5 ps, so the lane's insertion there is about 194 ps,
+10 ps less than alone, where the constraints drive its clock pin from a
+BUFx2 instead of the trunk's BUFx16f. The top's own
 registers hang from seven taps, each with its tree and a chain of balance
 buffers (up to 23 cells from the port).
 

@@ -68,4 +68,28 @@ Figures at the slow corner (SS), the fast corner (FF) and the workload:
    exceptions=5
    excepted_endpoints=0
 
+Worst slack of each mode, setup at SS and hold at FF, from the ``slack``
+check of the ``--record`` run:
+
+::
+
+   setup/func/SS 0.004579 ns (at least 0), in_data[200] to u_carrier.u_lane_input.word_data[200]$_DFF_P_/D
+   setup/capture/SS 0.004579 ns (at least 0), in_data[200] to u_carrier.u_lane_input.word_data[200]$_DFF_P_/D
+   setup/mbist/SS 0.004579 ns (at least 0), in_data[200] to u_carrier.u_lane_input.word_data[200]$_DFF_P_/D
+   setup/shift/SS 1.2716 ns (at least 0), scan_en to u_carrier.u_derotator.rotation[10].u_multiplier.out_real[4]$_DFF_P_/SE
+   hold/func/FF 0.004665 ns (at least 0), in_data[163] to u_carrier.u_lane_input.word_data[163]$_DFF_P_/D
+   hold/capture/FF 0.004665 ns (at least 0), in_data[163] to u_carrier.u_lane_input.word_data[163]$_DFF_P_/D
+   hold/mbist/FF 0.004665 ns (at least 0), in_data[163] to u_carrier.u_lane_input.word_data[163]$_DFF_P_/D
+   hold/shift/FF 0.004665 ns (at least 0), in_data[163] to u_carrier.u_lane_input.word_data[163]$_DFF_P_/D
+
+Port register skew of ``core_clk`` in ``func``, from the ``clocks`` check
+(capture and mbist give the same; shift counts every register as a port
+register, 23.4, 18.6 and 19.0 ps against a limit of 500 ps):
+
+::
+
+   port_skew/func/SS/core_clk 0.018162 ns (at most 0.03545), u_release.out_data[25]$_DFF_P_/CLK at 0.2225, mean 0.2043; 0 of 500 port registers over
+   port_skew/func/TT/core_clk 0.017619 ns (at most 0.03545), u_release.out_data[25]$_DFF_P_/CLK at 0.1727, mean 0.1551; 0 of 500 port registers over
+   port_skew/func/FF/core_clk 0.017393 ns (at most 0.03545), u_release.out_data[25]$_DFF_P_/CLK at 0.1456, mean 0.1282; 0 of 500 port registers over
+
 A second whole run of the same lane, with ``--record``, at commit ``b32dc81`` gave the same figures and verdict (``SIGNOFF PASS cpr_lane: 28 passed``), and wrote them to ``runs/signoff.csv`` in place of run lane-13's.
