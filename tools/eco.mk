@@ -81,7 +81,7 @@ eco-lane-placed: $(call eco_stamp,placed)
 
 # Global and detailed routing, with antenna repair
 ECO_LANE_ROUTE_KEY := $(call hash_text,$(ECO_LANE_CTS_KEY) $(call hash_files,$(ECO_LANE_DIR)/global_route_pre.tcl $(LANE_FLOW)/global_route_pre.tcl $(LANE_FLOW)/detail_route_pre.tcl))
-ECO_LANE_REPAIR_KEY := $(call hash_text,$(ECO_LANE_ROUTE_KEY) $(call hash_files,tools/eco_lane.tcl))
+ECO_LANE_REPAIR_KEY := $(call hash_text,$(ECO_LANE_ROUTE_KEY) $(call hash_files,tools/eco_lane.tcl tools/eco_lane_hold.tcl $(ECO_LANE_DIR)/route.mk))
 ECO_LANE_FINISH_KEY := $(call hash_text,$(ECO_LANE_REPAIR_KEY) $(call hash_files,$(LANE_FLOW)/write_final.tcl))
 ECO_LANE_REPORT_KEY := $(call hash_text,$(ECO_LANE_FINISH_KEY) $(call hash_files,flow/routed_timing.tcl))
 ECO_LANE_ABSTRACT_KEY := $(call hash_text,$(ECO_LANE_FINISH_KEY) $(call hash_files,$(LANE_FLOW)/abstract_lef.tcl $(LANE_FLOW)/abstract_lib.tcl scripts/lane_edge_obstructions.py scripts/check_lane_views.py))
@@ -105,6 +105,8 @@ $(call eco_stamp,repair): | $(call eco_stamp,route)
 	timeout $(LANE_STAGE_LIMIT) $(ECO_LANE_ORFS) $(ECO_LANE_OUTLINE) RUN_SCRIPT=$(abspath tools/eco_lane.tcl) \
 	  RUN_LOG_NAME_STEM=5_2_eco run
 	test -f $(ECO_LANE_RESULTS)/5_2_route.odb || (echo "eco-lane: no repaired database"; exit 1)
+	timeout $(LANE_STAGE_LIMIT) $(ECO_LANE_ORFS) $(ECO_LANE_OUTLINE) RUN_SCRIPT=$(abspath tools/eco_lane_hold.tcl) \
+	  RUN_LOG_NAME_STEM=5_2_eco_hold run
 	timeout $(LANE_STAGE_LIMIT) $(ECO_LANE_ORFS) $(ECO_LANE_OUTLINE) do-5_3_fillcell do-5_route do-5_route.sdc
 	echo $(ECO_LANE_REPAIR_KEY) > $@
 
@@ -212,3 +214,112 @@ clock-survey:
 	$(PYTHON) eco/clock_report.py --slow $(SURVEY_OUT)/flat_SS.tsv --fast $(SURVEY_OUT)/flat_FF.tsv \
 	  --width 1 --height 1 --regions 1x1 --group-prefix clock_top_tap_ --flat > $(SURVEY_OUT)/flat.txt
 	@tail -3 $(SURVEY_OUT)/flat.txt
+
+# Release 1.1 ECO on the top: the released placement with the lane ECO's views
+#
+# The top's own flow settings and clock hooks run again from the clock tree
+# on, in a build folder of their own, so that the balance step meets the new
+# lane insertion that the views give.
+ECO_TOP_BUILD ?= $(abspath build/cpr_top_eco)
+ECO_TOP_STAMPS := $(ECO_TOP_BUILD)/stamps
+ECO_TOP_WORK := $(ECO_TOP_BUILD)/flow
+ECO_TOP_RESULTS := $(ECO_TOP_WORK)/results/asap7/cpr_top/base
+ECO_TOP_VIEWS := $(abspath $(ECO_LANE_ABSTRACT))
+ECO_TOP_LANE_GDS := $(abspath $(ECO_LANE_FINAL))/cpr_lane.gds
+ECO_TOP_DIR := eco/cpr_top
+ECO_TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath $(ECO_TOP_DIR)/config.mk) WORK_HOME=$(ECO_TOP_WORK) $(TOP_FLOW_TOOLS) \
+  SKIP_REPORT_METRICS=1 DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_BUILD_DIR=$(ECO_TOP_BUILD) \
+  TOP_LANE_VIEWS=$(ECO_TOP_VIEWS) TOP_LANE_GDS=$(ECO_TOP_LANE_GDS)
+
+eco_top_stamp = $(ECO_TOP_STAMPS)/$(1).key
+ECO_TOP_VIEW_KEY = $(call hash_files,$(ECO_TOP_VIEWS)/cpr_lane.lef $(ECO_TOP_VIEWS)/cpr_lane_SS.lib $(ECO_TOP_VIEWS)/cpr_lane_FF.lib)
+ECO_TOP_START_KEY := $(call hash_text,$(TOP_PLACE_KEY) eco-start)
+ECO_TOP_CTS_KEY = $(call hash_text,$(ECO_TOP_START_KEY) $(ECO_TOP_VIEW_KEY) $(call hash_files,$(ECO_TOP_DIR)/config.mk $(wildcard $(ECO_TOP_DIR)/*.tcl) $(TOP_CTS_INPUTS)))
+ECO_TOP_ROUTE_KEY = $(call hash_text,$(ECO_TOP_CTS_KEY))
+ECO_TOP_REPAIR_KEY = $(call hash_text,$(ECO_TOP_ROUTE_KEY) $(call hash_files,tools/eco_top.tcl))
+ECO_TOP_FINISH_KEY = $(call hash_text,$(ECO_TOP_REPAIR_KEY) $(call hash_files,$(TOP_FINISH_INPUTS) $(ECO_TOP_LANE_GDS)))
+define eco_top_keyed_stage
+ifneq ($$(shell cat $$(call eco_top_stamp,$(1)) 2>/dev/null),$(2))
+.PHONY: $$(call eco_top_stamp,$(1))
+endif
+endef
+$(eval $(call eco_top_keyed_stage,start,$(ECO_TOP_START_KEY)))
+$(eval $(call eco_top_keyed_stage,cts,$(ECO_TOP_CTS_KEY)))
+$(eval $(call eco_top_keyed_stage,route,$(ECO_TOP_ROUTE_KEY)))
+$(eval $(call eco_top_keyed_stage,repair,$(ECO_TOP_REPAIR_KEY)))
+$(eval $(call eco_top_keyed_stage,finish,$(ECO_TOP_FINISH_KEY)))
+
+# Start: a copy of the released top's placed database
+$(call eco_top_stamp,start): | $(call top_stamp,place)
+	@echo "eco-top: start from the released placement, key $(ECO_TOP_START_KEY)"
+	rm -rf $(ECO_TOP_WORK) $(ECO_TOP_STAMPS)
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_STAMPS)
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(TOP_RESULTS)/1_synth.sdc \
+	  $(TOP_RESULTS)/2_floorplan.sdc $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(ECO_TOP_RESULTS)/
+	cp $(TOP_BUILD_DIR)/outline.txt $(ECO_TOP_BUILD)/outline.txt
+	echo $(ECO_TOP_START_KEY) > $@
+
+# The clock tree against the lane ECO's views, the balance and timing repair
+$(call eco_top_stamp,cts): | $(call eco_top_stamp,start) $(call eco_stamp,abstract)
+	@echo "eco-top: clock tree, key $(ECO_TOP_CTS_KEY)"
+	rm -f $@ $(ECO_TOP_RESULTS)/4_*
+	$(ECO_TOP_FLOW) do-cts
+	echo $(ECO_TOP_CTS_KEY) > $@
+
+$(call eco_top_stamp,route): | $(call eco_top_stamp,cts)
+	@echo "eco-top: routing, key $(ECO_TOP_ROUTE_KEY)"
+	rm -f $@ $(call eco_top_stamp,repair)
+	$(ECO_TOP_FLOW) do-5_1_grt do-5_2_route
+	cp $(ECO_TOP_RESULTS)/5_2_route.odb $(ECO_TOP_RESULTS)/5_2_route_routed.odb
+	echo $(ECO_TOP_ROUTE_KEY) > $@
+
+# Routed repair in the flow's mode and then in capture mode, then fillers
+$(call eco_top_stamp,repair): | $(call eco_top_stamp,route)
+	@echo "eco-top: routed repair, key $(ECO_TOP_REPAIR_KEY)"
+	rm -f $@ $(call eco_top_stamp,finish) $(ECO_TOP_RESULTS)/5_2_route.odb
+	$(ECO_TOP_FLOW) RUN_SCRIPT=$(abspath tools/eco_top.tcl) RUN_LOG_NAME_STEM=5_2_eco run
+	test -f $(ECO_TOP_RESULTS)/5_2_route.odb || (echo "eco-top: no repaired database"; exit 1)
+	mv $(ECO_TOP_RESULTS)/5_2_route.odb $(ECO_TOP_RESULTS)/5_2_route_flow.odb
+	$(ECO_TOP_FLOW) SIGNOFF_MODE=capture TOP_ECO_FROM=5_2_route_flow.odb \
+	  RUN_SCRIPT=$(abspath tools/eco_top.tcl) RUN_LOG_NAME_STEM=5_2_eco_capture run
+	test -f $(ECO_TOP_RESULTS)/5_2_route.odb || (echo "eco-top: no repaired database in capture mode"; exit 1)
+	$(ECO_TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
+	echo $(ECO_TOP_REPAIR_KEY) > $@
+
+# Fill, final report, merged GDS and the hand-off files
+ECO_TOP_FINAL := $(ECO_TOP_BUILD)/final
+$(call eco_top_stamp,finish): | $(call eco_top_stamp,repair)
+	@echo "eco-top: finishing, key $(ECO_TOP_FINISH_KEY)"
+	rm -f $@
+	test -f $(ECO_TOP_LANE_GDS) || (echo "eco-top: no lane GDS at $(ECO_TOP_LANE_GDS)"; exit 1)
+	$(ECO_TOP_FLOW) do-finish do-gds
+	mkdir -p $(ECO_TOP_FINAL)
+	cd $(ECO_TOP_BUILD) && RESULTS_DIR=$(ECO_TOP_RESULTS) FINAL_DIR=$(ECO_TOP_FINAL) PLATFORM_DIR=$(TOP_PLATFORM_DIR) \
+	  $(TOP_PNR_RUN) $(TOP_FLOW_DIR)/write_final.tcl > $(ECO_TOP_FINAL)/write_final.log 2>&1 \
+	  || (tail -20 $(ECO_TOP_FINAL)/write_final.log; exit 1)
+	cp $(ECO_TOP_RESULTS)/6_final.gds $(ECO_TOP_FINAL)/cpr_top.gds
+	echo $(ECO_TOP_FINISH_KEY) > $@
+
+# The placed top with its tree: the flat clock table needs routed lanes, so
+# the top's own clock arrivals are surveyed against the lane ECO's views
+.PHONY: eco-top-cts eco-top-finish eco-top-survey
+eco-top-cts: $(call eco_top_stamp,cts)
+eco-top-finish: $(call eco_top_stamp,finish)
+eco-top-survey: $(call eco_top_stamp,cts)
+	mkdir -p $(ECO_TOP_BUILD)/survey
+	for corner in SS FF; do \
+	  libs="$$(if [ $$corner = SS ]; then echo '$(ECO_LANE_LIBERTY_SS)'; else echo '$(ECO_LANE_LIBERTY_FF)'; fi)"; \
+	  SIGNOFF_MODE=func REPORT_DB=$(ECO_LANE_RESULTS)/6_final.odb REPORT_LIBERTY="$$libs" \
+	    REPORT_SPEF=$(ECO_LANE_FINAL)/cpr_lane.spef REPORT_SDC=$(LANE_SDC) REPORT_CLOCK=core_clk \
+	    REPORT_OUT=$(ECO_TOP_BUILD)/survey/lane_$$corner.tsv \
+	    $(LAYPNR) -threads 2 -no_splash -exit eco/clock_report.tcl > $(ECO_TOP_BUILD)/survey/lane_$$corner.log 2>&1 & \
+	  SIGNOFF_MODE=func PLATFORM_DIR=$(PLATFORM_DIR) REPORT_DB=$(ECO_TOP_RESULTS)/4_cts.odb \
+	    REPORT_LIBERTY="$$libs $(SURVEY_TOP_MACROS) $(ECO_TOP_VIEWS)/cpr_lane_$$corner.lib" \
+	    REPORT_SPEF= REPORT_CLOCK_LAYER=M5 REPORT_SDC=constraints/cpr_top.sdc REPORT_CLOCK=core_clk \
+	    REPORT_OUT=$(ECO_TOP_BUILD)/survey/top_$$corner.tsv \
+	    $(LAYPNR) -threads 2 -no_splash -exit eco/clock_report.tcl > $(ECO_TOP_BUILD)/survey/top_$$corner.log 2>&1 & \
+	done; \
+	wait
+	$(PYTHON) eco/level_estimate.py --top $(ECO_TOP_BUILD)/survey/top_SS.tsv $(ECO_TOP_BUILD)/survey/top_FF.tsv \
+	  --lane $(ECO_TOP_BUILD)/survey/lane_SS.tsv $(ECO_TOP_BUILD)/survey/lane_FF.tsv | tee $(ECO_TOP_BUILD)/survey/levels.txt
