@@ -17,15 +17,19 @@ export LANE_STEM_STEP   = 70.0
 # Tap balance
 export LANE_BALANCE_CELL   = BUFx4_ASAP7_75t_L
 export LANE_BALANCE_CHAIN  = 3
-export LANE_BALANCE_WINDOW = 1.5
+export LANE_BALANCE_WINDOW = 2.0
 export LANE_BALANCE_ROUNDS = 2
 export LANE_BALANCE_SAMPLE = 10
 
 # Tap cell sizes, strongest first, for the balance's last step
-export LANE_TAP_SIZES = BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export LANE_TAP_SIZES = BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
 
 # Leaf trees under the taps
 export LANE_LEAF_ARGS = -max_skew 8 -sink_clustering_size 40 -sink_clustering_max_diameter 30
 
 # Routing: the released lane's settings, with the start cells held
 export PRE_GLOBAL_ROUTE_TCL = $(ECO_LANE_CONFIG_DIR)/global_route_pre.tcl
+
+
+# Routing and routed repair settings
+include $(ECO_LANE_CONFIG_DIR)/route.mk

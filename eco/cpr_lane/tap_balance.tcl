@@ -29,18 +29,29 @@ proc lane_tree_sinks {name} {
   return $sinks
 }
 
-# Return the mean arrival of every step-th sink under a tap, over the corners
-proc lane_tap_mean {pins corners} {
-  set total 0.0
-  set count 0
-  for {set index 0} {$index < [llength $pins]} {incr index $::env(LANE_BALANCE_SAMPLE)} {
-    set pin [lindex $pins $index]
-    foreach corner $corners {
-      set total [expr {$total + [lane_clock_arrival $pin $corner]}]
+# Return the mean arrival of every step-th sink under a tap at each corner
+proc lane_tap_means {pins corners} {
+  set means {}
+  foreach corner $corners {
+    set total 0.0
+    set count 0
+    for {set index 0} {$index < [llength $pins]} {incr index $::env(LANE_BALANCE_SAMPLE)} {
+      set total [expr {$total + [lane_clock_arrival [lindex $pins $index] $corner]}]
       incr count
     }
+    lappend means [expr {$total / $count}]
   }
-  expr {$total / $count}
+  return $means
+}
+
+# Return the larger of a tap's gaps to the aim at the corners
+proc lane_tap_miss {means aim} {
+  tcl::mathfunc::max {*}[lmap mean $means target $aim {expr {abs($target - $mean)}}]
+}
+
+# Return the mean of a list
+proc lane_mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
 # Put a delay buffer ahead of a tap's head cell and return it
@@ -82,12 +93,12 @@ proc lane_balance_remove {cell} {
   odb::dbNet_destroy $out_net
 }
 
-# Delay each early tap until its sinks meet the latest tap's in the mean
-# The aim is the latest tap as built. Each earlier tap tries its settings in
-# turn, from no delay buffer and the strongest tap cell through weaker tap
-# cells and then one more buffer at a time, and keeps the setting whose sinks
-# come nearest the aim. Each gap is the mean of the corners' gaps, since a
-# buffer and a wire shrink by different shares from SS to FF.
+# Delay each early tap until its sinks meet the latest tap's at both corners
+# The aim is the latest tap as built, at each corner. Each earlier tap tries
+# its settings in turn, from no delay buffer and the strongest tap cell
+# through weaker tap cells and then one more buffer at a time, and keeps the
+# setting whose larger gap of the two corners is least, since a buffer and a
+# wire shrink by different shares from SS to FF.
 proc lane_balance_taps {taps corners} {
   set block [ord::get_db_block]
   set sinks {}
@@ -99,35 +110,45 @@ proc lane_balance_taps {taps corners} {
     dict set sinks $tap $pins
   }
   estimate_parasitics -placement
-  set means [dict map {tap pins} $sinks {lane_tap_mean $pins $corners}]
-  set aim [tcl::mathfunc::max {*}[dict values $means]]
+  set means [dict map {tap pins} $sinks {lane_tap_means $pins $corners}]
+  set latest [lindex [dict keys $means] 0]
+  dict for {tap values} $means {
+    if {[lane_mean $values] > [lane_mean [dict get $means $latest]]} {
+      set latest $tap
+    }
+  }
+  set aim [dict get $means $latest]
   lane_balance_print "as built" $means $aim
   set sizes $::env(LANE_TAP_SIZES)
-  set added 0
   for {set pass 0} {$pass < $::env(LANE_BALANCE_ROUNDS)} {incr pass} {
     set changed 0
     foreach tap $taps {
       set cell [[[$block findNet $tap] getFirstOutput] getInst]
-      set mean [lane_tap_mean [dict get $sinks $tap] $corners]
-      if {abs($aim - $mean) <= $::env(LANE_BALANCE_WINDOW)} continue
-      set best [list [expr {abs($aim - $mean)}] [[$cell getMaster] getName] [lane_balance_chain $cell]]
+      set miss [lane_tap_miss [lane_tap_means [dict get $sinks $tap] $corners] $aim]
+      if {$miss <= $::env(LANE_BALANCE_WINDOW)} continue
+      set best [list $miss [[$cell getMaster] getName] [lane_balance_chain $cell]]
       set start $best
 
-      # Walk the settings from the earliest to the latest, stopping past the aim
-      set chain 0
-      lane_balance_set $cell [lindex $sizes 0] 0 $tap
-      while {$chain <= $::env(LANE_BALANCE_CHAIN)} {
+      # Walk the settings from the earliest to the latest, stopping once both
+      # corners are past the aim
+      set past 0
+      for {set chain 0} {$chain <= $::env(LANE_BALANCE_CHAIN) && !$past} {incr chain} {
         foreach size $sizes {
           lane_balance_set $cell $size $chain $tap
           estimate_parasitics -placement
-          set mean [lane_tap_mean [dict get $sinks $tap] $corners]
-          if {abs($aim - $mean) < [lindex $best 0]} {
-            set best [list [expr {abs($aim - $mean)}] $size $chain]
+          set values [lane_tap_means [dict get $sinks $tap] $corners]
+          set miss [lane_tap_miss $values $aim]
+          if {$miss < [lindex $best 0]} {
+            set best [list $miss $size $chain]
           }
-          if {$mean > $aim} break
+          set past 1
+          foreach value $values target $aim {
+            if {$value < $target} {
+              set past 0
+            }
+          }
+          if {$past} break
         }
-        if {$mean > $aim} break
-        incr chain
       }
       lane_balance_set $cell [lindex $best 1] [lindex $best 2] $tap
       if {$best ne $start} {
@@ -135,19 +156,20 @@ proc lane_balance_taps {taps corners} {
       }
     }
     estimate_parasitics -placement
-    set means [dict map {tap pins} $sinks {lane_tap_mean $pins $corners}]
+    set means [dict map {tap pins} $sinks {lane_tap_means $pins $corners}]
     lane_balance_print "pass $pass" $means $aim
     if {!$changed} break
   }
   detailed_placement
   estimate_parasitics -placement
-  set means [dict map {tap pins} $sinks {lane_tap_mean $pins $corners}]
+  set means [dict map {tap pins} $sinks {lane_tap_means $pins $corners}]
   lane_balance_print "placed" $means $aim
+  set added 0
   foreach tap $taps {
     set cell [[[$block findNet $tap] getFirstOutput] getInst]
     incr added [lane_balance_chain $cell]
-    puts [format "Tap balance: %s %s, %d delay buffers, %+.1f ps" $tap [[$cell getMaster] getName] \
-      [lane_balance_chain $cell] [expr {[dict get $means $tap] - $aim}]]
+    puts [format "Tap balance: %s %s, %d delay buffers, %s ps" $tap [[$cell getMaster] getName] \
+      [lane_balance_chain $cell] [join [lmap value [dict get $means $tap] target $aim {format %+.1f [expr {$value - $target}]}] " / "]]
   }
   puts "Tap balance: $added delay buffers"
 }
@@ -190,9 +212,12 @@ proc lane_balance_resize {cell master} {
   $cell setDoNotTouch 1
 }
 
-# Print the taps' range against the aim
+# Print the taps' range at each corner against the aim
 proc lane_balance_print {what means aim} {
-  set values [dict values $means]
-  puts [format "Tap balance: %s, taps from %.1f to %.1f ps, aim %.1f ps" $what \
-    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $aim]
+  set text {}
+  foreach target $aim index {0 1} {
+    set values [lmap {tap pair} $means {lindex $pair $index}]
+    lappend text [format "%.1f to %.1f ps (aim %.1f)" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $target]
+  }
+  puts "Tap balance: $what, taps [join $text { and }]"
 }

@@ -1,0 +1,23 @@
+# Top settings of the clock tree ECO
+
+# The released top's settings; the lane views and the lane GDS come from the
+# lane ECO, named on the command line
+ECO_TOP_CONFIG_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+include $(ECO_TOP_CONFIG_DIR)/../../flow/cpr_top/config.mk
+
+# Clock tree hooks: the released trunk and taps, a latch tap in each group
+# with latches, and a balance at both corners
+export PRE_CTS_TCL  = $(ECO_TOP_CONFIG_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(ECO_TOP_CONFIG_DIR)/cts_post.tcl
+export CTS_ARGS = -clk_nets {clock_top_south clock_top_spine clock_top_north clock_top_west clock_top_east0 clock_top_east1 clock_top_east2 clock_top_south_latch clock_top_spine_latch clock_top_west_latch ring_clock jtag_tck} -max_skew 10 -no_tree_balance \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# Balance: cells that shrink by different shares from SS to FF
+export TOP_ECO_CELLS      = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L
+export TOP_ECO_STEPS      = 12
+export TOP_ECO_SAMPLE     = 5
+export TOP_ECO_WINDOW     = 2.0
+export TOP_ECO_LEAF_SIZES = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L
+
+# Routing: the released top's settings, with the start cells held
+export PRE_GLOBAL_ROUTE_TCL = $(ECO_TOP_CONFIG_DIR)/global_route_pre.tcl

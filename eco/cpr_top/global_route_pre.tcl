@@ -1,0 +1,7 @@
+# Before global routing of the top ECO
+
+# The released top's routing settings
+source $::env(TOP_FLOW_DIR)/routing.tcl
+
+# Hold the start cells through the repair's legalization
+source [file join [file dirname [info script]] ../cpr_lane/hold_placement.tcl]
