@@ -10,7 +10,9 @@ that closed the top's first full pass were reviewed in the same way, by a
 reading given only the requirements and the changes, which added R17 to
 R24. The feed of the strips' clock taps and the balance by the lanes'
 leaves, which followed run top-11, added R25 to R27, and the balance
-judged at both corners, which followed run top-28, added R28 to R32. Each
+judged at both corners, which followed run top-28, added R28 to R32. The
+lane's designed tree and the skew budget of release 1.1, reviewed with the
+clock survey of release 1.0, added R33 to R39. Each
 row gives the failing case, its
 severity, the fix, and the test or run that covers it. Where that test or run does not exist yet,
 the row says open, and the README lists it.
@@ -304,3 +306,72 @@ the row says open, and the README lists it.
        only at the partition crossings.
      - sign-off ``slack`` in shift mode at FF, and ``make shift-sim`` on
        the final netlist
+   * - R33
+     - The lane's new tree alone leaves the top's registers and latches over
+       63.9 ps at SS, so even with the levels' midpoints aligned the worst
+       pair is (21.6 + 63.9) / 2 = 42.8 ps at SS, and 34.6 ps for the top's
+       flip-flops alone.
+     - high
+     - The top takes part in the ECO. Each group's lockup latches hang from
+       a latch tap of their own, weighed at the falling edge, and every tap
+       is balanced at SS and FF separately from cells that scale
+       differently between the corners.
+     - open: the flat clock table on the routed ECO builds
+       (``make flat-timing``)
+   * - R34
+     - Lanes 1 and 3 see the clock 5.1 ps (SS) and 4.2 ps (FF) after lanes
+       0 and 2, from the trunk's two branches, so with the placed lane trial
+       (16.5 ps at SS) the four lanes span 21.6 ps against a share of 18.
+     - high
+     - The top ECO sizes the trunk's two lane leaves so that the lane pins
+       meet within the smallest step at both corners.
+     - open: the flat clock table, per lane and for all lanes
+   * - R35
+     - The worst pair equals (S_lanes + S_top) / 2 plus the offset only
+       when the offset is taken between the levels' range midpoints. With
+       the release 1.0 lane shape, whose latest register stands 12.8 ps above
+       its mean, shares at their limits give 30.8 ps.
+     - medium
+     - The budget takes D between the midpoints of the two ranges, and the
+       target itself stays the worst pair that the flat clock table reports.
+     - the flat clock table (minimum, maximum, mean and worst pair for each
+       level)
+   * - R36
+     - Three sources move the top early at SS that the offset share does not
+       name: the balance's aim 8 ps ahead of the lanes, the lane view's
+       insertion taken with an ideal edge at the pin, and a balance on the
+       mean of the corners' gaps. Together about 16 ps at SS.
+     - medium
+     - The ECO balance weighs each corner on its own. The aim stays at 8 ps,
+       the amount by which routed top registers came later against the
+       lanes than the placed estimate in runs top-28 to top-34, and the
+       flat table shows what remains.
+     - open: the flat clock table at SS and FF
+   * - R37
+     - The scan-out lockup latches in the top close on the edge that
+       launches each lane segment's last flop. With 38 ps more lane
+       insertion and about 41 ps more top delay at FF, 5% OCV takes 4 ps from
+       a shift hold path that release 1.0 repaired to a 3 ps margin.
+     - medium
+     - The top's timing repair runs after the balance on the built tree, at
+       both corners, and its routed repair aims at 10 ps of hold.
+     - open: flat timing in ``shift`` at SS and FF, and ``make shift-sim``
+       on the final netlists
+   * - R38
+     - Every path across the level boundary gains about 65 ps of lane
+       insertion and as much top delay, all of it unshared, so 5% OCV takes
+       about 6.4 ps of setup at SS and 4 ps of hold at FF from it.
+     - medium
+     - The port budgets count from the tree's mean arrival, which the
+       constraints take again after the tree, and both levels repair against
+       the built trees. Flat timing judges the crossing paths.
+     - open: flat timing in every mode at SS and FF on the ECO builds
+   * - R39
+     - The H-tree's nodes stand at fixed points in areas of 58% or more
+       utilization, where held start cells can cover them.
+     - medium
+     - The tree's cells are placed, not fixed: legalization moves each to
+       the nearest free site around the held start cells, and only the start
+       cells are held.
+     - the lane ECO's placed trial (legal placement) and the sign-off
+       checks ``placement`` and ``frozen``

@@ -446,9 +446,9 @@ A lane register and a top register must see the clock within about 30 ps of
 each other, at SS and at FF. Each register's figure is the midpoint of its
 early and late arrival in flat timing, and a latch is measured at the
 falling edge less half a period. If the lanes' registers (all four lanes)
-span S_lanes, the top's registers and latches span S_top, and their means
-differ by D, the worst pair is about (S_lanes + S_top) / 2 + D. The budget
-at each corner is:
+span S_lanes, the top's registers and latches span S_top, and the midpoints
+of the two ranges differ by D, the worst pair is (S_lanes + S_top) / 2 + D.
+The budget at each corner is:
 
 .. list-table::
    :header-rows: 1
@@ -462,11 +462,11 @@ at each corner is:
    * - S_top, the top's registers and latches
      - 24 ps
      - 63.9 / 40.9 ps
-   * - D, lanes' mean against the top's
+   * - D, between the ranges' midpoints
      - 6 ps
-     - 7.9 / 1.5 ps
+     - 4.9 / 10.8 ps
    * - worst pair
-     - 27 ps, with 3 ps for asymmetry
+     - 27 ps, 3 ps under the target
      - 55.8 / 47.5 ps
 
 The lane's own tree takes 14 ps of S_lanes and the trunk's two branches the
