@@ -1,12 +1,17 @@
-# Routed hold repair of the lane ECO at the fast corner
+# Routed hold repair of the lane ECO
 
-# Read the routed lane with the fast corner alone
-# Sign-off times one corner a session, and the fast corner's hold reads
-# apart from it with both corners loaded.
-read_db $::env(RESULTS_DIR)/5_2_route.odb
-foreach library $::env(FAST_LIB_FILES) {
-  read_liberty $library
+# Read the routed lane at both corners
+# Hold is repaired at FF only where setup at SS keeps its slack, so both
+# corners are loaded. The reference pin of the port budgets then reads a few
+# ps from sign-off's, so the routed reports, one corner a session, judge the
+# result.
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach library $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $library
+  }
 }
+read_db $::env(RESULTS_DIR)/5_2_route.odb
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Time the routed lane against its built tree
@@ -15,15 +20,17 @@ source $::env(LANE_SDC_PATH)
 set_propagated_clock [all_clocks]
 set rules [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules]
 extract_parasitics {*}$rules
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "ECO: before, hold %.1f ps at FF" $hold_before]
+puts [format "ECO: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
-# Repair hold on extracted parasitics, and route the changes
+# Repair hold on extracted parasitics, keeping setup, and route the changes
 repair_routed_timing -hold_margin $::env(LANE_ECO_HOLD_MARGIN) -extract_args $rules
 set markers [finish_route]
 extract_parasitics {*}$rules
+set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
-puts [format "ECO: after, hold %.1f ps at FF, %d router markers" $hold_after $markers]
+puts [format "ECO: after, setup %.1f ps, hold %.1f ps, %d router markers" $setup_after $hold_after $markers]
 if {$hold_after < $hold_before} {
   puts "ECO: the hold repair lost slack, so the routed database stands"
 } else {
