@@ -107,8 +107,10 @@ proc top_eco_leaves {corners} {
 
 # Delay each tap one balance cell at a time until its sinks meet the lanes
 # at both corners
-# Each step tries every cell of the balance list ahead of the tap's chain and
-# keeps the one that leaves the smaller of the two corners' gaps, so that
+# While both corners are far early, each step adds the first cell of the
+# balance list. Near the lanes, each step tries every cell of the list ahead
+# of the tap's chain and keeps the one that leaves the smaller of the two
+# corners' gaps, so that
 # cells that shrink by different shares from SS to FF make up for a group
 # whose path does not scale as the lanes' does. A tap stops when no cell
 # brings it nearer. Latch taps are weighed at the falling edge.
@@ -132,6 +134,17 @@ proc top_eco_balance {corners} {
     set means [top_eco_means $pins $edge $corners]
     set miss [top_eco_miss $means $target]
     for {set step 0} {$step < $::env(TOP_ECO_STEPS) && $miss > $::env(TOP_ECO_WINDOW)} {incr step} {
+      # Far from the lanes at both corners, take the first cell untried
+      set near [tcl::mathfunc::min {*}[lmap mean $means value $target {expr {$value - $mean}}]]
+      if {$near > $::env(TOP_ECO_COARSE)} {
+        set ::env(TOP_BALANCE_CELL) [lindex $::env(TOP_ECO_CELLS) 0]
+        top_balance_buffer "clock_eco_balance_${name}_$step" [top_eco_head $tap]
+        incr added
+        estimate_parasitics -placement
+        set means [top_eco_means $pins $edge $corners]
+        set miss [top_eco_miss $means $target]
+        continue
+      }
       set best {}
       foreach master $::env(TOP_ECO_CELLS) {
         set ::env(TOP_BALANCE_CELL) $master

@@ -14,10 +14,12 @@ export CTS_ARGS = -clk_nets {clock_top_south clock_top_spine clock_top_north clo
 
 # Balance: cells that shrink by different shares from SS to FF
 export TOP_ECO_CELLS      = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L
-export TOP_ECO_STEPS      = 12
-export TOP_ECO_SAMPLE     = 5
+export TOP_ECO_STEPS      = 24
+export TOP_ECO_SAMPLE     = 10
 export TOP_ECO_WINDOW     = 2.0
 export TOP_ECO_LEAF_SIZES = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L
+export TOP_ECO_FEED_STEP  = 60.0
+export TOP_ECO_COARSE     = 30.0
 
 # Routing: the released top's settings, with the start cells held
 export PRE_GLOBAL_ROUTE_TCL = $(ECO_TOP_CONFIG_DIR)/global_route_pre.tcl
