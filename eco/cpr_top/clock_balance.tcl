@@ -171,3 +171,56 @@ proc top_eco_balance {corners} {
   detailed_placement
   puts "Clock balance: $added balance cells"
 }
+
+# Give each tap the feed point and chain step that bring its sinks nearest
+# the lanes at both corners without passing them
+# A setting that passes the lanes at either corner counts only where no
+# setting is early at both.
+proc top_eco_choose_feeds {corners} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set target [top_eco_lanes $corners]
+  set foot [lindex [lindex $::top_eco_feeds 0] 1]
+  foreach name $::top_eco_taps {
+    set tap [$block findInst $name]
+    set group [string range $name [string length clock_top_tap_] end]
+    set edge [expr {[string match *_latch $name] ? "fall" : "rise"}]
+    set pins [top_eco_sinks [[[$tap findITerm Y] getNet] getName]]
+    if {![llength $pins]} continue
+    set best {}
+    foreach feed $::top_eco_feeds {
+      lassign $feed point net x y
+      foreach step $::env(TOP_ECO_FEED_STEPS) {
+        top_eco_unfeed $tap $group $foot
+        top_eco_feed $tap $net $x $y $group $step
+        estimate_parasitics -placement
+        set gaps [lmap mean [top_eco_means $pins $edge $corners] value $target {expr {$value - $mean}}]
+        set low [tcl::mathfunc::min {*}$gaps]
+        set score [expr {$low >= -$::env(TOP_ECO_WINDOW) ? [tcl::mathfunc::max {*}$gaps] : 1000.0 - $low}]
+        if {$best eq "" || $score < [lindex $best 0]} {
+          set best [list $score $point $net $x $y $step $gaps]
+        }
+      }
+    }
+    lassign $best score point net x y step gaps
+    top_eco_unfeed $tap $group $foot
+    top_eco_feed $tap $net $x $y $group $step
+    puts [format "Clock feed: %s from %s at a step of %s um, gaps %s ps" $name $point $step \
+      [join [lmap gap $gaps {format %+.1f $gap}] " / "]]
+  }
+}
+
+# Print each tap's gaps to the lanes at each corner
+proc top_eco_report {what corners} {
+  set block [ord::get_db_block]
+  estimate_parasitics -placement
+  set target [top_eco_lanes $corners]
+  foreach name $::top_eco_taps {
+    set tap [$block findInst $name]
+    set edge [expr {[string match *_latch $name] ? "fall" : "rise"}]
+    set pins [top_eco_sinks [[[$tap findITerm Y] getNet] getName]]
+    if {![llength $pins]} continue
+    puts [format "Clock balance %s: %s, gaps %s ps" $what $name \
+      [join [lmap mean [top_eco_means $pins $edge $corners] value $target {format %+.1f [expr {$value - $mean}]}] " / "]]
+  }
+}

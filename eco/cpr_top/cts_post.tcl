@@ -43,11 +43,15 @@ for {set pass 0} {$pass < 4} {incr pass} {
 puts "Clock tree: $joined tree cells of the east strip joined its group"
 detailed_placement
 
-# Even out the lane leaves, then delay each tap to the lanes' registers
+# Feed each tap, even out the lane leaves, then delay each tap to the lanes'
+# registers
 source $::env(TOP_FLOW_DIR)/clock_balance.tcl
 source [file join [file dirname [info script]] clock_balance.tcl]
+top_eco_choose_feeds {slow fast}
 top_eco_leaves {slow fast}
 top_eco_balance {slow fast}
+top_eco_balance {slow fast}
+top_eco_report "after the balance" {slow fast}
 top_balance_ring {slow fast}
 estimate_parasitics -placement
 report_clock_skew
@@ -61,3 +65,4 @@ check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+top_eco_report "after repair" {slow fast}

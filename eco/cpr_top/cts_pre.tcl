@@ -42,18 +42,18 @@ foreach group {south spine north west east0 east1 east2} {
   puts [format "Clock trunk: %s latch tap at (%.1f, %.1f) with %d latches" $group $x $y [llength $latches]]
 }
 
-# Feed every tap from the trunk through a chain like the lanes' own tree
+# Feed every tap through a chain of trunk buffers
 # A lane register's clock runs through the trunk, then the lane's buffers
 # spaced some 50 to 90 um apart on M5, and wire delay hardly changes from SS
 # to FF while a cell's shrinks to about 0.6. A group fed from the port or the
 # spine's foot holds far less wire, so no balance cell meets the lanes at
 # both corners (run top-eco-01: the south group 14.9 ps late at SS and 39.0
-# ps early at FF). Each register tap therefore starts from a copy of the lane
-# leaf on its branch, and each latch tap from the top of the spine, two
-# stages earlier, since a latch's falling edge comes later than a rising
-# one; a chain of trunk buffers at the trunk's step runs from there to the
-# tap, and the balance step trims what remains.
-proc top_eco_feed {tap source x0 y0 name} {
+# ps early at FF), and one fed from the lane leaves with a chain at the
+# trunk's step came 45 to 65 ps late (run top-eco-02). Each tap therefore
+# takes the feed point on the trunk and the chain's step that bring it
+# nearest the lanes at both corners without passing them (clock_feed.tcl,
+# after the tree); the balance step trims what remains.
+proc top_eco_feed {tap source x0 y0 name step} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master $::env(TOP_TRUNK_CELL)
@@ -61,56 +61,90 @@ proc top_eco_feed {tap source x0 y0 name} {
   lassign [$tap getLocation] x y
   set x [expr {$x / double($dbu)}]
   set y [expr {$y / double($dbu)}]
-  set end [top_clock_chain clock_eco_feed_${name}_ $master $root $x0 $y0 $x $y $::env(TOP_ECO_FEED_STEP)]
+  set end [top_clock_chain clock_eco_feed_${name}_chain $master $root $x0 $y0 $x $y $step]
   set input [$tap findITerm A]
   $tap setDoNotTouch 0
   $input disconnect
   $input connect $end
   $tap setDoNotTouch 1
   foreach inst [$block getInsts] {
-    if {[string match clock_eco_feed_${name}_* [$inst getName]]} {
+    if {[regexp "^clock_eco_feed_${name}_(root|chain\\d+)\$" [$inst getName]]} {
       top_join_strip $inst
     }
   }
 }
 
-set spine_top [$block findInst clock_trunk_spine[expr {[llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clock_trunk_spine*]] - 1}]]
-set spine_net [[$spine_top findITerm Y] getNet]
-lassign [$spine_top getLocation] spine_x spine_y
-set spine_x [expr {$spine_x / double($dbu)}]
-set spine_y [expr {$spine_y / double($dbu)}]
-set middle_x [expr {[[$block getDieArea] xMax] / 2.0 / $dbu}]
+# Take a tap's feed out again, back to a given net
+proc top_eco_unfeed {tap name net} {
+  set block [ord::get_db_block]
+  set input [$tap findITerm A]
+  $tap setDoNotTouch 0
+  $input disconnect
+  $input connect $net
+  $tap setDoNotTouch 1
+  set cells {}
+  foreach inst [$block getInsts] {
+    if {[regexp "^clock_eco_feed_${name}_(root|chain\\d+)\$" [$inst getName]]} {
+      $inst setDoNotTouch 0
+      lappend cells $inst
+    }
+  }
+  foreach inst $cells {
+    set out [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+  }
+}
+
+# Take out clock cells that drive nothing
+proc top_eco_sweep {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![regexp {^clock_(trunk|top|eco)_} [$inst getName]]} continue
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL" && [llength [$out getITerms]] > 1} continue
+      $inst setDoNotTouch 0
+      odb::dbInst_destroy $inst
+      if {$out ne "NULL"} {
+        odb::dbNet_destroy $out
+      }
+      incr removed
+      set found 1
+    }
+  }
+  return $removed
+}
+
+# List the trunk's feed points: the port, each spine buffer and the two
+# branches, each with its net and place
+set ::top_eco_feeds {}
+set cell [$block findInst clock_trunk_spine0]
+lassign [$cell getLocation] x y
+lappend ::top_eco_feeds [list foot [[$block findBTerm core_clk] getNet] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+foreach name [lsort -dictionary [lmap inst [$block getInsts] {expr {[string match clock_trunk_spine* [$inst getName]] ? [$inst getName] : [continue]}}]] {
+  set cell [$block findInst $name]
+  lassign [$cell getLocation] x y
+  lappend ::top_eco_feeds [list $name [[$cell findITerm Y] getNet] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+foreach side {west east} {
+  set cell [$block findInst clock_trunk_${side}1]
+  lassign [$cell getLocation] x y
+  lappend ::top_eco_feeds [list $side [[$cell findITerm A] getNet] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# Give every tap a first feed from the trunk's foot, and take out the old
+# feeds, which now drive nothing
+set ::top_eco_taps {}
+set foot [lindex $::top_eco_feeds 0]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match clock_top_tap_* $name]} continue
   set group [string range $name [string length clock_top_tap_] end]
-  if {[string match *_latch $group]} {
-    top_eco_feed $inst $spine_net $spine_x $spine_y $group
-    continue
-  }
-  lassign [$inst getLocation] x y
-  set side [expr {$x / double($dbu) < $middle_x ? "west" : "east"}]
-  set leaf [$block findInst clock_trunk_${side}1]
-  lassign [$leaf getLocation] leaf_x leaf_y
-  top_eco_feed $inst [[$leaf findITerm A] getNet] [expr {$leaf_x / double($dbu)}] [expr {$leaf_y / double($dbu)}] $group
+  lappend ::top_eco_taps $name
+  top_eco_feed $inst [lindex $foot 1] [lindex $foot 2] [lindex $foot 3] $group 1e9
 }
-
-# Take out the trunk's old feeds, which now drive nothing
-set removed 0
-set found 1
-while {$found} {
-  set found 0
-  foreach inst [$block getInsts] {
-    if {![string match clock_trunk_* [$inst getName]] && ![string match clock_top_* [$inst getName]]} continue
-    set out [[$inst findITerm Y] getNet]
-    if {$out ne "NULL" && [llength [$out getITerms]] > 1} continue
-    $inst setDoNotTouch 0
-    odb::dbInst_destroy $inst
-    if {$out ne "NULL"} {
-      odb::dbNet_destroy $out
-    }
-    incr removed
-    set found 1
-  }
-}
-puts "Clock trunk: every tap fed from the trunk's end, $removed old feed cells taken out"
+puts "Clock trunk: [top_eco_sweep] old feed cells taken out"
