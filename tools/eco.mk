@@ -11,14 +11,15 @@ ECO_LANE_DIR := eco/cpr_lane
 ECO_LANE_WORK := $(abspath $(ECO_LANE_BUILD)/orfs)
 ECO_LANE_RESULTS := $(ECO_LANE_WORK)/results/asap7/cpr_lane/base
 ECO_LANE_REPORTS := $(ECO_LANE_WORK)/reports/asap7/cpr_lane/base
+ECO_PNR_OPTIONS := $(abspath tools/laypnr_eco_options.tcl)
 ECO_LANE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(ECO_LANE_DIR)/config.mk) FLOW_HOME=$(FLOW_HOME) \
-  WORK_HOME=$(ECO_LANE_WORK) FLOW_VARIANT=base $(ORFS_SETTINGS)
+  WORK_HOME=$(ECO_LANE_WORK) FLOW_VARIANT=base $(ORFS_SETTINGS) ECO_OPTIONS=$(ECO_PNR_OPTIONS)
 ECO_LANE_OUTLINE = DIE_AREA="$$(sed -n 1p $(ECO_LANE_BUILD)/outline.txt)" CORE_AREA="$$(sed -n 2p $(ECO_LANE_BUILD)/outline.txt)"
 
 # Stage keys: the released placement's key, then each stage's own inputs
 ECO_LANE_START_KEY := $(call hash_text,$(PLACE_KEY) eco-start)
-ECO_LANE_CTS_KEY := $(call hash_text,$(ECO_LANE_START_KEY) $(call hash_files,$(ECO_LANE_DIR)/config.mk $(ECO_LANE_DIR)/clock_tree.tcl $(ECO_LANE_DIR)/tap_balance.tcl $(ECO_LANE_DIR)/hold_placement.tcl $(ECO_LANE_DIR)/cts_post.tcl $(LANE_FLOW)/route.mk $(LANE_FLOW)/config.mk))
+ECO_LANE_CTS_KEY := $(call hash_text,$(ECO_LANE_START_KEY) $(call hash_files,tools/laypnr_eco_options.tcl $(ECO_LANE_DIR)/config.mk $(ECO_LANE_DIR)/clock_tree.tcl $(ECO_LANE_DIR)/tap_balance.tcl $(ECO_LANE_DIR)/hold_placement.tcl $(ECO_LANE_DIR)/cts_post.tcl $(LANE_FLOW)/route.mk $(LANE_FLOW)/config.mk))
 ECO_LANE_PLACED_KEY := $(call hash_text,$(ECO_LANE_CTS_KEY) $(call hash_files,$(ECO_LANE_DIR)/placed_timing.tcl eco/clock_report.tcl eco/clock_report.py))
 
 eco_stamp = $(ECO_LANE_STAMPS)/$(1).key
@@ -40,6 +41,12 @@ $(call eco_stamp,start): | $(call stage_stamp,report)
 	  $(ORFS_RESULTS)/2_floorplan.sdc $(ORFS_RESULTS)/3_place.odb $(ORFS_RESULTS)/3_place.sdc $(ECO_LANE_RESULTS)/
 	cp $(LANE_BUILD)/outline.txt $(ECO_LANE_BUILD)/outline.txt
 	echo $(ECO_LANE_START_KEY) > $@
+
+# The start as DEF, which sign-off's frozen check reads
+ECO_LANE_START_DEF := $(ECO_LANE_BUILD)/start.def
+$(ECO_LANE_START_DEF): | $(call eco_stamp,start)
+	TOP_ODB=$(ECO_LANE_RESULTS)/3_place.odb TOP_DEF=$(abspath $@) \
+	  $(LAYPNR) -threads $(LANE_THREADS) -no_splash -exit flow/cpr_top/write_def.tcl > $(ECO_LANE_BUILD)/start_def.log 2>&1
 
 # The designed tree, its tap balance and timing repair
 $(call eco_stamp,cts): | $(call eco_stamp,start)
@@ -165,7 +172,8 @@ $(call eco_stamp,abstract): | $(call eco_stamp,finish)
 	echo $(ECO_LANE_ABSTRACT_KEY) > $@
 
 # Routed lane ECO against slack, router markers and constraint gaps
-.PHONY: eco-lane-route eco-lane-finish eco-lane-report eco-lane-abstract check-routed-lane-eco
+.PHONY: eco-lane-route eco-lane-finish eco-lane-report eco-lane-abstract check-routed-lane-eco eco-lane-start-def
+eco-lane-start-def: $(ECO_LANE_START_DEF)
 eco-lane-route: $(call eco_stamp,route)
 eco-lane-finish: $(call eco_stamp,finish)
 eco-lane-report: $(call eco_stamp,report)
@@ -229,13 +237,13 @@ ECO_TOP_LANE_GDS := $(abspath $(ECO_LANE_FINAL))/cpr_lane.gds
 ECO_TOP_DIR := eco/cpr_top
 ECO_TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(ECO_TOP_DIR)/config.mk) WORK_HOME=$(ECO_TOP_WORK) $(TOP_FLOW_TOOLS) \
-  SKIP_REPORT_METRICS=1 DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_BUILD_DIR=$(ECO_TOP_BUILD) \
+  SKIP_REPORT_METRICS=1 DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_BUILD_DIR=$(ECO_TOP_BUILD) ECO_OPTIONS=$(ECO_PNR_OPTIONS) \
   TOP_LANE_VIEWS=$(ECO_TOP_VIEWS) TOP_LANE_GDS=$(ECO_TOP_LANE_GDS)
 
 eco_top_stamp = $(ECO_TOP_STAMPS)/$(1).key
 ECO_TOP_VIEW_KEY = $(call hash_files,$(ECO_TOP_VIEWS)/cpr_lane.lef $(ECO_TOP_VIEWS)/cpr_lane_SS.lib $(ECO_TOP_VIEWS)/cpr_lane_FF.lib)
 ECO_TOP_START_KEY := $(call hash_text,$(TOP_PLACE_KEY) eco-start)
-ECO_TOP_CTS_KEY = $(call hash_text,$(ECO_TOP_START_KEY) $(ECO_TOP_VIEW_KEY) $(call hash_files,$(ECO_TOP_DIR)/config.mk $(wildcard $(ECO_TOP_DIR)/*.tcl) $(TOP_CTS_INPUTS)))
+ECO_TOP_CTS_KEY = $(call hash_text,$(ECO_TOP_START_KEY) $(ECO_TOP_VIEW_KEY) $(call hash_files,tools/laypnr_eco_options.tcl $(ECO_TOP_DIR)/config.mk $(wildcard $(ECO_TOP_DIR)/*.tcl) $(TOP_CTS_INPUTS)))
 ECO_TOP_ROUTE_KEY = $(call hash_text,$(ECO_TOP_CTS_KEY))
 ECO_TOP_REPAIR_KEY = $(call hash_text,$(ECO_TOP_ROUTE_KEY) $(call hash_files,tools/eco_top.tcl))
 ECO_TOP_FINISH_KEY = $(call hash_text,$(ECO_TOP_REPAIR_KEY) $(call hash_files,$(TOP_FINISH_INPUTS) $(ECO_TOP_LANE_GDS)))
@@ -259,6 +267,12 @@ $(call eco_top_stamp,start): | $(call top_stamp,place)
 	  $(TOP_RESULTS)/2_floorplan.sdc $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(ECO_TOP_RESULTS)/
 	cp $(TOP_BUILD_DIR)/outline.txt $(ECO_TOP_BUILD)/outline.txt
 	echo $(ECO_TOP_START_KEY) > $@
+
+# The start as DEF, which sign-off's frozen check reads
+ECO_TOP_START_DEF := $(ECO_TOP_BUILD)/start.def
+$(ECO_TOP_START_DEF): | $(call eco_top_stamp,start)
+	TOP_ODB=$(ECO_TOP_RESULTS)/3_place.odb TOP_DEF=$@ \
+	  $(TOP_PNR_RUN) $(TOP_FLOW_DIR)/write_def.tcl > $(ECO_TOP_BUILD)/start_def.log 2>&1
 
 # The clock tree against the lane ECO's views, the balance and timing repair
 $(call eco_top_stamp,cts): | $(call eco_top_stamp,start) $(call eco_stamp,abstract)
@@ -303,7 +317,8 @@ $(call eco_top_stamp,finish): | $(call eco_top_stamp,repair)
 
 # The placed top with its tree: the flat clock table needs routed lanes, so
 # the top's own clock arrivals are surveyed against the lane ECO's views
-.PHONY: eco-top-cts eco-top-finish eco-top-survey
+.PHONY: eco-top-cts eco-top-finish eco-top-survey eco-top-start-def
+eco-top-start-def: $(ECO_TOP_START_DEF)
 eco-top-cts: $(call eco_top_stamp,cts)
 eco-top-finish: $(call eco_top_stamp,finish)
 eco-top-survey: $(call eco_top_stamp,cts)
