@@ -109,11 +109,11 @@ signoff-eco: signoff-eco-lane signoff-eco-top signoff-eco-scripts
 	@echo "signoff-eco: both ECOs and the project's scripts ran; see build/signoff/*_eco/report.json"
 
 signoff-eco-lane:
-	$(MAKE) check-routed-lane-eco eco-lane-abstract
+	$(MAKE) check-routed-lane-eco eco-lane-abstract eco-lane-start-def
 	signoff run signoff/cpr_lane_eco.toml
 
 signoff-eco-top: signoff-eco-lane
-	$(MAKE) eco-top-finish
+	$(MAKE) eco-top-finish eco-top-start-def
 	signoff run signoff/cpr_top_eco.toml
 
 signoff-eco-scripts: signoff-eco-top

@@ -78,11 +78,12 @@ to_ns = "acquisition_to_ns"
 registers = ["u_carrier.u_freq_estimator.u_angle.*", "u_carrier.u_phase_estimator.u_angle.*"]
 reason = "synthesis propagates the early-angle table's constant bits into later CORDIC stages"
 
-# What the ECO keeps from the released lane's placed, scan-stitched database
+# What the ECO keeps from the released lane's placed, scan-stitched database,
+# written as DEF by the ECO's start stage
 # The tree and its repair add buffers and resize cells, and legalization
 # holds every start cell that keeps its size.
 [frozen]
-start = "build/cpr_lane/orfs/results/asap7/cpr_lane/base/3_place.odb"
+start = "build/cpr_lane_eco/start.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "placement"]
 
 # The ECO's own targets: the lane's share of the skew budget, and timing no

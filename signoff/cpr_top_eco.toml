@@ -122,5 +122,5 @@ to_ns = "acquisition_to_ns"
 # The clock tree, its balance and repair add buffers and resize cells, and
 # legalization holds every start cell that keeps its size.
 [frozen]
-start = "build/cpr_top/flow/results/asap7/cpr_top/base/3_place.odb"
+start = "build/cpr_top_eco/start.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "placement"]

@@ -5,6 +5,11 @@ if {[info exists ::env(PNR_OPTIONS)]} {
   source $::env(PNR_OPTIONS)
 }
 
+# Apply the ECO's own settings, which the database keeps
+if {[info exists ::env(ECO_OPTIONS)]} {
+  source $::env(ECO_OPTIONS)
+}
+
 # Estimate clock wires on the layer they are routed on
 set_wire_rc -clock -layer $::env(LANE_CLOCK_WIRE_LAYER)
 

@@ -114,6 +114,7 @@ proc top_eco_leaves {corners} {
 # cells that shrink by different shares from SS to FF make up for a group
 # whose path does not scale as the lanes' does. A tap stops when no cell
 # brings it nearer. Latch taps are weighed at the falling edge.
+set ::top_eco_cells 0
 proc top_eco_balance {corners} {
   set block [ord::get_db_block]
   set taps {}
@@ -138,7 +139,7 @@ proc top_eco_balance {corners} {
       set near [tcl::mathfunc::min {*}[lmap mean $means value $target {expr {$value - $mean}}]]
       if {$near > $::env(TOP_ECO_COARSE)} {
         set ::env(TOP_BALANCE_CELL) [lindex $::env(TOP_ECO_CELLS) 0]
-        top_balance_buffer "clock_eco_balance_${name}_$step" [top_eco_head $tap]
+        top_balance_buffer "clock_eco_balance_${name}_[incr ::top_eco_cells]" [top_eco_head $tap]
         incr added
         estimate_parasitics -placement
         set means [top_eco_means $pins $edge $corners]
@@ -149,7 +150,7 @@ proc top_eco_balance {corners} {
       foreach master $::env(TOP_ECO_CELLS) {
         set ::env(TOP_BALANCE_CELL) $master
         set head [top_eco_head $tap]
-        set cell [top_balance_buffer "clock_eco_balance_${name}_$step" $head]
+        set cell [top_balance_buffer "clock_eco_balance_${name}_[incr ::top_eco_cells]" $head]
         estimate_parasitics -placement
         set trial [top_eco_means $pins $edge $corners]
         set trial_miss [top_eco_miss $trial $target]
@@ -160,11 +161,14 @@ proc top_eco_balance {corners} {
       }
       if {[lindex $best 0] >= $miss} break
       set ::env(TOP_BALANCE_CELL) [lindex $best 1]
-      top_balance_buffer "clock_eco_balance_${name}_$step" [top_eco_head $tap]
+      top_balance_buffer "clock_eco_balance_${name}_[incr ::top_eco_cells]" [top_eco_head $tap]
       incr added
       set miss [lindex $best 0]
       set means [lindex $best 2]
     }
+    detailed_placement
+    estimate_parasitics -placement
+    set means [top_eco_means $pins $edge $corners]
     puts [format "Clock balance: %s %s, gaps %s ps" $name $edge \
       [join [lmap mean $means value $target {format %+.1f [expr {$value - $mean}]}] " / "]]
   }
@@ -172,10 +176,26 @@ proc top_eco_balance {corners} {
   puts "Clock balance: $added balance cells"
 }
 
-# Give each tap the feed point and chain step that bring its sinks nearest
-# the lanes at both corners without passing them
-# A setting that passes the lanes at either corner counts only where no
-# setting is early at both.
+# Return what the balance would leave of a tap's gaps at SS and FF
+# The balance can only add delay, from cells whose SS delay is 1.6 to 1.85
+# times their FF delay, so a tap that is early by much more at FF than at
+# SS, or late at either, keeps a miss that no cell closes.
+proc top_eco_residual {gaps} {
+  lassign $gaps slow fast
+  set best 1e9
+  foreach ratio {1.6 1.7 1.85} {
+    for {set delay 0.0} {$delay <= max($fast, 0.0) + 20.0} {set delay [expr {$delay + 0.5}]} {
+      set miss [expr {max(abs($slow - $ratio * $delay), abs($fast - $delay))}]
+      if {$miss < $best} {
+        set best $miss
+      }
+    }
+  }
+  return $best
+}
+
+# Give each tap the feed point and chain step that leave the balance the
+# least to miss
 proc top_eco_choose_feeds {corners} {
   set block [ord::get_db_block]
   estimate_parasitics -placement
@@ -195,8 +215,7 @@ proc top_eco_choose_feeds {corners} {
         top_eco_feed $tap $net $x $y $group $step
         estimate_parasitics -placement
         set gaps [lmap mean [top_eco_means $pins $edge $corners] value $target {expr {$value - $mean}}]
-        set low [tcl::mathfunc::min {*}$gaps]
-        set score [expr {$low >= -$::env(TOP_ECO_WINDOW) ? [tcl::mathfunc::max {*}$gaps] : 1000.0 - $low}]
+        set score [top_eco_residual $gaps]
         if {$best eq "" || $score < [lindex $best 0]} {
           set best [list $score $point $net $x $y $step $gaps]
         }
@@ -205,8 +224,9 @@ proc top_eco_choose_feeds {corners} {
     lassign $best score point net x y step gaps
     top_eco_unfeed $tap $group $foot
     top_eco_feed $tap $net $x $y $group $step
-    puts [format "Clock feed: %s from %s at a step of %s um, gaps %s ps" $name $point $step \
-      [join [lmap gap $gaps {format %+.1f $gap}] " / "]]
+    detailed_placement
+    puts [format "Clock feed: %s from %s at a step of %s um, gaps %s ps, %.1f ps left for the balance" \
+      $name $point $step [join [lmap gap $gaps {format %+.1f $gap}] " / "] $score]
   }
 }
 

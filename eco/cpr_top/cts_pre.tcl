@@ -1,5 +1,10 @@
 # Before the top's clock tree, release 1.1
 
+# Apply the ECO's own settings, which the database keeps
+if {[info exists ::env(ECO_OPTIONS)]} {
+  source $::env(ECO_OPTIONS)
+}
+
 # List the start cells, and hold them through legalization
 # The lane ECO's helper serves the top alike.
 source [file join [file dirname [info script]] ../cpr_lane/hold_placement.tcl]
