@@ -1,8 +1,9 @@
 # Hold the start cells through every legalization
 
-# Legalization runs with each start cell that keeps its size locked, so that
-# only the tree's cells, repair's new cells and resized cells move. The start
-# cells and their sizes are listed once, before the tree.
+# Legalization runs with each start cell that keeps its width locked, so
+# that only the tree's cells, repair's new cells and cells sized to another
+# width move; a cell swapped to another threshold keeps its place. The start
+# cells and their masters are listed once, before the tree.
 set ::lane_start_list $::env(RESULTS_DIR)/eco_start_cells.txt
 
 proc lane_write_start {} {
@@ -18,12 +19,20 @@ proc lane_write_start {} {
 proc lane_hold_start {} {
   set block [ord::get_db_block]
   set ::lane_held {}
+  if {![info exists ::lane_start_widths]} {
+    set ::lane_start_widths {}
+    foreach lib [[ord::get_db] getLibs] {
+      foreach master [$lib getMasters] {
+        dict set ::lane_start_widths [$master getName] [$master getWidth]
+      }
+    }
+  }
   set list [open $::lane_start_list]
   while {[gets $list line] >= 0} {
     lassign $line name master
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
-    if {[[$inst getMaster] getName] ne $master} continue
+    if {[[$inst getMaster] getWidth] != [dict get $::lane_start_widths $master]} continue
     $inst setPlacementStatus LOCKED
     lappend ::lane_held $inst
   }
