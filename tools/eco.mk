@@ -338,3 +338,26 @@ eco-top-survey: $(call eco_top_stamp,cts)
 	wait
 	$(PYTHON) eco/level_estimate.py --top $(ECO_TOP_BUILD)/survey/top_SS.tsv $(ECO_TOP_BUILD)/survey/top_FF.tsv \
 	  --lane $(ECO_TOP_BUILD)/survey/lane_SS.tsv $(ECO_TOP_BUILD)/survey/lane_FF.tsv | tee $(ECO_TOP_BUILD)/survey/levels.txt
+
+# Routed timing of the top ECO in every mode at both corners, one corner a
+# session, and the check against slack, router markers and constraint gaps
+ECO_TOP_TIMING := $(ECO_TOP_BUILD)/timing
+.PHONY: eco-top-report check-routed-top-eco
+eco-top-report: $(call eco_top_stamp,finish)
+	mkdir -p $(ECO_TOP_TIMING)
+	for corner in SS FF; do \
+	  for mode in $(TOP_MODES); do \
+	    SIGNOFF_MODE=$$mode ROUTED_CORNER=$$corner PLATFORM_DIR=$(TOP_PLATFORM_DIR) ROUTED_TOP=cpr_top \
+	      ROUTED_MACRO_LIBS="$(TOP_PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(ECO_TOP_VIEWS)/cpr_lane_@CORNER@.lib" \
+	      ROUTED_NETLIST=$(ECO_TOP_FINAL)/cpr_top.v ROUTED_SPEF=$(ECO_TOP_FINAL)/cpr_top.spef ROUTED_SDC=$(TOP_SDC) \
+	      REPORT_OUT=$(ECO_TOP_TIMING)/6_final.$$mode.$$corner.txt \
+	      $(STA) -no_init -no_splash -exit flow/routed_timing.tcl \
+	      > $(ECO_TOP_TIMING)/6_final.$$mode.$$corner.log 2>&1 & \
+	  done; \
+	done; \
+	wait
+
+check-routed-top-eco: eco-top-report
+	$(PYTHON) scripts/check_routed.py --level cpr_top \
+	  --timing $(foreach corner,SS FF,$(foreach mode,$(TOP_MODES),$(ECO_TOP_TIMING)/6_final.$(mode).$(corner).txt)) \
+	  --drc $(ECO_TOP_WORK)/reports/asap7/cpr_top/base/5_2_eco_markers.txt --pending signoff/pending
