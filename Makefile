@@ -113,7 +113,7 @@ signoff-eco-lane:
 	signoff run signoff/cpr_lane_eco.toml
 
 signoff-eco-top: signoff-eco-lane
-	$(MAKE) eco-top-finish eco-top-start-def
+	$(MAKE) check-routed-top-eco eco-top-start-def
 	signoff run signoff/cpr_top_eco.toml
 
 signoff-eco-scripts: signoff-eco-top
