@@ -25,7 +25,8 @@ set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "ECO: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
 # Repair hold on extracted parasitics, keeping setup, and route the changes
-repair_routed_timing -hold_margin $::env(LANE_ECO_HOLD_MARGIN) -extract_args $rules
+repair_routed_timing -hold_margin $::env(LANE_ECO_HOLD_MARGIN) -extract_args $rules \
+  -hold_args -skip_cell_moves -repair_args -skip_cell_moves
 set markers [finish_route]
 extract_parasitics {*}$rules
 set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]

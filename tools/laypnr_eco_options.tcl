@@ -6,3 +6,13 @@
 # register cones of the lane in the first routed ECO run. The setting is
 # kept in the database, so the later stages hold to it too.
 set_opt_config -keep_logic 1
+
+# Repair without moving cells
+# Setup repair moves cells that it sizes, and run eco-lane-04 so moved 25,586
+# start cells, 11,391 of them mirrored, although legalization held them.
+if {[info commands ::eco_stock_repair_timing] eq ""} {
+  rename ::repair_timing ::eco_stock_repair_timing
+  proc ::repair_timing {args} {
+    uplevel 1 [list ::eco_stock_repair_timing {*}$args -skip_cell_moves]
+  }
+}
