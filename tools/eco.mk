@@ -179,7 +179,7 @@ eco-lane-finish: $(call eco_stamp,finish)
 eco-lane-report: $(call eco_stamp,report)
 eco-lane-abstract: $(call eco_stamp,abstract)
 check-routed-lane-eco: $(call eco_stamp,report)
-	$(PYTHON) scripts/check_routed.py --level cpr_lane \
+	$(PYTHON) scripts/check_routed.py --level cpr_lane_eco \
 	  --timing $(foreach corner,SS FF,$(foreach mode,func capture mbist shift,$(ECO_LANE_TIMING)/6_final.$(mode).$(corner).txt)) \
 	  --drc $(ECO_LANE_REPORTS)/5_2_eco_markers.txt --pending signoff/pending
 
@@ -358,6 +358,6 @@ eco-top-report: $(call eco_top_stamp,finish)
 	wait
 
 check-routed-top-eco: eco-top-report
-	$(PYTHON) scripts/check_routed.py --level cpr_top \
+	$(PYTHON) scripts/check_routed.py --level cpr_top_eco \
 	  --timing $(foreach corner,SS FF,$(foreach mode,$(TOP_MODES),$(ECO_TOP_TIMING)/6_final.$(mode).$(corner).txt)) \
 	  --drc $(ECO_TOP_WORK)/reports/asap7/cpr_top/base/5_2_eco_markers.txt --pending signoff/pending
