@@ -316,8 +316,10 @@ the row says open, and the README lists it.
        a latch tap of their own, weighed at the falling edge, and every tap
        is balanced at SS and FF separately from cells that scale
        differently between the corners.
-     - open: the flat clock table on the routed ECO builds
-       (``make flat-timing``)
+     - open: the flat clock table on the routed ECO builds; runs
+       eco-lane-04 and eco-top-06 gave a top span of 37.3 ps at SS and
+       47.7 ps at FF, and a worst pair of 41.3 and 40.5 ps
+       (``runs/eco-release-1.1.rst``)
    * - R34
      - Lanes 1 and 3 see the clock 5.1 ps (SS) and 4.2 ps (FF) after lanes
        0 and 2, from the trunk's two branches, so with the placed lane trial
@@ -325,7 +327,9 @@ the row says open, and the README lists it.
      - high
      - The top ECO sizes the trunk's two lane leaves so that the lane pins
        meet within the smallest step at both corners.
-     - open: the flat clock table, per lane and for all lanes
+     - open: the flat clock table, per lane and for all lanes; the lane
+       pins met within 1.5 ps at placement, but lanes 1 and 3 came 10.3 ps
+       after lanes 0 and 2 at SS once routed (run eco-top-06)
    * - R35
      - The worst pair equals (S_lanes + S_top) / 2 plus the offset only
        when the offset is taken between the levels' range midpoints. With
@@ -346,7 +350,8 @@ the row says open, and the README lists it.
        the amount by which routed top registers came later against the
        lanes than the placed estimate in runs top-28 to top-34, and the
        flat table shows what remains.
-     - open: the flat clock table at SS and FF
+     - open: the flat clock table at SS and FF (run eco-top-06: the top's
+       mean 9.1 ps before the lanes' at SS, 13.2 ps at FF)
    * - R37
      - The scan-out lockup latches in the top close on the edge that
        launches each lane segment's last flop. With 38 ps more lane
@@ -355,8 +360,9 @@ the row says open, and the README lists it.
      - medium
      - The top's timing repair runs after the balance on the built tree, at
        both corners, and its routed repair aims at 10 ps of hold.
-     - open: flat timing in ``shift`` at SS and FF, and ``make shift-sim``
-       on the final netlists
+     - ``make shift-sim`` passes on the ECO netlists; flat timing in
+       ``shift`` misses hold by 0.3 ps at FF on one FEC output (open,
+       ``flat_hold_eco`` in ``signoff/pending``)
    * - R38
      - Every path across the level boundary gains about 65 ps of lane
        insertion and as much top delay, all of it unshared, so 5% OCV takes
@@ -365,7 +371,9 @@ the row says open, and the README lists it.
      - The port budgets count from the tree's mean arrival, which the
        constraints take again after the tree, and both levels repair against
        the built trees. Flat timing judges the crossing paths.
-     - open: flat timing in every mode at SS and FF on the ECO builds
+     - flat timing on the ECO builds: setup holds in every mode; hold
+       misses by 1.0 ps at FF on output ``fec_data[463]`` (open), and the
+       lane's input ports miss setup by 0.36 ps at SS (run eco-lane-04)
    * - R39
      - The H-tree's nodes stand at fixed points in areas of 58% or more
        utilization, where held start cells can cover them.
@@ -373,5 +381,6 @@ the row says open, and the README lists it.
      - The tree's cells are placed, not fixed: legalization moves each to
        the nearest free site around the held start cells, and only the start
        cells are held.
-     - the lane ECO's placed trial (legal placement) and the sign-off
-       checks ``placement`` and ``frozen``
+     - sign-off ``placement`` passes on both ECO runs; ``frozen`` placement
+       fails (25,586 start cells moved in run eco-lane-04 by setup repair,
+       3,398 in trial eco-lane-06 without its cell moves)

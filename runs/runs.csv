@@ -63,3 +63,5 @@ lane-14,ebcf1d92fff1e2f3,3_place,3.9,0.0,-6.8,,0,14769.6
 top-11,,6_final,3.4,,5.0,,0,3979.9
 top-28,1eab1b80fdeec4ff,6_final,9.4,,6.5,,0,3913.7
 top-34,2e60b40e0b60fe15,6_final,11.3,,10.5,,0,3936.2
+eco-lane-04,,6_final,-0.9,,2.7,,0,15108.3
+eco-top-06,,6_final,11.5,,6.4,,0,3965.7

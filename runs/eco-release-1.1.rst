@@ -1,0 +1,148 @@
+Release 1.1 ECO, first routed pass
+==================================
+
+The ECO replaces the lane's clock tree with a designed one on the released
+placement of run lane-14 (``make eco-lane-abstract``, run eco-lane-04, flow
+files of commit ``60178d3``), and builds the top's clock tree again on the
+released placement of run top-34 against the new lane views (``make
+eco-top-finish``, run eco-top-06, same commit). Both were routed, repaired
+and finished. The lane's whole sign-off run, the top's sign-off of the
+logic, timing and layout groups, flat timing with the sign-off parasitics,
+and the project's scripts on the ECO netlists were then run. Release 1.1 is
+not made: the clock-level target is still missed, and so are some of the
+ECO's own targets.
+
+Lane ECO runs
+-------------
+
+``make eco-lane-abstract`` from the released placement, each run in a build
+folder of its own. Setup at SS and hold at FF are the flow's routed reports
+(one corner a session, the flow's parasitics); the spread is the placed
+tree's, as in ``runs/eco-lane-trials.rst``.
+
+============  ==============================================  ==============  =====================
+run           change                                          placed spread   routed setup SS /
+                                                              SS / FF         hold FF
+============  ==============================================  ==============  =====================
+eco-lane-01   trial N2 with every start cell held              23.4 / 11.2 ps  +8.9 / -8.0 ps
+eco-lane-02   balance at each corner, strong tap cells, hold  17.1 / 13.0 ps  -67.8 / +9.1 ps
+              repair at FF with the fast corner alone
+eco-lane-03   hold repair with both corners loaded            17.1 / 13.0 ps  +0.3 / +0.7 ps
+eco-lane-04   logic kept, the start's buffers kept            17.4 / 13.2 ps  -0.9 / +2.7 ps
+eco-lane-06   repair moves no cell                            16.9 / 13.0 ps  -0.7 / +2.0 ps
+============  ==============================================  ==============  =====================
+
+Run eco-lane-01 showed the cost of the designed tree on the ports: the
+input ports count from the mean clock arrival, so their setup at SS and
+their hold at FF share one window, and the tree's larger insertion widens
+the OCV taken from it. After routing, the inputs had +8.9 ps of setup and
+-8.0 ps of hold. A hold repair with the fast corner alone then broke setup
+by 67.8 ps with four RVT hold buffers on an input (run eco-lane-02); with
+both corners it closed hold within 1 ps and left setup within 1 ps of zero
+(runs eco-lane-03, 04). No padding cell can do better, since each costs 1.6
+to 1.8 times at SS what it gives at FF.
+
+Run eco-lane-03's sign-off found that setup repair at high effort had
+rebuilt 5,686 register cones, which the frozen table forbids, and that the
+frozen check cannot read the layout tool's database. The ECO now keeps the
+logic, writes its start as DEF, and keeps the start's buffers (run
+eco-lane-04). Setup repair still moved 25,586 start cells, 11,391 of them
+mirrored, although legalization held them; with the repair's cell moves
+switched off (run eco-lane-06), 3,398 start cells moved, all of them sized
+to another width.
+
+Lane sign-off, run eco-lane-04
+------------------------------
+
+Whole run of ``signoff/cpr_lane_eco.toml`` with ``--record``: 26 checks
+pass; frozen, slack and goals fail.
+
+::
+
+   FAIL  slack        69 of 72 items passed, 279 s
+           fail setup/func/SS: -0.000355 ns (at least 0), in_data[124] to u_carrier.u_lane_input.word_data[124]$_DFF_P_/D; 1 of 35751 endpoints miss, by 0.000355 ns in all
+   FAIL  frozen       5 of 6 items passed, 324 s
+           fail placement: 25586 changes: _105413_ (was 213.084 114.21 R180, is 213.3 113.13 R180), ...
+   FAIL  goals        2 of 5 items passed, 0 s
+           fail clock_skew_ns: 0.022577 (at most 0.018)
+           fail setup_slack_ns: -0.000355 (at least 0.004579)
+           fail hold_slack_ns: 0.002985 (at least 0.004665)
+   SIGNOFF FAIL cpr_lane_eco (not signed off): 26 passed; failed: frozen, slack, goals; not applicable: antenna, rebuilt, levels, faults, record
+
+The frozen table's logic, ports, pins, pin order and outline pass.
+
+Top ECO, run eco-top-06
+-----------------------
+
+The top's tree follows trial T5 of ``runs/eco-top-trials.rst``. Its routed
+repair closed the flow's own timing at +11.5 ps of setup (capture, SS) and
++6.4 ps of hold (SS; +8.9 ps at FF), with no router marker. Sign-off of the
+logic, timing and layout groups (``--only logic,timing,layout``):
+
+::
+
+   FAIL  frozen       5 of 6 items passed, 90 s
+           fail placement: 16427 changes: _11830_ (was 523.044 291.6 R0, is 523.476 291.6 R0), ...
+   PASS  slack        120 of 120 items passed, 133 s
+   PASS  clocks       49 of 49 items passed, 348 s
+   PASS  ir           2 of 2 items passed, 370 s
+   figures: ... power_mw=740.37 period_ns=0.709 setup_slack_ns=0.016108 hold_slack_ns=0.004277 ...
+   SIGNOFF FAIL cpr_top_eco (not signed off): 19 passed; failed: frozen; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, drc, lvs, rebuilt, levels, goals, faults, record
+
+The decks, the function group and the levels check were not run; levels
+would fail while the lane's ECO run fails.
+
+Flat timing and clock levels
+----------------------------
+
+``make flat-timing`` on the ECO netlists with the sign-off parasitics of
+both runs (``FLAT_BUILD=build/flat_eco``): setup holds in every mode (+5.7
+ps at SS in func); hold misses by 1.0 ps at FF on output ``fec_data[463]``
+in func, mbist and tap, and by 0.3 ps in capture and shift.
+
+=================================  ===================  ===================
+figure                             release 1.0 SS / FF  ECO SS / FF
+=================================  ===================  ===================
+lane insertion (lane alone, mean)  204.3 / 128.2 ps     252.9 / 157.7 ps
+lane spread (sign-off clock skew)  32.8 ps              22.6 ps
+lanes in flat, all four            426.9-464.9 /        444.2-477.0 /
+                                   276.4-308.9 ps       284.0-306.7 ps
+lanes 1 and 3 after 0 and 2        5.1 / 4.1 ps         10.3 / 6.1 ps
+top's registers and latches        418.8-482.7 /        435.8-473.1 /
+                                   261.4-302.3 ps       266.2-313.9 ps
+worst pair (target about 30 ps)    55.8 / 47.5 ps       41.3 / 40.5 ps
+lane setup SS / hold FF            +4.6 / +4.7 ps       -0.4 / +3.0 ps
+top setup SS / hold FF             +11.6 / +5.1 ps      +16.1 / +4.3 ps
+lane clock buffers                 426                  1,011
+lane clock power / lane power      12.3 / 144.3 mW      17.1 / 149.1 mW
+whole power                        719.4 mW             740.4 mW
+=================================  ===================  ===================
+
+The flow's own parasitics had read the worst pair at 38.3 ps at SS and
+33.0 ps at FF (``FLAT_BUILD`` of the flow's SPEF files); sign-off's put the
+lanes later and the top's FF span wider.
+
+The project's scripts on the ECO netlists: equivalence of both levels
+passes, the scan trace and shift pass on all 32 chains (2,077 bits), the
+four-state run passes on RTL and netlist, and the MBIST and TAP run passes
+with its faulty macro flagged alone.
+
+Reading
+-------
+
+The designed lane tree brings the lane's own spread from 32.8 to 22.6 ps
+and the top's span at SS from 63.9 to 37.3 ps, and the worst pair from
+55.8 to 41.3 ps at SS. Three things keep it over 30 ps: the trunk's two
+branches, which the balance evened at placement but routing set 10 ps apart
+at SS; the lane's routed spread, 5 ps over its placed figure; and the top's
+span at FF, where the south latches' falling edge, balanced on both corners
+at once, lies 18 ps early. The designed tree costs 39% more clock power in
+the lane, 3% of the lane's power, and its 49 ps more insertion costs the
+input ports their setup margin, which no tree of this depth returns.
+
+What is next: a lane tree of less insertion (fewer stages under the taps,
+or the input registers on a branch that scales from SS to FF unlike the
+rest), the trunk's branches evened on the routed database, the latches'
+feed chosen for their falling edge at each corner, and sign-off runs of
+the lane from commit ``2ecbffe`` on. The clock-level target stays in
+``signoff/pending``.
