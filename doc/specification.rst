@@ -437,7 +437,20 @@ designed tree, as an ECO on the released placement:
   with clusters of at most 40 sinks and 30 um;
 - a balance step gives each tap the cell size and the number of delay
   buffers that bring the mean arrival of its sinks nearest the latest tap,
-  on the mean of SS and FF.
+  at SS and FF each.
+
+The top's tree is built again in the same ECO, against the new lane views:
+
+- each group's lockup latches hang from a latch tap of their own, weighed
+  at the falling edge;
+- every tap is fed from the trunk through a chain of trunk buffers, from
+  the feed point (the port, a spine buffer or a branch) and at the step
+  that leave its balance the least to miss at both corners, so that its
+  path holds wire and cells in about the lanes' proportion;
+- the trunk's two lane leaves are sized so that the lane pins meet;
+- the balance adds, one at a time, whichever of four cells that scale
+  differently from SS to FF (SLVT BUFx2, RVT BUFx2, SLVT BUFx4f, LVT
+  BUFx12f) brings the tap nearest the lanes at both corners.
 
 Skew budget
 ~~~~~~~~~~~
