@@ -13,11 +13,15 @@ an IEEE 1149.1 TAP.
 Both levels give SIGNOFF PASS: the lane partition (run lane-14) and the
 top with its four lanes (run top-34), each in a whole sign-off run of its
 own, and the project's scripts pass on their final netlists. A `make
-signoff` from a clean checkout rebuilt both levels exactly and gave SIGNOFF
-PASS at both (`runs/release-1.0.rst`). One target of
+signoff` of release 1.0 (now `make signoff-release`) from a clean checkout
+rebuilt both levels exactly and gave SIGNOFF PASS at both
+(`runs/release-1.0.rst`). One target of
 the plan stays open: lane and top registers lie up to 55.8 ps apart, where
 the plan asks for about 30 ps. Release 1.0 is made from commit `a6e286c`.
-See "State" and "Release 1.0".
+Release 1.1, an ECO on release 1.0 that gives the lane a designed clock
+tree and builds the top's tree again to it, is routed at both levels but
+not signed off: it brings the worst pair to 41.3 ps at SS and 40.5 ps at
+FF. See "State", "Release 1.0" and "Release 1.1, in progress".
 
 ![routed top (run top-34)](doc/images/cpr_top.png)
 
@@ -93,14 +97,21 @@ What is closed:
 What is open, with its figure (it also stands in `signoff/pending`):
 
 * Skew between lane and top registers in flat timing: up to 55.8 ps at SS
-  and 47.5 ps at FF (plan: about 30 ps). The means lie within 7.8 ps, but
-  the lanes' own registers spread over about 103 ps at SS (393.5 to
-  496.6 ps in lane 0), more than the target alone, so the worst pair stays
-  over it whatever the top's balance. Closing it needs a lane clock tree
-  with less spread, which rebuilds the lane. Runs top-28, top-30 and
-  top-34 each balanced the top differently, and none could close it.
-  `make signoff` and `make flat-timing` end with an error on this item
-  alone.
+  and 47.5 ps at FF in release 1.0 (plan: about 30 ps). The clock survey
+  of release 1.0 (`runs/clock-survey-1.0.rst`) found four parts: the
+  lanes' own spread (33 ps at SS), lanes 1 and 3 against lanes 0 and 2
+  (5 ps), the top's own span (48 ps over its registers, 64 ps with its
+  lockup latches, whose falling edge comes 25 to 35 ps late at SS), and
+  groups that scale unlike the lanes from SS to FF. The release 1.1 ECO
+  (below) takes the worst pair to 41.3 ps at SS and 40.5 ps at FF. `make
+  signoff-release` and `make flat-timing` end with an error on this item
+  alone for release 1.0.
+* Release 1.1: the lane ECO's sign-off fails on setup by 0.36 ps at SS on
+  one input port, on its frozen placement (start cells moved by setup
+  repair) and on its own goals (lane spread 22.6 ps against 18, setup and
+  hold below release 1.0's); the top ECO's frozen placement fails too, and
+  flat timing of the ECO builds misses hold by 1.0 ps at FF on one FEC
+  output. Each stands in `signoff/pending`.
 * `COLUMNS` is 2, the size nearest the estimate. Keeping every register for
   the comparison with the RTL took the lane to 90,443 cells, 22% over the
   estimate.
@@ -145,6 +156,43 @@ the released RTL and scripts stay as they are: a later change is a
 scripted ECO on the released databases with a sign-off configuration of its
 own.
 
+## Release 1.1, in progress
+
+Release 1.1 is an ECO on release 1.0, which stays as it is and which make
+still rebuilds (`make signoff-release`). The lane ECO (`eco/cpr_lane/`)
+starts from the released lane's placed, scan-stitched database and builds
+an H-tree in quarters from the clock pin to 16 taps, leaf trees under the
+taps, and a balance of the taps at SS and FF; it then repairs, routes,
+repairs hold on the routed database with both corners, and writes the GDS
+and the views. The top ECO (`eco/cpr_top/`) starts from the released top's
+placed database and the new views, hangs the lockup latches from taps of
+their own, feeds every tap through a chain of trunk buffers chosen for both
+corners, and balances the taps at both corners. Each has its own sign-off
+configuration with a frozen table (`signoff/cpr_lane_eco.toml`,
+`signoff/cpr_top_eco.toml`), and `make signoff` now runs both ECOs from
+release 1.0's databases, their sign-off and the project's scripts on their
+netlists.
+
+Figures of the first routed pass (runs eco-lane-04 and eco-top-06, commit
+`60178d3`, `runs/eco-release-1.1.rst`), against release 1.0:
+
+| figure | release 1.0 | release 1.1 ECO |
+|---|---|---|
+| worst pair, lane to top register, SS / FF | 55.8 / 47.5 ps | 41.3 / 40.5 ps |
+| lane spread (sign-off clock skew) | 32.8 ps | 22.6 ps |
+| top's registers and latches, span at SS / FF | 63.9 / 40.9 ps | 37.3 / 47.7 ps |
+| lane insertion, SS | 204.3 ps | 252.9 ps |
+| lane setup (SS) / hold (FF), sign-off | +4.6 / +4.7 ps | -0.36 / +3.0 ps |
+| top setup (SS) / hold (FF), sign-off | +11.6 / +5.1 ps | +16.1 / +4.3 ps |
+| lane clock power / lane power (TT) | 12.3 / 144.3 mW | 17.1 / 149.1 mW |
+
+The lane's whole sign-off run fails on frozen, slack and goals; the top's
+run of the logic, timing and layout groups fails on frozen alone, and its
+decks, function group and levels check were not run. Equivalence, scan
+trace and shift, four-state and MBIST and TAP pass on the ECO netlists.
+The tree trials that led here are in `runs/eco-lane-trials.rst` and
+`runs/eco-top-trials.rst`. The ECO stages do not run in CI yet.
+
 ## Continuous integration
 
 `.ci/run` installs pytest and NumPy, checks that the tools are present, and
@@ -169,6 +217,7 @@ commits change only documents and records.
 | `tb/` | the top-level bench, the four-state, MBIST and TAP, and scan shift benches, and the macro and cell models |
 | `constraints/` | SDC of each level, every mode in one file selected by `SIGNOFF_MODE` |
 | `flow/` | floorplan, power grid, placement, scan, clock tree, routing, repair and report scripts of each level (OpenROAD commands), and flat timing |
+| `eco/` | the release 1.1 ECO's clock tree scripts and settings of each level, and the clock survey |
 | `scripts/` | the project's own checks: floorplan and scan targets, scan chains, routed slack and markers, bump feed points, SLVT share |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 | `signoff/` | sign-off configurations, the specification's locked limits and the open items |
@@ -186,7 +235,10 @@ and the synthesis, layout, simulation and equivalence tools named in
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model self-checks, sign-off of lock, design, bench, coverage and mutants at both levels, both levels to GDS with their routed checks and early sign-off, the floorplan checks, equivalence, and the scan, four-state and MBIST runs on the final netlists |
-| `make signoff` | both levels to GDS, the sign-off command on the lane and then the top, and the project's scripts, flat timing included |
+| `make signoff` | release 1.1: both ECOs to GDS from release 1.0's databases, the sign-off command on each, and the project's scripts on their netlists, flat timing included |
+| `make signoff-release` | release 1.0: both levels to GDS, the sign-off command on the lane and then the top, and the project's scripts |
+| `make eco-lane-abstract`, `make check-routed-top-eco` | the lane ECO and the top ECO to GDS with their routed checks |
+| `make clock-survey` | each cell of the core clock's tree at SS and FF, for the lane, the top and the flat design |
 | `tb/run_bench.sh` | every bench run in Verilator (`--sim` for the simulator) |
 | `python3 tests/gen_cases.py` | regenerates `tests/cases/` |
 | `make report-lane`, `make check-routed-top` | a level to GDS with its routed timing and checks |
