@@ -135,8 +135,11 @@ and the top's span at SS from 63.9 to 37.3 ps, and the worst pair from
 55.8 to 41.3 ps at SS. Three things keep it over 30 ps: the trunk's two
 branches, which the balance evened at placement but routing set 10 ps apart
 at SS; the lane's routed spread, 5 ps over its placed figure; and the top's
-span at FF, where the south latches' falling edge, balanced on both corners
-at once, lies 18 ps early. The designed tree costs 39% more clock power in
+span at FF, 47.7 ps between the south strip's latches (266.2 ps) and the
+west strip's (313.9 ps), whose falling edges moved apart from the placed
+estimate once routed. The clock survey of the ECO builds (``make
+clock-survey`` with ``SURVEY_OUT=build/clock_survey_eco`` and the ECO's
+databases and sign-off parasitics) gives each group's figures. The designed tree costs 39% more clock power in
 the lane, 3% of the lane's power, and its 49 ps more insertion costs the
 input ports their setup margin, which no tree of this depth returns.
 
