@@ -34,5 +34,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(ECO_LANE_CONFIG_DIR)/global_route_pre.tcl
 # Routing and routed repair settings
 include $(ECO_LANE_CONFIG_DIR)/route.mk
 
-# Repair keeps the start's buffers, which the frozen placement counts
+# Repair keeps the start's buffers and moves no cell, which the frozen
+# placement counts
 export SKIP_BUFFER_REMOVAL = 1
+export ECO_SKIP_CELL_MOVES = 1
