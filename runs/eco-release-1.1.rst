@@ -127,6 +127,45 @@ passes, the scan trace and shift pass on all 32 chains (2,077 bits), the
 four-state run passes on RTL and netlist, and the MBIST and TAP run passes
 with its faulty macro flagged alone.
 
+Second pass: repairs that move no cell
+--------------------------------------
+
+With the repairs' cell moves switched off for the lane (commit
+``8a31123``; the lane's run eco-lane-06, whose files and results those of
+the commit reproduce) and the top built again against its views (run
+eco-top-08):
+
+::
+
+   cpr_lane_eco, whole run with --record:
+   OPEN  slack        69 of 72 items passed, 316 s
+           fail setup/func/SS: -0.000455 ns (at least 0), in_data[193] to u_carrier.u_lane_input.word_data[193]$_DFF_P_/D; 1 of 35751 endpoints miss
+   OPEN  frozen       5 of 6 items passed, 353 s
+           fail placement: 3398 changes: _105423_ (was 74.79 36.72 R0, is 74.52 36.72 R0), ...
+   OPEN  goals        2 of 5 items passed, 0 s
+           fail clock_skew_ns: 0.023676 (at most 0.018)
+           fail setup_slack_ns: -0.000455 (at least 0.004579)
+           fail hold_slack_ns: 0.000714 (at least 0.004665)
+   SIGNOFF OPEN cpr_lane_eco (not signed off): 26 passed; open: frozen, slack, goals
+
+   cpr_top_eco, --only logic,timing,layout:
+   OPEN  frozen       5 of 6 items passed, 118 s
+           fail placement: 13377 changes: ...
+   FAIL  slack        116 of 120 items passed, 152 s
+           fail setup/func/SS: -0.000797 ns (at least 0), u_lane1/stat_locked to u_lane_registers.lane_status[32]$_DFF_P_/D; 1 of 5962 endpoints miss
+   FAIL  routing      5 of 7 items passed, 396 s
+           fail rules/Corner_Spacing/M6: 2 ..., _05678_ and inst:u_lane3 at 517.348 83.632 um, _05718_ and inst:u_lane3 at 517.044 66.352 um
+           fail rules/Short/M6: 1 ..., _05698_ and inst:u_lane3 at 517.092 66.512 um
+   SIGNOFF FAIL cpr_top_eco (not signed off): 17 passed; failed: routing, slack; open: frozen
+
+The lane's frozen placement fell from 25,586 moved start cells to 3,398.
+Of these, 63 were sized to another width, which legalization has to move;
+3,335 kept their cell and 3,314 of them had moved by the end of global
+routing, outside the legalization that the ECO holds, most likely where the
+tree builder places its own cells. The top lost setup and
+routed three M6 markers against lane 3's edge in this pass, where run
+eco-top-06 had passed both; the top's repair keeps its cell moves in both.
+
 Reading
 -------
 
