@@ -188,7 +188,16 @@ Figures of the first routed pass (runs eco-lane-04 and eco-top-06, commit
 
 The lane's whole sign-off run fails on frozen, slack and goals; the top's
 run of the logic, timing and layout groups fails on frozen alone, and its
-decks, function group and levels check were not run. Equivalence, scan
+decks, function group and levels check were not run.
+
+A second pass from commit `8a31123` (runs eco-lane-06 and eco-top-08),
+whose repairs move no lane cell, brought the lane's moved start cells from
+25,586 to 3,398 but lost the top's setup (-0.80 ps) and routing (three M6
+markers at lane 3's edge), and flat timing then read the worst pair at
+57.0 ps at SS and 44.9 ps at FF, with setup -17.3 ps on the reset input
+into the lane reset synchronizers. A rebuild of the lane ECO from that
+commit gave the same netlist bit for bit. `signoff/pending` lists the
+misses of this second pass, which is what the committed files build. Equivalence, scan
 trace and shift, four-state and MBIST and TAP pass on the ECO netlists.
 The tree trials that led here are in `runs/eco-lane-trials.rst` and
 `runs/eco-top-trials.rst`. The ECO stages do not run in CI yet.
