@@ -118,6 +118,12 @@ What is open, with its figure (it also stands in `signoff/pending`):
 
 Weaknesses found and left as they are:
 
+* The ECO's clock scripts repeat parts of release 1.0's, which stay as
+  they are: `eco/cpr_top/cts_post.tcl` is the released top's post-tree step
+  with the balance replaced (45 lines alike), and the lane's tap balance and
+  tree buffer procedures follow the top's (`duplicates --change --base
+  5d91ba7` lists 15 such pairs).
+
 * The frequency estimator's fixed-point scaling loses precision at small
   input amplitudes (the cases use an amplitude of 45).
 * The surviving mutants are listed in `runs/mutants-01.rst`.
