@@ -87,7 +87,7 @@ eco-lane-cts: $(call eco_stamp,cts)
 eco-lane-placed: $(call eco_stamp,placed)
 
 # Global and detailed routing, with antenna repair
-ECO_LANE_ROUTE_KEY := $(call hash_text,$(ECO_LANE_CTS_KEY) $(call hash_files,$(ECO_LANE_DIR)/global_route_pre.tcl $(LANE_FLOW)/global_route_pre.tcl $(LANE_FLOW)/detail_route_pre.tcl))
+ECO_LANE_ROUTE_KEY := $(call hash_text,$(ECO_LANE_CTS_KEY) $(call hash_files,$(ECO_LANE_DIR)/global_route_pre.tcl $(ECO_LANE_DIR)/global_route_post.tcl $(LANE_FLOW)/global_route_pre.tcl $(LANE_FLOW)/detail_route_pre.tcl))
 ECO_LANE_REPAIR_KEY := $(call hash_text,$(ECO_LANE_ROUTE_KEY) $(call hash_files,tools/eco_lane.tcl tools/eco_lane_hold.tcl $(ECO_LANE_DIR)/route.mk))
 ECO_LANE_FINISH_KEY := $(call hash_text,$(ECO_LANE_REPAIR_KEY) $(call hash_files,$(LANE_FLOW)/write_final.tcl))
 ECO_LANE_REPORT_KEY := $(call hash_text,$(ECO_LANE_FINISH_KEY) $(call hash_files,flow/routed_timing.tcl))
