@@ -70,3 +70,74 @@ ECO therefore gained a routed hold repair at FF with a 5 ps margin
 Insertion rose by 60 to 70 ps at SS in every designed tree. It costs 5% of
 itself in OCV only where a path's two registers hang from different taps,
 and the top must delay its own groups by the same amount.
+
+A tree designed to its leaves
+-----------------------------
+
+The routed runs of the quartered H-tree (``runs/eco-release-1.1.rst``)
+showed two faults that no balance on placement could mend. Its insertion,
+253 ps at SS against release 1.0's 204, costs the port paths about 5 ps of
+OCV at each corner, since those paths count from a reference register that
+shares only the stem with the port registers. And its delay buffers (BUFx4)
+scale from SS to FF unlike the trunk, so the input registers' tap sat 16 ps
+before the mean at SS and 12 ps after it at FF, which took 28 ps from the
+input ports' window and called for hold buffers. The third design therefore
+drops the delay buffers and the layout tool's leaf trees:
+
+* the sinks are split in four of equal count, twice across the longer side
+  of their box, three times over, to 64 taps of 276 or 277 sinks;
+* each tap's sinks are split in two across the longer side until a group
+  has at most 36 sinks within 24 um (48 um for half a cluster), and each
+  group gets its own leaf buffer; a frame macro's clock pin gets one alone;
+* a tap stands at the mean place of its sinks, or at its nearest sink where
+  the mean falls on a frame macro, and a node above the taps at the centre
+  of its children;
+* the balance only sizes cells: the trunk's nodes level by level to the
+  latest of their level, then the taps and the leaves to their median, each
+  at SS and FF, and again on global-route parasitics.
+
+The trials ran on the released placement with the flow files of this
+section's commit, each row naming what differed (``make eco-lane-placed``).
+Mean and spread are of the registers and the frame macros' clock pins at
+placement; setup at SS and hold at FF are the flow's after its repair.
+
+=====  ==============================================  ===============  ===============  ===============
+trial  tree                                            mean SS / FF ps  spread SS / FF   setup SS / hold
+                                                                        ps               FF ps
+=====  ==============================================  ===============  ===============  ===============
+N2     quartered H-tree of the first routed passes     269.5 / 166.6    16.5 / 14.9      -31.1 / +2.7
+S1     16 taps of equal sink count, the tool's         287.3 / 177.9    12.5 / 13.7      -29.7 / +1.9
+       leaves, delay buffers
+S3     S1 with leaf clusters of 48 sinks and a skew    272.1 / 168.1    18.2 / 20.1      -32.1 / +3.6
+       limit of 15 ps
+S4     64 taps, eight designed leaves each             249.6 / 155.7    82.3 / 68.7      -37.8 / +2.3
+S5     16 taps, 32 designed leaves each                261.5 / 162.6    99.9 / 94.9      -50.6 / -0.6
+S7     fanout of eight in the trunk (5 stages)         245.5 / 156.4    82.5 / 71.6      -69.2 / +3.0
+S8     S4 with leaves by size and span, sizes only     239.4 / 151.6    64.2 / 46.8      -42.6 / +4.0
+S11    S8 with splits across the longer side           240.1 / 151.1    43.7 / 35.4      -43.2 / +3.7
+S12    S11 with late taps fed from the node above      242.1 / 153.5    52.4 / 53.8      -52.7 / +3.5
+S14    S11 with nodes moved off the frame macros       240.2 / 151.2    50.5 / 50.2      -42.1 / +3.7
+S15    S14 with nodes at their children's centre and   250.7 / 155.2    25.7 / 27.7      -22.1 / +2.9
+       the trunk sized level by level
+=====  ==============================================  ===============  ===============  ===============
+
+Designed leaves took about 30 ps off the insertion at SS. Leaves of a fixed
+number of sinks spread up to 100 ps (S4, S5), because in the frame macros'
+region a group of 35 sinks can lie 60 um across; clusters bounded by span
+(S8) and split across their longer side (S11) brought that to 44 ps. Feeding
+late taps from the node above (S12) made them later, since the longer wire
+and the heavier node cost more than the stage saved. What remained was a
+lane whose east half, around the frame macros, came 15 to 19 ps after its
+west half, because the trunk stood at the sinks' mean, far to the west of
+the macros. Nodes at their children's centre and the trunk sized to the
+latest of each level (S15) brought the halves together, at 10 ps of
+insertion.
+
+Run eco-lane-10 routed S11: sign-off (``--only timing,frozen,goals``) gave
+setup +3.85 ps and hold +1.08 ps, against -0.46 and +0.71 ps in run
+eco-lane-06, with a mean insertion of 218.5 ps at SS, but a clock skew of
+46.3 ps. The leaf buffers that the frame macros' region needs find no free
+site beside their sinks, since every start cell is held: some stand 20 to
+40 um away, across a macro. The same run showed that the repairs' own
+legalizer had moved 693 start cells of unchanged cell; the ECO now puts
+them back after each repair and sizes within each cell's footprint.

@@ -8,9 +8,9 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set block [ord::get_db_block]
 
-# Delay the early taps to the latest
+# Size the tree level by level
 source [file join [file dirname [info script]] tap_balance.tcl]
-lane_balance_taps [lmap tap $::lane_taps {lindex $tap 0}] {slow fast}
+lane_balance_tree {slow fast}
 estimate_parasitics -placement
 report_clock_skew
 report_worst_slack -max -digits 1

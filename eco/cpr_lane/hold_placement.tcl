@@ -10,28 +10,30 @@ proc lane_write_start {} {
   set list [open $::lane_start_list w]
   foreach inst [[ord::get_db_block] getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
-      puts $list "[$inst getName] [[$inst getMaster] getName]"
+      puts $list "[$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
     }
   }
   close $list
 }
 
+# Note each master's width once a session
+if {![info exists ::lane_start_widths]} {
+  set ::lane_start_widths {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      dict set ::lane_start_widths [$master getName] [$master getWidth]
+    }
+  }
+}
+
 proc lane_hold_start {} {
   set block [ord::get_db_block]
   set ::lane_held {}
-  if {![info exists ::lane_start_widths]} {
-    set ::lane_start_widths {}
-    foreach lib [[ord::get_db] getLibs] {
-      foreach master [$lib getMasters] {
-        dict set ::lane_start_widths [$master getName] [$master getWidth]
-      }
-    }
-  }
   set list [open $::lane_start_list]
   while {[gets $list line] >= 0} {
     lassign $line name master
     set inst [$block findInst $name]
-    if {$inst eq "NULL" || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {$inst eq "NULL" || [$inst getPlacementStatus] ni {PLACED LOCKED}} continue
     if {[[$inst getMaster] getWidth] != [dict get $::lane_start_widths $master]} continue
     $inst setPlacementStatus LOCKED
     lappend ::lane_held $inst
@@ -47,6 +49,32 @@ proc lane_free_start {} {
   set ::lane_held {}
 }
 
+# Put back every start cell of unchanged width that a repair moved, and
+# legalize the rest around them
+# The repairs place their buffers and sized cells with a legalizer of their
+# own, which shifts the cells beside them: run eco-lane-10 so moved 693
+# start cells of unchanged cell.
+proc lane_restore_start {} {
+  set block [ord::get_db_block]
+  set restored 0
+  set list [open $::lane_start_list]
+  while {[gets $list line] >= 0} {
+    lassign $line name master x y orient
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst getPlacementStatus] ni {PLACED LOCKED}} continue
+    if {[[$inst getMaster] getWidth] != [dict get $::lane_start_widths $master]} continue
+    if {[$inst getLocation] eq [list $x $y] && [$inst getOrient] eq $orient} continue
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    incr restored
+  }
+  close $list
+  puts "Hold: $restored start cells put back"
+  if {$restored} {
+    detailed_placement
+  }
+}
+
 # Wrap the legalizer once a session
 if {[info commands ::lane_stock_detailed_placement] eq ""} {
   rename ::detailed_placement ::lane_stock_detailed_placement
@@ -57,5 +85,19 @@ if {[info commands ::lane_stock_detailed_placement] eq ""} {
     if {$failed} {
       error $message
     }
+  }
+}
+
+# Wrap the repairs once a session
+foreach command {repair_timing repair_design} {
+  if {[info commands ::lane_stock_$command] eq ""} {
+    rename ::$command ::lane_stock_$command
+    proc ::$command {args} [string map [list COMMAND $command] {
+      set failed [catch {uplevel 1 [list ::lane_stock_COMMAND {*}$args]} message]
+      if {$failed} {
+        error $message
+      }
+      lane_restore_start
+    }]
   }
 }

@@ -1,5 +1,28 @@
 # Balance of the lane's taps
 
+# Estimate parasitics while settings are tried
+# After global routing, a tried setting only swaps masters, whose wires keep
+# their estimate.
+proc lane_estimate {} {
+  if {!$::lane_routed} {
+    estimate_parasitics -placement
+  }
+}
+
+# Estimate parasitics once the changed cells are legalized
+proc lane_estimate_placed {} {
+  if {$::lane_routed} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  } else {
+    estimate_parasitics -placement
+  }
+}
+if {![info exists ::lane_routed]} {
+  set ::lane_routed 0
+}
+
 # Return the mean of early and late clock arrival at a pin, at one corner
 proc lane_clock_arrival {pin corner} {
   with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
@@ -19,7 +42,7 @@ proc lane_tree_sinks {name} {
     set nets [lassign $nets net]
     foreach pin [get_pins -of_objects $net -filter "direction==input"] {
       set cell [get_cells -of_objects $pin]
-      if {[string match clkbuf* [get_full_name $cell]]} {
+      if {[string match clkbuf* [get_full_name $cell]] || [string match clock_* [get_full_name $cell]]} {
         lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction==output"]]
       } else {
         lappend sinks $pin
@@ -93,13 +116,25 @@ proc lane_balance_remove {cell} {
   odb::dbNet_destroy $out_net
 }
 
+# Return the median of a set of arrivals at each corner
+proc lane_median_aim {means} {
+  set aim {}
+  foreach index {0 1} {
+    set values [lsort -real [lmap {key pair} $means {lindex $pair $index}]]
+    lappend aim [lindex $values [expr {[llength $values] / 2}]]
+  }
+  return $aim
+}
+
 # Delay each early tap until its sinks meet the latest tap's at both corners
+# Without delay buffers, the taps are sized to their median instead, unless
+# the caller asks for the latest. The same serves the trunk's nodes.
 # The aim is the latest tap as built, at each corner. Each earlier tap tries
 # its settings in turn, from no delay buffer and the strongest tap cell
 # through weaker tap cells and then one more buffer at a time, and keeps the
 # setting whose larger gap of the two corners is least, since a buffer and a
 # wire shrink by different shares from SS to FF.
-proc lane_balance_taps {taps corners} {
+proc lane_balance_taps {taps corners {aim_at ""} {sizes ""}} {
   set block [ord::get_db_block]
   set sinks {}
   foreach tap $taps {
@@ -109,7 +144,7 @@ proc lane_balance_taps {taps corners} {
     }
     dict set sinks $tap $pins
   }
-  estimate_parasitics -placement
+  lane_estimate
   set means [dict map {tap pins} $sinks {lane_tap_means $pins $corners}]
   set latest [lindex [dict keys $means] 0]
   dict for {tap values} $means {
@@ -118,8 +153,14 @@ proc lane_balance_taps {taps corners} {
     }
   }
   set aim [dict get $means $latest]
+  if {$aim_at eq "median" || ($aim_at eq "" && $::env(LANE_BALANCE_CHAIN) == 0)} {
+    set aim [lane_median_aim $means]
+  }
   lane_balance_print "as built" $means $aim
-  set sizes $::env(LANE_TAP_SIZES)
+
+  if {$sizes eq ""} {
+    set sizes $::env(LANE_TAP_SIZES)
+  }
   for {set pass 0} {$pass < $::env(LANE_BALANCE_ROUNDS)} {incr pass} {
     set changed 0
     foreach tap $taps {
@@ -135,7 +176,7 @@ proc lane_balance_taps {taps corners} {
       for {set chain 0} {$chain <= $::env(LANE_BALANCE_CHAIN) && !$past} {incr chain} {
         foreach size $sizes {
           lane_balance_set $cell $size $chain $tap
-          estimate_parasitics -placement
+          lane_estimate
           set values [lane_tap_means [dict get $sinks $tap] $corners]
           set miss [lane_tap_miss $values $aim]
           if {$miss < [lindex $best 0]} {
@@ -155,13 +196,13 @@ proc lane_balance_taps {taps corners} {
         set changed 1
       }
     }
-    estimate_parasitics -placement
+    lane_estimate
     set means [dict map {tap pins} $sinks {lane_tap_means $pins $corners}]
     lane_balance_print "pass $pass" $means $aim
     if {!$changed} break
   }
   detailed_placement
-  estimate_parasitics -placement
+  lane_estimate_placed
   set means [dict map {tap pins} $sinks {lane_tap_means $pins $corners}]
   lane_balance_print "placed" $means $aim
   set added 0
@@ -220,4 +261,66 @@ proc lane_balance_print {what means aim} {
     lappend text [format "%.1f to %.1f ps (aim %.1f)" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $target]
   }
   puts "Tap balance: $what, taps [join $text { and }]"
+}
+
+# Size each designed leaf buffer so that its sinks meet the leaves' median
+# at both corners
+# Only the buffer's master changes, so the wires' parasitics stand and each
+# setting is timed without a new estimate.
+proc lane_balance_leaves {corners} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match clock_leaf_* [$inst getName]]} {
+      dict set leaves $inst [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]] -filter "direction==input"]
+    }
+  }
+  set means [dict map {inst pins} $leaves {lane_tap_means $pins $corners}]
+  set aim [lane_median_aim $means]
+  lane_balance_print "leaves as built" $means $aim
+  set changed 0
+  dict for {inst pins} $leaves {
+    set best [list [lane_tap_miss [dict get $means $inst] $aim] [[$inst getMaster] getName]]
+    if {[lindex $best 0] <= $::env(LANE_BALANCE_WINDOW)} continue
+    set start $best
+    foreach size $::env(LANE_LEAF_SIZES) {
+      lane_balance_resize $inst $size
+      set miss [lane_tap_miss [lane_tap_means $pins $corners] $aim]
+      if {$miss < [lindex $best 0]} {
+        set best [list $miss $size]
+      }
+    }
+    lane_balance_resize $inst [lindex $best 1]
+    if {$best ne $start} {
+      incr changed
+    }
+  }
+  detailed_placement
+  lane_estimate_placed
+  set means [dict map {inst pins} $leaves {lane_tap_means $pins $corners}]
+  lane_balance_print "leaves placed" $means $aim
+  puts "Leaf balance: $changed of [dict size $leaves] leaf buffers sized"
+}
+
+# Return the output nets of the trunk's nodes at one level below the root
+proc lane_level_nets {level} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^clock_tree_\\d{$level}\$" [$inst getName]]} {
+      lappend nets [[[$inst findITerm Y] getNet] getName]
+    }
+  }
+  return [lsort $nets]
+}
+
+# Size the trunk's nodes level by level to the latest of their level, then
+# the taps and the designed leaves to their median
+proc lane_balance_tree {corners} {
+  for {set level 1} {$level < $::env(LANE_TREE_LEVELS)} {incr level} {
+    lane_balance_taps [lane_level_nets $level] $corners latest $::env(LANE_TRUNK_SIZES)
+  }
+  lane_balance_taps [lane_level_nets $::env(LANE_TREE_LEVELS)] $corners median
+  if {$::env(LANE_LEAF_SIZE) > 0} {
+    lane_balance_leaves $corners
+  }
 }
