@@ -24,10 +24,16 @@ set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "ECO: before, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 
+# Hold the start cells in place around the repair's own legalizer
+set ::lane_hold_only 1
+source $::env(LANE_HOLD_PLACEMENT)
+lane_hold_start
+
 # Repair hold on extracted parasitics, keeping setup, and route the changes
 repair_routed_timing -hold_margin $::env(LANE_ECO_HOLD_MARGIN) -extract_args $rules \
   -hold_args -skip_cell_moves -repair_args -skip_cell_moves
 set markers [finish_route]
+lane_free_start
 extract_parasitics {*}$rules
 set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
