@@ -51,16 +51,35 @@ puts "Clock tree: [llength $sinks] clock pins on [$port_net getName]"
 # side of their box, so that every tap drives the same number of sinks over
 # a compact region. A tap stands at the mean place of its sinks, and a node
 # above the taps at the centre of its children.
+# A sink is a place and its clock pins: one pin, or a group that must hang
+# from one leaf.
 proc lane_sink_place {pin} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set box [$pin getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] $pin
+  list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}] [list $pin]
 }
 
+proc lane_count {sinks} {
+  set count 0
+  foreach sink $sinks {
+    incr count [llength [lindex $sink 2]]
+  }
+  return $count
+}
+
+# Split sinks in two halves of equal pin count along x (0) or y (1)
 proc lane_split {sinks index} {
   set sorted [lsort -real -index $index $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+  set total [lane_count $sorted]
+  set run 0
+  set cut 0
+  foreach sink [lrange $sorted 0 end-1] {
+    set weight [llength [lindex $sink 2]]
+    if {$cut > 0 && 2 * ($run + $weight) > $total} break
+    incr run $weight
+    incr cut
+  }
+  list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]
 }
 
 # Return the place of a node over its sinks: their mean, or where that falls
@@ -111,12 +130,12 @@ proc lane_tree_node {name sinks depth in_net} {
   set master [expr {$depth == $levels ? $::env(LANE_TAP_CELL) : $::env(LANE_TREE_CELL)}]
   set net [lane_tree_buffer $name $master $x $y $in_net]
   if {$depth == $levels} {
-    lappend ::lane_taps [list [$net getName] [llength $sinks]]
+    lappend ::lane_taps [list [$net getName] [lane_count $sinks]]
     if {$::env(LANE_LEAF_SIZE) > 0} {
       set registers {}
       set macro 0
       foreach sink $sinks {
-        if {[[[[lindex $sink 2] getInst] getMaster] isBlock]} {
+        if {[[[[lindex $sink 2 0] getInst] getMaster] isBlock]} {
           lane_leaf_node clock_leaf_[string range $name 11 end]_m$macro [list $sink] $net
           incr macro
         } else {
@@ -169,10 +188,10 @@ proc lane_leaf_node {name sinks net} {
   set ys [lmap sink $sinks {lindex $sink 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set count [llength $sinks]
+  set count [lane_count $sinks]
   set span [expr {2 * $count <= $::env(LANE_LEAF_SIZE) ? 2 * $::env(LANE_LEAF_SPAN) : $::env(LANE_LEAF_SPAN)}]
   set straddles [expr {$count > 1 && [lane_on_macro [lane_mean $xs] [lane_mean $ys]]}]
-  if {$count <= $::env(LANE_LEAF_SIZE) && $width + $height <= $span && !$straddles} {
+  if {[llength $sinks] == 1 || ($count <= $::env(LANE_LEAF_SIZE) && $width + $height <= $span && !$straddles)} {
     lassign [lane_node_place $sinks] x y
     set leaf [lane_tree_buffer $name $::env(LANE_LEAF_CELL) $x $y $net]
     lane_hang_sinks $sinks $leaf
@@ -189,13 +208,14 @@ proc lane_leaf_node {name sinks net} {
 # Move sinks onto a tap's net
 proc lane_hang_sinks {sinks net} {
   foreach sink $sinks {
-    set pin [lindex $sink 2]
-    set inst [$pin getInst]
-    set touch [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $pin disconnect
-    $pin connect $net
-    $inst setDoNotTouch $touch
+    foreach pin [lindex $sink 2] {
+      set inst [$pin getInst]
+      set touch [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $pin disconnect
+      $pin connect $net
+      $inst setDoNotTouch $touch
+    }
   }
 }
 
@@ -206,6 +226,30 @@ proc lane_mean {values} {
 # Run the stem from the clock pin to the sinks' centre
 # One buffer beside the pin, and one more for each step of the rise.
 set places [lmap pin $sinks {lane_sink_place $pin}]
+
+# Gather each one-cycle loop's registers into one sink, so that the loop's
+# clock paths part only at its leaf buffer
+# Split apart at the root, such a loop pays 5% OCV on about 190 ps of both
+# clock paths (run eco-lane-11: the phase accumulator under two taps of
+# different quarters).
+foreach pattern $::env(LANE_TREE_GROUPS) {
+  set members {}
+  set others {}
+  foreach place $places {
+    if {[string match $pattern [string map [list \\ ""] [[[lindex $place 2 0] getInst] getName]]]} {
+      lappend members $place
+    } else {
+      lappend others $place
+    }
+  }
+  if {![llength $members]} {
+    utl::error FLW 943 "no clock pin matches the loop group $pattern"
+  }
+  set pins [concat {*}[lmap member $members {lindex $member 2}]]
+  set places [lappend others [list [lane_mean [lmap member $members {lindex $member 0}]] \
+    [lane_mean [lmap member $members {lindex $member 1}]] $pins]]
+  puts "Clock tree: [llength $pins] clock pins of $pattern on one leaf"
+}
 set centre_y [lane_mean [lmap place $places {lindex $place 1}]]
 set base_y [expr {[lindex $core_box 1] + 1.0}]
 set steps [expr {max(1, int(ceil(($centre_y - $base_y) / $::env(LANE_STEM_STEP))))}]
@@ -219,10 +263,27 @@ set sizes [lmap tap $::lane_taps {lindex $tap 1}]
 puts "Clock tree: stem of $steps buffers, [llength $::lane_taps] taps"
 puts "Clock tree: taps hold [tcl::mathfunc::min {*}$sizes] to [tcl::mathfunc::max {*}$sizes] sinks"
 
+# Route the stem, trunk and tap nets at double width and spacing
+# Wire delay does not scale from FF to SS as the cells' does, so the long
+# nets round the frame macros set the spread at FF (run eco-lane-11: 15 ps
+# of wire on one tap's net against 3 ps in the west). Double width halves
+# their resistance.
+if {$::env(LANE_LEAF_SIZE) > 0} {
+  create_ndr -name lane_clock_trunk -width $::env(LANE_TRUNK_NDR) -spacing $::env(LANE_TRUNK_NDR)
+  set ruled 0
+  foreach net [$block getNets] {
+    if {[regexp {^clock_(stem\d+|tree_\d*)_out$} [$net getName]]} {
+      assign_ndr -ndr lane_clock_trunk -net [$net getName]
+      incr ruled
+    }
+  }
+  puts "Clock tree: $ruled trunk and tap nets at double width"
+}
+
 # Let the tree builder make only the leaf trees under the taps, or keep the
 # tree as built where the leaves are designed too
 if {$::env(LANE_LEAF_SIZE) > 0} {
-  set ::env(CTS_ARGS) [list -keep_tree]
+  set ::env(CTS_ARGS) [list -keep_tree -apply_ndr none]
 } else {
   set ::env(CTS_ARGS) [list -clk_nets [lmap tap $::lane_taps {lindex $tap 0}] \
     -buf_list $::env(CTS_BUF_LIST) {*}$::env(LANE_LEAF_ARGS)]

@@ -17,6 +17,10 @@ export LANE_STEM_STEP   = 70.0
 export LANE_LEAF_SIZE   = 36
 export LANE_LEAF_SPAN   = 24
 export LANE_LEAF_CELL   = BUFx12f_ASAP7_75t_L
+export LANE_TRUNK_NDR   = M4:M6 *2
+
+# The one-cycle loops: the phase accumulator and the block-phase unwrap
+export LANE_TREE_GROUPS = u_carrier.u_phase_accumulator.accumulator?[0-9]* u_carrier.u_phase_estimator.unwrapped?[0-9]*
 
 # Leaf trees of the layout tool, where LANE_LEAF_SIZE is 0
 export LANE_LEAF_ARGS = -max_skew 8 -sink_clustering_size 40 -sink_clustering_max_diameter 30
@@ -47,3 +51,5 @@ include $(ECO_LANE_CONFIG_DIR)/route.mk
 export SKIP_BUFFER_REMOVAL = 1
 export ECO_SKIP_CELL_MOVES = 1
 export MATCH_CELL_FOOTPRINT = 1
+export ECO_RESTORE_START = 1
+export LANE_HOLD_PLACEMENT = $(ECO_LANE_CONFIG_DIR)/hold_placement.tcl

@@ -75,7 +75,11 @@ proc lane_restore_start {} {
   }
 }
 
-# Wrap the legalizer once a session
+# Wrap the legalizer and the repairs once a session, except in the routed
+# repairs, which only hold the start cells around their own legalizer
+if {[info exists ::lane_hold_only]} {
+  return
+}
 if {[info commands ::lane_stock_detailed_placement] eq ""} {
   rename ::detailed_placement ::lane_stock_detailed_placement
   proc ::detailed_placement {args} {
@@ -88,8 +92,9 @@ if {[info commands ::lane_stock_detailed_placement] eq ""} {
   }
 }
 
-# Wrap the repairs once a session
+# The top keeps its repairs' moves, which its setup needs.
 foreach command {repair_timing repair_design} {
+  if {![info exists ::env(ECO_RESTORE_START)] || !$::env(ECO_RESTORE_START)} break
   if {[info commands ::lane_stock_$command] eq ""} {
     rename ::$command ::lane_stock_$command
     proc ::$command {args} [string map [list COMMAND $command] {
