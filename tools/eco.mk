@@ -88,7 +88,7 @@ eco-lane-placed: $(call eco_stamp,placed)
 
 # Global and detailed routing, with antenna repair
 ECO_LANE_ROUTE_KEY := $(call hash_text,$(ECO_LANE_CTS_KEY) $(call hash_files,$(ECO_LANE_DIR)/global_route_pre.tcl $(ECO_LANE_DIR)/global_route_post.tcl $(LANE_FLOW)/global_route_pre.tcl $(LANE_FLOW)/detail_route_pre.tcl))
-ECO_LANE_REPAIR_KEY := $(call hash_text,$(ECO_LANE_ROUTE_KEY) $(call hash_files,tools/eco_lane.tcl tools/eco_lane_hold.tcl $(ECO_LANE_DIR)/route.mk))
+ECO_LANE_REPAIR_KEY := $(call hash_text,$(ECO_LANE_ROUTE_KEY) $(call hash_files,tools/eco_lane_setup.tcl tools/eco_lane_hold.tcl $(ECO_LANE_DIR)/route.mk))
 ECO_LANE_FINISH_KEY := $(call hash_text,$(ECO_LANE_REPAIR_KEY) $(call hash_files,$(LANE_FLOW)/write_final.tcl))
 ECO_LANE_REPORT_KEY := $(call hash_text,$(ECO_LANE_FINISH_KEY) $(call hash_files,flow/routed_timing.tcl))
 ECO_LANE_ABSTRACT_KEY := $(call hash_text,$(ECO_LANE_FINISH_KEY) $(call hash_files,$(LANE_FLOW)/abstract_lef.tcl $(LANE_FLOW)/abstract_lib.tcl scripts/lane_edge_obstructions.py scripts/check_lane_views.py))
@@ -109,7 +109,7 @@ $(call eco_stamp,route): | $(call eco_stamp,cts)
 $(call eco_stamp,repair): | $(call eco_stamp,route)
 	@echo "eco-lane: routed repair, key $(ECO_LANE_REPAIR_KEY)"
 	rm -f $@ $(call eco_stamp,finish) $(ECO_LANE_RESULTS)/5_2_route.odb
-	timeout $(LANE_STAGE_LIMIT) $(ECO_LANE_ORFS) $(ECO_LANE_OUTLINE) RUN_SCRIPT=$(abspath tools/eco_lane.tcl) \
+	timeout $(LANE_STAGE_LIMIT) $(ECO_LANE_ORFS) $(ECO_LANE_OUTLINE) RUN_SCRIPT=$(abspath tools/eco_lane_setup.tcl) \
 	  RUN_LOG_NAME_STEM=5_2_eco run
 	test -f $(ECO_LANE_RESULTS)/5_2_route.odb || (echo "eco-lane: no repaired database"; exit 1)
 	timeout $(LANE_STAGE_LIMIT) $(ECO_LANE_ORFS) $(ECO_LANE_OUTLINE) RUN_SCRIPT=$(abspath tools/eco_lane_hold.tcl) \

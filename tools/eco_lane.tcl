@@ -19,15 +19,9 @@ extract_parasitics {*}$rules
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 puts [format "ECO: before, setup %.1f ps at SS" $setup_before]
 
-# Hold the start cells in place around the repair's own legalizer
-set ::lane_hold_only 1
-source $::env(LANE_HOLD_PLACEMENT)
-lane_hold_start
-
 # Repair the last setup misses on extracted parasitics, and route the changes
 repair_routed_timing -setup_margin $::env(LANE_ECO_SETUP_MARGIN) -skip_hold -extract_args $rules
 set markers [finish_route]
-lane_free_start
 extract_parasitics {*}$rules
 set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
 puts [format "ECO: after, setup %.1f ps at SS, %d router markers" $setup_after $markers]
