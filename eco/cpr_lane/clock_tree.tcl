@@ -263,27 +263,10 @@ set sizes [lmap tap $::lane_taps {lindex $tap 1}]
 puts "Clock tree: stem of $steps buffers, [llength $::lane_taps] taps"
 puts "Clock tree: taps hold [tcl::mathfunc::min {*}$sizes] to [tcl::mathfunc::max {*}$sizes] sinks"
 
-# Route the stem, trunk and tap nets at double width and spacing
-# Wire delay does not scale from FF to SS as the cells' does, so the long
-# nets round the frame macros set the spread at FF (run eco-lane-11: 15 ps
-# of wire on one tap's net against 3 ps in the west). Double width halves
-# their resistance.
-if {$::env(LANE_LEAF_SIZE) > 0} {
-  create_ndr -name lane_clock_trunk -width $::env(LANE_TRUNK_NDR) -spacing $::env(LANE_TRUNK_NDR)
-  set ruled 0
-  foreach net [$block getNets] {
-    if {[regexp {^clock_(stem\d+|tree_\d*)_out$} [$net getName]]} {
-      assign_ndr -ndr lane_clock_trunk -net [$net getName]
-      incr ruled
-    }
-  }
-  puts "Clock tree: $ruled trunk and tap nets at double width"
-}
-
 # Let the tree builder make only the leaf trees under the taps, or keep the
 # tree as built where the leaves are designed too
 if {$::env(LANE_LEAF_SIZE) > 0} {
-  set ::env(CTS_ARGS) [list -keep_tree -apply_ndr none]
+  set ::env(CTS_ARGS) [list -keep_tree]
 } else {
   set ::env(CTS_ARGS) [list -clk_nets [lmap tap $::lane_taps {lindex $tap 0}] \
     -buf_list $::env(CTS_BUF_LIST) {*}$::env(LANE_LEAF_ARGS)]

@@ -17,7 +17,6 @@ export LANE_STEM_STEP   = 70.0
 export LANE_LEAF_SIZE   = 36
 export LANE_LEAF_SPAN   = 24
 export LANE_LEAF_CELL   = BUFx12f_ASAP7_75t_L
-export LANE_TRUNK_NDR   = M4:M6 *2
 
 # The one-cycle loops: the phase accumulator and the block-phase unwrap
 export LANE_TREE_GROUPS = u_carrier.u_phase_accumulator.accumulator?[0-9]* u_carrier.u_phase_estimator.unwrapped?[0-9]*
