@@ -12,7 +12,8 @@ R24. The feed of the strips' clock taps and the balance by the lanes'
 leaves, which followed run top-11, added R25 to R27, and the balance
 judged at both corners, which followed run top-28, added R28 to R32. The
 lane's designed tree and the skew budget of release 1.1, reviewed with the
-clock survey of release 1.0, added R33 to R39. Each
+clock survey of release 1.0, added R33 to R39, and the lane tree designed
+to its leaves (the third tree design) added R40 to R44. Each
 row gives the failing case, its
 severity, the fix, and the test or run that covers it. Where that test or run does not exist yet,
 the row says open, and the README lists it.
@@ -384,3 +385,56 @@ the row says open, and the README lists it.
      - sign-off ``placement`` passes on both ECO runs; ``frozen`` placement
        fails (25,586 start cells moved in run eco-lane-04 by setup repair,
        3,398 in trial eco-lane-06 without its cell moves)
+   * - R40
+     - With cells 1.8 times slower at SS than at FF and wire equally fast at
+       both, a spread that grows from SS (25.7 ps) to FF (27.7 ps) is wire:
+       the late east sinks carry about 30 ps more wire delay. A tap sized to
+       meet at SS is then 13 ps late at FF, and sizing alone leaves at least
+       8.6 ps at each corner.
+     - high
+     - Nodes above the taps stand at their children's centre, so that
+       their wires are of about one length, and the trunk is sized level by
+       level at both corners. Wider trunk and tap nets (run eco-lane-12)
+       made the spread worse, 28.6 / 32.1 ps, and were taken out.
+     - open: routed lane spread 20.8 ps at SS and 26.8 ps at FF (run
+       eco-lane-11, sign-off parasitics) against 18 ps
+   * - R41
+     - Paths from the ports part from the reference register right after
+       the root, so 5% OCV takes about 0.1 of the insertion from their
+       window: at 235 ps against release 1.0's 204 ps, about 3 ps at SS and
+       2 ps at FF more.
+     - high
+     - Designed leaves took about 18 ps off the insertion of the quartered
+       H-tree (253 ps). The port registers stand within 6 ps of the mean at
+       both corners in the west and within 9 ps (SS) and 15 ps (FF) in the
+       east.
+     - open: lane sign-off setup +0.78 ps and hold +4.78 ps (run
+       eco-lane-11) against release 1.0's +4.58 and +4.67 ps
+   * - R42
+     - The top balances its groups to the lane views' mean insertion at
+       each corner. A lane path with 36 ps of wire meets a top path of other
+       make-up at one corner only, and each ps of wire difference leaves
+       0.44 ps at the other.
+     - medium
+     - The top's feeds are chosen for both corners (R36), and each of its
+       taps is balanced at both corners against the lane views.
+     - flat clock levels of the ECO builds, in ``runs/eco-release-1.1.rst``
+   * - R43
+     - The equal-count splits know nothing of the data flow: the phase
+       accumulator's registers came under two taps of different quarters
+       (run eco-lane-11), so its one-cycle loop paid 5% OCV on about 190 ps
+       of each clock path.
+     - medium
+     - The registers of each one-cycle loop (phase accumulator, block-phase
+       unwrap) count as one clock pin in the splits and share one leaf
+       buffer. The port registers and the macros' registers are not grouped.
+     - run eco-lane-14 log: 13 and 16 clock pins on one leaf each
+   * - R44
+     - The chains keep release 1.0's order, which ignores the new taps, so
+       a scan hop from the earliest sink to the latest needs about 51 ps of
+       data delay at FF.
+     - low
+     - The flow's constraints leave the scan enable free, so the ECO's
+       hold repairs take the shift paths with the functional ones.
+     - lane sign-off shift hold at FF passes (run eco-lane-11); shift
+       simulation through all 32 chains on the ECO netlists

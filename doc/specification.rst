@@ -428,16 +428,26 @@ In release 1.0 the lane's tree is built by the layout tool alone from its
 clock pin in the middle of the south edge. In release 1.1 the lane takes a
 designed tree, as an ECO on the released placement:
 
-- a buffer beside the clock pin drives a stem to the core's centre;
-- an H-tree of fixed BUFx16f buffers splits the core into quarters twice,
-  so that each of 16 taps stands at the centre of a 55 x 34 um region and
-  sees the same cells and wire from the pin;
-- each clock pin, the frame macros' included, hangs from the tap of its
-  region, and the layout tool builds only the leaf trees under the taps,
-  with clusters of at most 40 sinks and 30 um;
-- a balance step gives each tap the cell size and the number of delay
-  buffers that bring the mean arrival of its sinks nearest the latest tap,
-  at SS and FF each.
+- a buffer beside the clock pin drives a stem up to the sinks' mean height;
+- the clock pins are split in four of equal count, twice across the longer
+  side of their box, three times over, so that each of 64 taps drives 276
+  or 277 pins over a compact region; the registers of each one-cycle loop
+  (the phase accumulator and the block-phase unwrap) count as one pin, so
+  that they share a leaf;
+- under each tap the registers are split in two across the longer side
+  until a group holds at most 36 within 24 um (48 um for 18 or fewer), and
+  each group gets a leaf buffer of its own, as does each frame macro's
+  clock pin;
+- a tap stands at the mean place of its pins, or at the nearest pin where
+  that mean falls on a frame macro, and each node above the taps at the
+  centre of its children;
+- the balance only sizes cells: the trunk's nodes level by level to the
+  latest of their level, then the taps and the leaves to their median, at
+  SS and FF each, on placement and again on global-route parasitics.
+
+No delay buffer is used: a chain of small buffers scales from SS to FF
+unlike the trunk, and a tree whose taps had one came out with its input
+registers 16 ps before the mean at SS and 12 ps after it at FF.
 
 The top's tree is built again in the same ECO, against the new lane views:
 
