@@ -48,6 +48,7 @@ help:
 	@echo "  eco-lane-placed  the lane's designed tree on the released placement, with placed reports"
 	@echo "  eco-lane-abstract  the lane ECO routed, finished and its views written"
 	@echo "  check-routed-lane-eco  the routed lane ECO against slack and router markers"
+	@echo "  frozen-except-lane  the lane ECO's start cells sized to another width, written into its frozen table"
 	@echo "  eco-top-cts      the top's tree again against the lane ECO's views"
 	@echo "  eco-top-survey   clock arrivals of the placed top ECO with the routed lane ECO"
 	@echo "  eco-top-finish   the top ECO routed and finished"
@@ -123,6 +124,16 @@ signoff-eco-scripts: signoff-eco-top
 	$(MAKE) $(ECO_SCRIPT_VARS) four-state
 	$(MAKE) $(ECO_SCRIPT_VARS) mbist-tap-sim
 	$(MAKE) $(ECO_SCRIPT_VARS) flat-timing
+
+# Frozen placement exceptions of the lane ECO
+# The list is written into signoff/cpr_lane_eco.toml and committed with it;
+# run this again whenever the ECO's flow changes.
+ASAP7_CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+.PHONY: frozen-except-lane
+frozen-except-lane: eco-lane-finish eco-lane-start-def
+	$(PYTHON) scripts/frozen_except.py --start build/cpr_lane_eco/start.def \
+	  --final build/cpr_lane_eco/final/cpr_lane.def --lef $(ASAP7_CELL_LEFS) --config signoff/cpr_lane_eco.toml \
+	  --reason "sized to a cell of another width by timing repair after global routing; a cell of another width cannot keep its place, and legalization moved it by the least distance"
 
 # Pictures of both placed levels
 .PHONY: images
