@@ -133,11 +133,53 @@ the macros. Nodes at their children's centre and the trunk sized to the
 latest of each level (S15) brought the halves together, at 10 ps of
 insertion.
 
-Run eco-lane-10 routed S11: sign-off (``--only timing,frozen,goals``) gave
-setup +3.85 ps and hold +1.08 ps, against -0.46 and +0.71 ps in run
-eco-lane-06, with a mean insertion of 218.5 ps at SS, but a clock skew of
-46.3 ps. The leaf buffers that the frame macros' region needs find no free
-site beside their sinks, since every start cell is held: some stand 20 to
-40 um away, across a macro. The same run showed that the repairs' own
-legalizer had moved 693 start cells of unchanged cell; the ECO now puts
-them back after each repair and sizes within each cell's footprint.
+Routed runs of the third design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each run is ``make eco-lane-abstract`` in a build folder of its own, from
+the commit that the row names. Mean and spread are of the routed lane's
+registers and macro clock pins (``eco/clock_report.tcl`` on the final
+database); setup at SS and hold at FF are the flow's routed reports, one
+corner a session; the sign-off figures are of ``signoff run
+signoff/cpr_lane_eco.toml --only timing,frozen,goals``.
+
+===========  ================================  ===============  ===============  ===============  ========================  ========
+run          change                            mean SS / FF ps  spread SS / FF   flow setup SS /  sign-off setup / hold /   frozen
+                                                                ps               hold FF ps       skew ps                   moved
+===========  ================================  ===============  ===============  ===============  ========================  ========
+eco-lane-06  quartered H-tree (second pass)    253 / 158        23.7 (skew)      -0.7 / +2.0      -0.46 / +0.71 / 23.7      3,398
+eco-lane-10  S11                               218.5 / 137.7    46.3 / 38.0      +4.2 / +1.2      +3.85 / +1.08 / 46.3      839
+eco-lane-11  S15, start cells put back after   235.0 / 143.5    20.8 / 26.8      +0.2 / +6.4      +0.78 / +4.78 / 26.8      197
+             each repair, sizes within the
+             footprint (commit ``ab852db``)
+eco-lane-12  eco-lane-11 with trunk and tap    234.6 / 143.4    28.6 / 32.1 *    -0.4 / +3.3      not run                   not run
+             nets at double width
+eco-lane-14  eco-lane-11 with the loops on     234.3 / 142.9    22.6 / 23.8 *    +1.4 / +5.1      see                       see
+             one leaf each, start cells held                                                      ``eco-release-1.1.rst``
+             in the routed repairs
+===========  ================================  ===============  ===============  ===============  ========================  ========
+
+Figures marked * are taken with the flow's parasitics; the others with
+sign-off's, which put eco-lane-11 at 21.1 / 25.8 ps with the flow's.
+
+Run eco-lane-10 (S11) took 35 ps off the insertion of the quartered
+H-tree, and its sign-off gave setup +3.85 ps and hold +1.08 ps, but a clock
+skew of 46.3 ps: its east half came 14 to 19 ps after the west. The leaf
+buffers that the frame macros' region needs find no free site beside their
+sinks, since every start cell is held, so some stand 20 to 40 um away,
+across a macro. The same run showed that the repairs' own legalizer had
+moved 693 start cells of unchanged cell; the ECO now puts them back after
+each repair and sizes within each cell's footprint, which left 197 moved
+start cells in run eco-lane-11: 140 sized to another width (a footprint
+holds every drive strength of a function) and 57 moved by the routed hold
+repair's legalizer, which the ECO now holds too.
+
+Run eco-lane-11 (S15) is the best of the three designs by spread and by
+the window of the port paths: 20.8 ps at SS and 26.8 ps at FF against
+23.7 ps, and setup plus hold of 5.6 ps against 0.3 ps. Its latest path, to
+a frame macro through tap 331, holds 37 ps of wire at FF against 13 ps on
+the earliest, with BUFx24 and BUFx16f cells where the early path has BUFx8;
+the sizing matched them at SS and cannot at FF. Wider trunk and tap nets
+(eco-lane-12) were meant to shorten that wire, but 4.7 mm of their wire
+went to taper at the pins, the layer use changed, and the spread widened,
+so they were taken out.

@@ -65,3 +65,7 @@ top-28,1eab1b80fdeec4ff,6_final,9.4,,6.5,,0,3913.7
 top-34,2e60b40e0b60fe15,6_final,11.3,,10.5,,0,3936.2
 eco-lane-04,,6_final,-0.9,,2.7,,0,15108.3
 eco-top-06,,6_final,11.5,,6.4,,0,3965.7
+eco-lane-10,,6_final,4.2,,1.2,,0,15166.3
+eco-lane-11,,6_final,0.2,,6.4,,0,15155.6
+eco-lane-12,,6_final,-0.4,,3.3,,0,
+eco-lane-14,,6_final,1.4,,5.1,,0,15158.9
