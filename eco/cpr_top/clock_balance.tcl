@@ -84,7 +84,9 @@ proc top_eco_leaves {corners} {
         $cell swapMaster [[ord::get_db] findMaster $size]
         $cell setDoNotTouch 1
       }
-      estimate_parasitics -placement
+      if {![info exists ::top_eco_routed]} {
+        estimate_parasitics -placement
+      }
       set miss 0.0
       foreach corner $corners {
         set west_pin [top_clock_arrival [get_pins u_lane0/core_clk] $corner]

@@ -17,9 +17,10 @@ export TOP_ECO_CELLS      = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75
 export TOP_ECO_STEPS      = 24
 export TOP_ECO_SAMPLE     = 10
 export TOP_ECO_WINDOW     = 2.0
-export TOP_ECO_LEAF_SIZES = BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
+export TOP_ECO_LEAF_SIZES = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export TOP_ECO_FEED_STEPS = 60.0 100.0 160.0 1e9
 export TOP_ECO_COARSE     = 30.0
 
 # Routing: the released top's settings, with the start cells held
 export PRE_GLOBAL_ROUTE_TCL = $(ECO_TOP_CONFIG_DIR)/global_route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(ECO_TOP_CONFIG_DIR)/global_route_post.tcl
