@@ -188,3 +188,98 @@ rest), the trunk's branches evened on the routed database, the latches'
 feed chosen for their falling edge at each corner, and sign-off runs of
 the lane from commit ``2ecbffe`` on. The clock-level target stays in
 ``signoff/pending``.
+
+Third pass: a lane tree designed to its leaves
+----------------------------------------------
+
+The third tree design (``runs/eco-lane-trials.rst``, "A tree designed to
+its leaves") replaces the quartered H-tree and its delay buffers: 64 taps
+of equal sink count, leaf buffers of the ECO's own, the two one-cycle loops
+on one leaf each, and a balance that only sizes cells, level by level, on
+placement and again on global-route parasitics. The ECO now also puts back
+every start cell that a repair's own legalizer shifted, holds them in the
+routed repairs, sizes within each cell's footprint, and names in its frozen
+table the 285 start cells that repair sized to another width. The top ECO
+evens the lane pins again after global routing. Runs eco-lane-14 and
+eco-top-11 are what commit ``c83ef52`` builds.
+
+::
+
+   cpr_lane_eco, --only timing,frozen,goals (run eco-lane-14):
+   PASS  slack        (72 of 73; the only failure was the stale pending row)
+   OPEN  goals        1 of 5 items passed
+           fail clock_skew_ns: 0.02435 (at most 0.018)
+           fail setup_slack_ns: 0.003856 (at least 0.004579)
+   figures: period_ns=0.709 setup_slack_ns=0.003856 hold_slack_ns=0.005185
+   cpr_lane_eco, --only frozen, with the except list:
+   FAIL  frozen       7 of 8 items passed (the only failure was the stale pending row)
+
+   cpr_top_eco, --only logic,timing,layout (run eco-top-11):
+   OPEN  frozen       fail placement: 17265 changes
+   OPEN  routing      fail rules/Lef58EolKeepOut/M5: 3 ..., _04832_ and _04833_ at 284.784 102.208 um
+   PASS  slack, electrical, clocks, equiv, rtl, crossings, grid, macros
+   ERROR power, ir    the lane's report.json was being rewritten by the
+                      lane's whole run at the time
+   figures: ... setup_slack_ns=0.000279 hold_slack_ns=0.01253 ...
+
+The lane's worst setup path now runs inside a multiplier of the frequency
+estimator, from a register under one quarter of the tree to one under
+another: the two clock paths part at the root, and the sizing left the
+capture 20 ps before the launch at SS. Setup on the input ports, which
+missed in the first two passes, now holds with margin.
+
+Flat timing (``make flat-timing`` with the sign-off parasitics of both
+runs, ``FLAT_BUILD=build/flat_eco``):
+
+=================================  ===================  ===================  ===================
+figure                             release 1.0 SS / FF  first pass SS / FF   third pass SS / FF
+=================================  ===================  ===================  ===================
+lane insertion (lane alone, mean)  204.3 / 128.2 ps     252.9 / 157.7 ps     234.3 / 142.9 ps
+lane spread (sign-off clock skew)  32.8 ps              22.6 ps              24.4 ps
+lanes 1 and 3 after 0 and 2        5.1 / 4.1 ps         10.3 / 6.1 ps        10.1 / 10.1 ps
+lanes less top, mean               4.9 / 10.8 ps        not recorded         15.6 / 19.2 ps
+worst pair (target about 30 ps)    55.8 / 47.5 ps       41.3 / 40.5 ps       45.2 / 52.7 ps
+lane setup SS / hold FF            +4.6 / +4.7 ps       -0.4 / +3.0 ps       +3.9 / +5.2 ps
+top setup SS / hold FF (alone)     +11.6 / +5.1 ps      +16.1 / +4.3 ps      +0.3 / +12.5 ps
+flat setup SS / hold FF            pass / pass          +5.7 / -1.0 ps       -18.0 / +5.4 ps
+lane frozen placement              -                    25,586 moved         285, all named
+=================================  ===================  ===================  ===================
+
+Run eco-top-10, built against the same lane without the routed evening of
+the lane pins, read the pins 0.7 ps apart on placement and 19.2 ps (SS) and
+16.8 ps (FF) apart in flat timing: the two branches' long wires take other
+layers than the estimate's. Sizing the two lane leaves on global-route
+parasitics (run eco-top-11) brought that to 10.1 ps at both corners, and
+could do no better, since the leaves' drive moves little of a delay that
+lies in the wire after them. The worst pair fell from 48.3 / 54.9 ps to
+45.2 / 52.7 ps.
+
+Flat setup misses by up to 10.8 ps at SS in func (191 endpoints) and 18.0
+ps in capture (219). The func misses lie on paths that cross the level
+boundary: the top's lane feed registers for lanes 1 and 3
+(``u_lane_feed.east_data_*``) and the lanes' input registers
+(``u_laneN/u_carrier.u_lane_input.word_data[*]``). Each runs from one
+level's tree into the other's, whose unshared part is the lane's whole
+insertion and the top's branch, so 5% OCV takes about 13 ps from it, where
+each level alone times it against the other's view (R38). The capture
+misses are the ring node's inputs (``u_ring_node.packet*``), whose port
+budget counts from the mean of all registers: in flat timing that mean
+lies with the lanes, 15.6 ps after the top's registers. The top alone and
+the lane alone pass setup.
+
+Reading
+~~~~~~~
+
+The third design took the lane's insertion from 253 to 234 ps at SS and
+gave the port paths their window back (setup plus hold from 0.3 to 9.0 ps,
+against release 1.0's 9.3 ps), and its frozen placement now holds every
+start cell that kept its width. It did not close the clock levels: the
+lane's spread stays at 24 ps, set by wire that does not scale from SS to
+FF around the frame macros (R40), the lanes stand 15 to 19 ps after the
+top's registers on average, and the top's own span is unchanged. Three
+different tree designs (the binary and quartered H-trees of the first
+trials and passes, and this one) have left the worst pair over 30 ps, and
+this one's timing is not yet as good as release 1.0's in every mode (lane
+setup 0.7 ps short, top setup 11.3 ps below release 1.0's, flat setup
+failing), so release
+1.1 is not made from it.

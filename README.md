@@ -20,8 +20,10 @@ the plan stays open: lane and top registers lie up to 55.8 ps apart, where
 the plan asks for about 30 ps. Release 1.0 is made from commit `a6e286c`.
 Release 1.1, an ECO on release 1.0 that gives the lane a designed clock
 tree and builds the top's tree again to it, is routed at both levels but
-not signed off: it brings the worst pair to 41.3 ps at SS and 40.5 ps at
-FF. See "State", "Release 1.0" and "Release 1.1, in progress".
+not signed off and not made: three tree designs have left the worst pair
+over 30 ps (best 41.3 ps at SS and 40.5 ps at FF), and the third, which
+the committed files build, is not yet as good as release 1.0 in timing.
+See "State", "Release 1.0" and "Release 1.1, in progress".
 
 ![routed top (run top-34)](doc/images/cpr_top.png)
 
@@ -106,12 +108,13 @@ What is open, with its figure (it also stands in `signoff/pending`):
   (below) takes the worst pair to 41.3 ps at SS and 40.5 ps at FF. `make
   signoff-release` and `make flat-timing` end with an error on this item
   alone for release 1.0.
-* Release 1.1: the lane ECO's sign-off fails on setup by 0.36 ps at SS on
-  one input port, on its frozen placement (start cells moved by setup
-  repair) and on its own goals (lane spread 22.6 ps against 18, setup and
-  hold below release 1.0's); the top ECO's frozen placement fails too, and
-  flat timing of the ECO builds misses hold by 1.0 ps at FF on one FEC
-  output. Each stands in `signoff/pending`.
+* Release 1.1 (runs eco-lane-14 and eco-top-11, commit `c83ef52`): the
+  lane ECO misses its own goals on clock skew (24.4 ps against 18) and on
+  setup (+3.86 ps against release 1.0's +4.58 ps); the top ECO moves
+  17,265 start cells in its repairs and has three M5 markers that sign-off
+  finds and the router did not; flat timing of the ECO builds misses setup
+  by up to 18.0 ps at SS on paths across the level boundary and on the ring
+  node's inputs. Each stands in `signoff/pending`.
 * `COLUMNS` is 2, the size nearest the estimate. Keeping every register for
   the comparison with the RTL took the lane to 90,443 cells, 22% over the
   estimate.
@@ -123,7 +126,15 @@ Weaknesses found and left as they are:
   with the balance replaced (45 lines alike), and the lane's tap balance and
   tree buffer procedures follow the top's (`duplicates --change --base
   5d91ba7` lists 15 such pairs).
-
+* The lane ECO's tree knows only a few data-flow groups: the two one-cycle
+  loops share a leaf, but a multiplier's registers or a frame macro and its
+  registers can hang from different quarters, and the worst lane setup path
+  of run eco-lane-14 is such a multiplier path (design review R43).
+* The lane ECO's frozen exception list is written from one build; a change
+  of the ECO's flow needs `make frozen-except-lane` again before sign-off.
+* The flat port budgets count from the mean of all registers, which the
+  lanes set, so the top's port paths read short in flat timing by the
+  lanes' offset from the top (15.6 ps at SS in run eco-top-11).
 * The frequency estimator's fixed-point scaling loses precision at small
   input amplitudes (the cases use an amplitude of 45).
 * The surviving mutants are listed in `runs/mutants-01.rst`.
@@ -167,46 +178,47 @@ own.
 Release 1.1 is an ECO on release 1.0, which stays as it is and which make
 still rebuilds (`make signoff-release`). The lane ECO (`eco/cpr_lane/`)
 starts from the released lane's placed, scan-stitched database and builds
-an H-tree in quarters from the clock pin to 16 taps, leaf trees under the
-taps, and a balance of the taps at SS and FF; it then repairs, routes,
-repairs hold on the routed database with both corners, and writes the GDS
-and the views. The top ECO (`eco/cpr_top/`) starts from the released top's
-placed database and the new views, hangs the lockup latches from taps of
-their own, feeds every tap through a chain of trunk buffers chosen for both
-corners, and balances the taps at both corners. Each has its own sign-off
-configuration with a frozen table (`signoff/cpr_lane_eco.toml`,
-`signoff/cpr_top_eco.toml`), and `make signoff` now runs both ECOs from
-release 1.0's databases, their sign-off and the project's scripts on their
+its own tree: the clock pins split in four of equal count three times over
+to 64 taps, leaf buffers of at most 36 registers under each tap, the two
+one-cycle loops' registers on one leaf each, and a balance that sizes the
+trunk, taps and leaves at SS and FF, on placement and again after global
+routing. It then repairs, routes, repairs hold on the routed database, and
+writes the GDS and the views. Every start cell that keeps its width stays
+in place; the 285 that repair sized to another width are named in the
+frozen table (`make frozen-except-lane`). The top ECO (`eco/cpr_top/`)
+starts from the released top's placed database and the new views, hangs the
+lockup latches from taps of their own, feeds every tap through a chain of
+trunk buffers chosen for both corners, balances the taps at both corners,
+and evens the lane pins again after global routing. Each has its own
+sign-off configuration with a frozen table (`signoff/cpr_lane_eco.toml`,
+`signoff/cpr_top_eco.toml`), and `make signoff` runs both ECOs from release
+1.0's databases, their sign-off and the project's scripts on their
 netlists.
 
-Figures of the first routed pass (runs eco-lane-04 and eco-top-06, commit
-`60178d3`, `runs/eco-release-1.1.rst`), against release 1.0:
+Three tree designs were carried to routing (`runs/eco-lane-trials.rst`,
+`runs/eco-release-1.1.rst`). Against release 1.0:
 
-| figure | release 1.0 | release 1.1 ECO |
-|---|---|---|
-| worst pair, lane to top register, SS / FF | 55.8 / 47.5 ps | 41.3 / 40.5 ps |
-| lane spread (sign-off clock skew) | 32.8 ps | 22.6 ps |
-| top's registers and latches, span at SS / FF | 63.9 / 40.9 ps | 37.3 / 47.7 ps |
-| lane insertion, SS | 204.3 ps | 252.9 ps |
-| lane setup (SS) / hold (FF), sign-off | +4.6 / +4.7 ps | -0.36 / +3.0 ps |
-| top setup (SS) / hold (FF), sign-off | +11.6 / +5.1 ps | +16.1 / +4.3 ps |
-| lane clock power / lane power (TT) | 12.3 / 144.3 mW | 17.1 / 149.1 mW |
+| figure | release 1.0 | first pass (quartered H-tree) | third design |
+|---|---|---|---|
+| runs | lane-14, top-34 | eco-lane-04, eco-top-06, commit `60178d3` | eco-lane-14, eco-top-11, commit `c83ef52` |
+| worst pair, lane to top register, SS / FF | 55.8 / 47.5 ps | 41.3 / 40.5 ps | 45.2 / 52.7 ps |
+| lane spread (sign-off clock skew) | 32.8 ps | 22.6 ps | 24.4 ps |
+| lane insertion, SS / FF | 204.3 / 128.2 ps | 252.9 / 157.7 ps | 234.3 / 142.9 ps |
+| lanes 1 and 3 after lanes 0 and 2, SS / FF | 5.1 / 4.1 ps | 10.3 / 6.1 ps | 10.1 / 10.1 ps |
+| lane setup (SS) / hold (FF), sign-off | +4.6 / +4.7 ps | -0.36 / +3.0 ps | +3.86 / +5.19 ps |
+| top setup (SS) / hold (FF), sign-off | +11.6 / +5.1 ps | +16.1 / +4.3 ps | +0.3 / +12.5 ps |
+| flat setup (SS) / hold (FF) | +9.8 / +5.2 ps | +5.7 / -1.0 ps | -18.0 / +5.4 ps |
+| lane start cells moved | - | 25,586 | 285, each named |
 
-The lane's whole sign-off run fails on frozen, slack and goals; the top's
-run of the logic, timing and layout groups fails on frozen alone, and its
-decks, function group and levels check were not run.
-
-A second pass from commit `8a31123` (runs eco-lane-06 and eco-top-08),
-whose repairs move no lane cell, brought the lane's moved start cells from
-25,586 to 3,398 but lost the top's setup (-0.80 ps) and routing (three M6
-markers at lane 3's edge), and flat timing then read the worst pair at
-57.0 ps at SS and 44.9 ps at FF, with setup -17.3 ps on the reset input
-into the lane reset synchronizers. A rebuild of the lane ECO from that
-commit gave the same netlist bit for bit. `signoff/pending` lists the
-misses of this second pass, which is what the committed files build. Equivalence, scan
-trace and shift, four-state and MBIST and TAP pass on the ECO netlists.
-The tree trials that led here are in `runs/eco-lane-trials.rst` and
-`runs/eco-top-trials.rst`. The ECO stages do not run in CI yet.
+The second pass of the quartered H-tree (runs eco-lane-06 and eco-top-08)
+is in `runs/eco-release-1.1.rst`. The third design's whole lane sign-off run
+and the top's run of its logic, timing and layout groups are recorded
+there; the top's decks, function group and levels check were not run for
+it, nor were its power and IR checks, which the lane's rewritten report
+stopped. Release 1.1 is not made: the clock-level target stays open after
+three designs, and the best of them by that figure (the first pass) and the
+third both miss release 1.0's timing in some mode. The ECO stages do not
+run in CI.
 
 ## Continuous integration
 
