@@ -214,6 +214,25 @@ eco-top-11 are what commit ``c83ef52`` builds.
    cpr_lane_eco, --only frozen, with the except list:
    FAIL  frozen       7 of 8 items passed (the only failure was the stale pending row)
 
+   cpr_lane_eco, whole run with --record, once the pending rows were brought up to date:
+   PASS  frozen       7 of 7 items passed, 402 s
+   PASS  equiv        6 of 6 items passed, 419 s
+   PASS  slack        72 of 72 items passed, 798 s
+   PASS  drc          3 of 3 items passed, 1412 s
+   PASS  gatesim      22 of 22 items passed, 1463 s
+   PASS  ir           2 of 2 items passed, 1706 s
+   OPEN  goals        3 of 5 items passed
+           fail clock_skew_ns: 0.02435 (at most 0.018)
+           fail setup_slack_ns: 0.003856 (at least 0.004579)
+   figures: ... power_mw=145.94 period_ns=0.709 setup_slack_ns=0.003856 hold_slack_ns=0.005185 ...
+   SIGNOFF OPEN cpr_lane_eco (not signed off): 28 passed; open: goals
+
+The lane ECO now passes every check of the sign-off command but its own
+goals. Its clock cells draw 13.7 mW at the workload (625 cells) against
+release 1.0's 12.3 mW (426) and the first pass's 17.1 mW, and the lane 145.9
+mW against 144.3 mW: the 1.4 mW buy a lane spread of 24.4 ps against 32.8
+ps and the port paths' window.
+
    cpr_top_eco, --only logic,timing,layout (run eco-top-11):
    OPEN  frozen       fail placement: 17265 changes
    OPEN  routing      fail rules/Lef58EolKeepOut/M5: 3 ..., _04832_ and _04833_ at 284.784 102.208 um
@@ -243,6 +262,7 @@ lane setup SS / hold FF            +4.6 / +4.7 ps       -0.4 / +3.0 ps       +3.
 top setup SS / hold FF (alone)     +11.6 / +5.1 ps      +16.1 / +4.3 ps      +0.3 / +12.5 ps
 flat setup SS / hold FF            pass / pass          +5.7 / -1.0 ps       -18.0 / +5.4 ps
 lane frozen placement              -                    25,586 moved         285, all named
+lane clock cells / lane power (TT) 12.3 / 144.3 mW       17.1 / 149.1 mW      13.7 / 145.9 mW
 =================================  ===================  ===================  ===================
 
 Run eco-top-10, built against the same lane without the routed evening of

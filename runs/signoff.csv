@@ -17,18 +17,18 @@ cpr_lane,wire_length_um,421059
 cpr_lane_eco,bench_acquisition_from_ns,249.2
 cpr_lane_eco,bench_acquisition_to_ns,557.3
 cpr_lane_eco,bench_locked_symbols_per_cycle,16
-cpr_lane_eco,cell_area_um2,15105.2
+cpr_lane_eco,cell_area_um2,15029.9
 cpr_lane_eco,core_area_um2,29214.8
 cpr_lane_eco,die_area_um2,30022.3
 cpr_lane_eco,excepted_endpoints,0
 cpr_lane_eco,exceptions,5
-cpr_lane_eco,hold_slack_ns,0.000714
+cpr_lane_eco,hold_slack_ns,0.005185
 cpr_lane_eco,period_ns,0.709
-cpr_lane_eco,power_mw,149.1
-cpr_lane_eco,setup_slack_ns,-0.000455
+cpr_lane_eco,power_mw,145.939
+cpr_lane_eco,setup_slack_ns,0.003856
 cpr_lane_eco,synth_cells,90443
 cpr_lane_eco,timed_endpoints,161650
-cpr_lane_eco,wire_length_um,424740
+cpr_lane_eco,wire_length_um,422347
 cpr_top,bench_acquisition_from_ns,249.2
 cpr_top,bench_acquisition_to_ns,557.3
 cpr_top,bench_locked_symbols_per_cycle,64
