@@ -21,11 +21,12 @@ export TOP_ECO_LEAF_SIZES = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7
 export TOP_ECO_FEED_STEPS = 60.0 100.0 160.0 1e9
 export TOP_ECO_COARSE     = 30.0
 
-# Aim 9 ps after the lanes' views, not 8 ps ahead as the release does
-# Flat timing of runs eco-lane-14 and eco-top-11 put the lanes' registers
-# 15.6 ps (SS) and 19.2 ps (FF) after the top's on average, so the views
-# give this tree about 17 ps less than the flat lanes see.
-export TOP_BALANCE_AIM    = -9.0
+# Aim at the lanes' views, not 8 ps ahead as the release does
+# With the release's aim, flat timing put the lanes 15.6 ps (SS) and 19.2 ps
+# (FF) after the top's registers (run eco-top-11); aimed 9 ps after the
+# views, the top came 21.2 and 16.5 ps after the lanes (run eco-top-12),
+# since the lane pins moved with the trunk's leaves too.
+export TOP_BALANCE_AIM    = 0.0
 
 # Routing: the released top's settings, with the start cells held
 export PRE_GLOBAL_ROUTE_TCL = $(ECO_TOP_CONFIG_DIR)/global_route_pre.tcl
