@@ -64,3 +64,38 @@ falling edge keeps an SS-to-FF difference of 24 ps (-6.5 ps at SS, +18.0 ps
 at FF), since their feed's falling edge scales differently from the lanes'
 rising one. The routed figures of run eco-top-06 follow in
 ``runs/eco-release-1.1.rst``.
+
+Routed runs against the third lane design
+-----------------------------------------
+
+Each run is ``make eco-top-finish`` against the views of lane run
+eco-lane-14, from the commit named; sign-off is ``--only
+logic,timing,layout``, and the clock figures come from flat timing with the
+sign-off parasitics of both levels.
+
+===========  ===================================  ==============  ===========  ==============  ==============  ===========
+run          change                               top sign-off    top routing  lanes less top  worst pair      flat setup /
+                                                  setup / hold    markers      SS / FF         SS / FF         hold
+===========  ===================================  ==============  ===========  ==============  ==============  ===========
+eco-top-10   the top ECO as in the second pass    +5.7 / +2.2 ps  5 (M6, at    13.7 / 18.2 ps  48.3 / 54.9 ps  -6.2 /
+             (commit ``4c909d3``)                                 lane 1)                                      pass
+eco-top-11   lane pins evened again after global  +0.3 / +12.5    3 (M5)       15.6 / 19.2 ps  45.2 / 52.7 ps  -18.0 /
+             routing (commit ``c83ef52``)         ps                                                           +5.4 ps
+eco-top-12   eco-top-11 aimed 9 ps after the      -6.9 / +2.1 ps  0            -21.2 / -16.5   47.6 / 40.8 ps  +2.6 /
+             lanes' views (commit ``c829447``)                                 ps                              -0.6 ps
+===========  ===================================  ==============  ===========  ==============  ==============  ===========
+
+In run eco-top-10 the lane pins met within 0.7 ps on the placement
+estimate, but flat timing put lanes 1 and 3 19.2 ps (SS) and 16.8 ps (FF)
+after lanes 0 and 2: the trunk's two long branches take other layers once
+routed than the estimate assumes. Sizing the two lane leaves again on
+global-route parasitics (eco-top-11) brought that to 10.1 ps at both
+corners; the leaves' drive moves little of a delay that lies in the wire
+after them. With the release's aim of 8 ps ahead of the lanes' views, the
+lanes stood 15.6 / 19.2 ps after the top's registers in flat timing, so the
+aim moved to 9 ps after the views (eco-top-12). That swung the offset by
+37 ps, not 17: the top's groups came later, and the lane pins earlier, since
+the leaves chose other sizes. The top's own setup then missed by 6.9 ps on
+the lanes' data inputs into the lane feed registers (``lane_data[232]`` to
+``u_lane_feed.east_data_1[8]``), whose port budget counts from the top's
+own mean. Run eco-top-13 aims at the views themselves.

@@ -69,3 +69,6 @@ eco-lane-10,,6_final,4.2,,1.2,,0,15166.3
 eco-lane-11,,6_final,0.2,,6.4,,0,15155.6
 eco-lane-12,,6_final,-0.4,,3.3,,0,
 eco-lane-14,,6_final,1.4,,5.1,,0,15158.9
+eco-top-10,,6_final,4.6,,11.6,,0,3944.4
+eco-top-11,,6_final,0.2,,12.7,,2,4030.9
+eco-top-12,,6_final,-7.0,,10.1,,0,4109.1
