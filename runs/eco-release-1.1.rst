@@ -200,8 +200,9 @@ placement and again on global-route parasitics. The ECO now also puts back
 every start cell that a repair's own legalizer shifted, holds them in the
 routed repairs, sizes within each cell's footprint, and names in its frozen
 table the 285 start cells that repair sized to another width. The top ECO
-evens the lane pins again after global routing. Runs eco-lane-14 and
-eco-top-11 are what commit ``c83ef52`` builds.
+evens the lane pins again after global routing and aims its groups at the
+lanes' views (``runs/eco-top-trials.rst``, runs eco-top-10 to 13). Runs
+eco-lane-14 and eco-top-13 are what commit ``235a3af`` builds.
 
 ::
 
@@ -233,13 +234,14 @@ release 1.0's 12.3 mW (426) and the first pass's 17.1 mW, and the lane 145.9
 mW against 144.3 mW: the 1.4 mW buy a lane spread of 24.4 ps against 32.8
 ps and the port paths' window.
 
-   cpr_top_eco, --only logic,timing,layout (run eco-top-11):
-   OPEN  frozen       fail placement: 17265 changes
-   OPEN  routing      fail rules/Lef58EolKeepOut/M5: 3 ..., _04832_ and _04833_ at 284.784 102.208 um
-   PASS  slack, electrical, clocks, equiv, rtl, crossings, grid, macros
-   ERROR power, ir    the lane's report.json was being rewritten by the
-                      lane's whole run at the time
-   figures: ... setup_slack_ns=0.000279 hold_slack_ns=0.01253 ...
+   cpr_top_eco, --only logic,timing,layout (run eco-top-13):
+   OPEN  frozen       fail placement: 15987 changes
+   FAIL  clocks       37 of 49 items passed
+           fail port_skew/func/SS/core_clk: 0.043667 ns (at most 0.03545), u_fec_output.fec_data[365]$_DFF_P_/CLK at 0.4837, mean 0.4401; 279 of 1252 port registers over
+   OPEN  routing      fail rules/Lef58EolKeepOut/M6: 3 ..., _05223_ and inst:u_lane1 at 517.316 233.152 um
+                      fail rules/Short/M6: 1 ..., _05223_ and inst:u_lane1 at 517.316 233.168 um
+   PASS  slack (120 of 120), electrical, equiv, rtl, crossings, grid, macros, power, ir
+   figures: ... power_mw=726.7 period_ns=0.709 setup_slack_ns=0.014072 hold_slack_ns=0.001903 ...
 
 The lane's worst setup path now runs inside a multiplier of the frequency
 estimator, from a register under one quarter of the tree to one under
@@ -255,37 +257,30 @@ figure                             release 1.0 SS / FF  first pass SS / FF   thi
 =================================  ===================  ===================  ===================
 lane insertion (lane alone, mean)  204.3 / 128.2 ps     252.9 / 157.7 ps     234.3 / 142.9 ps
 lane spread (sign-off clock skew)  32.8 ps              22.6 ps              24.4 ps
-lanes 1 and 3 after 0 and 2        5.1 / 4.1 ps         10.3 / 6.1 ps        10.1 / 10.1 ps
-lanes less top, mean               4.9 / 10.8 ps        not recorded         15.6 / 19.2 ps
-worst pair (target about 30 ps)    55.8 / 47.5 ps       41.3 / 40.5 ps       45.2 / 52.7 ps
+lanes 1 and 3 after 0 and 2        5.1 / 4.1 ps         10.3 / 6.1 ps        1.0 / 1.9 ps
+lanes less top, mean               4.9 / 10.8 ps        not recorded         3.5 / 5.6 ps
+worst pair (target about 30 ps)    55.8 / 47.5 ps       41.3 / 40.5 ps       50.9 / 45.0 ps
 lane setup SS / hold FF            +4.6 / +4.7 ps       -0.4 / +3.0 ps       +3.9 / +5.2 ps
-top setup SS / hold FF (alone)     +11.6 / +5.1 ps      +16.1 / +4.3 ps      +0.3 / +12.5 ps
-flat setup SS / hold FF            pass / pass          +5.7 / -1.0 ps       -18.0 / +5.4 ps
+top setup SS / hold FF (alone)     +11.6 / +5.1 ps      +16.1 / +4.3 ps      +14.1 / +1.9 ps
+flat setup SS / hold FF            +9.8 / +5.2 ps       +5.7 / -1.0 ps       +2.6 / +5.4 ps
 lane frozen placement              -                    25,586 moved         285, all named
 lane clock cells / lane power (TT) 12.3 / 144.3 mW       17.1 / 149.1 mW      13.7 / 145.9 mW
 =================================  ===================  ===================  ===================
 
-Run eco-top-10, built against the same lane without the routed evening of
-the lane pins, read the pins 0.7 ps apart on placement and 19.2 ps (SS) and
-16.8 ps (FF) apart in flat timing: the two branches' long wires take other
-layers than the estimate's. Sizing the two lane leaves on global-route
-parasitics (run eco-top-11) brought that to 10.1 ps at both corners, and
-could do no better, since the leaves' drive moves little of a delay that
-lies in the wire after them. The worst pair fell from 48.3 / 54.9 ps to
-45.2 / 52.7 ps.
+The top's runs against this lane (``runs/eco-top-trials.rst``) first
+evened the lane pins again after global routing, which routing had set 19
+ps apart, and then aimed the top's groups at the lanes' views instead of 8
+ps ahead of them. With both, flat timing passes setup and hold in all ten
+sessions, and the lanes' and the top's means stand 3.5 ps (SS) and 5.6 ps
+(FF) apart. The worst pair, 50.9 / 45.0 ps, is now set by each lane's
+spread and by the top's own span: the FEC output registers of the east
+strip come up to 44 ps after the top's mean, which also fails the top's
+port register skew in sign-off.
 
-Flat setup misses by up to 10.8 ps at SS in func (191 endpoints) and 18.0
-ps in capture (219). The func misses lie on paths that cross the level
-boundary: the top's lane feed registers for lanes 1 and 3
-(``u_lane_feed.east_data_*``) and the lanes' input registers
-(``u_laneN/u_carrier.u_lane_input.word_data[*]``). Each runs from one
-level's tree into the other's, whose unshared part is the lane's whole
-insertion and the top's branch, so 5% OCV takes about 13 ps from it, where
-each level alone times it against the other's view (R38). The capture
-misses are the ring node's inputs (``u_ring_node.packet*``), whose port
-budget counts from the mean of all registers: in flat timing that mean
-lies with the lanes, 15.6 ps after the top's registers. The top alone and
-the lane alone pass setup.
+The project's scripts on the final netlists of runs eco-lane-14 and
+eco-top-13 pass: equivalence of both levels, the scan trace (32 chains) and
+the shift simulation (2,077 bits), the four-state run on RTL and netlist,
+and the MBIST and TAP run with its faulty macro flagged alone.
 
 Reading
 ~~~~~~~
@@ -295,11 +290,11 @@ gave the port paths their window back (setup plus hold from 0.3 to 9.0 ps,
 against release 1.0's 9.3 ps), and its frozen placement now holds every
 start cell that kept its width. It did not close the clock levels: the
 lane's spread stays at 24 ps, set by wire that does not scale from SS to
-FF around the frame macros (R40), the lanes stand 15 to 19 ps after the
-top's registers on average, and the top's own span is unchanged. Three
+FF around the frame macros (R40), and the top's own span, whose east strip
+comes up to 44 ps after its mean, now sets the worst pair. Three
 different tree designs (the binary and quartered H-trees of the first
 trials and passes, and this one) have left the worst pair over 30 ps, and
 this one's timing is not yet as good as release 1.0's in every mode (lane
-setup 0.7 ps short, top setup 11.3 ps below release 1.0's, flat setup
-failing), so release
+setup 0.7 ps short of release 1.0's, top hold 3.2 ps short, and the top's
+port register skew over its limit), so release
 1.1 is not made from it.

@@ -83,6 +83,8 @@ eco-top-11   lane pins evened again after global  +0.3 / +12.5    3 (M5)       1
              routing (commit ``c83ef52``)         ps                                                           +5.4 ps
 eco-top-12   eco-top-11 aimed 9 ps after the      -6.9 / +2.1 ps  0            -21.2 / -16.5   47.6 / 40.8 ps  +2.6 /
              lanes' views (commit ``c829447``)                                 ps                              -0.6 ps
+eco-top-13   eco-top-11 aimed at the lanes'       +14.1 / +1.9    4 (M6, at    3.5 / 5.6 ps    50.9 / 45.0 ps  +2.6 /
+             views (commit ``235a3af``)           ps              lane 1)                                      +5.4 ps
 ===========  ===================================  ==============  ===========  ==============  ==============  ===========
 
 In run eco-top-10 the lane pins met within 0.7 ps on the placement
@@ -98,4 +100,10 @@ aim moved to 9 ps after the views (eco-top-12). That swung the offset by
 the leaves chose other sizes. The top's own setup then missed by 6.9 ps on
 the lanes' data inputs into the lane feed registers (``lane_data[232]`` to
 ``u_lane_feed.east_data_1[8]``), whose port budget counts from the top's
-own mean. Run eco-top-13 aims at the views themselves.
+own mean. Aimed at the views themselves (eco-top-13), the top's and the
+lanes' means came within 3.5 ps (SS) and 5.6 ps (FF), the lane pins within
+2 ps, and flat timing passed setup and hold in every mode; but the top's
+own span now sets the worst pair, and its sign-off fails on port register
+skew: the FEC output registers of the east strip come 43.7 ps after the
+top's mean at SS (limit 35.45 ps), where the release's aim had kept them
+inside it. Run eco-top-13 is what the committed files build.

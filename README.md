@@ -108,13 +108,14 @@ What is open, with its figure (it also stands in `signoff/pending`):
   (below) takes the worst pair to 41.3 ps at SS and 40.5 ps at FF. `make
   signoff-release` and `make flat-timing` end with an error on this item
   alone for release 1.0.
-* Release 1.1 (runs eco-lane-14 and eco-top-11, commit `c83ef52`): the
-  lane ECO misses its own goals on clock skew (24.4 ps against 18) and on
-  setup (+3.86 ps against release 1.0's +4.58 ps); the top ECO moves
-  17,265 start cells in its repairs and has three M5 markers that sign-off
-  finds and the router did not; flat timing of the ECO builds misses setup
-  by up to 18.0 ps at SS on paths across the level boundary and on the ring
-  node's inputs. Each stands in `signoff/pending`.
+* Release 1.1 (runs eco-lane-14 and eco-top-13, commit `235a3af`): the
+  lane ECO passes every sign-off check but its own goals, clock skew (24.4
+  ps against 18) and setup (+3.86 ps against release 1.0's +4.58 ps); the
+  top ECO moves 15,987 start cells in its repairs, has four M6 markers
+  against lane 1's edge that sign-off finds and the router did not, and
+  fails port register skew (43.7 ps against 35.45 ps, the FEC output
+  registers); flat timing of the ECO builds passes in every mode but the
+  clock levels (50.9 / 45.0 ps). Each stands in `signoff/pending`.
 * `COLUMNS` is 2, the size nearest the estimate. Keeping every register for
   the comparison with the RTL took the lane to 90,443 cells, 22% over the
   estimate.
@@ -200,25 +201,30 @@ Three tree designs were carried to routing (`runs/eco-lane-trials.rst`,
 
 | figure | release 1.0 | first pass (quartered H-tree) | third design |
 |---|---|---|---|
-| runs | lane-14, top-34 | eco-lane-04, eco-top-06, commit `60178d3` | eco-lane-14, eco-top-11, commit `c83ef52` |
-| worst pair, lane to top register, SS / FF | 55.8 / 47.5 ps | 41.3 / 40.5 ps | 45.2 / 52.7 ps |
+| runs | lane-14, top-34 | eco-lane-04, eco-top-06, commit `60178d3` | eco-lane-14, eco-top-13, commit `235a3af` |
+| worst pair, lane to top register, SS / FF | 55.8 / 47.5 ps | 41.3 / 40.5 ps | 50.9 / 45.0 ps |
 | lane spread (sign-off clock skew) | 32.8 ps | 22.6 ps | 24.4 ps |
 | lane insertion, SS / FF | 204.3 / 128.2 ps | 252.9 / 157.7 ps | 234.3 / 142.9 ps |
-| lanes 1 and 3 after lanes 0 and 2, SS / FF | 5.1 / 4.1 ps | 10.3 / 6.1 ps | 10.1 / 10.1 ps |
+| lanes 1 and 3 after lanes 0 and 2, SS / FF | 5.1 / 4.1 ps | 10.3 / 6.1 ps | 1.0 / 1.9 ps |
+| lanes' mean less the top's, SS / FF | 4.9 / 10.8 ps | not recorded | 3.5 / 5.6 ps |
 | lane setup (SS) / hold (FF), sign-off | +4.6 / +4.7 ps | -0.36 / +3.0 ps | +3.86 / +5.19 ps |
-| top setup (SS) / hold (FF), sign-off | +11.6 / +5.1 ps | +16.1 / +4.3 ps | +0.3 / +12.5 ps |
-| flat setup (SS) / hold (FF) | +9.8 / +5.2 ps | +5.7 / -1.0 ps | -18.0 / +5.4 ps |
+| top setup (SS) / hold (FF), sign-off | +11.6 / +5.1 ps | +16.1 / +4.3 ps | +14.1 / +1.9 ps |
+| flat setup (SS) / hold (FF) | +9.8 / +5.2 ps | +5.7 / -1.0 ps | +2.6 / +5.4 ps |
+| lane clock cells / lane power, TT | 12.3 / 144.3 mW | 17.1 / 149.1 mW | 13.7 / 145.9 mW |
 | lane start cells moved | - | 25,586 | 285, each named |
 
 The second pass of the quartered H-tree (runs eco-lane-06 and eco-top-08)
-is in `runs/eco-release-1.1.rst`. The third design's whole lane sign-off run
-and the top's run of its logic, timing and layout groups are recorded
-there; the top's decks, function group and levels check were not run for
-it, nor were its power and IR checks, which the lane's rewritten report
-stopped. Release 1.1 is not made: the clock-level target stays open after
-three designs, and the best of them by that figure (the first pass) and the
-third both miss release 1.0's timing in some mode. The ECO stages do not
-run in CI.
+is in `runs/eco-release-1.1.rst`. For the third design, the lane's whole
+sign-off run (SIGNOFF OPEN: 28 checks pass, its goals open) and the top's
+run of its logic, timing and layout groups are recorded there; the top's
+decks, function group and levels check were not run for it. The project's
+scripts pass on its netlists: equivalence of both levels, scan trace and
+shift, four-state, MBIST and TAP, and flat timing but for the clock levels.
+Release 1.1 is not made: the clock-level target stays open after three
+designs, and the best of them by that figure (the first pass) and the
+third both miss release 1.0's timing in some mode. `make signoff` was not
+run from a clean checkout for the third design. The ECO stages do not run
+in CI.
 
 ## Continuous integration
 
