@@ -361,3 +361,15 @@ check-routed-top-eco: eco-top-report
 	$(PYTHON) scripts/check_routed.py --level cpr_top_eco \
 	  --timing $(foreach corner,SS FF,$(foreach mode,$(TOP_MODES),$(ECO_TOP_TIMING)/6_final.$(mode).$(corner).txt)) \
 	  --drc $(ECO_TOP_WORK)/reports/asap7/cpr_top/base/5_2_eco_markers.txt --pending signoff/pending
+
+# Picture of the routed lane ECO with its clock tree's wires
+ECO_LANE_PICTURE := doc/images/cpr_lane_eco.png
+.PHONY: picture-lane-eco
+picture-lane-eco: $(call eco_stamp,finish)
+	mkdir -p $(dir $(ECO_LANE_PICTURE)) $(ECO_LANE_BUILD)/picture
+	PLATFORM_DIR=$(PLATFORM_DIR) LANE_DEF=$(abspath $(ECO_LANE_FINAL))/cpr_lane.def PICTURE_WIDTH=$(LANE_PICTURE_WIDTH) \
+	  PICTURE_OUT=$(abspath $(ECO_LANE_PICTURE)) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -gui $(ECO_LANE_DIR)/picture.tcl < /dev/null > $(ECO_LANE_BUILD)/picture/picture.log 2>&1 \
+	  || (tail -20 $(ECO_LANE_BUILD)/picture/picture.log; exit 1)
+	$(PYTHON) scripts/palette_png.py $(ECO_LANE_PICTURE)
+	@ls -l $(ECO_LANE_PICTURE)
