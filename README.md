@@ -29,7 +29,9 @@ See "State", "Release 1.0" and "Release 1.1, in progress".
 
 The routed top (run top-34): the four lanes about the spine, the deskew
 macros in two columns in the spine, and the last FEC stage in the east
-strip. The routed lane alone is in `doc/images/cpr_lane.png`.
+strip. The routed lane alone is in `doc/images/cpr_lane.png`, and the
+release 1.1 lane ECO with its clock tree's wires (run eco-lane-14) in
+`doc/images/cpr_lane_eco.png`.
 
 ## Targets and results
 
