@@ -128,7 +128,9 @@ Weaknesses found and left as they are:
   they are: `eco/cpr_top/cts_post.tcl` is the released top's post-tree step
   with the balance replaced (45 lines alike), and the lane's tap balance and
   tree buffer procedures follow the top's (`duplicates --change --base
-  5d91ba7` lists 15 such pairs).
+  5d91ba7` lists 15 such pairs). `tools/eco_lane_setup.tcl` repeats
+  release 1.0's routed repair script with four lines more, since that one
+  must stay as release 1.0 has it.
 * The lane ECO's tree knows only a few data-flow groups: the two one-cycle
   loops share a leaf, but a multiplier's registers or a frame macro and its
   registers can hang from different quarters, and the worst lane setup path
