@@ -154,9 +154,11 @@ eco-lane-11  S15, start cells put back after   235.0 / 143.5    20.8 / 26.8     
              footprint (commit ``ab852db``)
 eco-lane-12  eco-lane-11 with trunk and tap    234.6 / 143.4    28.6 / 32.1 *    -0.4 / +3.3      not run                   not run
              nets at double width
-eco-lane-14  eco-lane-11 with the loops on     234.3 / 142.9    22.6 / 23.8 *    +1.4 / +5.1      see                       see
-             one leaf each, start cells held                                                      ``eco-release-1.1.rst``
+eco-lane-14  eco-lane-11 with the loops on     234.3 / 142.9    22.6 / 23.8 *    +1.4 / +5.1      +3.86 / +5.19 / 24.4      285, all
+             one leaf each, start cells held                                                                                named
              in the routed repairs
+eco-lane-15  eco-lane-14 with setup margins    not surveyed     not surveyed     -7.6 / +6.8      not run                   not run
+             of 8 ps in every repair
 ===========  ================================  ===============  ===============  ===============  ========================  ========
 
 Figures marked * are taken with the flow's parasitics; the others with
@@ -183,3 +185,10 @@ the sizing matched them at SS and cannot at FF. Wider trunk and tap nets
 (eco-lane-12) were meant to shorten that wire, but 4.7 mm of their wire
 went to taper at the pins, the layer use changed, and the spread widened,
 so they were taken out.
+
+Run eco-lane-14 is what the committed files build; its whole sign-off run
+is in ``runs/eco-release-1.1.rst``. Its worst setup path (+3.86 ps) runs
+inside a multiplier whose registers hang from two quarters of the tree.
+Asking every repair for 8 ps of setup margin (eco-lane-15) did not reach
+it: the routed setup repair lost slack and was taken back, and the hold
+repair then left setup at -7.6 ps, so the margins stay at the release's.

@@ -24,7 +24,7 @@ tree's, as in ``runs/eco-lane-trials.rst``.
 run           change                                          placed spread   routed setup SS /
                                                               SS / FF         hold FF
 ============  ==============================================  ==============  =====================
-eco-lane-01   trial N2 with every start cell held              23.4 / 11.2 ps  +8.9 / -8.0 ps
+eco-lane-01   trial N2 with every start cell held             23.4 / 11.2 ps  +8.9 / -8.0 ps
 eco-lane-02   balance at each corner, strong tap cells, hold  17.1 / 13.0 ps  -67.8 / +9.1 ps
               repair at FF with the fast corner alone
 eco-lane-03   hold repair with both corners loaded            17.1 / 13.0 ps  +0.3 / +0.7 ps
@@ -234,6 +234,8 @@ release 1.0's 12.3 mW (426) and the first pass's 17.1 mW, and the lane 145.9
 mW against 144.3 mW: the 1.4 mW buy a lane spread of 24.4 ps against 32.8
 ps and the port paths' window.
 
+The top's runs of the sign-off command on run eco-top-13::
+
    cpr_top_eco, --only logic,timing,layout (run eco-top-13):
    OPEN  frozen       fail placement: 15987 changes
    FAIL  clocks       37 of 49 items passed
@@ -242,6 +244,20 @@ ps and the port paths' window.
                       fail rules/Short/M6: 1 ..., _05223_ and inst:u_lane1 at 517.316 233.168 um
    PASS  slack (120 of 120), electrical, equiv, rtl, crossings, grid, macros, power, ir
    figures: ... power_mw=726.7 period_ns=0.709 setup_slack_ns=0.014072 hold_slack_ns=0.001903 ...
+
+   cpr_top_eco, whole run with --record (run eco-top-13):
+   PASS  drc          3 of 3 items passed, 2051 s
+   FAIL  lvs          6 of 7 items passed, 1199 s
+           fail shorts: 1 shorts: _05223_ to _05231_
+   OPEN  levels       fail cpr_lane: build/signoff/cpr_lane_eco/report.json says OPEN
+   PASS  goals        2 of 2 items passed
+   SIGNOFF FAIL cpr_top_eco (not signed off): 25 passed; failed: lvs; open: frozen, routing, clocks, levels
+
+The short is where the M6 markers stand: a top wire of net ``_05223_``
+lands on lane 1's own M6 stretch beside a side pin of net ``_05231_``,
+which the lane's abstract leaves open so that the top's wires on that pin
+keep the end-of-line rule (a weakness the README lists since release 1.0).
+The router, which reads the abstract, did not see it.
 
 The lane's worst setup path now runs inside a multiplier of the frequency
 estimator, from a register under one quarter of the tree to one under
@@ -264,7 +280,7 @@ lane setup SS / hold FF            +4.6 / +4.7 ps       -0.4 / +3.0 ps       +3.
 top setup SS / hold FF (alone)     +11.6 / +5.1 ps      +16.1 / +4.3 ps      +14.1 / +1.9 ps
 flat setup SS / hold FF            +9.8 / +5.2 ps       +5.7 / -1.0 ps       +2.6 / +5.4 ps
 lane frozen placement              -                    25,586 moved         285, all named
-lane clock cells / lane power (TT) 12.3 / 144.3 mW       17.1 / 149.1 mW      13.7 / 145.9 mW
+lane clock cells / power (TT)      12.3 / 144.3 mW      17.1 / 149.1 mW      13.7 / 145.9 mW
 =================================  ===================  ===================  ===================
 
 The top's runs against this lane (``runs/eco-top-trials.rst``) first
@@ -296,5 +312,5 @@ different tree designs (the binary and quartered H-trees of the first
 trials and passes, and this one) have left the worst pair over 30 ps, and
 this one's timing is not yet as good as release 1.0's in every mode (lane
 setup 0.7 ps short of release 1.0's, top hold 3.2 ps short, and the top's
-port register skew over its limit), so release
+port register skew over its limit), and its top has a short, so release
 1.1 is not made from it.

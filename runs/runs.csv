@@ -73,3 +73,4 @@ eco-top-10,,6_final,4.6,,11.6,,0,3944.4
 eco-top-11,,6_final,0.2,,12.7,,2,4030.9
 eco-top-12,,6_final,-7.0,,10.1,,0,4109.1
 eco-top-13,,6_final,19.7,,11.5,,0,3963.2
+eco-lane-15,,6_final,-7.6,,6.8,,0,

@@ -114,9 +114,9 @@ What is open, with its figure (it also stands in `signoff/pending`):
   lane ECO passes every sign-off check but its own goals, clock skew (24.4
   ps against 18) and setup (+3.86 ps against release 1.0's +4.58 ps); the
   top ECO moves 15,987 start cells in its repairs, has four M6 markers
-  against lane 1's edge that sign-off finds and the router did not, and
-  fails port register skew (43.7 ps against 35.45 ps, the FEC output
-  registers); flat timing of the ECO builds passes in every mode but the
+  against lane 1's edge that sign-off finds and the router did not, one
+  of them a short that LVS confirms, and fails port register skew (43.7 ps
+  against 35.45 ps, the FEC output registers); flat timing of the ECO builds passes in every mode but the
   clock levels (50.9 / 45.0 ps). Each stands in `signoff/pending`.
 * `COLUMNS` is 2, the size nearest the estimate. Keeping every register for
   the comparison with the RTL took the lane to 90,443 cells, 22% over the
@@ -220,8 +220,8 @@ Three tree designs were carried to routing (`runs/eco-lane-trials.rst`,
 The second pass of the quartered H-tree (runs eco-lane-06 and eco-top-08)
 is in `runs/eco-release-1.1.rst`. For the third design, the lane's whole
 sign-off run (SIGNOFF OPEN: 28 checks pass, its goals open) and the top's
-run of its logic, timing and layout groups are recorded there; the top's
-decks, function group and levels check were not run for it. The project's
+whole run (SIGNOFF FAIL: 25 checks pass; LVS finds one short at lane 1's
+edge; frozen, routing, clocks and levels open) are recorded there. The project's
 scripts pass on its netlists: equivalence of both levels, scan trace and
 shift, four-state, MBIST and TAP, and flat timing but for the clock levels.
 Release 1.1 is not made: the clock-level target stays open after three
