@@ -158,8 +158,9 @@ Weaknesses found and left as they are:
 * The lane's abstract leaves open the lane's own M6 wires that run on from
   a side pin (a 0.2 um stretch beside each pin), since as obstructions they
   broke the end-of-line rule of the top's wires on those pins. A top wire of
-  another net could still land on one from above; sign-off's GDS trace
-  finds no short in run top-34.
+  another net can still land on one: sign-off's GDS trace finds no short in
+  run top-34, but LVS finds one at lane 1's edge in the top ECO's run
+  eco-top-13 (`signoff/pending`).
 * The ring node's clock in scan mode hangs from the south tap and scales
   from SS to FF like a buffer chain, so it lies 22.6 ps after the top's
   registers at SS and 9.8 ps before them at FF (placed estimate of run
