@@ -293,6 +293,32 @@ spread and by the top's own span: the FEC output registers of the east
 strip come up to 44 ps after the top's mean, which also fails the top's
 port register skew in sign-off.
 
+The clock survey of the routed builds (``make clock-survey`` with
+``SURVEY_OUT=build/clock_survey_eco`` and the ECO databases and sign-off
+parasitics) reproduces the flat figures and shows where the top's span
+lies. Each group's mean at SS, against the lanes' 443.5 ps:
+
+===========  =========  ===============  ===============
+group        registers  mean SS ps       mean FF ps
+===========  =========  ===============  ===============
+spine        2,208      431.6            265.1
+west         391        429.1            270.1
+north        103        443.7            276.8
+east0        288        452.0            295.9
+east2        206        451.3            282.7
+south        223        457.2            282.7
+east1        279        481.1            311.3
+===========  =========  ===============  ===============
+
+The balance had left every group within 6 ps of its aim at both corners on
+the placement estimate (``4_1_cts.log``); once routed, the middle third of
+the east strip, which holds the FEC output registers, came 38 ps after the
+lanes and the spine 12 ps before them. The east strip's taps are fed through
+the longest chains of trunk buffers, whose wires the estimate takes on M5.
+A late group needs a shorter feed, which no balance cell gives, so the next
+step is to weigh the feeds again on global-route parasitics, as the lane
+pins now are.
+
 The project's scripts on the final netlists of runs eco-lane-14 and
 eco-top-13 pass: equivalence of both levels, the scan trace (32 chains) and
 the shift simulation (2,077 bits), the four-state run on RTL and netlist,
