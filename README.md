@@ -194,8 +194,9 @@ in place; the 285 that repair sized to another width are named in the
 frozen table (`make frozen-except-lane`). The top ECO (`eco/cpr_top/`)
 starts from the released top's placed database and the new views, hangs the
 lockup latches from taps of their own, feeds every tap through a chain of
-trunk buffers chosen for both corners, balances the taps at both corners,
-and evens the lane pins again after global routing. Each has its own
+trunk buffers chosen for both corners, balances the taps at both corners
+against the lanes' views, and evens the lane pins again after global
+routing. Each has its own
 sign-off configuration with a frozen table (`signoff/cpr_lane_eco.toml`,
 `signoff/cpr_top_eco.toml`), and `make signoff` runs both ECOs from release
 1.0's databases, their sign-off and the project's scripts on their
