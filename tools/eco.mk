@@ -88,7 +88,7 @@ eco-lane-placed: $(call eco_stamp,placed)
 
 # Global and detailed routing, with antenna repair
 ECO_LANE_ROUTE_KEY := $(call hash_text,$(ECO_LANE_CTS_KEY) $(call hash_files,$(ECO_LANE_DIR)/global_route_pre.tcl $(ECO_LANE_DIR)/global_route_post.tcl $(LANE_FLOW)/global_route_pre.tcl $(LANE_FLOW)/detail_route_pre.tcl))
-ECO_LANE_REPAIR_KEY := $(call hash_text,$(ECO_LANE_ROUTE_KEY) $(call hash_files,tools/eco_lane_setup.tcl tools/eco_lane_hold.tcl $(ECO_LANE_DIR)/route.mk))
+ECO_LANE_REPAIR_KEY := $(call hash_text,$(ECO_LANE_ROUTE_KEY) $(call hash_files,tools/eco_lane_setup.tcl tools/eco_lane_hold.tcl $(ECO_LANE_DIR)/vt_setup.tcl $(ECO_LANE_DIR)/routed_balance.tcl $(ECO_LANE_DIR)/route.mk))
 ECO_LANE_FINISH_KEY := $(call hash_text,$(ECO_LANE_REPAIR_KEY) $(call hash_files,$(LANE_FLOW)/write_final.tcl))
 ECO_LANE_REPORT_KEY := $(call hash_text,$(ECO_LANE_FINISH_KEY) $(call hash_files,flow/routed_timing.tcl))
 ECO_LANE_ABSTRACT_KEY := $(call hash_text,$(ECO_LANE_FINISH_KEY) $(call hash_files,$(LANE_FLOW)/abstract_lef.tcl $(LANE_FLOW)/abstract_lib.tcl scripts/lane_edge_obstructions.py scripts/check_lane_views.py))
@@ -105,15 +105,21 @@ $(call eco_stamp,route): | $(call eco_stamp,cts)
 	cp $(ECO_LANE_RESULTS)/5_2_route.odb $(ECO_LANE_RESULTS)/5_2_route_routed.odb
 	echo $(ECO_LANE_ROUTE_KEY) > $@
 
-# Routed repair of the last misses, then fillers
+# Leaves brought to their median on extracted wires, routed repair of the
+# last misses, threshold swaps for setup, then fillers
 $(call eco_stamp,repair): | $(call eco_stamp,route)
 	@echo "eco-lane: routed repair, key $(ECO_LANE_REPAIR_KEY)"
-	rm -f $@ $(call eco_stamp,finish) $(ECO_LANE_RESULTS)/5_2_route.odb
-	timeout $(LANE_STAGE_LIMIT) $(ECO_LANE_ORFS) $(ECO_LANE_OUTLINE) RUN_SCRIPT=$(abspath tools/eco_lane_setup.tcl) \
-	  RUN_LOG_NAME_STEM=5_2_eco run
+	rm -f $@ $(call eco_stamp,finish) $(ECO_LANE_RESULTS)/5_2_route.odb $(ECO_LANE_RESULTS)/5_2_route_balanced.odb
+	timeout $(LANE_STAGE_LIMIT) $(ECO_LANE_ORFS) $(ECO_LANE_OUTLINE) RUN_SCRIPT=$(abspath $(ECO_LANE_DIR)/routed_balance.tcl) \
+	  RUN_LOG_NAME_STEM=5_2_balance run
+	test -f $(ECO_LANE_RESULTS)/5_2_route_balanced.odb || (echo "eco-lane: no balanced database"; exit 1)
+	timeout $(LANE_STAGE_LIMIT) $(ECO_LANE_ORFS) $(ECO_LANE_OUTLINE) LANE_ECO_FROM=5_2_route_balanced.odb \
+	  RUN_SCRIPT=$(abspath tools/eco_lane_setup.tcl) RUN_LOG_NAME_STEM=5_2_eco run
 	test -f $(ECO_LANE_RESULTS)/5_2_route.odb || (echo "eco-lane: no repaired database"; exit 1)
 	timeout $(LANE_STAGE_LIMIT) $(ECO_LANE_ORFS) $(ECO_LANE_OUTLINE) RUN_SCRIPT=$(abspath tools/eco_lane_hold.tcl) \
 	  RUN_LOG_NAME_STEM=5_2_eco_hold run
+	timeout $(LANE_STAGE_LIMIT) $(ECO_LANE_ORFS) $(ECO_LANE_OUTLINE) RUN_SCRIPT=$(abspath $(ECO_LANE_DIR)/vt_setup.tcl) \
+	  RUN_LOG_NAME_STEM=5_2_eco_vt run
 	timeout $(LANE_STAGE_LIMIT) $(ECO_LANE_ORFS) $(ECO_LANE_OUTLINE) do-5_3_fillcell do-5_route do-5_route.sdc
 	echo $(ECO_LANE_REPAIR_KEY) > $@
 
@@ -238,14 +244,14 @@ ECO_TOP_DIR := eco/cpr_top
 ECO_TOP_FLOW = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath $(ECO_TOP_DIR)/config.mk) WORK_HOME=$(ECO_TOP_WORK) $(TOP_FLOW_TOOLS) \
   SKIP_REPORT_METRICS=1 DONT_USE_CELLS='$(TOP_DONT_USE)' TOP_BUILD_DIR=$(ECO_TOP_BUILD) ECO_OPTIONS=$(ECO_PNR_OPTIONS) \
-  TOP_LANE_VIEWS=$(ECO_TOP_VIEWS) TOP_LANE_GDS=$(ECO_TOP_LANE_GDS)
+  TOP_LANE_VIEWS=$(ECO_TOP_VIEWS) TOP_LANE_GDS=$(ECO_TOP_LANE_GDS) ECO_HOLD_PLACEMENT=$(abspath $(ECO_LANE_DIR)/hold_placement.tcl)
 
 eco_top_stamp = $(ECO_TOP_STAMPS)/$(1).key
 ECO_TOP_VIEW_KEY = $(call hash_files,$(ECO_TOP_VIEWS)/cpr_lane.lef $(ECO_TOP_VIEWS)/cpr_lane_SS.lib $(ECO_TOP_VIEWS)/cpr_lane_FF.lib)
 ECO_TOP_START_KEY := $(call hash_text,$(TOP_PLACE_KEY) eco-start)
 ECO_TOP_CTS_KEY = $(call hash_text,$(ECO_TOP_START_KEY) $(ECO_TOP_VIEW_KEY) $(call hash_files,tools/laypnr_eco_options.tcl $(ECO_TOP_DIR)/config.mk $(wildcard $(ECO_TOP_DIR)/*.tcl) $(ECO_LANE_DIR)/hold_placement.tcl $(TOP_CTS_INPUTS)))
 ECO_TOP_ROUTE_KEY = $(call hash_text,$(ECO_TOP_CTS_KEY))
-ECO_TOP_REPAIR_KEY = $(call hash_text,$(ECO_TOP_ROUTE_KEY) $(call hash_files,tools/eco_top.tcl))
+ECO_TOP_REPAIR_KEY = $(call hash_text,$(ECO_TOP_ROUTE_KEY) $(call hash_files,tools/eco_top_setup.tcl tools/eco_top_hold.tcl $(ECO_TOP_DIR)/routed_balance.tcl $(ECO_TOP_DIR)/clock_balance.tcl))
 ECO_TOP_FINISH_KEY = $(call hash_text,$(ECO_TOP_REPAIR_KEY) $(call hash_files,$(TOP_FINISH_INPUTS) $(ECO_TOP_LANE_GDS)))
 define eco_top_keyed_stage
 ifneq ($$(shell cat $$(call eco_top_stamp,$(1)) 2>/dev/null),$(2))
@@ -288,16 +294,20 @@ $(call eco_top_stamp,route): | $(call eco_top_stamp,cts)
 	cp $(ECO_TOP_RESULTS)/5_2_route.odb $(ECO_TOP_RESULTS)/5_2_route_routed.odb
 	echo $(ECO_TOP_ROUTE_KEY) > $@
 
-# Routed repair in the flow's mode and then in capture mode, then fillers
+# The taps brought to the lanes on extracted wires, routed repair in the
+# flow's mode and then in capture mode, hold repair at FF alone, then fillers
 $(call eco_top_stamp,repair): | $(call eco_top_stamp,route)
 	@echo "eco-top: routed repair, key $(ECO_TOP_REPAIR_KEY)"
-	rm -f $@ $(call eco_top_stamp,finish) $(ECO_TOP_RESULTS)/5_2_route.odb
-	$(ECO_TOP_FLOW) RUN_SCRIPT=$(abspath tools/eco_top.tcl) RUN_LOG_NAME_STEM=5_2_eco run
+	rm -f $@ $(call eco_top_stamp,finish) $(ECO_TOP_RESULTS)/5_2_route.odb $(ECO_TOP_RESULTS)/5_2_route_balanced.odb
+	$(ECO_TOP_FLOW) RUN_SCRIPT=$(abspath $(ECO_TOP_DIR)/routed_balance.tcl) RUN_LOG_NAME_STEM=5_2_balance run
+	test -f $(ECO_TOP_RESULTS)/5_2_route_balanced.odb || (echo "eco-top: no balanced database"; exit 1)
+	$(ECO_TOP_FLOW) TOP_ECO_FROM=5_2_route_balanced.odb RUN_SCRIPT=$(abspath tools/eco_top_setup.tcl) RUN_LOG_NAME_STEM=5_2_eco run
 	test -f $(ECO_TOP_RESULTS)/5_2_route.odb || (echo "eco-top: no repaired database"; exit 1)
 	mv $(ECO_TOP_RESULTS)/5_2_route.odb $(ECO_TOP_RESULTS)/5_2_route_flow.odb
 	$(ECO_TOP_FLOW) SIGNOFF_MODE=capture TOP_ECO_FROM=5_2_route_flow.odb \
-	  RUN_SCRIPT=$(abspath tools/eco_top.tcl) RUN_LOG_NAME_STEM=5_2_eco_capture run
+	  RUN_SCRIPT=$(abspath tools/eco_top_setup.tcl) RUN_LOG_NAME_STEM=5_2_eco_capture run
 	test -f $(ECO_TOP_RESULTS)/5_2_route.odb || (echo "eco-top: no repaired database in capture mode"; exit 1)
+	$(ECO_TOP_FLOW) RUN_SCRIPT=$(abspath tools/eco_top_hold.tcl) RUN_LOG_NAME_STEM=5_2_eco_hold run
 	$(ECO_TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	echo $(ECO_TOP_REPAIR_KEY) > $@
 

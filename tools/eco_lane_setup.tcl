@@ -4,7 +4,8 @@
 # With both corners in one session the port budgets' reference pin and the
 # fast corner's hold read up to 20 ps away from sign-off, which times one
 # corner at a time; hold is left to the routed reports at FF.
-read_db $::env(RESULTS_DIR)/5_2_route_routed.odb
+set start [expr {[info exists ::env(LANE_ECO_FROM)] ? $::env(LANE_ECO_FROM) : "5_2_route_routed.odb"}]
+read_db $::env(RESULTS_DIR)/$start
 foreach library $::env(SLOW_LIB_FILES) {
   read_liberty $library
 }
@@ -36,7 +37,7 @@ puts [format "ECO: after, setup %.1f ps at SS, %d router markers" $setup_after $
 # Once routed again, a repair that the tool took back can still end worse.
 if {$setup_after < $setup_before} {
   puts "ECO: the repair lost slack, so the routed database stands"
-  file copy -force $::env(RESULTS_DIR)/5_2_route_routed.odb $::env(RESULTS_DIR)/5_2_route.odb
+  file copy -force $::env(RESULTS_DIR)/$start $::env(RESULTS_DIR)/5_2_route.odb
   set markers [llength [regexp -all -inline -line {^violation type:} \
     [read [open $::env(REPORTS_DIR)/5_route_drc.rpt]]]]
 } else {
