@@ -251,7 +251,7 @@ ECO_TOP_VIEW_KEY = $(call hash_files,$(ECO_TOP_VIEWS)/cpr_lane.lef $(ECO_TOP_VIE
 ECO_TOP_START_KEY := $(call hash_text,$(TOP_PLACE_KEY) eco-start)
 ECO_TOP_CTS_KEY = $(call hash_text,$(ECO_TOP_START_KEY) $(ECO_TOP_VIEW_KEY) $(call hash_files,tools/laypnr_eco_options.tcl $(ECO_TOP_DIR)/config.mk $(wildcard $(ECO_TOP_DIR)/*.tcl) $(ECO_LANE_DIR)/hold_placement.tcl $(TOP_CTS_INPUTS)))
 ECO_TOP_ROUTE_KEY = $(call hash_text,$(ECO_TOP_CTS_KEY))
-ECO_TOP_REPAIR_KEY = $(call hash_text,$(ECO_TOP_ROUTE_KEY) $(call hash_files,tools/eco_top_setup.tcl tools/eco_top_hold.tcl $(ECO_TOP_DIR)/routed_balance.tcl $(ECO_TOP_DIR)/clock_balance.tcl))
+ECO_TOP_REPAIR_KEY = $(call hash_text,$(ECO_TOP_ROUTE_KEY) $(call hash_files,tools/eco_top_setup.tcl tools/eco_top_hold.tcl $(ECO_TOP_DIR)/routed_balance.tcl $(ECO_TOP_DIR)/clock_balance.tcl eco/via_resistance.tcl $(ECO_TOP_DIR)/extract.tcl))
 ECO_TOP_FINISH_KEY = $(call hash_text,$(ECO_TOP_REPAIR_KEY) $(call hash_files,$(TOP_FINISH_INPUTS) $(ECO_TOP_LANE_GDS)))
 define eco_top_keyed_stage
 ifneq ($$(shell cat $$(call eco_top_stamp,$(1)) 2>/dev/null),$(2))
