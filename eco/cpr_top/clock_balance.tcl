@@ -246,3 +246,190 @@ proc top_eco_report {what corners} {
       [join [lmap mean [top_eco_means $pins $edge $corners] value $target {format %+.1f [expr {$value - $mean}]}] " / "]]
   }
 }
+
+# Return the masters of a cell's size at each threshold voltage
+proc top_eco_flavors {master} {
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} {
+    return [list $master]
+  }
+  set masters {}
+  foreach vt {R L SL} {
+    if {[[ord::get_db] findMaster $stem$vt] ne "NULL"} {
+      lappend masters $stem$vt
+    }
+  }
+  return $masters
+}
+
+# Return a tap and the cells of its own feed above it: balance cells and
+# feed buffers that drive nothing else
+proc top_eco_chain {tap} {
+  set group [string range [$tap getName] [string length clock_top_tap_] end]
+  set chain [list $tap]
+  set cell $tap
+  while {1} {
+    set net [[$cell findITerm A] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [llength [$net getITerms]] != 2} break
+    set inst [$driver getInst]
+    if {![string match clock_eco_balance_* [$inst getName]] && ![string match clock_eco_feed_${group}_* [$inst getName]]} break
+    lappend chain $inst
+    set cell $inst
+  }
+  return $chain
+}
+
+# Change a clock cell's master
+proc top_eco_swap {cell master} {
+  set touch [$cell isDoNotTouch]
+  $cell setDoNotTouch 0
+  $cell swapMaster [[ord::get_db] findMaster $master]
+  $cell setDoNotTouch $touch
+}
+
+# Bring each tap to the lanes on the routed top by the threshold voltage of
+# its feed's cells
+# The placement estimate takes every clock wire on M5 with no detour. Once
+# routed, the east strip's feeds ran up to half as long again round the FEC
+# bus, and its middle tap came 38 ps after the lanes (run eco-top-13). A cell
+# of another threshold voltage has the same footprint and pins, so the
+# routing stands. Each pass tries every cell of a tap's feed at each voltage
+# and keeps the one that leaves the smaller of the corners' gaps.
+proc top_eco_flavor_balance {corners} {
+  set block [ord::get_db_block]
+  set target [top_eco_lanes $corners]
+  set swaps 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clock_top_tap_* $name]} continue
+    set edge [expr {[string match *_latch $name] ? "fall" : "rise"}]
+    set pins [top_eco_sinks [[[$inst findITerm Y] getNet] getName]]
+    if {![llength $pins]} continue
+    set means [top_eco_means $pins $edge $corners]
+    set before [join [lmap mean $means value $target {format %+.1f [expr {$value - $mean}]}] " / "]
+    set miss [top_eco_miss $means $target]
+    set chain [top_eco_chain $inst]
+    for {set pass 0} {$pass < 3 && $miss > $::env(TOP_ECO_WINDOW)} {incr pass} {
+      set changed 0
+      foreach cell $chain {
+        set current [[$cell getMaster] getName]
+        set best [list $miss $current]
+        foreach master [top_eco_flavors $current] {
+          if {$master eq $current} continue
+          top_eco_swap $cell $master
+          set trial [top_eco_miss [top_eco_means $pins $edge $corners] $target]
+          if {$trial < [lindex $best 0] - 0.1} {
+            set best [list $trial $master]
+          }
+        }
+        top_eco_swap $cell [lindex $best 1]
+        if {[lindex $best 1] ne $current} {
+          incr changed
+          incr swaps
+        }
+        set miss [lindex $best 0]
+      }
+      if {!$changed} break
+    }
+    set means [top_eco_means $pins $edge $corners]
+    puts [format "Clock balance routed: %s %s, %d feed cells, gaps %s ps, then %s ps" $name $edge [llength $chain] \
+      $before [join [lmap mean $means value $target {format %+.1f [expr {$value - $mean}]}] " / "]]
+  }
+  puts "Clock balance routed: $swaps cells changed their threshold voltage"
+}
+
+# Even out the lane pins on the routed top by the threshold voltage of the
+# trunk's two branches
+# The lane leaves' sizes, chosen on global-route parasitics, left lanes 0
+# and 2 12 ps after lanes 1 and 3 at SS once routed (run eco-top-15).
+proc top_eco_lane_flavors {corners} {
+  set block [ord::get_db_block]
+  set west [get_pins u_lane0/core_clk]
+  set east [get_pins u_lane1/core_clk]
+  set miss_of {apply {{west east corners} {
+    set miss 0.0
+    foreach corner $corners {
+      set miss [expr {max($miss, abs([top_clock_arrival $west $corner] - [top_clock_arrival $east $corner]))}]
+    }
+    return $miss
+  }}}
+  set miss [{*}$miss_of $west $east $corners]
+  set before $miss
+  for {set pass 0} {$pass < 2} {incr pass} {
+    foreach name {clock_trunk_west1 clock_trunk_east1 clock_trunk_west0 clock_trunk_east0} {
+      set cell [$block findInst $name]
+      if {$cell eq "NULL"} continue
+      set current [[$cell getMaster] getName]
+      set best [list $miss $current]
+      foreach master [top_eco_flavors $current] {
+        if {$master eq $current} continue
+        top_eco_swap $cell $master
+        set trial [{*}$miss_of $west $east $corners]
+        if {$trial < [lindex $best 0] - 0.1} {
+          set best [list $trial $master]
+        }
+      }
+      top_eco_swap $cell [lindex $best 1]
+      set miss [lindex $best 0]
+    }
+  }
+  puts [format "Clock balance routed: lane pins %.1f ps apart at most, then %.1f ps" $before $miss]
+}
+
+# Bring each leaf of the top's trees to the lanes on the routed top by its
+# threshold voltage
+# Under one tap the registers spread by up to 23 ps at SS (the spine, run
+# eco-top-15), which a tap's balance cannot move. Leaves that drive latches
+# are left as they are, since their group is weighed at the falling edge.
+proc top_eco_leaf_flavors {corners} {
+  set block [ord::get_db_block]
+  set target [top_eco_lanes $corners]
+  set changed 0
+  set count 0
+  set worst_before 0.0
+  set worst_after 0.0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_*_clock_top_* [$inst getName]] || [string match *_latch* [$inst getName]]} continue
+    set pins {}
+    set latches 0
+    foreach pin [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]] -filter "direction==input"] {
+      set cell [get_cells -of_objects $pin]
+      if {[string match DLL* [get_property $cell ref_name]]} {
+        incr latches
+      } elseif {[get_property $pin is_register_clock] && ![get_property $cell is_macro]} {
+        lappend pins $pin
+      }
+    }
+    if {![llength $pins] || $latches} continue
+    set step [expr {max(1, [llength $pins] / 4)}]
+    set sample {}
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+      lappend sample [lindex $pins $index]
+    }
+    incr count
+    set mean_of {apply {{sample corners} {
+      lmap corner $corners {top_mean [lmap pin $sample {top_eco_arrival $pin $corner rise}]}
+    }}}
+    set miss [top_eco_miss [{*}$mean_of $sample $corners] $target]
+    set worst_before [expr {max($worst_before, $miss)}]
+    set current [[$inst getMaster] getName]
+    set best [list $miss $current]
+    if {$miss > $::env(TOP_ECO_WINDOW)} {
+      foreach master [top_eco_flavors $current] {
+        if {$master eq $current} continue
+        top_eco_swap $inst $master
+        set trial [top_eco_miss [{*}$mean_of $sample $corners] $target]
+        if {$trial < [lindex $best 0] - 0.1} {
+          set best [list $trial $master]
+        }
+      }
+      top_eco_swap $inst [lindex $best 1]
+      if {[lindex $best 1] ne $current} {
+        incr changed
+      }
+    }
+    set worst_after [expr {max($worst_after, [lindex $best 0])}]
+  }
+  puts [format "Clock balance routed: %d of %d leaves changed their threshold voltage, worst gap %.1f ps, then %.1f ps" \
+    $changed $count $worst_before $worst_after]
+}

@@ -5,6 +5,67 @@ if {[info exists ::env(ECO_OPTIONS)]} {
   source $::env(ECO_OPTIONS)
 }
 
+# Block the new lane's own M6 wires that the released abstract leaves open
+# The start database keeps the released lane's abstract, and the router
+# takes each lane's obstructions from it, even once the instances take the
+# new abstract's master, so it twice drew a top wire onto a wire of the new
+# lane beside a side pin (runs eco-top-13 and eco-top-15). Every M6
+# obstruction of the new abstract that the released one lacks becomes an
+# obstruction of the top over each lane.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m6 [[ord::get_db_tech] findLayer M6]
+set lane_master [[ord::get_db] findMaster cpr_lane]
+set released {}
+foreach box [$lane_master getObstructions] {
+  if {[$box getTechLayer] eq $m6} {
+    dict set released [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
+  }
+}
+set added {}
+set section ""
+set lef [open $::env(TOP_LANE_VIEWS)/cpr_lane.lef]
+while {[gets $lef line] >= 0} {
+  set words [regexp -all -inline {\S+} $line]
+  if {$words eq "OBS"} {
+    set section obs
+  } elseif {$section ne "" && [lindex $words 0] eq "LAYER"} {
+    set section [expr {[lindex $words 1] eq "M6" ? "m6" : "obs"}]
+  } elseif {$section eq "m6" && [lindex $words 0] eq "RECT"} {
+    set rect [lmap value [lrange $words 1 4] {expr {round($value * $dbu)}}]
+    if {![dict exists $released $rect]} {
+      lappend added $rect
+    }
+  } elseif {$section ne "" && $words eq "END"} {
+    set section ""
+  }
+}
+close $lef
+set height [$lane_master getHeight]
+set count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "cpr_lane"} continue
+  lassign [$inst getLocation] origin_x origin_y
+  foreach rect $added {
+    lassign $rect x0 y0 x1 y1
+    switch -- [$inst getOrient] {
+      R0 {
+        odb::dbObstruction_create $block $m6 [expr {$origin_x + $x0}] [expr {$origin_y + $y0}] \
+          [expr {$origin_x + $x1}] [expr {$origin_y + $y1}]
+      }
+      MX {
+        odb::dbObstruction_create $block $m6 [expr {$origin_x + $x0}] [expr {$origin_y + $height - $y1}] \
+          [expr {$origin_x + $x1}] [expr {$origin_y + $height - $y0}]
+      }
+      default {
+        utl::error FLW 961 "lane [$inst getName] stands [$inst getOrient], which the obstructions do not handle"
+      }
+    }
+    incr count
+  }
+}
+puts "ECO: [llength $added] M6 obstructions of the new lane abstract laid over each lane, $count in all"
+
 # List the start cells, and hold them through legalization
 # The lane ECO's helper serves the top alike.
 source [file join [file dirname [info script]] ../cpr_lane/hold_placement.tcl]
