@@ -28,7 +28,10 @@ puts [format "ECO: before, hold %.1f ps at FF" $hold_before]
 set_dont_touch [get_cells -quiet {input* output*}]
 
 # Repair hold on extracted parasitics, and route the changes
-repair_routed_timing -hold_margin $::env(TOP_ECO_FF_HOLD_MARGIN) -extract_args $rules \
+# Slew and load are left to the repairs before, which see SS: at FF alone
+# the design repair strung small buffers on long wires that then missed
+# setup at SS by 127 ps (run eco-top-15).
+repair_routed_timing -hold_margin $::env(TOP_ECO_FF_HOLD_MARGIN) -extract_args $rules -skip_design \
   -hold_args -skip_cell_moves -repair_args -skip_cell_moves
 set markers [finish_route]
 extract_parasitics {*}$rules
