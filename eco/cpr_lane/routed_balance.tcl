@@ -84,48 +84,52 @@ proc lane_port_sinks {pins} {
 # window of about 9 ps, which moving those registers' clocks split unevenly
 # (run eco-lane-17: setup +4.4 ps and hold +4.5 ps at the inputs). The scan
 # enable and mode reach every register and are not counted.
-set corners {slow fast}
-set ::port_registers {}
-set data_inputs [get_ports [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_full_name $port}] {^scan_(en|mode)$}]]
-foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells -flat] \
-    [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
-  dict set ::port_registers [get_full_name $cell] 1
-}
-set taps {}
-set leaves {}
-set all_leaves {}
-set kept 0
-foreach inst [[ord::get_db_block] getInsts] {
-  set name [$inst getName]
-  if {[regexp "^clock_tree_\\d{$::env(LANE_TREE_LEVELS)}\$" $name]} {
-    set pins [lane_tree_sinks [[[$inst findITerm Y] getNet] getName]]
-    if {[lane_port_sinks $pins]} {
-      incr kept
-    } else {
-      dict set taps $inst $pins
-    }
-  } elseif {[string match clock_leaf_* $name]} {
-    set pins [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]] -filter "direction==input"]
-    dict set all_leaves $inst $pins
-    if {[lane_port_sinks $pins]} {
-      incr kept
-    } else {
-      dict set leaves $inst $pins
+if {$::env(LANE_ROUTED_BALANCE)} {
+  set corners {slow fast}
+  set ::port_registers {}
+  set data_inputs [get_ports [lsearch -all -inline -not -regexp [lmap port [all_inputs -no_clocks] {get_full_name $port}] {^scan_(en|mode)$}]]
+  foreach cell [concat [get_fanout -from $data_inputs -endpoints_only -only_cells -flat] \
+      [get_fanin -to [all_outputs] -startpoints_only -only_cells -flat]] {
+    dict set ::port_registers [get_full_name $cell] 1
+  }
+  set taps {}
+  set leaves {}
+  set all_leaves {}
+  set kept 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[regexp "^clock_tree_\\d{$::env(LANE_TREE_LEVELS)}\$" $name]} {
+      set pins [lane_tree_sinks [[[$inst findITerm Y] getNet] getName]]
+      if {[lane_port_sinks $pins]} {
+        incr kept
+      } else {
+        dict set taps $inst $pins
+      }
+    } elseif {[string match clock_leaf_* $name]} {
+      set pins [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]] -filter "direction==input"]
+      dict set all_leaves $inst $pins
+      if {[lane_port_sinks $pins]} {
+        incr kept
+      } else {
+        dict set leaves $inst $pins
+      }
     }
   }
+  puts "Leaf balance: $kept taps and leaves of port registers kept as they are"
+  set means [dict map {inst pins} $all_leaves {lane_tap_means $pins $corners}]
+  set aim [lane_median_aim $means]
+  lane_balance_print "leaves routed" $means $aim
+  set changed [lane_flavor_pass $taps $corners $aim]
+  puts "Tap balance: $changed of [dict size $taps] taps changed their threshold voltage"
+  foreach pass {1 2} {
+    set changed [lane_flavor_pass $leaves $corners $aim]
+    puts "Leaf balance: $changed of [dict size $leaves] leaf buffers changed their threshold voltage"
+  }
+  set means [dict map {inst pins} $all_leaves {lane_tap_means $pins $corners}]
+  lane_balance_print "leaves balanced" $means $aim
+} else {
+  puts "Leaf balance: not asked for, the routed lane stands"
 }
-puts "Leaf balance: $kept taps and leaves of port registers kept as they are"
-set means [dict map {inst pins} $all_leaves {lane_tap_means $pins $corners}]
-set aim [lane_median_aim $means]
-lane_balance_print "leaves routed" $means $aim
-set changed [lane_flavor_pass $taps $corners $aim]
-puts "Tap balance: $changed of [dict size $taps] taps changed their threshold voltage"
-foreach pass {1 2} {
-  set changed [lane_flavor_pass $leaves $corners $aim]
-  puts "Leaf balance: $changed of [dict size $leaves] leaf buffers changed their threshold voltage"
-}
-set means [dict map {inst pins} $all_leaves {lane_tap_means $pins $corners}]
-lane_balance_print "leaves balanced" $means $aim
 puts [format "ECO: after the balance, setup %.1f ps, hold %.1f ps" \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 write_db $::env(RESULTS_DIR)/5_2_route_balanced.odb

@@ -32,5 +32,5 @@ export TOP_BALANCE_AIM    = 0.0
 export PRE_GLOBAL_ROUTE_TCL = $(ECO_TOP_CONFIG_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ECO_TOP_CONFIG_DIR)/global_route_post.tcl
 
-# Routed hold repair at FF alone, as sign-off reads the port budgets
-export TOP_ECO_FF_HOLD_MARGIN = 6
+# Routed hold repair at each corner alone, as sign-off reads the port budgets
+export ECO_HOLD_MARGIN = 6

@@ -5,15 +5,17 @@ if {[info exists ::env(ECO_OPTIONS)]} {
   source $::env(ECO_OPTIONS)
 }
 
-# Block the new lane's own M6 wires that the released abstract leaves open
+# Add the new lane's own M6 obstructions to the lane's abstract
 # The start database keeps the released lane's abstract, and the router
 # takes each lane's obstructions from it, even once the instances take the
 # new abstract's master, so it twice drew a top wire onto a wire of the new
-# lane beside a side pin (runs eco-top-13 and eco-top-15). Every M6
-# obstruction of the new abstract that the released one lacks becomes an
-# obstruction of the top over each lane.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
+# lane beside a side pin (runs eco-top-13 and eco-top-15). As obstructions
+# of the top they kept the router off, but sign-off then counted 20
+# end-of-line markers against them (run eco-top-17). Every M6 obstruction of
+# the new abstract that the released one lacks joins the released one;
+# those of the released lane stay, since a box of a library cell cannot be
+# taken out.
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set m6 [[ord::get_db_tech] findLayer M6]
 set lane_master [[ord::get_db] findMaster cpr_lane]
 set released {}
@@ -22,7 +24,7 @@ foreach box [$lane_master getObstructions] {
     dict set released [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] 1
   }
 }
-set added {}
+set added 0
 set section ""
 set lef [open $::env(TOP_LANE_VIEWS)/cpr_lane.lef]
 while {[gets $lef line] >= 0} {
@@ -34,37 +36,15 @@ while {[gets $lef line] >= 0} {
   } elseif {$section eq "m6" && [lindex $words 0] eq "RECT"} {
     set rect [lmap value [lrange $words 1 4] {expr {round($value * $dbu)}}]
     if {![dict exists $released $rect]} {
-      lappend added $rect
+      odb::dbBox_create $lane_master $m6 {*}$rect
+      incr added
     }
   } elseif {$section ne "" && $words eq "END"} {
     set section ""
   }
 }
 close $lef
-set height [$lane_master getHeight]
-set count 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "cpr_lane"} continue
-  lassign [$inst getLocation] origin_x origin_y
-  foreach rect $added {
-    lassign $rect x0 y0 x1 y1
-    switch -- [$inst getOrient] {
-      R0 {
-        odb::dbObstruction_create $block $m6 [expr {$origin_x + $x0}] [expr {$origin_y + $y0}] \
-          [expr {$origin_x + $x1}] [expr {$origin_y + $y1}]
-      }
-      MX {
-        odb::dbObstruction_create $block $m6 [expr {$origin_x + $x0}] [expr {$origin_y + $height - $y1}] \
-          [expr {$origin_x + $x1}] [expr {$origin_y + $height - $y0}]
-      }
-      default {
-        utl::error FLW 961 "lane [$inst getName] stands [$inst getOrient], which the obstructions do not handle"
-      }
-    }
-    incr count
-  }
-}
-puts "ECO: [llength $added] M6 obstructions of the new lane abstract laid over each lane, $count in all"
+puts "ECO: $added M6 obstructions of the new lane abstract added to the released one"
 
 # List the start cells, and hold them through legalization
 # The lane ECO's helper serves the top alike.
