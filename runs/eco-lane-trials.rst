@@ -192,3 +192,61 @@ inside a multiplier whose registers hang from two quarters of the tree.
 Asking every repair for 8 ps of setup margin (eco-lane-15) did not reach
 it: the routed setup repair lost slack and was taken back, and the hold
 repair then left setup at -7.6 ps, so the margins stay at the release's.
+
+Balance and setup steps on the routed lane
+------------------------------------------
+
+These runs keep the third design's tree (eco-lane-14) and change only the
+steps on the routed database (``make eco-lane-abstract``, each from the
+commit named in ``runs/runs.csv``'s order of this session). Sign-off is
+``signoff run signoff/cpr_lane_eco.toml --only timing,frozen,goals``; the
+flow figures are the routed reports, one corner a session.
+
+===========  ====================================  ================  ========================  ========
+run          change                                flow setup SS /   sign-off setup / hold /   frozen
+                                                   hold FF ps        skew ps
+===========  ====================================  ================  ========================  ========
+eco-lane-16  eco-lane-14 with threshold swaps for  +3.9 / +5.1       +5.23 / +5.19 / 24.4      pass
+             setup after the hold repair
+eco-lane-17  eco-lane-16 with the taps and leaves  +3.9 / +5.0       +4.38 / +4.53 / 20.0      pass
+             brought to their median by
+             threshold voltage before the repairs
+eco-lane-18  eco-lane-17 with the port registers'  +1.5 / +6.6       +1.38 / +6.46 / 22.3      pass
+             taps and leaves left alone
+eco-lane-19  eco-lane-18 with the threshold step   +1.5 / +6.6       +1.38 / +6.46 / not read  not read
+             at SS alone, a hold repair at FF
+             alone, and the threshold step again
+eco-lane-20  eco-lane-19 without the balance       -5.9 / +6.2       not run                   not run
+===========  ====================================  ================  ========================  ========
+
+The threshold step (``eco/cpr_lane/vt_setup.tcl``) swaps cells of the late
+paths to a faster threshold voltage within their footprint, so that no wire
+is routed again and no start cell moves. On eco-lane-16 it swapped 31 cells
+and brought the worst setup from +3.86 ps (eco-lane-14) to +5.23 ps, above
+release 1.0's +4.58 ps; hold stayed at +5.19 ps. The lane then meets every
+goal of its own configuration but the clock skew, 24.4 ps against 18 ps.
+
+The routed balance (``eco/cpr_lane/routed_balance.tcl``) reads the routed
+lane's extracted wires, and gives each tap and each leaf buffer the
+threshold voltage that brings its registers nearest the leaves' median at
+both corners. The leaves' means, which spread from 225.3 to 246.3 ps at SS
+and 133.8 to 157.9 ps at FF once routed, came within 226.0 to 241.5 ps and
+136.2 to 154.7 ps, and the clock skew fell from 24.4 to 20.0 ps
+(eco-lane-17). The leaves that stay late at FF are those with the most
+wire round the frame macros (R40), which no cell change at the leaf
+shortens. The balance also moves the mean arrival that the port budgets
+count from, and the input ports' setup and hold, which share a window of
+about 9 ps, both fell short of release 1.0's (+4.38 / +4.53 ps against
++4.58 / +4.67 ps). Leaving the port registers' taps and leaves alone
+(eco-lane-18) did not keep their window: the other leaves still moved the
+mean, the hold repair padded the inputs to +6.5 ps and setup fell to
++1.4 ps. Steps at one corner alone (eco-lane-19) changed nothing, since the
+layout tool still read the output ports, not the inputs, as the worst
+paths at SS (-11.9 ps where sign-off reads +19 ps); the same steps in
+sign-off's functional mode gave the same routed figures. Without the
+balance (eco-lane-20), the hold repair at FF alone, which cannot see setup
+at SS, padded paths that then missed setup at SS by 48.5 ps before the
+second threshold step, and the routed lane ended at -5.9 ps. The balance is
+therefore off (``LANE_ROUTED_BALANCE = 0``), the steps at one corner alone
+are gone from the lane, and the committed flow builds eco-lane-16's
+steps again.

@@ -107,3 +107,83 @@ own span now sets the worst pair, and its sign-off fails on port register
 skew: the FEC output registers of the east strip come 43.7 ps after the
 top's mean at SS (limit 35.45 ps), where the release's aim had kept them
 inside it. Run eco-top-13 is what the committed files build.
+
+Balance on the routed top
+-------------------------
+
+The taps' balance on the placement estimate had every group within 6 ps of
+its aim, and routing moved them by up to 38 ps (run eco-top-13). These runs
+add steps on the routed database, before the routed repair: each tap's own
+feed cells (its balance cells and feed buffers) and then each leaf of the
+top's trees take the threshold voltage that brings their registers nearest
+the lanes at both corners, and the trunk's two lane branches do the same
+for the lane pins (``eco/cpr_top/routed_balance.tcl``). A cell of another
+threshold voltage has the same footprint and pins, so the routing stands.
+Sign-off is ``--only logic,timing,layout,lvs``. The clock figures come from
+the clock survey (``make clock-survey``) or from flat timing (``make
+flat-timing``) with the sign-off parasitics of both runs, as named.
+
+===========  ==================================  ================  ===============  ===========================
+run          change                              top sign-off      layout checks    clock levels SS / FF
+                                                 setup / hold ps
+===========  ==================================  ================  ===============  ===========================
+eco-top-14   eco-top-13 with the taps' balance   +9.6 / -2.1       LVS: 2 shorts    not measured
+             on the routed top (lane            
+             eco-lane-16)
+eco-top-15   eco-top-14 with a hold repair at    -126.6 / +3.5     LVS: 1 short     30.9 / 37.3 ps (survey,
+             FF alone (lane eco-lane-17)                                            lane pins 12 ps apart)
+eco-top-16   eco-top-15 with every start cell    not routed        global routing   not measured
+             held and no cell moves                                stopped
+eco-top-17   eco-top-15 with OpenRCX parasitics  +0.3 / -1.4       LVS clean; 20    25.6 / 29.1 ps (survey)
+             for the balance, the lane pins                        end-of-line
+             and every leaf balanced, the new                      markers; IR
+             lane's obstructions laid over the                     1.79%
+             lanes (lane eco-lane-18)
+eco-top-18   eco-top-17 with those obstructions  +4.0 / +12.6;     LVS and routing  44.0 / 44.4 ps (flat
+             in the lane's own cell, no SLVT     lane view's       clean; IR 1.68%  timing)
+             for buffers of 12 and more, hold    least period
+             repairs at SS and at FF alone       -0.9
+             (lane eco-lane-19)
+===========  ==================================  ================  ===============  ===========================
+
+The short of run eco-top-13 came back in other places (lane 3's edge in
+eco-top-14 and 15), each where the new lane's abstract has an M6
+obstruction that the released one lacks. The top's database starts from the
+released placement and keeps the released lane's cell; giving the lanes a
+cell read from the new abstract left the router on the old obstructions,
+which laypnr's ODB-1470 message announces. The new abstract's 24 to 26 extra
+M6 obstructions laid over each lane as obstructions of the top kept the
+router off them (eco-top-17), but sign-off then counted 20 end-of-line
+markers between top wires on lane pins and those obstructions. Added to the
+released lane cell itself (eco-top-18), they leave LVS and routing clean.
+
+In eco-top-14 the hold at FF missed by 2.1 ps on the lane inputs of the
+east lanes' feed registers (``lane_data[404]`` to
+``u_lane_feed.east_data_1[180]``): their input delays count from a
+register of the west group at 256 ps while the capture register hangs from
+the north group at 308 ps. The routed repair, with both corners loaded,
+read that hold as +3.9 ps. A hold repair with the fast corner alone
+(eco-top-15) ran the layout tool's design repair too, which at FF alone
+strung BUFx2 cells along a 300 ps wire from the spine to the FEC output
+registers and missed setup at SS by 126.6 ps; the corner repairs now leave
+slew and load alone. The layout tool's own extraction read the trunk's
+branch to lanes 0 and 2 7 ps earlier than sign-off's OpenRCX, which leaves
+out no cut resistance, so the balance now reads OpenRCX's parasitics from
+the routed DEF; with them the lane pins came within 2 ps in the balance
+(eco-top-17), and the clock survey put the worst pair at 25.6 ps (SS) and
+29.1 ps (FF), under the 30 ps target for the first time. That top missed
+hold at SS by 1.4 ps on the same lane inputs and the IR limit by 0.19 points
+at a west feed buffer, and its lane (eco-lane-18) missed the lane's setup.
+
+Holding every start cell in every repair with no cell moves (eco-top-16)
+stopped global routing (GRT-0232, an overflow of 27,613 after the repair at
+global routing), so the top's repairs keep their moves and its frozen
+placement stays open (10,870 to 11,100 start cells moved in eco-top-14 to
+18).
+
+Without SLVT for the larger buffers (eco-top-18, against the drop at the
+west feed), the drop stayed over the limit at the same cell (1.68%) and the
+west latch group kept 36 ps of its lateness, so flat timing put the worst
+pair at 44.0 / 44.4 ps; SLVT is allowed again. The lane view's least
+period (-0.9 ps at SS with the view's 10% derate) follows from its lane's
+setup of +1.4 ps.

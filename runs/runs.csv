@@ -74,3 +74,13 @@ eco-top-11,,6_final,0.2,,12.7,,2,4030.9
 eco-top-12,,6_final,-7.0,,10.1,,0,4109.1
 eco-top-13,,6_final,19.7,,11.5,,0,3963.2
 eco-lane-15,,6_final,-7.6,,6.8,,0,
+eco-lane-16,,6_final,3.9,,5.1,,0,
+eco-top-14,,6_final,,,,,0,
+eco-lane-17,,6_final,3.9,,5.0,,0,
+eco-top-15,,6_final,,,,,0,
+eco-top-16,,5_1_grt,,,,,,
+eco-lane-18,,6_final,1.5,,6.6,,0,
+eco-top-17,,6_final,,,,,0,
+eco-lane-19,,6_final,1.5,,6.6,,0,
+eco-top-18,,6_final,,,,,0,
+eco-lane-20,,6_final,-5.9,,6.2,,0,
