@@ -309,7 +309,7 @@ $(call eco_top_stamp,repair): | $(call eco_top_stamp,route)
 	  RUN_SCRIPT=$(abspath tools/eco_top_setup.tcl) RUN_LOG_NAME_STEM=5_2_eco_capture run
 	test -f $(ECO_TOP_RESULTS)/5_2_route.odb || (echo "eco-top: no repaired database in capture mode"; exit 1)
 	for corner in slow fast; do \
-	  $(ECO_TOP_FLOW) SIGNOFF_MODE=func ECO_HOLD_CORNER=$$corner ECO_HOLD_SDC=$(abspath $(TOP_SDC)) \
+	  $(ECO_TOP_FLOW) SIGNOFF_MODE=func ECO_HOLD_CORNER=$$corner ECO_HOLD_SDC=$(abspath $(TOP_SDC)) ECO_EXTRACT_SCRIPT=$(abspath $(ECO_TOP_DIR)/extract.tcl) \
 	    RUN_SCRIPT=$(abspath tools/eco_hold_corner.tcl) RUN_LOG_NAME_STEM=5_2_eco_hold_$$corner run || exit 1; \
 	done
 	$(ECO_TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
