@@ -13,7 +13,8 @@ leaves, which followed run top-11, added R25 to R27, and the balance
 judged at both corners, which followed run top-28, added R28 to R32. The
 lane's designed tree and the skew budget of release 1.1, reviewed with the
 clock survey of release 1.0, added R33 to R39, and the lane tree designed
-to its leaves (the third tree design) added R40 to R44. Each
+to its leaves (the third tree design) added R40 to R44. The balance by
+threshold voltage on the routed databases added R45 to R50. Each
 row gives the failing case, its
 severity, the fix, and the test or run that covers it. Where that test or run does not exist yet,
 the row says open, and the README lists it.
@@ -438,3 +439,62 @@ the row says open, and the README lists it.
        hold repairs take the shift paths with the functional ones.
      - lane sign-off shift hold at FF passes (run eco-lane-11); shift
        simulation through all 32 chains on the ECO netlists
+   * - R45
+     - The routed balance changes the threshold voltage of clock cells, and
+       in runs eco-top-17 and 18 the top's static drop on VSS read 1.79% and
+       1.68% at the west feed's first buffer, over the top's 1.6%. Holding
+       the buffers of 12 and more off SLVT took off only 0.11 points, so the
+       cell's place and load set the drop.
+     - high
+     - None in the ECO's scripts yet: the feed buffer would have to be split
+       or moved. Run eco-top-20, whose feeds stand elsewhere, was not judged
+       for IR (the lane's report was being rewritten).
+     - sign-off ``ir`` of run eco-top-21 (README)
+   * - R46
+     - A step at one corner alone takes the port budgets' reference
+       register when it reads the constraints. Read before extraction, the
+       reference is another register than sign-off's, 7 ps apart (trial
+       top-20), so a hold repaired to a 6 ps margin can read -1 ps in
+       sign-off.
+     - medium
+     - The top's corner hold step reads the constraints again on its
+       extracted wires. The lane's threshold step reads them once, before
+       extraction; its result is judged by sign-off (run eco-lane-21).
+     - sign-off ``slack`` of runs eco-lane-21 and eco-top-21
+   * - R47
+     - The layout tool's own extraction leaves out the cuts' resistances
+       and read the trunk's branch to lanes 0 and 2 7 ps early against
+       sign-off's OpenRCX. The routed repairs after the balance use it, so
+       they read the top's paths into lanes 0 and 2 about 7 ps better than
+       sign-off does.
+     - medium
+     - The balance and the corner hold steps read OpenRCX's parasitics from
+       a DEF of the routed top, with the platform's cut resistances. The
+       setup and hold repairs in the flow's and the capture mode keep the
+       layout tool's own, with margins of 12 ps and 10 ps.
+     - sign-off ``slack`` of run eco-top-21
+   * - R48
+     - The hold step at FF alone cannot see setup at SS. On the lane it
+       padded paths that then missed setup at SS by 48.5 ps (run
+       eco-lane-20), and with the design repair included it cost the top
+       126.6 ps (run eco-top-15).
+     - medium
+     - The step leaves slew and load alone, and the lane no longer runs it.
+       The top keeps it, without a setup guard, so sign-off judges it.
+     - sign-off ``slack`` at SS of run eco-top-21
+   * - R49
+     - When the capture-mode repair is taken back, it counts the router
+       markers from the first detailed route, not from the database it
+       restores.
+     - low
+     - None: the corner hold steps that follow write their own count when
+       they keep their result, and sign-off's ``routing`` check reads the
+       layout itself.
+     - sign-off ``routing`` of run eco-top-21
+   * - R50
+     - The specification described a trunk of fixed LVT buffers and only the
+       placed balance.
+     - low
+     - The clocking section now describes the routed step, its aim and its
+       parasitics.
+     - this document

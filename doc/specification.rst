@@ -411,7 +411,7 @@ so the ring node is pipelined for the core period. The TAP stays on
 Clock trees
 ~~~~~~~~~~~
 
-At the top a trunk of fixed LVT buffers runs from the clock port up the
+At the top a trunk of LVT buffers runs from the clock port up the
 spine to the middle of the row channel, then west and east along the channel
 to a buffer between each pair of lane clock pins, so that all four lanes see
 the same wire and cells. The top's own registers, latches and deskew macros
@@ -460,7 +460,19 @@ The top's tree is built again in the same ECO, against the new lane views:
 - the trunk's two lane leaves are sized so that the lane pins meet;
 - the balance adds, one at a time, whichever of four cells that scale
   differently from SS to FF (SLVT BUFx2, RVT BUFx2, SLVT BUFx4f, LVT
-  BUFx12f) brings the tap nearest the lanes at both corners.
+  BUFx12f) brings the tap nearest the lanes at both corners;
+- once the top is routed, and before its routed repairs, the trunk's two
+  lane branches, each tap's own feed and balance cells, and each leaf of
+  the groups' trees take the threshold voltage (RVT, LVT or SLVT of the
+  same cell) that brings the lane pins together and each tap and leaf
+  nearest the lanes at both corners. The step reads OpenRCX's parasitics
+  of the routed top, with the cuts' resistances, as sign-off does. A cell
+  of another threshold voltage keeps its footprint and pins, so the
+  routing stands.
+
+The lane has the same step for its taps and leaves, aimed at their median,
+but it is off: it also moves the mean arrival that the lane's port budgets
+count from, and the input ports then missed release 1.0's setup.
 
 Skew budget
 ~~~~~~~~~~~

@@ -25,7 +25,7 @@ cpr_lane_eco,exceptions,5
 cpr_lane_eco,hold_slack_ns,0.005185
 cpr_lane_eco,period_ns,0.709
 cpr_lane_eco,power_mw,145.939
-cpr_lane_eco,setup_slack_ns,0.003856
+cpr_lane_eco,setup_slack_ns,0.005228
 cpr_lane_eco,synth_cells,90443
 cpr_lane_eco,timed_endpoints,161650
 cpr_lane_eco,wire_length_um,422347
