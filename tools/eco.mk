@@ -251,7 +251,7 @@ ECO_TOP_VIEW_KEY = $(call hash_files,$(ECO_TOP_VIEWS)/cpr_lane.lef $(ECO_TOP_VIE
 ECO_TOP_START_KEY := $(call hash_text,$(TOP_PLACE_KEY) eco-start)
 ECO_TOP_CTS_KEY = $(call hash_text,$(ECO_TOP_START_KEY) $(ECO_TOP_VIEW_KEY) $(call hash_files,tools/laypnr_eco_options.tcl $(ECO_TOP_DIR)/config.mk $(wildcard $(ECO_TOP_DIR)/*.tcl) $(ECO_LANE_DIR)/hold_placement.tcl $(TOP_CTS_INPUTS)))
 ECO_TOP_ROUTE_KEY = $(call hash_text,$(ECO_TOP_CTS_KEY))
-ECO_TOP_REPAIR_KEY = $(call hash_text,$(ECO_TOP_ROUTE_KEY) $(call hash_files,tools/eco_top_setup.tcl tools/eco_hold_corner.tcl $(ECO_TOP_DIR)/config.mk $(ECO_TOP_DIR)/routed_balance.tcl $(ECO_TOP_DIR)/clock_balance.tcl eco/via_resistance.tcl $(ECO_TOP_DIR)/extract.tcl))
+ECO_TOP_REPAIR_KEY = $(call hash_text,$(ECO_TOP_ROUTE_KEY) $(call hash_files,tools/eco_top_setup.tcl $(ECO_TOP_DIR)/config.mk $(ECO_TOP_DIR)/routed_balance.tcl $(ECO_TOP_DIR)/clock_balance.tcl eco/via_resistance.tcl $(ECO_TOP_DIR)/extract.tcl))
 ECO_TOP_FINISH_KEY = $(call hash_text,$(ECO_TOP_REPAIR_KEY) $(call hash_files,$(TOP_FINISH_INPUTS) $(ECO_TOP_LANE_GDS)))
 define eco_top_keyed_stage
 ifneq ($$(shell cat $$(call eco_top_stamp,$(1)) 2>/dev/null),$(2))
@@ -295,8 +295,7 @@ $(call eco_top_stamp,route): | $(call eco_top_stamp,cts)
 	echo $(ECO_TOP_ROUTE_KEY) > $@
 
 # The taps brought to the lanes on extracted wires, routed repair in the
-# flow's mode and then in capture mode, hold repair at SS and at FF alone,
-# then fillers
+# flow's mode and then in capture mode, then fillers
 $(call eco_top_stamp,repair): | $(call eco_top_stamp,route)
 	@echo "eco-top: routed repair, key $(ECO_TOP_REPAIR_KEY)"
 	rm -f $@ $(call eco_top_stamp,finish) $(ECO_TOP_RESULTS)/5_2_route.odb $(ECO_TOP_RESULTS)/5_2_route_balanced.odb
@@ -308,10 +307,6 @@ $(call eco_top_stamp,repair): | $(call eco_top_stamp,route)
 	$(ECO_TOP_FLOW) SIGNOFF_MODE=capture TOP_ECO_FROM=5_2_route_flow.odb \
 	  RUN_SCRIPT=$(abspath tools/eco_top_setup.tcl) RUN_LOG_NAME_STEM=5_2_eco_capture run
 	test -f $(ECO_TOP_RESULTS)/5_2_route.odb || (echo "eco-top: no repaired database in capture mode"; exit 1)
-	for corner in slow fast; do \
-	  $(ECO_TOP_FLOW) SIGNOFF_MODE=func ECO_HOLD_CORNER=$$corner ECO_HOLD_SDC=$(abspath $(TOP_SDC)) ECO_EXTRACT_SCRIPT=$(abspath $(ECO_TOP_DIR)/extract.tcl) \
-	    RUN_SCRIPT=$(abspath tools/eco_hold_corner.tcl) RUN_LOG_NAME_STEM=5_2_eco_hold_$$corner run || exit 1; \
-	done
 	$(ECO_TOP_FLOW) do-5_3_fillcell do-5_route do-5_route.sdc
 	echo $(ECO_TOP_REPAIR_KEY) > $@
 
