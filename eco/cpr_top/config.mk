@@ -32,5 +32,10 @@ export TOP_BALANCE_AIM    = 0.0
 export PRE_GLOBAL_ROUTE_TCL = $(ECO_TOP_CONFIG_DIR)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(ECO_TOP_CONFIG_DIR)/global_route_post.tcl
 
-# Routed hold repair at each corner alone, as sign-off reads the port budgets
-export ECO_HOLD_MARGIN = 6
+# Routed repair's hold margin
+# Sign-off read the lane inputs' hold at FF 11 ps below the routed repair's
+# own figure (run eco-top-20: -1.2 ps against +9.9 ps). Hold repairs at one
+# corner alone read the inputs as sign-off does, but cannot see setup at the
+# other corner, and cost 63 ps of setup at SS on the same inputs (run
+# eco-top-21), so the repair with both corners loaded asks for more instead.
+export TOP_ECO_HOLD_MARGIN = 20
