@@ -449,7 +449,7 @@ the row says open, and the README lists it.
      - None in the ECO's scripts yet: the feed buffer would have to be split
        or moved. Run eco-top-20, whose feeds stand elsewhere, was not judged
        for IR (the lane's report was being rewritten).
-     - sign-off ``ir`` of run eco-top-21 (README)
+     - sign-off ``ir`` of run eco-top-22 (README)
    * - R46
      - A step at one corner alone takes the port budgets' reference
        register when it reads the constraints. Read before extraction, the
@@ -457,10 +457,11 @@ the row says open, and the README lists it.
        top-20), so a hold repaired to a 6 ps margin can read -1 ps in
        sign-off.
      - medium
-     - The top's corner hold step reads the constraints again on its
-       extracted wires. The lane's threshold step reads them once, before
-       extraction; its result is judged by sign-off (run eco-lane-21).
-     - sign-off ``slack`` of runs eco-lane-21 and eco-top-21
+     - The corner hold steps read the constraints again on their extracted
+       wires, and were then dropped (R48). The lane's threshold step reads
+       them once, before extraction, and sign-off judges its result: setup
+       +5.23 ps and hold +5.19 ps (run eco-lane-21).
+     - sign-off ``slack`` of run eco-lane-21
    * - R47
      - The layout tool's own extraction leaves out the cuts' resistances
        and read the trunk's branch to lanes 0 and 2 7 ps early against
@@ -468,29 +469,30 @@ the row says open, and the README lists it.
        they read the top's paths into lanes 0 and 2 about 7 ps better than
        sign-off does.
      - medium
-     - The balance and the corner hold steps read OpenRCX's parasitics from
-       a DEF of the routed top, with the platform's cut resistances. The
-       setup and hold repairs in the flow's and the capture mode keep the
-       layout tool's own, with margins of 12 ps and 10 ps.
-     - sign-off ``slack`` of run eco-top-21
+     - The balance reads OpenRCX's parasitics from a DEF of the routed top,
+       with the platform's cut resistances. The setup and hold repairs in
+       the flow's and the capture mode keep the layout tool's own, with
+       margins of 12 ps and, in the ECO, 20 ps of hold, since sign-off read
+       the lane inputs' hold 11 ps below the repair (run eco-top-20).
+     - sign-off ``slack`` of run eco-top-22
    * - R48
      - The hold step at FF alone cannot see setup at SS. On the lane it
        padded paths that then missed setup at SS by 48.5 ps (run
        eco-lane-20), and with the design repair included it cost the top
        126.6 ps (run eco-top-15).
      - medium
-     - The step leaves slew and load alone, and the lane no longer runs it.
-       The top keeps it, without a setup guard, so sign-off judges it.
-     - sign-off ``slack`` at SS of run eco-top-21
+     - Dropped at both levels: on OpenRCX's parasitics the step at FF
+       alone cost the top 63.4 ps of setup at SS on 206 lane inputs (run
+       eco-top-21). The routed repair with both corners loaded asks for
+       more hold instead.
+     - sign-off ``slack`` of run eco-top-22
    * - R49
      - When the capture-mode repair is taken back, it counts the router
        markers from the first detailed route, not from the database it
        restores.
      - low
-     - None: the corner hold steps that follow write their own count when
-       they keep their result, and sign-off's ``routing`` check reads the
-       layout itself.
-     - sign-off ``routing`` of run eco-top-21
+     - None: sign-off's ``routing`` check reads the layout itself.
+     - sign-off ``routing`` of run eco-top-22
    * - R50
      - The specification described a trunk of fixed LVT buffers and only the
        placed balance.

@@ -144,6 +144,14 @@ eco-top-18   eco-top-17 with those obstructions  +4.0 / +12.6;     LVS and routi
              for buffers of 12 and more, hold    least period
              repairs at SS and at FF alone       -0.9
              (lane eco-lane-19)
+eco-top-19   eco-top-18 against eco-lane-20's    stopped           -                -
+             views
+eco-top-20   eco-top-18 with SLVT again, the     +6.4 / -1.2       LVS and routing  not measured
+             corner repairs in sign-off's                          clean; IR not
+             functional mode (lane                                 read
+             eco-lane-21)
+eco-top-21   eco-top-20 with the corner hold     -63.4 / not read  not read         not measured
+             repairs on OpenRCX's parasitics
 ===========  ==================================  ================  ===============  ===========================
 
 The short of run eco-top-13 came back in other places (lane 3's edge in
@@ -187,3 +195,18 @@ west latch group kept 36 ps of its lateness, so flat timing put the worst
 pair at 44.0 / 44.4 ps; SLVT is allowed again. The lane view's least
 period (-0.9 ps at SS with the view's 10% derate) follows from its lane's
 setup of +1.4 ps.
+
+Run eco-top-19 was stopped, since its lane (eco-lane-20) was dropped.
+Against eco-lane-21's views, which are eco-lane-16's lane again, the top
+balanced with SLVT allowed (eco-top-20) passed LVS, routing and port
+register skew, and missed hold at FF by 1.2 ps on three lane inputs of the
+east lanes' feed registers (``lane_data[425]`` to
+``u_lane_feed.east_data_1[201]``), where its hold repairs at one corner
+alone, still on the layout tool's own parasitics, had read +10.4 ps and
+done nothing. On OpenRCX's parasitics the same repair (eco-top-21) read
+-0.6 ps at FF, padded it to +6.3 ps, and broke setup at SS, which it could
+not see, by 63.4 ps on 206 lane inputs (``lane_data[437]`` to
+``u_lane_feed.east_data_1[213]``). The repairs at one corner alone are
+therefore gone, and the routed repair, which sees both corners, asks for
+20 ps of hold instead of 10 ps. The IR check of eco-top-20 could not run,
+since the lane's whole sign-off run was rewriting the report it reads.

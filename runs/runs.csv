@@ -84,3 +84,7 @@ eco-top-17,,6_final,,,,,0,
 eco-lane-19,,6_final,1.5,,6.6,,0,
 eco-top-18,,6_final,,,,,0,
 eco-lane-20,,6_final,-5.9,,6.2,,0,
+eco-top-19,,4_cts,,,,,,
+eco-lane-21,,6_final,3.9,,5.1,,0,
+eco-top-20,,6_final,,,,,0,
+eco-top-21,,6_final,,,,,0,
