@@ -340,3 +340,94 @@ this one's timing is not yet as good as release 1.0's in every mode (lane
 setup 0.7 ps short of release 1.0's, top hold 3.2 ps short, and the top's
 port register skew over its limit), and its top has a short, so release
 1.1 is not made from it.
+
+Fourth pass: balance on the routed databases
+--------------------------------------------
+
+The third design's trees stay; the ECO gains steps on the routed
+databases (``runs/eco-lane-trials.rst``, "Balance and setup steps on the
+routed lane", and ``runs/eco-top-trials.rst``, "Balance on the routed
+top"). The lane takes a threshold-only setup step after its routed hold
+repair. The top gives the trunk's two lane branches, each tap's own feed
+and balance cells and each leaf of its groups' trees the threshold voltage
+that brings them nearest the lanes at both corners, on OpenRCX's parasitics
+of the routed top, before its routed repairs; its routed repair asks for
+20 ps of hold; and the new lane abstract's own M6 obstructions join the
+released lane cell that the top's router reads. Runs eco-lane-21 and
+eco-top-22 are what the committed files build (commit ``d30acb9`` and
+later, which change only documents and records).
+
+::
+
+   cpr_lane_eco, whole run with --record (run eco-lane-21):
+   PASS  frozen 7/7, equiv 6/6, slack 72/72, drc 3/3, lvs 7/7, ir 2/2, gatesim 22/22, mutants 2/2
+   OPEN  goals        4 of 5 items passed
+           fail clock_skew_ns: 0.02435 (at most 0.018)
+   figures: power_mw=145.94 period_ns=0.709 setup_slack_ns=0.005228 hold_slack_ns=0.005185 ...
+   SIGNOFF OPEN cpr_lane_eco (not signed off): 28 passed; open: goals
+
+   cpr_top_eco, whole run with --record (run eco-top-22):
+   PASS  slack        120 of 120 items passed
+   PASS  clocks       49 of 49 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   OPEN  frozen       fail placement: 16829 changes (start cells moved by the top's repairs)
+
+Worst slack of each mode of the top, setup at SS and hold at FF, from the
+sign-off run's reports (``core_clk``):
+
+========  ============  ===========
+mode      setup SS ps   hold FF ps
+========  ============  ===========
+func      +6.0          +11.9
+capture   +5.8          +11.8
+mbist     +6.0          +11.9
+shift     +343.5        +11.8
+tap       +6.0          +11.9
+========  ============  ===========
+
+Flat timing (``make flat-timing`` with the sign-off parasitics of both
+runs, ``FLAT_BUILD=build/flat_eco``) passes setup and hold in all ten
+sessions (setup +4.2 ps in capture at SS, hold +5.4 ps in shift at FF) and
+fails the clock levels at FF alone:
+
+::
+
+   corner  clock     lanes less top, mean (ps)  worst pair (ps)  within 30 ps
+   SS      core_clk  -1.8                       28.1             yes
+   FF      core_clk  6.3                        35.9             no
+
+=================================  ===================  ===================  ===================
+figure                             release 1.0 SS / FF  third pass SS / FF   fourth pass SS / FF
+=================================  ===================  ===================  ===================
+worst pair (target about 30 ps)    55.8 / 47.5 ps       50.9 / 45.0 ps       28.1 / 35.9 ps
+lanes less top, mean               4.9 / 10.8 ps        3.5 / 5.6 ps         -1.8 / 6.3 ps
+lane spread (sign-off clock skew)  32.8 ps              24.4 ps              24.4 ps
+lane setup SS / hold FF            +4.6 / +4.7 ps       +3.86 / +5.19 ps     +5.23 / +5.19 ps
+top setup SS / hold FF (alone)     +11.6 / +5.1 ps      +14.1 / +1.9 ps      +5.8 / +11.8 ps
+flat setup SS / hold FF            +9.8 / +5.2 ps       +2.6 / +5.4 ps       +4.2 / +5.4 ps
+top LVS, routing, port skew        pass                 fail                 pass
+lane power (TT)                    144.3 mW             145.9 mW             145.9 mW
+=================================  ===================  ===================  ===================
+
+The clock survey of the two runs (``make clock-survey`` with
+``SURVEY_OUT=build/clock_survey_eco``) shows what is left at FF: the lanes'
+registers span 270.4 to 299.0 ps there, and the top's spine, which holds
+2,184 of its registers, stands at 271.2 ps on average, 11 ps before the
+lanes' mean, while at SS it stands 5 ps after it. A delay that scales like
+the spine's path from SS to FF cannot close both; only a path with the
+lanes' share of wire could. The lockup latches' falling edge comes 13 to
+16 ps before the lanes' mean at FF as well.
+
+The project's scripts on the final netlists of runs eco-lane-21 and
+eco-top-22 pass: equivalence of both levels, the scan trace (32 chains)
+and the shift simulation (2,077 bits), the four-state run on RTL and
+netlist, and the MBIST and TAP run with its faulty macro flagged alone.
+
+Release 1.1 is still not made. The worst pair meets the target at SS for
+the first time, and not at FF; the top's setup (+5.8 ps) is short of
+release 1.0's +11.6 ps, on the ring's inputs in capture mode and on the
+lane feed registers' paths into the east lanes' inputs (+6.0 ps), and so
+is flat setup (+4.2 against +9.8 ps); the top's frozen placement and the
+lane's clock skew goal stay open.

@@ -20,10 +20,13 @@ the plan stays open: lane and top registers lie up to 55.8 ps apart, where
 the plan asks for about 30 ps. Release 1.0 is made from commit `a6e286c`.
 Release 1.1, an ECO on release 1.0 that gives the lane a designed clock
 tree and builds the top's tree again to it, is routed at both levels but
-not signed off and not made: three tree designs have left the worst pair
-over 30 ps (best 41.3 ps at SS and 40.5 ps at FF), and the third, which
-the committed files build, is not yet as good as release 1.0 in timing.
-See "State", "Release 1.0" and "Release 1.1, in progress".
+not signed off and not made. The committed files build runs eco-lane-21
+and eco-top-22: the lane passes every sign-off check but its own clock
+skew goal, the top every check but its frozen placement, flat timing
+passes in all ten sessions, and the worst lane-to-top register pair is
+28.1 ps at SS, within the target, and 35.9 ps at FF. The top's setup (+5.8
+ps) is short of release 1.0's +11.6 ps. See "State", "Release 1.0" and
+"Release 1.1, in progress".
 
 ![routed top (run top-34)](doc/images/cpr_top.png)
 
@@ -107,17 +110,18 @@ What is open, with its figure (it also stands in `signoff/pending`):
   (5 ps), the top's own span (48 ps over its registers, 64 ps with its
   lockup latches, whose falling edge comes 25 to 35 ps late at SS), and
   groups that scale unlike the lanes from SS to FF. The release 1.1 ECO
-  (below) takes the worst pair to 41.3 ps at SS and 40.5 ps at FF. `make
-  signoff-release` and `make flat-timing` end with an error on this item
-  alone for release 1.0.
-* Release 1.1 (runs eco-lane-14 and eco-top-13, commit `235a3af`): the
-  lane ECO passes every sign-off check but its own goals, clock skew (24.4
-  ps against 18) and setup (+3.86 ps against release 1.0's +4.58 ps); the
-  top ECO moves 15,987 start cells in its repairs, has four M6 markers
-  against lane 1's edge that sign-off finds and the router did not, one
-  of them a short that LVS confirms, and fails port register skew (43.7 ps
-  against 35.45 ps, the FEC output registers); flat timing of the ECO builds passes in every mode but the
-  clock levels (50.9 / 45.0 ps). Each stands in `signoff/pending`.
+  (below) takes the worst pair to 28.1 ps at SS and 35.9 ps at FF (runs
+  eco-lane-21 and eco-top-22). `make signoff-release` and `make
+  flat-timing` end with an error on this item alone for release 1.0, and
+  `make flat-timing` on the ECO builds on its FF figure alone.
+* Release 1.1 (runs eco-lane-21 and eco-top-22, commit `d30acb9`): the
+  lane ECO passes every sign-off check but its own clock skew goal (24.4
+  ps against 18 ps; setup +5.23 ps and hold +5.19 ps meet release 1.0's);
+  the top ECO passes every check but its frozen placement (16,829 start
+  cells moved by its repairs), with setup +5.8 ps (release 1.0 +11.6 ps)
+  and hold +11.8 ps (release 1.0 +5.1 ps); flat timing passes in every
+  mode but the clock levels at FF. Each open item stands in
+  `signoff/pending`.
 * `COLUMNS` is 2, the size nearest the estimate. Keeping every register for
   the comparison with the RTL took the lane to 90,443 cells, 22% over the
   estimate.
@@ -128,13 +132,30 @@ Weaknesses found and left as they are:
   they are: `eco/cpr_top/cts_post.tcl` is the released top's post-tree step
   with the balance replaced (45 lines alike), and the lane's tap balance and
   tree buffer procedures follow the top's (`duplicates --change --base
-  5d91ba7` lists 15 such pairs). `tools/eco_lane_setup.tcl` repeats
-  release 1.0's routed repair script with four lines more, since that one
-  must stay as release 1.0 has it.
+  5d91ba7` lists 15 such pairs). `tools/eco_lane_setup.tcl` and
+  `tools/eco_top_setup.tcl` repeat release 1.0's routed repair scripts with
+  a few lines more, since those must stay as release 1.0 has them, and the
+  routed balance's threshold procedures are written once for each level.
 * The lane ECO's tree knows only a few data-flow groups: the two one-cycle
   loops share a leaf, but a multiplier's registers or a frame macro and its
   registers can hang from different quarters, and the worst lane setup path
-  of run eco-lane-14 is such a multiplier path (design review R43).
+  of run eco-lane-14 was such a multiplier path (design review R43), which
+  the threshold step now covers.
+* The lane's routed balance by threshold voltage (`LANE_ROUTED_BALANCE`)
+  took its clock skew from 24.4 to 20.0 ps but moved the mean that its port
+  budgets count from, and no repair brought the input ports back to release
+  1.0's setup, so it is off (runs eco-lane-17 to 20).
+* The layout tool's own extraction leaves out the cuts' resistances, and
+  read the top's trunk branch to lanes 0 and 2 7 ps early against
+  sign-off's OpenRCX. The top's routed balance therefore reads OpenRCX's
+  parasitics from a DEF of the routed top, but its routed repairs keep the
+  tool's own, and ask for 20 ps of hold, since sign-off read the lane inputs'
+  hold 11 ps below them (design review R47). Hold repairs at one corner
+  alone, which read those inputs as sign-off does, cost 63 ps of setup at
+  the other corner and were dropped (R48).
+* The top ECO's frozen placement is open: its repairs keep their cell
+  moves, since with every start cell held global routing overflowed (run
+  eco-top-16).
 * The lane ECO's frozen exception list is written from one build; a change
   of the ECO's flow needs `make frozen-except-lane` again before sign-off.
 * The flat port budgets count from the mean of all registers, which the
@@ -159,8 +180,12 @@ Weaknesses found and left as they are:
   a side pin (a 0.2 um stretch beside each pin), since as obstructions they
   broke the end-of-line rule of the top's wires on those pins. A top wire of
   another net can still land on one: sign-off's GDS trace finds no short in
-  run top-34, but LVS finds one at lane 1's edge in the top ECO's run
-  eco-top-13 (`signoff/pending`).
+  run top-34. The top ECO's shorts (runs eco-top-13 to 15) came instead from
+  the released lane cell that its start database keeps: the router read
+  the released abstract's obstructions even for instances given the new
+  cell. The new abstract's extra M6 obstructions are now added to the
+  released cell, and the released cell's own stay, since a box of a
+  library cell cannot be taken out (run eco-top-22: LVS and routing clean).
 * The ring node's clock in scan mode hangs from the south tap and scales
   from SS to FF like a buffer chain, so it lies 22.6 ps after the top's
   registers at SS and 9.8 ps before them at FF (placed estimate of run
@@ -196,41 +221,49 @@ starts from the released top's placed database and the new views, hangs the
 lockup latches from taps of their own, feeds every tap through a chain of
 trunk buffers chosen for both corners, balances the taps at both corners
 against the lanes' views, and evens the lane pins again after global
-routing. Each has its own
+routing. Once routed, and before the routed repairs, the lane takes a
+setup step that only changes cells' threshold voltage, and the top gives
+the trunk's two lane branches, each tap's own feed and balance cells and
+each leaf of its groups' trees the threshold voltage that brings them
+nearest the lanes at both corners, on OpenRCX's parasitics of the routed
+top. A cell of another threshold voltage keeps its footprint, so no wire
+moves. Each has its own
 sign-off configuration with a frozen table (`signoff/cpr_lane_eco.toml`,
 `signoff/cpr_top_eco.toml`), and `make signoff` runs both ECOs from release
 1.0's databases, their sign-off and the project's scripts on their
 netlists.
 
 Three tree designs were carried to routing (`runs/eco-lane-trials.rst`,
-`runs/eco-release-1.1.rst`). Against release 1.0:
+`runs/eco-release-1.1.rst`), and the third then gained the routed steps
+(`runs/eco-top-trials.rst`). Against release 1.0:
 
-| figure | release 1.0 | first pass (quartered H-tree) | third design |
-|---|---|---|---|
-| runs | lane-14, top-34 | eco-lane-04, eco-top-06, commit `60178d3` | eco-lane-14, eco-top-13, commit `235a3af` |
-| worst pair, lane to top register, SS / FF | 55.8 / 47.5 ps | 41.3 / 40.5 ps | 50.9 / 45.0 ps |
-| lane spread (sign-off clock skew) | 32.8 ps | 22.6 ps | 24.4 ps |
-| lane insertion, SS / FF | 204.3 / 128.2 ps | 252.9 / 157.7 ps | 234.3 / 142.9 ps |
-| lanes 1 and 3 after lanes 0 and 2, SS / FF | 5.1 / 4.1 ps | 10.3 / 6.1 ps | 1.0 / 1.9 ps |
-| lanes' mean less the top's, SS / FF | 4.9 / 10.8 ps | not recorded | 3.5 / 5.6 ps |
-| lane setup (SS) / hold (FF), sign-off | +4.6 / +4.7 ps | -0.36 / +3.0 ps | +3.86 / +5.19 ps |
-| top setup (SS) / hold (FF), sign-off | +11.6 / +5.1 ps | +16.1 / +4.3 ps | +14.1 / +1.9 ps |
-| flat setup (SS) / hold (FF) | +9.8 / +5.2 ps | +5.7 / -1.0 ps | +2.6 / +5.4 ps |
-| lane clock cells / lane power, TT | 12.3 / 144.3 mW | 17.1 / 149.1 mW | 13.7 / 145.9 mW |
-| lane start cells moved | - | 25,586 | 285, each named |
+| figure | release 1.0 | first pass (quartered H-tree) | third design | third design, routed steps |
+|---|---|---|---|---|
+| runs | lane-14, top-34 | eco-lane-04, eco-top-06, commit `60178d3` | eco-lane-14, eco-top-13, commit `235a3af` | eco-lane-21, eco-top-22, commit `d30acb9` |
+| worst pair, lane to top register, SS / FF | 55.8 / 47.5 ps | 41.3 / 40.5 ps | 50.9 / 45.0 ps | 28.1 / 35.9 ps |
+| lane spread (sign-off clock skew) | 32.8 ps | 22.6 ps | 24.4 ps | 24.4 ps |
+| lane insertion, SS / FF | 204.3 / 128.2 ps | 252.9 / 157.7 ps | 234.3 / 142.9 ps | 233.8 / 142.8 ps |
+| lanes 1 and 3 after lanes 0 and 2, SS / FF | 5.1 / 4.1 ps | 10.3 / 6.1 ps | 1.0 / 1.9 ps | -2.1 / -4.2 ps |
+| lanes' mean less the top's, SS / FF | 4.9 / 10.8 ps | not recorded | 3.5 / 5.6 ps | -1.8 / 6.3 ps |
+| lane setup (SS) / hold (FF), sign-off | +4.6 / +4.7 ps | -0.36 / +3.0 ps | +3.86 / +5.19 ps | +5.23 / +5.19 ps |
+| top setup (SS) / hold (FF), sign-off | +11.6 / +5.1 ps | +16.1 / +4.3 ps | +14.1 / +1.9 ps | +5.8 / +11.8 ps |
+| flat setup (SS) / hold (FF) | +9.8 / +5.2 ps | +5.7 / -1.0 ps | +2.6 / +5.4 ps | +4.2 / +5.4 ps |
+| lane clock cells / lane power, TT | 12.3 / 144.3 mW | 17.1 / 149.1 mW | 13.7 / 145.9 mW | 13.7 / 145.9 mW |
+| lane start cells moved | - | 25,586 | 285, each named | 285, each named |
 
 The second pass of the quartered H-tree (runs eco-lane-06 and eco-top-08)
-is in `runs/eco-release-1.1.rst`. For the third design, the lane's whole
-sign-off run (SIGNOFF OPEN: 28 checks pass, its goals open) and the top's
-whole run (SIGNOFF FAIL: 25 checks pass; LVS finds one short at lane 1's
-edge; frozen, routing, clocks and levels open) are recorded there. The project's
-scripts pass on its netlists: equivalence of both levels, scan trace and
-shift, four-state, MBIST and TAP, and flat timing but for the clock levels.
-Release 1.1 is not made: the clock-level target stays open after three
-designs, and the best of them by that figure (the first pass) and the
-third both miss release 1.0's timing in some mode. `make signoff` was not
-run from a clean checkout for the third design. The ECO stages do not run
-in CI.
+is in `runs/eco-release-1.1.rst`, and so are the whole sign-off runs of
+runs eco-lane-21 and eco-top-22. The lane's run gives SIGNOFF OPEN (28
+checks pass, its clock skew goal open). The top's run passes slack in
+every mode, clocks, routing, LVS and IR, with its frozen placement open;
+its verdict line is in the record. The project's scripts pass on their
+netlists: equivalence of both levels, scan trace and shift, four-state,
+MBIST and TAP, and flat timing but for the clock levels at FF. Release 1.1
+is not made: the clock levels miss at FF after three designs and the
+routed balance, and the top's and the flat setup are short of release
+1.0's. `make signoff` was not run from a clean checkout for these runs;
+each stage was run on this machine from the committed files. The ECO
+stages do not run in CI.
 
 ## Continuous integration
 
