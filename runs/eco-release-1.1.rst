@@ -372,7 +372,11 @@ later, which change only documents and records).
    PASS  routing      6 of 6 items passed
    PASS  lvs          7 of 7 items passed
    PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
    OPEN  frozen       fail placement: 16829 changes (start cells moved by the top's repairs)
+   OPEN  levels       fail cpr_lane: build/signoff/cpr_lane_eco/report.json says OPEN
+   figures: ... power_mw=727.74 period_ns=0.709 ...
+   SIGNOFF OPEN cpr_top_eco (not signed off): 28 passed; open: frozen, levels
 
 Worst slack of each mode of the top, setup at SS and hold at FF, from the
 sign-off run's reports (``core_clk``):

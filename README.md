@@ -254,9 +254,10 @@ Three tree designs were carried to routing (`runs/eco-lane-trials.rst`,
 The second pass of the quartered H-tree (runs eco-lane-06 and eco-top-08)
 is in `runs/eco-release-1.1.rst`, and so are the whole sign-off runs of
 runs eco-lane-21 and eco-top-22. The lane's run gives SIGNOFF OPEN (28
-checks pass, its clock skew goal open). The top's run passes slack in
-every mode, clocks, routing, LVS and IR, with its frozen placement open;
-its verdict line is in the record. The project's scripts pass on their
+checks pass, its clock skew goal open). The top's run gives SIGNOFF OPEN
+(28 checks pass, among them slack in every mode, clocks, routing, LVS, DRC
+and IR; its frozen placement open, and its levels check open while the
+lane's run is). The project's scripts pass on their
 netlists: equivalence of both levels, scan trace and shift, four-state,
 MBIST and TAP, and flat timing but for the clock levels at FF. Release 1.1
 is not made: the clock levels miss at FF after three designs and the
