@@ -210,3 +210,15 @@ not see, by 63.4 ps on 206 lane inputs (``lane_data[437]`` to
 therefore gone, and the routed repair, which sees both corners, asks for
 20 ps of hold instead of 10 ps. The IR check of eco-top-20 could not run,
 since the lane's whole sign-off run was rewriting the report it reads.
+
+Run eco-top-22 is eco-top-20 without the corner repairs and with 20 ps of
+hold asked of the routed repair; it is what the committed files build, and
+its whole sign-off run is in ``runs/eco-release-1.1.rst`` (setup +5.8 ps,
+hold +11.8 ps, LVS, routing, IR and port register skew clean). A trial of
+it with 18 ps of setup asked of the routed repair (eco-top-23,
+``TOP_ECO_SETUP_MARGIN=18`` in a build folder of its own, not signed off)
+took the flow's own routed setup at SS from +15.1 to +21.8 ps in the
+functional mode but only from +11.5 to +12.2 ps in capture mode, where the
+ring's inputs set it, so it would not reach release 1.0's +11.6 ps in
+sign-off either, and the setting stays.
+

@@ -88,3 +88,5 @@ eco-top-19,,4_cts,,,,,,
 eco-lane-21,,6_final,3.9,,5.1,,0,
 eco-top-20,,6_final,,,,,0,
 eco-top-21,,6_final,,,,,0,
+eco-top-22,,6_final,11.5,,8.5,,0,4169.7
+eco-top-23,,6_final,12.2,,10.3,,0,
