@@ -491,24 +491,33 @@ The budget at each corner is:
    * - share
      - budget
      - release 1.0, SS / FF
+     - release 1.1 ECO, SS / FF
    * - S_lanes, all four lanes' registers
      - 18 ps
      - 38.0 / 32.5 ps
+     - 25.1 / 28.6 ps
    * - S_top, the top's registers and latches
      - 24 ps
      - 63.9 / 40.9 ps
+     - 30.4 / 30.9 ps
    * - D, between the ranges' midpoints
      - 6 ps
      - 4.9 / 10.8 ps
+     - 0.4 / 5.0 ps
    * - worst pair
      - 27 ps, 3 ps under the target
      - 55.8 / 47.5 ps
+     - 28.1 / 34.7 ps
 
 The lane's own tree takes 14 ps of S_lanes and the trunk's two branches the
 other 4. The top meets S_top only if every group's path scales like the
 lanes' from SS to FF and its latches' falling edge comes with its
 registers' rising edge. The release 1.0 figures come from the clock survey
-of runs lane-14 and top-34.
+of runs lane-14 and top-34, and the release 1.1 figures from that of runs
+eco-lane-21 and eco-top-22, whose flat timing puts the worst pair at 28.1
+ps and 35.9 ps. Neither share is met yet: the lane's own tree spreads by
+24 ps, and the top's spine and lockup latches come before the lanes at FF
+while they meet them at SS.
 
 Every crossing is a two-flop synchronizer (``cpr_sync``), a four-phase
 handshake whose data is held stable while it is sampled, or a level that is
