@@ -274,10 +274,9 @@ bench, coverage and mutant checks at both levels, both levels to GDS with
 their routed checks and early sign-off, the floorplan and scan checks,
 equivalence, and the scan, four-state and MBIST runs on the final
 netlists. The steps run four at a time where their prerequisites allow.
-`.ci/run` took 31 minutes (00:05 to 00:37, `make ci` included) on a fresh
-clone of commit `eb34b0c` on this machine, with an empty HOME, while the
-top's release sign-off run shared its cores, and every step passed. Later
-commits change only documents and records.
+`.ci/run` took 19 minutes (17:30 to 17:49, `make ci` included) on a fresh
+clone of commit `e9b0ec0` on this machine, with an empty HOME, and every
+step passed. Later commits change only documents.
 
 ## Layout of the repository
 
