@@ -31,19 +31,37 @@ proc top_eco_sinks {name} {
   return $sinks
 }
 
-# Return a tap's mean arrival at each corner
-proc top_eco_means {pins edge corners} {
-  set means {}
-  foreach corner $corners {
-    set total 0.0
-    set count 0
-    for {set index 0} {$index < [llength $pins]} {incr index $::env(TOP_ECO_SAMPLE)} {
-      set total [expr {$total + [top_eco_arrival [lindex $pins $index] $corner $edge]}]
-      incr count
+# Return a group's earliest, mean and latest sink arrival at each corner
+# A group of more than 100 sinks is sampled.
+proc top_eco_spans {pins edge corners} {
+  set step [expr {[llength $pins] > 100 ? $::env(TOP_ECO_SAMPLE) : 1}]
+  lmap corner $corners {
+    set values {}
+    for {set index 0} {$index < [llength $pins]} {incr index $step} {
+      lappend values [top_eco_arrival [lindex $pins $index] $corner $edge]
     }
-    lappend means [expr {$total / $count}]
+    list [tcl::mathfunc::min {*}$values] [top_mean $values] [tcl::mathfunc::max {*}$values]
   }
-  return $means
+}
+
+# Return how far a group's sinks reach outside the window round the lanes at
+# the worse corner, negative while they lie inside it
+# A top register must lie within 30 ps of every lane register, so its window
+# runs from the latest lane register less 30 ps to the earliest plus 30 ps.
+# The settings give it about the lanes' mean, less a margin, at each corner.
+proc top_eco_excess {spans target corners} {
+  set excess -1e9
+  foreach span $spans value $target corner $corners {
+    lassign $span low mean high
+    lassign $::env([dict get {slow TOP_ECO_WINDOW_SLOW fast TOP_ECO_WINDOW_FAST} $corner]) early late
+    set excess [expr {max($excess, ($high - $value) - $late, $early - ($low - $value))}]
+  }
+  return $excess
+}
+
+# Return the gaps of a group's mean to the lanes, as text
+proc top_eco_gaps {spans target} {
+  join [lmap span $spans value $target {format %+.1f [expr {$value - [lindex $span 1]}]}] " / "
 }
 
 # Return the lanes' register arrival at each corner, less the aim
@@ -52,11 +70,6 @@ proc top_eco_lanes {corners} {
   lmap corner $corners {
     expr {[top_mean [lmap pin $lane_pins {top_clock_arrival $pin $corner}]] + [top_lane_insertion $corner] - $::env(TOP_BALANCE_AIM)}
   }
-}
-
-# Return the larger of the corners' gaps between a tap and the lanes
-proc top_eco_miss {means target} {
-  tcl::mathfunc::max {*}[lmap mean $means value $target {expr {abs($value - $mean)}}]
 }
 
 # Return the cell at the head of a tap's chain of balance cells
@@ -107,15 +120,15 @@ proc top_eco_leaves {corners} {
     [lindex $best 1] [lindex $best 2] [lindex $best 0]]
 }
 
-# Delay each tap one balance cell at a time until its sinks meet the lanes
-# at both corners
+# Delay each tap one balance cell at a time until its sinks sit in the
+# window round the lanes at both corners
 # While both corners are far early, each step adds the first cell of the
-# balance list. Near the lanes, each step tries every cell of the list ahead
-# of the tap's chain and keeps the one that leaves the smaller of the two
-# corners' gaps, so that
-# cells that shrink by different shares from SS to FF make up for a group
-# whose path does not scale as the lanes' does. A tap stops when no cell
-# brings it nearer. Latch taps are weighed at the falling edge.
+# balance list, which shrinks least from SS to FF. Near the lanes, each step
+# tries every cell of the list ahead of the tap's chain and keeps the one that
+# leaves the most margin inside the window at the worse corner, so that cells
+# that shrink by different shares from SS to FF make up for a group whose
+# path does not scale as the lanes' does. A tap stops when no cell gains.
+# Latch taps are weighed at the falling edge.
 set ::top_eco_cells 0
 proc top_eco_balance {corners} {
   set block [ord::get_db_block]
@@ -134,18 +147,18 @@ proc top_eco_balance {corners} {
   dict for {name entry} $taps {
     lassign $entry edge pins
     set tap [$block findInst $name]
-    set means [top_eco_means $pins $edge $corners]
-    set miss [top_eco_miss $means $target]
-    for {set step 0} {$step < $::env(TOP_ECO_STEPS) && $miss > $::env(TOP_ECO_WINDOW)} {incr step} {
+    set spans [top_eco_spans $pins $edge $corners]
+    set miss [top_eco_excess $spans $target $corners]
+    for {set step 0} {$step < $::env(TOP_ECO_STEPS)} {incr step} {
       # Far from the lanes at both corners, take the first cell untried
-      set near [tcl::mathfunc::min {*}[lmap mean $means value $target {expr {$value - $mean}}]]
+      set near [tcl::mathfunc::min {*}[lmap span $spans value $target {expr {$value - [lindex $span 1]}}]]
       if {$near > $::env(TOP_ECO_COARSE)} {
         set ::env(TOP_BALANCE_CELL) [lindex $::env(TOP_ECO_CELLS) 0]
         top_balance_buffer "clock_eco_balance_${name}_[incr ::top_eco_cells]" [top_eco_head $tap]
         incr added
         estimate_parasitics -placement
-        set means [top_eco_means $pins $edge $corners]
-        set miss [top_eco_miss $means $target]
+        set spans [top_eco_spans $pins $edge $corners]
+        set miss [top_eco_excess $spans $target $corners]
         continue
       }
       set best {}
@@ -154,8 +167,8 @@ proc top_eco_balance {corners} {
         set head [top_eco_head $tap]
         set cell [top_balance_buffer "clock_eco_balance_${name}_[incr ::top_eco_cells]" $head]
         estimate_parasitics -placement
-        set trial [top_eco_means $pins $edge $corners]
-        set trial_miss [top_eco_miss $trial $target]
+        set trial [top_eco_spans $pins $edge $corners]
+        set trial_miss [top_eco_excess $trial $target $corners]
         if {$best eq "" || $trial_miss < [lindex $best 0]} {
           set best [list $trial_miss $master $trial]
         }
@@ -166,28 +179,29 @@ proc top_eco_balance {corners} {
       top_balance_buffer "clock_eco_balance_${name}_[incr ::top_eco_cells]" [top_eco_head $tap]
       incr added
       set miss [lindex $best 0]
-      set means [lindex $best 2]
+      set spans [lindex $best 2]
     }
     detailed_placement
     estimate_parasitics -placement
-    set means [top_eco_means $pins $edge $corners]
-    puts [format "Clock balance: %s %s, gaps %s ps" $name $edge \
-      [join [lmap mean $means value $target {format %+.1f [expr {$value - $mean}]}] " / "]]
+    set spans [top_eco_spans $pins $edge $corners]
+    puts [format "Clock balance: %s %s, gaps %s ps, %+.1f ps outside the window" $name $edge \
+      [top_eco_gaps $spans $target] [top_eco_excess $spans $target $corners]]
   }
   detailed_placement
   puts "Clock balance: $added balance cells"
 }
 
-# Return what the balance would leave of a tap's gaps at SS and FF
-# The balance can only add delay, from cells whose SS delay is 1.6 to 1.85
+# Return what the balance would leave outside the window
+# The balance can only add delay, from cells whose SS delay is 1.55 to 1.85
 # times their FF delay, so a tap that is early by much more at FF than at
 # SS, or late at either, keeps a miss that no cell closes.
-proc top_eco_residual {gaps} {
-  lassign $gaps slow fast
+proc top_eco_residual {spans target corners} {
+  lassign $spans slow fast
   set best 1e9
-  foreach ratio {1.6 1.7 1.85} {
-    for {set delay 0.0} {$delay <= max($fast, 0.0) + 20.0} {set delay [expr {$delay + 0.5}]} {
-      set miss [expr {max(abs($slow - $ratio * $delay), abs($fast - $delay))}]
+  foreach ratio {1.55 1.6 1.7 1.85} {
+    for {set delay 0.0} {$delay <= 200.0} {set delay [expr {$delay + 0.5}]} {
+      set shifted [list [lmap value $slow {expr {$value + $ratio * $delay}}] [lmap value $fast {expr {$value + $delay}}]]
+      set miss [top_eco_excess $shifted $target $corners]
       if {$miss < $best} {
         set best $miss
       }
@@ -216,10 +230,10 @@ proc top_eco_choose_feeds {corners} {
         top_eco_unfeed $tap $group $foot
         top_eco_feed $tap $net $x $y $group $step
         estimate_parasitics -placement
-        set gaps [lmap mean [top_eco_means $pins $edge $corners] value $target {expr {$value - $mean}}]
-        set score [top_eco_residual $gaps]
+        set spans [top_eco_spans $pins $edge $corners]
+        set score [top_eco_residual $spans $target $corners]
         if {$best eq "" || $score < [lindex $best 0]} {
-          set best [list $score $point $net $x $y $step $gaps]
+          set best [list $score $point $net $x $y $step [top_eco_gaps $spans $target]]
         }
       }
     }
@@ -227,8 +241,8 @@ proc top_eco_choose_feeds {corners} {
     top_eco_unfeed $tap $group $foot
     top_eco_feed $tap $net $x $y $group $step
     detailed_placement
-    puts [format "Clock feed: %s from %s at a step of %s um, gaps %s ps, %.1f ps left for the balance" \
-      $name $point $step [join [lmap gap $gaps {format %+.1f $gap}] " / "] $score]
+    puts [format "Clock feed: %s from %s at a step of %s um, gaps %s ps, %+.1f ps outside the window after the balance" \
+      $name $point $step $gaps $score]
   }
 }
 
@@ -242,8 +256,9 @@ proc top_eco_report {what corners} {
     set edge [expr {[string match *_latch $name] ? "fall" : "rise"}]
     set pins [top_eco_sinks [[[$tap findITerm Y] getNet] getName]]
     if {![llength $pins]} continue
-    puts [format "Clock balance %s: %s, gaps %s ps" $what $name \
-      [join [lmap mean [top_eco_means $pins $edge $corners] value $target {format %+.1f [expr {$value - $mean}]}] " / "]]
+    set spans [top_eco_spans $pins $edge $corners]
+    puts [format "Clock balance %s: %s, gaps %s ps, %+.1f ps outside the window" $what $name \
+      [top_eco_gaps $spans $target] [top_eco_excess $spans $target $corners]]
   }
 }
 
@@ -293,8 +308,9 @@ proc top_eco_swap {cell master} {
 # routed, the east strip's feeds ran up to half as long again round the FEC
 # bus, and its middle tap came 38 ps after the lanes (run eco-top-13). A cell
 # of another threshold voltage has the same footprint and pins, so the
-# routing stands. Each pass tries every cell of a tap's feed at each voltage
-# and keeps the one that leaves the smaller of the corners' gaps.
+# routing stands. A tap whose sinks reach outside the window is mended: each
+# pass tries every cell of its feed at each voltage and keeps the one that
+# leaves the least outside, until none is left.
 proc top_eco_flavor_balance {corners} {
   set block [ord::get_db_block]
   set target [top_eco_lanes $corners]
@@ -305,19 +321,20 @@ proc top_eco_flavor_balance {corners} {
     set edge [expr {[string match *_latch $name] ? "fall" : "rise"}]
     set pins [top_eco_sinks [[[$inst findITerm Y] getNet] getName]]
     if {![llength $pins]} continue
-    set means [top_eco_means $pins $edge $corners]
-    set before [join [lmap mean $means value $target {format %+.1f [expr {$value - $mean}]}] " / "]
-    set miss [top_eco_miss $means $target]
+    set spans [top_eco_spans $pins $edge $corners]
+    set before [top_eco_gaps $spans $target]
+    set miss [top_eco_excess $spans $target $corners]
     set chain [top_eco_chain $inst]
-    for {set pass 0} {$pass < 3 && $miss > $::env(TOP_ECO_WINDOW)} {incr pass} {
+    for {set pass 0} {$pass < 3 && $miss > 0.0} {incr pass} {
       set changed 0
       foreach cell $chain {
+        if {$miss <= 0.0} break
         set current [[$cell getMaster] getName]
         set best [list $miss $current]
         foreach master [top_eco_flavors $current] {
           if {$master eq $current} continue
           top_eco_swap $cell $master
-          set trial [top_eco_miss [top_eco_means $pins $edge $corners] $target]
+          set trial [top_eco_excess [top_eco_spans $pins $edge $corners] $target $corners]
           if {$trial < [lindex $best 0] - 0.1} {
             set best [list $trial $master]
           }
@@ -331,9 +348,9 @@ proc top_eco_flavor_balance {corners} {
       }
       if {!$changed} break
     }
-    set means [top_eco_means $pins $edge $corners]
-    puts [format "Clock balance routed: %s %s, %d feed cells, gaps %s ps, then %s ps" $name $edge [llength $chain] \
-      $before [join [lmap mean $means value $target {format %+.1f [expr {$value - $mean}]}] " / "]]
+    set spans [top_eco_spans $pins $edge $corners]
+    puts [format "Clock balance routed: %s %s, %d feed cells, gaps %s ps, then %s ps, %+.1f ps outside the window" \
+      $name $edge [llength $chain] $before [top_eco_gaps $spans $target] [top_eco_excess $spans $target $corners]]
   }
   puts "Clock balance routed: $swaps cells changed their threshold voltage"
 }
@@ -376,49 +393,51 @@ proc top_eco_lane_flavors {corners} {
   puts [format "Clock balance routed: lane pins %.1f ps apart at most, then %.1f ps" $before $miss]
 }
 
-# Bring each leaf of the top's trees to the lanes on the routed top by its
-# threshold voltage
+# Bring each leaf of the top's trees into the window on the routed top by
+# its threshold voltage
 # Under one tap the registers spread by up to 23 ps at SS (the spine, run
-# eco-top-15), which a tap's balance cannot move. Leaves that drive latches
-# are left as they are, since their group is weighed at the falling edge.
+# eco-top-15), which a tap's balance cannot move. A leaf whose sinks reach
+# outside the window takes the voltage that leaves the least outside. Leaves
+# of latches are weighed at the falling edge, and a leaf that drives both
+# kinds is left as it is.
 proc top_eco_leaf_flavors {corners} {
   set block [ord::get_db_block]
   set target [top_eco_lanes $corners]
   set changed 0
   set count 0
-  set worst_before 0.0
-  set worst_after 0.0
+  set worst_before -1e9
+  set worst_after -1e9
   foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_*_clock_top_* [$inst getName]] || [string match *_latch* [$inst getName]]} continue
-    set pins {}
-    set latches 0
+    if {![string match clkbuf_leaf_*_clock_top_* [$inst getName]]} continue
+    set registers {}
+    set latches {}
     foreach pin [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]] -filter "direction==input"] {
       set cell [get_cells -of_objects $pin]
       if {[string match DLL* [get_property $cell ref_name]]} {
-        incr latches
+        lappend latches $pin
       } elseif {[get_property $pin is_register_clock] && ![get_property $cell is_macro]} {
-        lappend pins $pin
+        lappend registers $pin
       }
     }
-    if {![llength $pins] || $latches} continue
-    set step [expr {max(1, [llength $pins] / 4)}]
+    if {[llength $registers] && [llength $latches]} continue
+    set pins [concat $registers $latches]
+    if {![llength $pins]} continue
+    set edge [expr {[llength $latches] ? "fall" : "rise"}]
+    set step [expr {max(1, [llength $pins] / 8)}]
     set sample {}
     for {set index 0} {$index < [llength $pins]} {incr index $step} {
       lappend sample [lindex $pins $index]
     }
     incr count
-    set mean_of {apply {{sample corners} {
-      lmap corner $corners {top_mean [lmap pin $sample {top_eco_arrival $pin $corner rise}]}
-    }}}
-    set miss [top_eco_miss [{*}$mean_of $sample $corners] $target]
+    set miss [top_eco_excess [top_eco_spans $sample $edge $corners] $target $corners]
     set worst_before [expr {max($worst_before, $miss)}]
     set current [[$inst getMaster] getName]
     set best [list $miss $current]
-    if {$miss > $::env(TOP_ECO_WINDOW)} {
+    if {$miss > 0.0} {
       foreach master [top_eco_flavors $current] {
         if {$master eq $current} continue
         top_eco_swap $inst $master
-        set trial [top_eco_miss [{*}$mean_of $sample $corners] $target]
+        set trial [top_eco_excess [top_eco_spans $sample $edge $corners] $target $corners]
         if {$trial < [lindex $best 0] - 0.1} {
           set best [list $trial $master]
         }
@@ -430,6 +449,80 @@ proc top_eco_leaf_flavors {corners} {
     }
     set worst_after [expr {max($worst_after, [lindex $best 0])}]
   }
-  puts [format "Clock balance routed: %d of %d leaves changed their threshold voltage, worst gap %.1f ps, then %.1f ps" \
+  puts [format "Clock balance routed: %d of %d leaves changed their threshold voltage, %+.1f ps outside the window at worst, then %+.1f ps" \
     $changed $count $worst_before $worst_after]
+}
+
+# Return spans moved by a given shift at each corner
+proc top_eco_shift {spans shift} {
+  lmap span $spans value $shift {lmap figure $span {expr {$figure + $value}}}
+}
+
+# Add balance cells on the routed top to the taps that routing left outside
+# the window, and return the nets whose wires they cut
+# The placement estimate missed some taps' routed arrivals by 10 to 14 ps
+# at both corners, as a wire would (the west latch tap, run eco-top-24), and
+# a threshold voltage moves SS two to three times as far as FF, so such a
+# tap takes cells again. Each trial reads the placement estimate, moved by
+# the tap's own offset between that estimate and the extracted top.
+proc top_eco_routed_cells {corners} {
+  set block [ord::get_db_block]
+  set target [top_eco_lanes $corners]
+  set taps {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clock_top_tap_* $name]} continue
+    set edge [expr {[string match *_latch $name] ? "fall" : "rise"}]
+    set pins [top_eco_sinks [[[$inst findITerm Y] getNet] getName]]
+    if {![llength $pins]} continue
+    set spans [top_eco_spans $pins $edge $corners]
+    if {[top_eco_excess $spans $target $corners] <= 0.0} continue
+    dict set taps $name [list $edge $pins $spans]
+  }
+  if {![dict size $taps]} {
+    return {}
+  }
+
+  # Compare with the placement estimate
+  estimate_parasitics -placement
+  set estimate [top_eco_lanes $corners]
+  set cut {}
+  dict for {name entry} $taps {
+    lassign $entry edge pins routed
+    set tap [$block findInst $name]
+    set estimated [top_eco_spans $pins $edge $corners]
+    set shift [lmap span $routed value $target guess $estimated other $estimate {
+      expr {([lindex $span 1] - $value) - ([lindex $guess 1] - $other)}
+    }]
+    set miss [top_eco_excess [top_eco_shift $estimated $shift] $estimate $corners]
+    set before $miss
+    set added 0
+    for {set step 0} {$step < $::env(TOP_ECO_STEPS)} {incr step} {
+      set best {}
+      foreach master $::env(TOP_ECO_CELLS) {
+        set ::env(TOP_BALANCE_CELL) $master
+        set head [top_eco_head $tap]
+        set cell [top_balance_buffer "clock_eco_balance_routed_${name}_[incr ::top_eco_cells]" $head]
+        estimate_parasitics -placement
+        set trial [top_eco_excess [top_eco_shift [top_eco_spans $pins $edge $corners] $shift] $estimate $corners]
+        if {$best eq "" || $trial < [lindex $best 0]} {
+          set best [list $trial $master]
+        }
+        top_balance_remove $cell $head
+      }
+      if {[lindex $best 0] >= $miss - 0.1} break
+      set head [top_eco_head $tap]
+      set net [[$head findITerm A] getNet]
+      set ::env(TOP_BALANCE_CELL) [lindex $best 1]
+      top_balance_buffer "clock_eco_balance_routed_${name}_[incr ::top_eco_cells]" $head
+      if {[lsearch -exact $cut $net] < 0} {
+        lappend cut $net
+      }
+      incr added
+      set miss [lindex $best 0]
+    }
+    puts [format "Clock balance routed: %s %s, %d cells added, %+.1f ps outside the window, then %+.1f ps by the estimate" \
+      $name $edge $added $before $miss]
+  }
+  return $cut
 }

@@ -12,11 +12,24 @@ export POST_CTS_TCL = $(ECO_TOP_CONFIG_DIR)/cts_post.tcl
 export CTS_ARGS = -clk_nets {clock_top_south clock_top_spine clock_top_north clock_top_west clock_top_east0 clock_top_east1 clock_top_east2 clock_top_south_latch clock_top_spine_latch clock_top_west_latch ring_clock jtag_tck} -max_skew 10 -no_tree_balance \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
-# Balance: cells that shrink by different shares from SS to FF
-export TOP_ECO_CELLS      = BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L
+# Balance: cells that shrink by different shares from SS to FF, the one
+# that shrinks least first
+# The lanes' registers come 1.58 times as late at SS as at FF, and a chain
+# of BUFx2_ASAP7_75t_SL 1.73 times, so the latch taps, balanced with it,
+# came 15 ps after the lanes' mean at SS and 14 ps before it at FF (run
+# eco-top-22). A BUFx16f_ASAP7_75t_SL stage is 1.60 times as slow at SS.
+export TOP_ECO_CELLS      = BUFx16f_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_R BUFx4f_ASAP7_75t_SL BUFx12f_ASAP7_75t_L BUFx24_ASAP7_75t_SL
 export TOP_ECO_STEPS      = 24
 export TOP_ECO_SAMPLE     = 10
-export TOP_ECO_WINDOW     = 2.0
+
+# Window of the top's registers about the lanes' mean, in ps
+# In the flat design of runs eco-lane-21 and eco-top-22 the lanes' registers
+# lie from 11.1 ps before to 14.0 ps after their mean at SS, and from 12.2
+# before to 17.6 after at FF. A top register within 30 ps of all of them
+# lies from -16.0 to +18.9 ps about that mean at SS and from -12.4 to +17.8
+# ps at FF. The balance aims 3 ps inside.
+export TOP_ECO_WINDOW_SLOW = -13.0 15.9
+export TOP_ECO_WINDOW_FAST = -9.4 14.8
 export TOP_ECO_LEAF_SIZES = BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
 export TOP_ECO_FEED_STEPS = 60.0 100.0 160.0 1e9
 export TOP_ECO_COARSE     = 30.0
