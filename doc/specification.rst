@@ -458,17 +458,23 @@ The top's tree is built again in the same ECO, against the new lane views:
   that leave its balance the least to miss at both corners, so that its
   path holds wire and cells in about the lanes' proportion;
 - the trunk's two lane leaves are sized so that the lane pins meet;
-- the balance adds, one at a time, whichever of four cells that scale
-  differently from SS to FF (SLVT BUFx2, RVT BUFx2, SLVT BUFx4f, LVT
-  BUFx12f) brings the tap nearest the lanes at both corners;
-- once the top is routed, and before its routed repairs, the trunk's two
-  lane branches, each tap's own feed and balance cells, and each leaf of
-  the groups' trees take the threshold voltage (RVT, LVT or SLVT of the
-  same cell) that brings the lane pins together and each tap and leaf
-  nearest the lanes at both corners. The step reads OpenRCX's parasitics
-  of the routed top, with the cuts' resistances, as sign-off does. A cell
-  of another threshold voltage keeps its footprint and pins, so the
-  routing stands.
+- the balance adds, one at a time, whichever of six cells that scale
+  differently from SS to FF (SLVT BUFx16f first, then SLVT BUFx2, RVT
+  BUFx2, SLVT BUFx4f, LVT BUFx12f and SLVT BUFx24) leaves the group's
+  earliest and latest sinks furthest inside the window that the skew
+  budget below gives the top's registers, at the worse corner;
+- once the top is routed, a tap that is still outside the window gets
+  balance cells again, chosen on the placement estimate moved by the tap's
+  own offset to the extracted top; only the new cells are legalized, and
+  the cut nets are routed again incrementally;
+- then the trunk's two lane branches are given the threshold voltage (RVT,
+  LVT or SLVT of the same cell) that brings the lane pins together, and
+  each tap's own feed and balance cells and each leaf of the groups' trees
+  (latch leaves at the falling edge) whose sinks reach outside the window
+  the voltage that leaves the least outside. These steps read OpenRCX's
+  parasitics of the routed top, with the cuts' resistances, as sign-off
+  does. A cell of another threshold voltage keeps its footprint and pins,
+  so the routing stands.
 
 The lane has the same step for its taps and leaves, aimed at their median,
 but it is off: it also moves the mean arrival that the lane's port budgets
@@ -495,29 +501,32 @@ The budget at each corner is:
    * - S_lanes, all four lanes' registers
      - 18 ps
      - 38.0 / 32.5 ps
-     - 25.1 / 28.6 ps
+     - 24.3 / 27.7 ps
    * - S_top, the top's registers and latches
      - 24 ps
      - 63.9 / 40.9 ps
-     - 30.4 / 30.9 ps
+     - 23.7 / 22.1 ps
    * - D, between the ranges' midpoints
      - 6 ps
      - 4.9 / 10.8 ps
-     - 0.4 / 5.0 ps
+     - 1.3 / 2.3 ps
    * - worst pair
      - 27 ps, 3 ps under the target
      - 55.8 / 47.5 ps
-     - 28.1 / 34.7 ps
+     - 25.3 / 27.2 ps
 
 The lane's own tree takes 14 ps of S_lanes and the trunk's two branches the
-other 4. The top meets S_top only if every group's path scales like the
-lanes' from SS to FF and its latches' falling edge comes with its
-registers' rising edge. The release 1.0 figures come from the clock survey
-of runs lane-14 and top-34, and the release 1.1 figures from that of runs
-eco-lane-21 and eco-top-22, whose flat timing puts the worst pair at 28.1
-ps and 35.9 ps. Neither share is met yet: the lane's own tree spreads by
-24 ps, and the top's spine and lockup latches come before the lanes at FF
-while they meet them at SS.
+other 4. The top's balance does not aim at S_top and D one by one: it keeps
+each of its registers within the window from the lanes' latest register
+less 30 ps to their earliest plus 30 ps, which the lanes' measured span
+fixes. That window is written about the lanes' mean, from -16.0 to +18.9
+ps at SS and from -12.4 to +17.8 ps at FF, and the balance keeps 3 ps
+inside it. The release 1.0 figures come from the clock survey of runs
+lane-14 and top-34, and the release 1.1 figures from flat timing of runs
+eco-lane-21 and eco-top-25 (``runs/eco-release-1.1.rst``, "Fifth pass").
+The worst pair now meets the target at both corners, while the lanes
+still spread by 24 to 28 ps against their 18 ps share, which the small
+offset between the two ranges makes up for.
 
 Every crossing is a two-flop synchronizer (``cpr_sync``), a four-phase
 handshake whose data is held stable while it is sampled, or a level that is

@@ -222,3 +222,67 @@ functional mode but only from +11.5 to +12.2 ps in capture mode, where the
 ring's inputs set it, so it would not reach release 1.0's +11.6 ps in
 sign-off either, and the setting stays.
 
+
+A window instead of the lanes' mean
+-----------------------------------
+
+Run eco-top-22 left the lockup latch groups 15 ps after the lanes' mean at
+SS and 14 ps before it at FF, and the worst lane-to-top pair at FF at 35.9
+ps. Two causes add up. The balance aimed each group's mean at the lanes'
+mean at both corners, so a group whose path scales from SS to FF unlike
+the lanes' was left halfway, early at one corner and late at the other.
+And the cells it could add scale worse than the lanes' path: the lanes'
+registers are 1.58 times as late at SS as at FF, a chain of SLVT BUFx2
+1.73 times, and a threshold swap on the routed top moves SS two to three
+times as far as FF (the latches' falling edge more still). The clock
+survey of eco-top-22 shows the latches' last stage, leaf buffer to latch,
+at 51 ps at SS and 22 ps at FF, measured at the falling edge.
+
+The target asks for less than the mean: each top register must lie within
+30 ps of every lane register, so within the lanes' latest arrival less 30
+ps and their earliest plus 30 ps. The balance now scores a group by how
+far its earliest and latest sinks reach past that window at the worse
+corner, with 3 ps kept inside (``TOP_ECO_WINDOW_SLOW``,
+``TOP_ECO_WINDOW_FAST`` in ``eco/cpr_top/config.mk``, derived there from
+the flat run of eco-lane-21 and eco-top-22), and keeps the cell that
+leaves the most margin. Its first cell is SLVT BUFx16f (1.60 times as slow
+at SS), and SLVT BUFx24 (1.54) joins the list. The routed steps act only
+on a tap or leaf whose sinks reach outside the window, and latch leaves
+take part, weighed at the falling edge.
+
+Run eco-top-24 (build folder of its own, commit 16a4034's balance without
+the routed cells) put every group inside the window at clock-tree time,
+but once routed the west latch tap came 14 ps earlier at SS and 13 ps
+earlier at FF than its estimate, as a wire would, and no threshold swap
+could bring it back at FF without pushing SS out:
+
+::
+
+   Clock balance routed: clock_top_tap_west_latch fall, 10 feed cells, gaps +9.4 / +20.6 ps, then -18.1 / +12.4 ps, +6.0 ps outside the window
+   clock survey, OpenRCX parasitics of the final top: worst pair 27.6 ps at SS, 30.0 ps at FF
+
+The routed balance therefore adds cells again where a tap is still outside
+(``top_eco_routed_cells``): it reads the placement estimate moved by the
+tap's own offset to the extracted top, legalizes only the new cells,
+removes the wires of the nets it cut and routes them incrementally, then
+extracts again before the threshold steps. Run eco-top-25 is what the
+committed files build (commit 16a4034):
+
+::
+
+   Clock balance routed: clock_top_tap_spine rise, 1 cells added, +2.7 ps outside the window, then -2.4 ps by the estimate
+   Clock balance routed: clock_top_tap_west_latch fall, 1 cells added, +13.8 ps outside the window, then +0.4 ps by the estimate
+   Clock balance routed: clock_top_tap_west_latch fall, 11 feed cells, gaps -16.9 / +3.9 ps, then -11.9 / +5.3 ps, -1.0 ps outside the window
+   ECO: after, setup 14.6 ps, hold 20.1 ps, 0 router markers
+   ECO: after, setup 13.3 ps, hold 20.1 ps, 0 router markers
+
+The spine latch tap stays 2 ps inside the real window at the balance's
+own reading (+2.0 ps past the 3 ps margin); no cell gains there, since it
+is late at SS and early at FF. Its sign-off figures are in
+``runs/eco-release-1.1.rst`` ("Fifth pass").
+
+A trial of eco-top-25 with 24 ps of setup asked of the routed repair
+(eco-top-26, ``TOP_ECO_SETUP_MARGIN = 24``, own build folder, not signed
+off) gained 0.1 ps in the flow's mode and 0.3 ps in capture mode, and
+cost 4.8 ps of hold in capture mode, since the worst paths are lane
+outputs that cross the die on buffer chains; the setting stays at 12 ps.

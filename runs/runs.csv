@@ -90,3 +90,6 @@ eco-top-20,,6_final,,,,,0,
 eco-top-21,,6_final,,,,,0,
 eco-top-22,,6_final,11.5,,8.5,,0,4169.7
 eco-top-23,,6_final,12.2,,10.3,,0,
+eco-top-24,,6_final,,,,,0,4163.8
+eco-top-25,,6_final,17.8,,15.3,,0,4144.8
+eco-top-26,,6_final,,,,,0,
