@@ -14,7 +14,9 @@ judged at both corners, which followed run top-28, added R28 to R32. The
 lane's designed tree and the skew budget of release 1.1, reviewed with the
 clock survey of release 1.0, added R33 to R39, and the lane tree designed
 to its leaves (the third tree design) added R40 to R44. The balance by
-threshold voltage on the routed databases added R45 to R50. Each
+threshold voltage on the routed databases added R45 to R50, and the top's
+balance into the window round the lanes, with balance cells on the routed
+top (run eco-top-25), added R51 to R60. Each
 row gives the failing case, its
 severity, the fix, and the test or run that covers it. Where that test or run does not exist yet,
 the row says open, and the README lists it.
@@ -500,3 +502,92 @@ the row says open, and the README lists it.
      - The clocking section now describes the routed step, its aim and its
        parasitics.
      - this document
+   * - R51
+     - The window keeps each top register within 30 ps of every lane
+       register, not of every other top register: two top registers may
+       lie 34.9 ps apart at SS (-16.0 and +18.9 ps about the lanes' mean).
+     - high
+     - None: the target is the lane-to-top pair. Pairs of top registers
+       are timed as such by sign-off's setup and hold in every mode with
+       OCV.
+     - sign-off ``slack`` and ``make flat-timing`` of run eco-top-25
+   * - R52
+     - The latch groups come late at SS and early at FF, so a hold figure
+       at FF alone does not bound hold from a lane register into a lockup
+       latch at SS, and a latch leaf's threshold swap moves its rising and
+       falling edge by different amounts.
+     - high
+     - None needed: sign-off checks hold in every mode at SS as well as FF
+       (shift at SS +39.3 ps, at FF +16.1 ps on the top), and flat timing reads
+       shift hold +24.8 ps at SS and +5.4 ps at FF across both levels.
+     - sign-off ``slack`` (hold/shift/SS) and ``make flat-timing`` of run
+       eco-top-25
+   * - R53
+     - The window's bounds are written from one flat run of the lanes. If
+       the trunk moved the lanes' span by more than the 3 ps kept inside,
+       the balance would accept a register outside the real window.
+     - medium
+     - None in the balance: ``make flat-timing`` fails the build when the
+       worst pair is over 30 ps. In run eco-top-25 the lanes span -10.6 to
+       +13.7 ps about their mean at SS and -11.2 to +16.5 ps at FF, inside
+       the bounds that the window assumed.
+     - ``make flat-timing`` of run eco-top-25
+   * - R54
+     - A group of more than 100 sinks is scored on every tenth, so an
+       unsampled extreme can lie outside the window while the group scores
+       inside it.
+     - medium
+     - None in the balance: flat timing measures every register and latch.
+     - ``make flat-timing`` of run eco-top-25
+   * - R55
+     - The routed balance cells are chosen on the estimate moved by the
+       tap's offset, which does not describe the new cells' own wires, and
+       nothing repeats the insertion after extraction.
+     - medium
+     - The threshold steps that follow read the extracted top and act on
+       every tap still outside. The west latch tap, estimated 0.4 ps
+       outside after its cell, came 1.0 ps inside once extracted and
+       swapped (run eco-top-25).
+     - balance log of run eco-top-25, ``make flat-timing``
+   * - R56
+     - The routed repair after the balance moves 13,372 start cells, which
+       changes leaf wires after the balance and the placement order of the
+       scan chains.
+     - medium
+     - None in the repair (frozen placement stays open). Chains and lockup
+       placement are traced again on the final layout.
+     - ``make scan-chains`` and ``make shift-sim`` on run eco-top-25
+   * - R57
+     - The spine latch group keeps the corner split of the latch path (late
+       at SS, early at FF), and no single cell or threshold swap lowers its
+       score, so a few ps of drift leave it at the window's edge.
+     - low
+     - Open: a swap together with a low-ratio cell as one move, or a latch
+       feed whose path scales like the lanes'. Its margin in run eco-top-25
+       is about 4 ps at each corner.
+     - open; ``make flat-timing`` guards the target
+   * - R58
+     - The balance ignores slack, so lane-output paths into the spine's
+       deskew registers lost the useful skew of release 1.0: functional
+       setup at SS fell from +20.2 to +11.6 ps on
+       ``u_lane3/out_data[106]`` to ``u_deskew3.word[106]``.
+     - low
+     - Open: once inside the window, the deskew leaves could move later
+       inside it. The loss stands in the README.
+     - sign-off ``slack`` of run eco-top-25
+   * - R59
+     - The balance moves the top's clock arrivals that its port budgets and
+       the output ports count from.
+     - low
+     - None needed: the constraints take the port budgets from the built
+       tree, and sign-off's port budget and port register skew checks read
+       them.
+     - sign-off ``clocks`` and ``constrained`` of run eco-top-25
+   * - R60
+     - The routed steps choose cells without reading clock slew, and a
+       BUFx24 input loads its net more.
+     - low
+     - None needed: the constraints set no clock-path slew limit of their
+       own, and sign-off reads every clock pin's slew in every mode at every
+       corner.
+     - sign-off ``clocks`` of run eco-top-25
