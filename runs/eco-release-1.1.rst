@@ -435,3 +435,112 @@ release 1.0's +11.6 ps, on the ring's inputs in capture mode and on the
 lane feed registers' paths into the east lanes' inputs (+6.0 ps), and so
 is flat setup (+4.2 against +9.8 ps); the top's frozen placement and the
 lane's clock skew goal stay open.
+
+Fifth pass: the top's balance into the window
+---------------------------------------------
+
+The lane stays as in the fourth pass (run eco-lane-21). The top's balance
+now keeps each group's earliest and latest registers inside the window
+that the 30 ps target leaves round the lanes' registers, at both corners,
+instead of aiming the group's mean at the lanes' mean; it chains the cells
+that shrink least from SS to FF first; and on the routed top it gives a
+tap still outside the window balance cells again, routed incrementally,
+before the threshold steps (``runs/eco-top-trials.rst``, "A window instead
+of the lanes' mean"). Run eco-top-25 is what the committed files build
+(commit ``16a4034`` and later, which change only documents and records).
+
+::
+
+   cpr_top_eco, whole run with --record (run eco-top-25):
+   PASS  slack        120 of 120 items passed
+   PASS  clocks       49 of 49 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed   (1.5391% VDD and VSS, at most 1.6%)
+   OPEN  frozen       fail placement: 13372 changes
+   OPEN  levels       fail cpr_lane: build/signoff/cpr_lane_eco/report.json says OPEN
+   figures: ... cell_area_um2=4144.8 power_mw=728.25 setup_slack_ns=0.011588 hold_slack_ns=0.015468 ...
+   SIGNOFF OPEN cpr_top_eco (not signed off): 28 passed; open: frozen, levels
+
+Worst slack of each mode of the top from the sign-off run's reports
+(``core_clk``), against release 1.0 (run top-34):
+
+========  ======================  ======================
+mode      setup SS ps, 1.0 / 1.1  hold FF ps, 1.0 / 1.1
+========  ======================  ======================
+func      +20.2 / +11.6           +9.9 / +15.5
+capture   +11.6 / +11.6           +5.1 / +16.1
+mbist     +20.2 / +11.6           +9.9 / +15.5
+shift     +329.2 / +291.1         +5.1 / +16.1
+tap       +20.2 / +11.6           +9.9 / +15.5
+========  ======================  ======================
+
+The worst setup path in every mode but shift is now a lane output that
+crosses the die on 15 buffers into a spine deskew register
+(``u_lane3/out_data[106]`` to ``u_deskew3.word[106]``); release 1.0's tree
+clocked the top's registers later than the lanes' on such paths, a skew
+that the window balance does not keep (design review R58). Capture setup
+equals release 1.0's to 0.1 ps (+11.588 against +11.643 ps). Port register
+skew of ``core_clk`` is 10.7 ps at SS and 10.5 ps at FF in ``func``.
+
+Flat timing (``make flat-timing`` with the sign-off parasitics of both
+runs, ``FLAT_BUILD=build/flat_eco``; the top's were read from a partial
+sign-off run of eco-top-25 whose extraction equals the whole run's but for
+its date line) passes every session and the clock levels at both corners:
+
+::
+
+   corner  mode     setup WNS (ps)  hold WNS (ps)  result
+   SS      func     6.9             37.9           pass
+   SS      capture  6.9             31.5           pass
+   SS      shift    17.8            24.8           pass
+   FF      func     150.9           12.5           pass
+   FF      shift    265.8           5.4            pass
+
+   corner  clock     lanes less top, mean (ps)  worst pair (ps)  within 30 ps
+   SS      core_clk  0.2                        25.3             yes
+   FF      core_clk  -1.0                       27.2             yes
+   flat summary: PASS
+
+The worst flat setup path lies inside a lane (a derotator multiplier,
++6.9 ps), and the worst hold path too (a correlator count in shift at FF,
++5.4 ps); release 1.0's flat figures were +9.8 and +5.2 ps.
+
+=================================  ===================  ===================  ===================
+figure                             release 1.0 SS / FF  fourth pass SS / FF  fifth pass SS / FF
+=================================  ===================  ===================  ===================
+worst pair (target about 30 ps)    55.8 / 47.5 ps       28.1 / 35.9 ps       25.3 / 27.2 ps
+lanes' span (S_lanes)              38.0 / 32.5 ps       25.1 / 29.8 ps       24.3 / 27.7 ps
+top's span (S_top)                 63.9 / 40.9 ps       30.4 / 30.9 ps       23.7 / 22.1 ps
+lanes less top, mean               4.9 / 10.8 ps        -1.8 / 6.3 ps        0.2 / -1.0 ps
+top setup SS / hold FF (alone)     +11.6 / +5.1 ps      +5.8 / +11.8 ps      +11.6 / +15.5 ps
+top functional setup SS            +20.2 ps             +6.0 ps              +11.6 ps
+flat setup SS / hold FF            +9.8 / +5.2 ps       +4.2 / +5.4 ps       +6.9 / +5.4 ps
+top cell area (sign-off)           3,936.2 um2          4,169.7 um2          4,144.8 um2
+whole power (TT)                   719.4 mW             727.7 mW             728.3 mW
+=================================  ===================  ===================  ===================
+
+The spans and means of the release 1.1 columns come from flat timing's
+clock table (``build/flat_eco``), those of release 1.0 from its clock
+survey. The clock survey of the routed top on OpenRCX's parasitics of its
+final DEF (eco-top-25, a scratch run of ``make clock-survey``) puts the
+top's groups as follows at SS / FF: the spine 423.2 to 444.7 / 267.8 to
+282.0 ps, the spine latches 443.2 to 446.9 / 264.8 to 266.4 ps, the west
+latches 440.4 to 443.8 / 267.8 to 274.4 ps, the south latches 440.9 to
+441.5 / 271.6 to 272.3 ps, against the lanes' 421.6 to 445.9 / 264.3 to
+290.8 ps. The latch groups keep the corner split of their path, late at SS
+and early at FF, but now inside the window.
+
+The project's scripts on the final netlists of runs eco-lane-21 and
+eco-top-25 pass: equivalence of the top, the scan trace (32 chains) and the
+shift simulation (2,077 bits), the four-state run on RTL and netlist, and
+the MBIST and TAP run. The lane's netlist is that of the fourth pass, whose
+equivalence stands.
+
+Release 1.1 is still not made. The clock levels now meet the target at
+both corners, and the top's hold in every mode and its capture setup are
+no worse than release 1.0's, but its functional, MBIST and TAP setup
+(+11.6 against +20.2 ps) and shift setup (+291.1 against +329.2 ps) and
+flat setup (+6.9 against +9.8 ps) are, and the lane's clock skew goal and
+the top's frozen placement stay open.

@@ -49,17 +49,17 @@ cpr_top,wire_length_um,854319
 cpr_top_eco,bench_acquisition_from_ns,249.2
 cpr_top_eco,bench_acquisition_to_ns,557.3
 cpr_top_eco,bench_locked_symbols_per_cycle,64
-cpr_top_eco,cell_area_um2,4169.73
+cpr_top_eco,cell_area_um2,4144.85
 cpr_top_eco,core_area_um2,160673
 cpr_top_eco,die_area_um2,162451
 cpr_top_eco,excepted_endpoints,1488
 cpr_top_eco,exceptions,23
-cpr_top_eco,hold_slack_ns,0.011809
+cpr_top_eco,hold_slack_ns,0.015468
 cpr_top_eco,max_delays_ns,0.709
 cpr_top_eco,multicycles,27
 cpr_top_eco,period_ns,0.709
-cpr_top_eco,power_mw,727.738
-cpr_top_eco,setup_slack_ns,0.005771
+cpr_top_eco,power_mw,728.25
+cpr_top_eco,setup_slack_ns,0.011588
 cpr_top_eco,synth_cells,10945
 cpr_top_eco,timed_endpoints,42373
-cpr_top_eco,wire_length_um,894246
+cpr_top_eco,wire_length_um,896052

@@ -21,12 +21,12 @@ the plan asks for about 30 ps. Release 1.0 is made from commit `a6e286c`.
 Release 1.1, an ECO on release 1.0 that gives the lane a designed clock
 tree and builds the top's tree again to it, is routed at both levels but
 not signed off and not made. The committed files build runs eco-lane-21
-and eco-top-22: the lane passes every sign-off check but its own clock
-skew goal, the top every check but its frozen placement, flat timing
-passes in all ten sessions, and the worst lane-to-top register pair is
-28.1 ps at SS, within the target, and 35.9 ps at FF. The top's setup (+5.8
-ps) is short of release 1.0's +11.6 ps. See "State", "Release 1.0" and
-"Release 1.1, in progress".
+and eco-top-25: the worst lane-to-top register pair is 25.3 ps at SS and
+27.2 ps at FF, within the target at both corners, and flat timing passes
+in all ten sessions. The lane passes every sign-off check but its own
+clock skew goal, and the top every check but its frozen placement. The
+top's functional setup (+11.6 ps) is short of release 1.0's +20.2 ps. See
+"State", "Release 1.0" and "Release 1.1, in progress".
 
 ![routed top (run top-34)](doc/images/cpr_top.png)
 
@@ -109,19 +109,19 @@ What is open, with its figure (it also stands in `signoff/pending`):
   lanes' own spread (33 ps at SS), lanes 1 and 3 against lanes 0 and 2
   (5 ps), the top's own span (48 ps over its registers, 64 ps with its
   lockup latches, whose falling edge comes 25 to 35 ps late at SS), and
-  groups that scale unlike the lanes from SS to FF. The release 1.1 ECO
-  (below) takes the worst pair to 28.1 ps at SS and 35.9 ps at FF (runs
-  eco-lane-21 and eco-top-22). `make signoff-release` and `make
-  flat-timing` end with an error on this item alone for release 1.0, and
-  `make flat-timing` on the ECO builds on its FF figure alone.
-* Release 1.1 (runs eco-lane-21 and eco-top-22, commit `d30acb9`): the
+  groups that scale unlike the lanes from SS to FF. `make
+  signoff-release` and `make flat-timing` end with an error on this item
+  alone for release 1.0. The release 1.1 ECO (below) meets it: 25.3 ps at
+  SS and 27.2 ps at FF (runs eco-lane-21 and eco-top-25), and `make
+  flat-timing` passes on the ECO builds.
+* Release 1.1 (runs eco-lane-21 and eco-top-25, commit `16a4034`): the
   lane ECO passes every sign-off check but its own clock skew goal (24.4
   ps against 18 ps; setup +5.23 ps and hold +5.19 ps meet release 1.0's);
-  the top ECO passes every check but its frozen placement (16,829 start
-  cells moved by its repairs), with setup +5.8 ps (release 1.0 +11.6 ps)
-  and hold +11.8 ps (release 1.0 +5.1 ps); flat timing passes in every
-  mode but the clock levels at FF. Each open item stands in
-  `signoff/pending`.
+  the top ECO passes every check but its frozen placement (13,372 start
+  cells moved by its repairs), with setup +11.6 ps in the functional,
+  capture, MBIST and TAP modes (release 1.0: +20.2 ps functional, +11.6 ps
+  capture) and hold +15.5 ps (release 1.0 +5.1 ps). Each open item stands
+  in `signoff/pending`.
 * `COLUMNS` is 2, the size nearest the estimate. Keeping every register for
   the comparison with the RTL took the lane to 90,443 cells, 22% over the
   estimate.
@@ -156,6 +156,12 @@ Weaknesses found and left as they are:
 * The top ECO's frozen placement is open: its repairs keep their cell
   moves, since with every start cell held global routing overflowed (run
   eco-top-16).
+* The top's balance keeps every register inside the window round the lanes
+  but reads no slack, so the lane outputs into the spine's deskew registers
+  lost the useful skew that release 1.0's unbalanced tree gave them:
+  functional setup at SS is +11.6 ps against release 1.0's +20.2 ps
+  (design review R58). The spine latch group stays about 4 ps inside the
+  window at each corner, late at SS and early at FF (R57).
 * The lane ECO's frozen exception list is written from one build; a change
   of the ECO's flow needs `make frozen-except-lane` again before sign-off.
 * The flat port budgets count from the mean of all registers, which the
@@ -221,50 +227,57 @@ starts from the released top's placed database and the new views, hangs the
 lockup latches from taps of their own, feeds every tap through a chain of
 trunk buffers chosen for both corners, balances the taps at both corners
 against the lanes' views, and evens the lane pins again after global
-routing. Once routed, and before the routed repairs, the lane takes a
-setup step that only changes cells' threshold voltage, and the top gives
-the trunk's two lane branches, each tap's own feed and balance cells and
-each leaf of its groups' trees the threshold voltage that brings them
-nearest the lanes at both corners, on OpenRCX's parasitics of the routed
-top. A cell of another threshold voltage keeps its footprint, so no wire
-moves. Each has its own
+routing. The top's balance keeps each group's earliest and latest
+registers inside the window that the 30 ps target leaves round the lanes'
+registers, at both corners, rather than aiming at the lanes' mean. Once
+routed, and before the routed repairs, the lane takes a setup step that
+only changes cells' threshold voltage, and the top gives a tap that is
+still outside the window balance cells again, routed incrementally, and
+then gives the trunk's two lane branches, each tap's own feed and balance
+cells and each leaf of its groups' trees that reach outside the window the
+threshold voltage that brings them in, on OpenRCX's parasitics of the
+routed top. Each has its own
 sign-off configuration with a frozen table (`signoff/cpr_lane_eco.toml`,
 `signoff/cpr_top_eco.toml`), and `make signoff` runs both ECOs from release
 1.0's databases, their sign-off and the project's scripts on their
 netlists.
 
 Three tree designs were carried to routing (`runs/eco-lane-trials.rst`,
-`runs/eco-release-1.1.rst`), and the third then gained the routed steps
-(`runs/eco-top-trials.rst`). Against release 1.0:
+`runs/eco-release-1.1.rst`), the third then gained the routed steps, and
+the top's balance then the window (`runs/eco-top-trials.rst`). Against
+release 1.0:
 
-| figure | release 1.0 | first pass (quartered H-tree) | third design | third design, routed steps |
-|---|---|---|---|---|
-| runs | lane-14, top-34 | eco-lane-04, eco-top-06, commit `60178d3` | eco-lane-14, eco-top-13, commit `235a3af` | eco-lane-21, eco-top-22, commit `d30acb9` |
-| worst pair, lane to top register, SS / FF | 55.8 / 47.5 ps | 41.3 / 40.5 ps | 50.9 / 45.0 ps | 28.1 / 35.9 ps |
-| lane spread (sign-off clock skew) | 32.8 ps | 22.6 ps | 24.4 ps | 24.4 ps |
-| lane insertion, SS / FF | 204.3 / 128.2 ps | 252.9 / 157.7 ps | 234.3 / 142.9 ps | 233.8 / 142.8 ps |
-| lanes 1 and 3 after lanes 0 and 2, SS / FF | 5.1 / 4.1 ps | 10.3 / 6.1 ps | 1.0 / 1.9 ps | -2.1 / -4.2 ps |
-| lanes' mean less the top's, SS / FF | 4.9 / 10.8 ps | not recorded | 3.5 / 5.6 ps | -1.8 / 6.3 ps |
-| lane setup (SS) / hold (FF), sign-off | +4.6 / +4.7 ps | -0.36 / +3.0 ps | +3.86 / +5.19 ps | +5.23 / +5.19 ps |
-| top setup (SS) / hold (FF), sign-off | +11.6 / +5.1 ps | +16.1 / +4.3 ps | +14.1 / +1.9 ps | +5.8 / +11.8 ps |
-| flat setup (SS) / hold (FF) | +9.8 / +5.2 ps | +5.7 / -1.0 ps | +2.6 / +5.4 ps | +4.2 / +5.4 ps |
-| lane clock cells / lane power, TT | 12.3 / 144.3 mW | 17.1 / 149.1 mW | 13.7 / 145.9 mW | 13.7 / 145.9 mW |
-| lane start cells moved | - | 25,586 | 285, each named | 285, each named |
+| figure | release 1.0 | first pass (quartered H-tree) | third design | third design, routed steps | window balance |
+|---|---|---|---|---|---|
+| runs | lane-14, top-34 | eco-lane-04, eco-top-06, commit `60178d3` | eco-lane-14, eco-top-13, commit `235a3af` | eco-lane-21, eco-top-22, commit `d30acb9` | eco-lane-21, eco-top-25, commit `16a4034` |
+| worst pair, lane to top register, SS / FF | 55.8 / 47.5 ps | 41.3 / 40.5 ps | 50.9 / 45.0 ps | 28.1 / 35.9 ps | 25.3 / 27.2 ps |
+| lane spread (sign-off clock skew) | 32.8 ps | 22.6 ps | 24.4 ps | 24.4 ps | 24.4 ps |
+| lane insertion, SS / FF | 204.3 / 128.2 ps | 252.9 / 157.7 ps | 234.3 / 142.9 ps | 233.8 / 142.8 ps | 233.8 / 142.8 ps |
+| lanes 1 and 3 after lanes 0 and 2, SS / FF | 5.1 / 4.1 ps | 10.3 / 6.1 ps | 1.0 / 1.9 ps | -2.1 / -4.2 ps | 1.1 / 2.1 ps |
+| lanes' mean less the top's, SS / FF | 4.9 / 10.8 ps | not recorded | 3.5 / 5.6 ps | -1.8 / 6.3 ps | 0.2 / -1.0 ps |
+| lane setup (SS) / hold (FF), sign-off | +4.6 / +4.7 ps | -0.36 / +3.0 ps | +3.86 / +5.19 ps | +5.23 / +5.19 ps | +5.23 / +5.19 ps |
+| top setup (SS) / hold (FF), sign-off | +11.6 / +5.1 ps | +16.1 / +4.3 ps | +14.1 / +1.9 ps | +5.8 / +11.8 ps | +11.6 / +15.5 ps |
+| flat setup (SS) / hold (FF) | +9.8 / +5.2 ps | +5.7 / -1.0 ps | +2.6 / +5.4 ps | +4.2 / +5.4 ps | +6.9 / +5.4 ps |
+| lane clock cells / lane power, TT | 12.3 / 144.3 mW | 17.1 / 149.1 mW | 13.7 / 145.9 mW | 13.7 / 145.9 mW | 13.7 / 145.9 mW |
+| lane start cells moved | - | 25,586 | 285, each named | 285, each named | 285, each named |
 
 The second pass of the quartered H-tree (runs eco-lane-06 and eco-top-08)
 is in `runs/eco-release-1.1.rst`, and so are the whole sign-off runs of
-runs eco-lane-21 and eco-top-22. The lane's run gives SIGNOFF OPEN (28
-checks pass, its clock skew goal open). The top's run gives SIGNOFF OPEN
-(28 checks pass, among them slack in every mode, clocks, routing, LVS, DRC
-and IR; its frozen placement open, and its levels check open while the
-lane's run is). The project's scripts pass on their
-netlists: equivalence of both levels, scan trace and shift, four-state,
-MBIST and TAP, and flat timing but for the clock levels at FF. Release 1.1
-is not made: the clock levels miss at FF after three designs and the
-routed balance, and the top's and the flat setup are short of release
-1.0's. `make signoff` was not run from a clean checkout for these runs;
-each stage was run on this machine from the committed files. The ECO
-stages do not run in CI.
+runs eco-lane-21 and eco-top-25 ("Fourth pass", "Fifth pass"). The lane's
+run gives SIGNOFF OPEN (28 checks pass, its clock skew goal open). The
+top's run gives SIGNOFF OPEN (28 checks pass, among them slack in every
+mode, clocks, routing, LVS, DRC and IR; its frozen placement open, and its
+levels check open while the lane's run is). The project's scripts pass on
+their netlists: equivalence of both levels, scan trace and shift,
+four-state, MBIST and TAP, and flat timing with the clock levels. Release
+1.1 is not made: the top's functional, MBIST and TAP setup (+11.6 ps
+against +20.2 ps), its shift setup (+291.1 against +329.2 ps) and flat
+setup (+6.9 against +9.8 ps) are short of release 1.0's, since the
+balanced tree gives up the skew that release 1.0's tree lent the lane
+outputs, and the lane's clock skew goal and the top's frozen placement
+stay open. `make signoff` was not run to its end from a clean checkout
+for these runs; each stage was run on this machine from the committed
+files. The ECO stages do not run in CI.
 
 ## Continuous integration
 
