@@ -572,8 +572,10 @@ the row says open, and the README lists it.
        setup at SS fell from +20.2 to +11.6 ps on
        ``u_lane3/out_data[106]`` to ``u_deskew3.word[106]``.
      - low
-     - Open: once inside the window, the deskew leaves could move later
-       inside it. The loss stands in the README.
+     - Open. Leaves moved by threshold voltage to lend setup inside the
+       window (trial eco-top-27) lost 1.5 ps of the flow's routed setup
+       against a wall of near-equal paths, so the step was not kept. The
+       loss stands in the README.
      - sign-off ``slack`` of run eco-top-25
    * - R59
      - The balance moves the top's clock arrivals that its port budgets and

@@ -286,3 +286,19 @@ A trial of eco-top-25 with 24 ps of setup asked of the routed repair
 off) gained 0.1 ps in the flow's mode and 0.3 ps in capture mode, and
 cost 4.8 ps of hold in capture mode, since the worst paths are lane
 outputs that cross the die on buffer chains; the setting stays at 12 ps.
+
+Run eco-top-27 (own build folder, not committed, not signed off) tried to
+give the spine's deskew registers back some of release 1.0's skew: after
+the leaf step, each leaf whose registers end paths under 24 ps of setup,
+and start paths with more, took a slower threshold voltage, and the other
+way round, where its sinks stayed inside the window and their hold above
+15 ps. It changed 24 leaves (``clkbuf_leaf_65_clock_top_spine``, the
+deskew3 leaf, from 11.9 to 22.7 ps by its own reading before the repair)
+and kept the worst pair within the target (26.7 / 26.0 ps in the clock
+survey), but once repaired the flow's routed setup at SS fell from +17.8
+to +16.3 ps and its capture hold at FF from +15.6 to +13.6 ps: the top
+holds a wall of paths within a few ps of each other (FEC output stage,
+lane outputs into the lane registers and deskew words, configuration into
+the lanes), and each leaf lent to one of them took from another. The step
+is not kept, and functional setup stays short of release 1.0's (design
+review R58).
