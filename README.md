@@ -289,7 +289,8 @@ equivalence, and the scan, four-state and MBIST runs on the final
 netlists. The steps run four at a time where their prerequisites allow.
 `.ci/run` took 19 minutes (17:30 to 17:49, `make ci` included) on a fresh
 clone of commit `e9b0ec0` on this machine, with an empty HOME, and every
-step passed. Later commits change only documents.
+step passed. Later commits change documents, records and the top ECO's
+balance scripts (`eco/cpr_top/`), which CI does not run.
 
 ## Layout of the repository
 
