@@ -519,9 +519,13 @@ top functional setup SS            +20.2 ps             +6.0 ps              +11
 flat setup SS / hold FF            +9.8 / +5.2 ps       +4.2 / +5.4 ps       +6.9 / +5.4 ps
 top cell area (sign-off)           3,936.2 um2          4,169.7 um2          4,144.8 um2
 whole power (TT)                   719.4 mW             727.7 mW             728.3 mW
+top's own clock power (TT)         5.3 mW               not recorded         7.3 mW
+top's placed cells                 33,760               not recorded         36,448
 =================================  ===================  ===================  ===================
 
-The spans and means of the release 1.1 columns come from flat timing's
+The top's clock power rises by 2.0 mW (0.3% of the whole chip's power)
+for the balance chains and feeds that bring its taps to the lanes'
+insertion. The spans and means of the release 1.1 columns come from flat timing's
 clock table (``build/flat_eco``), those of release 1.0 from its clock
 survey. The clock survey of the routed top on OpenRCX's parasitics of its
 final DEF (eco-top-25, a scratch run of ``make clock-survey``) puts the
