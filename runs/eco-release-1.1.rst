@@ -548,3 +548,15 @@ no worse than release 1.0's, but its functional, MBIST and TAP setup
 (+11.6 against +20.2 ps) and shift setup (+291.1 against +329.2 ps) and
 flat setup (+6.9 against +9.8 ps) are, and the lane's clock skew goal and
 the top's frozen placement stay open.
+
+A ``make signoff`` from a clean checkout of commit ``0d62bd1``, whose
+build inputs equal ``16a4034``'s, ran to its end in 4,895 s with exit code
+0. It rebuilt release 1.0's databases and both ECOs, and the ECOs' final
+DEF and netlists equal those of runs eco-lane-21 and eco-top-25 byte for
+byte. Its sign-off runs gave the same verdicts::
+
+   SIGNOFF OPEN cpr_lane_eco (not signed off): 28 passed; open: goals
+   SIGNOFF OPEN cpr_top_eco (not signed off): 28 passed; open: frozen, levels
+   equiv-lane: PASS, equiv-top: PASS, scan chains: PASS (32 chains),
+   scan shift: PASS, 2077 bits checked on 32 chains, FOUR-STATE PASS,
+   MBIST-TAP PASS, flat summary: PASS (worst pair 25.3 ps at SS, 27.2 ps at FF)

@@ -275,9 +275,13 @@ against +20.2 ps), its shift setup (+291.1 against +329.2 ps) and flat
 setup (+6.9 against +9.8 ps) are short of release 1.0's, since the
 balanced tree gives up the skew that release 1.0's tree lent the lane
 outputs, and the lane's clock skew goal and the top's frozen placement
-stay open. `make signoff` was not run to its end from a clean checkout
-for these runs; each stage was run on this machine from the committed
-files. The ECO stages do not run in CI.
+stay open. A `make signoff` from a clean checkout of commit `0d62bd1`
+(whose build inputs equal `16a4034`'s) ran to its end in 82 minutes on
+this machine: it rebuilt both ECO levels to the same DEF and netlists as
+runs eco-lane-21 and eco-top-25, gave SIGNOFF OPEN on `cpr_lane_eco` (28
+checks pass, goals open) and `cpr_top_eco` (28 checks pass, frozen and
+levels open), and every project script passed, flat timing with the clock
+levels (25.3 / 27.2 ps) included. The ECO stages do not run in CI.
 
 ## Continuous integration
 
@@ -287,10 +291,9 @@ bench, coverage and mutant checks at both levels, both levels to GDS with
 their routed checks and early sign-off, the floorplan and scan checks,
 equivalence, and the scan, four-state and MBIST runs on the final
 netlists. The steps run four at a time where their prerequisites allow.
-`.ci/run` took 19 minutes (17:30 to 17:49, `make ci` included) on a fresh
-clone of commit `e9b0ec0` on this machine, with an empty HOME, and every
-step passed. Later commits change documents, records and the top ECO's
-balance scripts (`eco/cpr_top/`), which CI does not run.
+`.ci/run` took 19 minutes (`make ci` included) on a fresh clone of commit
+`419f21f` on this machine, with an empty HOME and beside a `make signoff`
+of the ECOs, and every step passed. Later commits change only documents.
 
 ## Layout of the repository
 
