@@ -302,3 +302,30 @@ lane outputs into the lane registers and deskew words, configuration into
 the lanes), and each leaf lent to one of them took from another. The step
 is not kept, and functional setup stays short of release 1.0's (design
 review R58).
+
+Where the top's start cells change
+----------------------------------
+
+The frozen check counts 13,372 changed start cells in run eco-top-25. A
+comparison of the start DEF with a DEF of each stage's database (written
+from the build of eco-top-25; ``scripts/frozen_except.py``'s readers)
+splits them as follows:
+
+=========================  =======  =====================  =====
+after                      removed  sized to another width  moved
+=========================  =======  =====================  =====
+clock tree and its repair  4,737    2,582                  3,596
+global routing's repair    5,545    2,622                  5,203
+routed balance             5,545    2,622                  5,203
+routed repairs (final)     5,545    2,624                  5,203
+=========================  =======  =====================  =====
+
+Nearly every change comes from the repair after the tree, which takes out
+4,737 of release 1.0's repair buffers against the new clock arrivals, and
+from the repair at global routing; the routed balance and the routed
+repairs change three cells. A frozen placement therefore needs those two
+repairs to keep release 1.0's buffers and to hold the start cells as the
+lane's do, which runs eco-top-07 (setup 80 ps short without cell moves)
+and eco-top-16 (global routing overflowed with every start cell held)
+did not manage in their forms. The 2,624 cells sized to another width
+could stand in the frozen table as the lane's 285 do.
