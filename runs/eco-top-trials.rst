@@ -329,3 +329,12 @@ lane's do, which runs eco-top-07 (setup 80 ps short without cell moves)
 and eco-top-16 (global routing overflowed with every start cell held)
 did not manage in their forms. The 2,624 cells sized to another width
 could stand in the frozen table as the lane's 285 do.
+
+A trial of eco-top-25 whose repairs before routing keep release 1.0's
+buffers and cell footprints (eco-top-28, ``SKIP_BUFFER_REMOVAL = 1`` and
+``MATCH_CELL_FOOTPRINT = 1``, as the lane ECO has them; own build folder,
+not signed off) took out no start cell but still sized 2,884 to another
+width and moved 3,628, and its timing did not close: -35.6 ps of setup
+after the tree's repair, and both routed repairs lost slack and were taken
+back (-25.0 ps of setup in the flow's mode, -30.0 ps in capture mode). The
+settings stay as they were.

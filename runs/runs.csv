@@ -94,3 +94,4 @@ eco-top-24,,6_final,,,,,0,4163.8
 eco-top-25,,6_final,17.8,,15.3,,0,4144.8
 eco-top-26,,6_final,,,,,0,
 eco-top-27,,6_final,16.3,,13.6,,0,
+eco-top-28,,6_final,-30.0,,-21.4,,0,
