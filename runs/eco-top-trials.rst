@@ -311,14 +311,14 @@ comparison of the start DEF with a DEF of each stage's database (written
 from the build of eco-top-25; ``scripts/frozen_except.py``'s readers)
 splits them as follows:
 
-=========================  =======  =====================  =====
+=========================  =======  ======================  =====
 after                      removed  sized to another width  moved
-=========================  =======  =====================  =====
-clock tree and its repair  4,737    2,582                  3,596
-global routing's repair    5,545    2,622                  5,203
-routed balance             5,545    2,622                  5,203
-routed repairs (final)     5,545    2,624                  5,203
-=========================  =======  =====================  =====
+=========================  =======  ======================  =====
+clock tree and its repair  4,737    2,582                   3,596
+global routing's repair    5,545    2,622                   5,203
+routed balance             5,545    2,622                   5,203
+routed repairs (final)     5,545    2,624                   5,203
+=========================  =======  ======================  =====
 
 Nearly every change comes from the repair after the tree, which takes out
 4,737 of release 1.0's repair buffers against the new clock arrivals, and
