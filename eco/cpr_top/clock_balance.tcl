@@ -64,6 +64,22 @@ proc top_eco_gaps {spans target} {
   join [lmap span $spans value $target {format %+.1f [expr {$value - [lindex $span 1]}]}] " / "
 }
 
+# Return each tap that has sinks, with the edge it is weighed at and its
+# sinks' clock pins
+proc top_eco_taps {} {
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![string match clock_top_tap_* $name]} continue
+    set edge [expr {[string match *_latch $name] ? "fall" : "rise"}]
+    set pins [top_eco_sinks [[[$inst findITerm Y] getNet] getName]]
+    if {[llength $pins]} {
+      dict set taps $name [list $edge $pins]
+    }
+  }
+  return $taps
+}
+
 # Return the lanes' register arrival at each corner, less the aim
 proc top_eco_lanes {corners} {
   set lane_pins [get_pins {u_lane0/core_clk u_lane1/core_clk u_lane2/core_clk u_lane3/core_clk}]
@@ -132,15 +148,7 @@ proc top_eco_leaves {corners} {
 set ::top_eco_cells 0
 proc top_eco_balance {corners} {
   set block [ord::get_db_block]
-  set taps {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match clock_top_tap_* $name]} continue
-    set edge [expr {[string match *_latch $name] ? "fall" : "rise"}]
-    set pins [top_eco_sinks [[[$inst findITerm Y] getNet] getName]]
-    if {![llength $pins]} continue
-    dict set taps $name [list $edge $pins]
-  }
+  set taps [top_eco_taps]
   estimate_parasitics -placement
   set target [top_eco_lanes $corners]
   set added 0
@@ -469,12 +477,8 @@ proc top_eco_routed_cells {corners} {
   set block [ord::get_db_block]
   set target [top_eco_lanes $corners]
   set taps {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![string match clock_top_tap_* $name]} continue
-    set edge [expr {[string match *_latch $name] ? "fall" : "rise"}]
-    set pins [top_eco_sinks [[[$inst findITerm Y] getNet] getName]]
-    if {![llength $pins]} continue
+  dict for {name entry} [top_eco_taps] {
+    lassign $entry edge pins
     set spans [top_eco_spans $pins $edge $corners]
     if {[top_eco_excess $spans $target $corners] <= 0.0} continue
     dict set taps $name [list $edge $pins $spans]
