@@ -447,7 +447,9 @@ that shrink least from SS to FF first; and on the routed top it gives a
 tap still outside the window balance cells again, routed incrementally,
 before the threshold steps (``runs/eco-top-trials.rst``, "A window instead
 of the lanes' mean"). Run eco-top-25 is what the committed files build
-(commit ``16a4034`` and later, which change only documents and records).
+(commit ``16a4034`` and later; those change documents and records, and
+``f57f3c9`` folds a repeated loop of the balance into one procedure, whose
+rebuild gives the same DEF and netlist).
 
 ::
 

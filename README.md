@@ -293,7 +293,10 @@ equivalence, and the scan, four-state and MBIST runs on the final
 netlists. The steps run four at a time where their prerequisites allow.
 `.ci/run` took 19 minutes (`make ci` included) on a fresh clone of commit
 `419f21f` on this machine, with an empty HOME and beside a `make signoff`
-of the ECOs, and every step passed. Later commits change only documents.
+of the ECOs, and every step passed. Later commits change documents and
+records, and fold a repeated loop of the top ECO's balance into one
+procedure (commit `f57f3c9`, whose rebuild gives the same DEF and netlist),
+which CI does not run.
 
 ## Layout of the repository
 
