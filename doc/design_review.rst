@@ -572,11 +572,16 @@ the row says open, and the README lists it.
        setup at SS fell from +20.2 to +11.6 ps on
        ``u_lane3/out_data[106]`` to ``u_deskew3.word[106]``.
      - low
-     - Open. Leaves moved by threshold voltage to lend setup inside the
-       window (trial eco-top-27) lost 1.5 ps of the flow's routed setup
-       against a wall of near-equal paths, so the step was not kept. The
-       loss stands in the README.
-     - sign-off ``slack`` of run eco-top-25
+     - Open, with another cause. Timed at both releases, the clock sides
+       of these crossings cancel within 1.2 ps; the loss is in the top's
+       data paths, which the ECO's repairs build again (lane 3's
+       ``stat_rotation[1]`` into the lane registers: 430.5 ps through 10
+       buffers against 305.2 ps through 6), and the worst path's chain has
+       a buffer 138 um away in the south strip. Leaves moved by threshold
+       voltage (trial eco-top-27) and a start from release 1.0's routed
+       data paths (trial eco-top-29) were not kept.
+     - sign-off ``slack`` of runs top-34 and eco-top-25,
+       ``runs/eco-top-trials.rst``
    * - R59
      - The balance moves the top's clock arrivals that its port budgets and
        the output ports count from.

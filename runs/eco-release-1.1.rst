@@ -480,9 +480,12 @@ tap       +20.2 / +11.6           +9.9 / +15.5
 
 The worst setup path in every mode but shift is now a lane output that
 crosses the die on 15 buffers into a spine deskew register
-(``u_lane3/out_data[106]`` to ``u_deskew3.word[106]``); release 1.0's tree
-clocked the top's registers later than the lanes' on such paths, a skew
-that the window balance does not keep (design review R58). Capture setup
+(``u_lane3/out_data[106]`` to ``u_deskew3.word[106]``, +137.4 ps in release
+1.0). The clock sides of such crossings cancel within about a ps; the
+repairs rebuild their buffer chains from release 1.0's placement, and one
+buffer of this chain stands 138 um away in the south strip
+(``runs/eco-top-trials.rst``, "Where the top's functional setup goes";
+design review R58). Capture setup
 equals release 1.0's to 0.1 ps (+11.588 against +11.643 ps). Port register
 skew of ``core_clk`` is 10.7 ps at SS and 10.5 ps at FF in ``func``.
 

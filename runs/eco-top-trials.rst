@@ -159,7 +159,7 @@ eco-top-14 and 15), each where the new lane's abstract has an M6
 obstruction that the released one lacks. The top's database starts from the
 released placement and keeps the released lane's cell; giving the lanes a
 cell read from the new abstract left the router on the old obstructions,
-which laypnr's ODB-1470 message announces. The new abstract's 24 to 26 extra
+as a warning of the layout tool says. The new abstract's 24 to 26 extra
 M6 obstructions laid over each lane as obstructions of the top kept the
 router off them (eco-top-17), but sign-off then counted 20 end-of-line
 markers between top wires on lane pins and those obstructions. Added to the
@@ -338,3 +338,101 @@ width and moved 3,628, and its timing did not close: -35.6 ps of setup
 after the tree's repair, and both routed repairs lost slack and were taken
 back (-25.0 ps of setup in the flow's mode, -30.0 ps in capture mode). The
 settings stay as they were.
+
+Where the top's functional setup goes
+-------------------------------------
+
+The top's crossing paths had 75 to 139 ps of setup in release 1.0 (run
+top-34) and 11 to 19 ps in run eco-top-25, in sign-off's ``setup/func/SS``
+endpoint list:
+
+==========================================  =========  ==========
+endpoint (start)                            top-34     eco-top-25
+==========================================  =========  ==========
+deskew3 word[106] (lane 3 out_data[106])    +137.4 ps  +11.6 ps
+lane_registers lane_status[109]             +138.9 ps  +14.4 ps
+(lane 3 stat_rotation[1])
+lane 0 cfg_miss_limit[2]                    +75.7 ps   +14.6 ps
+deskew3 word[165]                           +116.6 ps  +15.0 ps
+deskew1 word[99]                            +126.3 ps  +15.2 ps
+lane_registers lane_frequency[22]           +121.1 ps  +15.8 ps
+lane 2 mbist_address[3]                     +88.8 ps   +17.6 ps
+lane 3 in_data[95]                          +116.3 ps  +19.3 ps
+==========================================  =========  ==========
+
+The lane_status[109] path was timed again with sign-off's netlist, Liberty,
+parasitics and constraints at SS in a session of its own, with 5% OCV,
+which gave sign-off's slack at both releases:
+
+=================================  ==========  ==========
+                                   top-34      eco-top-25
+=================================  ==========  ==========
+lane 3 clock pin (late)            265.6 ps    226.9 ps
+lane view, clock to stat_rotation  374.8 ps    386.1 ps
+top's data path                    305.2 ps,   430.5 ps,
+                                   6 buffers   10 buffers
+capture clock (early)              419.6 ps    393.3 ps
+slack                              +138.9 ps   +14.4 ps
+=================================  ==========  ==========
+
+The clock sides cancel within 1.2 ps: the lane ECO's views put every
+crossing arc later by about the 29.6 ps of extra lane insertion (233.8
+against 204.2 ps at SS; clock to output 16 to 30 ps later, input setup 28
+ps easier and input hold 29 ps harder on average), and the balance brings
+the lane pins that much earlier. The loss is in the top's data path, which
+the ECO's repairs build again from release 1.0's placement. On the worst
+path, ``u_deskew3.word[106]``, a buffer of the chain
+(``load_slew39284``) stands in the south strip, 138 um from its driver
+and its load in the row channel, where global routing's repair left it
+while the start cells were held. Design review R58 gave the lost
+useful skew as the cause; it is not.
+
+The top from the released, repaired database
+--------------------------------------------
+
+Run eco-top-29 (own build folders, scripts not kept, not committed) tried
+to keep release 1.0's data paths: its start was release 1.0's top after
+its routed repairs (``5_2_route.odb`` of run top-34), with the 370 cells
+of the released tree taken out, the 4,172 clock pins hung from their four
+root nets as in the placement, and every signal wire removed. Against the
+new tree the placement estimate read -28.0 to -31.1 ps of setup and -1.2 ps
+of hold before the repair after the tree, against -237.3 and -64.7 ps from the
+placement in run eco-top-25. The repair after the tree was tried in five
+ways:
+
+===============================================  ==================  ============================
+repair after the tree                            setup / hold        start cells changed
+===============================================  ==================  ============================
+start cells held, no buffer removal, no cell     -584.5 / +11.1 ps   a hold buffer legalized 224
+moves, start cells put back (the lane's)                             um away; the east2 tree 46.9
+                                                                     ps of skew
+as above, sizing only cells of failing paths     -406.7 / +11.2 ps   as above
+start cells free in legalization, no buffer      -28.0 / +11.1 ps    0 removed, 149 sized, 1,249
+removal, no cell moves, failing paths only                           moved
+as above, cell moves allowed                     -28.0 / +11.1 ps    not counted
+the ECO's own settings                           +1.9 / +8.8 ps      7,782 removed (5,572 of them
+                                                                     slew buffers), 7,239 sized,
+                                                                     5,903 moved
+===============================================  ==================  ============================
+
+The third way was routed to the end. Routed and extracted, the flow's mode
+read +13.7 ps of setup and -28.7 ps of hold before its repair, and capture
+mode +33.8 and -25.5 ps; the hold repairs, which ask for 20 ps, left
+setup at -4.8 and -20.0 ps. Sign-off's slack (``--only slack,frozen``)
+gave setup +9.2 ps in the functional, MBIST and TAP modes (a deskew
+macro's read data into ``u_fec_output.middle_data[222]``), -18.1 ps in
+capture mode (``ring_in_data[34]`` to ``u_ring_node.packet_core``, two
+endpoints), +286.1 ps in shift, and hold +11.9 ps. The frozen placement
+counted 3,918 start cells moved, by 0.27 um at the median and 10 um at
+most, with none removed. The hold that the new tree asks of release 1.0's
+data paths costs setup on other paths, so the start stays release 1.0's
+placement.
+
+Run eco-top-30 (own build folder, not committed) kept run eco-top-25's
+start and settings, but no repair before routing sized a cell down. The
+repair after the tree ended at +12.9 ps (eco-top-25: +3.2 ps), but
+global routing's repair then stopped at -84.1 ps, the routed repairs
+reached +3.6 ps in the flow's reading (eco-top-25: +13.3 ps), and
+sign-off read +1.3 ps in the functional, capture, MBIST and TAP modes
+(``u_lane1/stat_frequency[14]`` into the lane registers), with 16,004
+start cells changed. It is not kept.

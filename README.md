@@ -155,12 +155,19 @@ Weaknesses found and left as they are:
   the other corner and were dropped (R48).
 * The top ECO's frozen placement is open: its repairs keep their cell
   moves, since with every start cell held global routing overflowed (run
-  eco-top-16).
-* The top's balance keeps every register inside the window round the lanes
-  but reads no slack, so the lane outputs into the spine's deskew registers
-  lost the useful skew that release 1.0's unbalanced tree gave them:
-  functional setup at SS is +11.6 ps against release 1.0's +20.2 ps
-  (design review R58). The spine latch group stays about 4 ps inside the
+  eco-top-16). Started from release 1.0's routed and repaired top instead,
+  the repairs moved 3,918 start cells by up to 10 um and missed capture
+  setup by 18.1 ps (run eco-top-29).
+* Functional setup at SS is +11.6 ps against release 1.0's +20.2 ps. The
+  top's crossing paths had 75 to 139 ps in release 1.0 and 11 to 19 ps now.
+  Their clock sides cancel (the lane views' 29.6 ps of extra insertion is
+  taken back at the lane pins); the loss is in the data paths, whose buffer
+  chains the ECO's repairs build again from release 1.0's placement (on lane
+  3's `stat_rotation[1]` path 430.5 ps through 10 buffers against 305.2
+  ps through 6), and the worst path has a buffer 138 um off its chain
+  (design review R58, `runs/eco-top-trials.rst`). Keeping release 1.0's
+  routed data paths (run eco-top-29) left hold misses whose repair cost
+  capture setup. The spine latch group stays about 4 ps inside the
   window at each corner, late at SS and early at FF (R57).
 * The lane ECO's frozen exception list is written from one build; a change
   of the ECO's flow needs `make frozen-except-lane` again before sign-off.
@@ -272,10 +279,14 @@ their netlists: equivalence of both levels, scan trace and shift,
 four-state, MBIST and TAP, and flat timing with the clock levels. Release
 1.1 is not made: the top's functional, MBIST and TAP setup (+11.6 ps
 against +20.2 ps), its shift setup (+291.1 against +329.2 ps) and flat
-setup (+6.9 against +9.8 ps) are short of release 1.0's, since the
-balanced tree gives up the skew that release 1.0's tree lent the lane
-outputs, and the lane's clock skew goal and the top's frozen placement
-stay open. A `make signoff` from a clean checkout of commit `0d62bd1`
+setup (+6.9 against +9.8 ps) are short of release 1.0's, and the lane's
+clock skew goal and the top's frozen placement stay open. The top's loss is
+in the data paths of its crossings, which its repairs build again, not in
+their clocks (`runs/eco-top-trials.rst`, "Where the top's functional setup
+goes"); the shift figure, a delay limit that leaves clock latency out,
+follows the lanes' `mbist_fail` arcs, 16 to 43 ps later in the lane ECO's
+views, which carry the lane's larger insertion. A `make signoff` from a
+clean checkout of commit `0d62bd1`
 (whose build inputs equal `16a4034`'s) ran to its end in 82 minutes on
 this machine: it rebuilt both ECO levels to the same DEF and netlists as
 runs eco-lane-21 and eco-top-25, gave SIGNOFF OPEN on `cpr_lane_eco` (28
