@@ -10,10 +10,12 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 HANDOFF_THREADS ?= 4
 
 # Routed levels, read as they stand and never rebuilt from here
-LANE_BUILD ?= build/cpr_lane
-TOP_BUILD_DIR ?= build/cpr_top
-LANE_ODB ?= $(LANE_BUILD)/orfs/results/asap7/cpr_lane/base/6_final.odb
-TOP_ODB ?= $(TOP_BUILD_DIR)/flow/results/asap7/cpr_top/base/6_final.odb
+# The stages' own build variables stay as they are, so that another source
+# does not redefine their stamps.
+HANDOFF_LANE_BUILD ?= build/cpr_lane
+HANDOFF_TOP_BUILD ?= build/cpr_top
+HANDOFF_LANE_ODB ?= $(HANDOFF_LANE_BUILD)/orfs/results/asap7/cpr_lane/base/6_final.odb
+HANDOFF_TOP_ODB ?= $(HANDOFF_TOP_BUILD)/flow/results/asap7/cpr_top/base/6_final.odb
 
 # Hand-off folder and the name of this run
 HANDOFF_DIR ?= build/handoff
@@ -27,11 +29,11 @@ HANDOFF_LEVELS := cpr_lane cpr_top
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES.cpr_lane := func capture mbist shift
 HANDOFF_MODES.cpr_top := func shift capture mbist tap
-HANDOFF_FINAL.cpr_lane := $(LANE_BUILD)/final
-HANDOFF_FINAL.cpr_top := $(TOP_BUILD_DIR)/final
-HANDOFF_ODB.cpr_lane := $(LANE_ODB)
-HANDOFF_ODB.cpr_top := $(TOP_ODB)
-HANDOFF_LANE_VIEWS := $(LANE_BUILD)/abstract
+HANDOFF_FINAL.cpr_lane := $(HANDOFF_LANE_BUILD)/final
+HANDOFF_FINAL.cpr_top := $(HANDOFF_TOP_BUILD)/final
+HANDOFF_ODB.cpr_lane := $(HANDOFF_LANE_ODB)
+HANDOFF_ODB.cpr_top := $(HANDOFF_TOP_ODB)
+HANDOFF_LANE_VIEWS := $(HANDOFF_LANE_BUILD)/abstract
 
 # Platform files
 # The top reads the lane through the hand-off's own copies of its views.
@@ -45,7 +47,7 @@ HANDOFF_MACRO_LEFS.cpr_lane := $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 HANDOFF_MACRO_LEFS.cpr_top := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(HANDOFF_DIR)/cpr_lane.lef
 
 # Files that must exist before a hand-off
-HANDOFF_INPUTS := $(LANE_ODB) $(TOP_ODB) \
+HANDOFF_INPUTS := $(HANDOFF_LANE_ODB) $(HANDOFF_TOP_ODB) \
   $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_FINAL.$(level))/$(level),.gds .v .def)) \
   $(HANDOFF_LANE_VIEWS)/cpr_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_VIEWS)/cpr_lane_$(corner).lib) \
   constraints/cpr_lane.sdc constraints/cpr_top.sdc $(HANDOFF_RCX_RULES) $(HANDOFF_CELL_LEFS)
@@ -74,7 +76,7 @@ endef
 define handoff_timing_model
 	@echo "handoff: timing view of cpr_top at $(1)"
 	@$(call handoff_pnr,SIGNOFF_MODE=func HANDOFF_LEVEL=cpr_top HANDOFF_CORNER=$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  HANDOFF_MACRO_LIBS='$(HANDOFF_MACRO_LIBS.cpr_top)' HANDOFF_ODB=$(TOP_ODB) HANDOFF_SPEF=$(HANDOFF_DIR)/cpr_top_$(1).spef \
+	  HANDOFF_MACRO_LIBS='$(HANDOFF_MACRO_LIBS.cpr_top)' HANDOFF_ODB=$(HANDOFF_TOP_ODB) HANDOFF_SPEF=$(HANDOFF_DIR)/cpr_top_$(1).spef \
 	  HANDOFF_SDC=$(HANDOFF_LOG)/cpr_top.views.sdc HANDOFF_OUT=$(HANDOFF_DIR)/cpr_top_$(1).lib,flow/handoff/timing_model.tcl,$(HANDOFF_LOG)/cpr_top_$(1).lib.log)
 
 endef
@@ -141,7 +143,7 @@ endef
 
 .PHONY: handoff
 handoff:
-	@echo "handoff: run $(HANDOFF_RUN), lane from $(LANE_BUILD) and $(LANE_ODB), top from $(TOP_BUILD_DIR) and $(TOP_ODB)"
+	@echo "handoff: run $(HANDOFF_RUN), lane from $(HANDOFF_LANE_BUILD) and $(HANDOFF_LANE_ODB), top from $(HANDOFF_TOP_BUILD) and $(HANDOFF_TOP_ODB)"
 
 # Check the routed levels and the hand-off folder
 	@missing=0; for file in $(HANDOFF_INPUTS); do \
@@ -149,7 +151,7 @@ handoff:
 	done; \
 	if [ $$missing = 1 ]; then \
 	  echo "handoff: FAILED, the routed levels are incomplete. Run finish-lane, abstract-lane and finish-top first,"; \
-	  echo "handoff: or point LANE_BUILD, TOP_BUILD_DIR, LANE_ODB and TOP_ODB at finished levels."; \
+	  echo "handoff: or point HANDOFF_LANE_BUILD, HANDOFF_TOP_BUILD, HANDOFF_LANE_ODB and HANDOFF_TOP_ODB at finished levels."; \
 	  exit 1; \
 	fi
 	@for folder in $(HANDOFF_FINAL.cpr_lane) $(HANDOFF_FINAL.cpr_top) $(HANDOFF_LANE_VIEWS); do \
@@ -172,7 +174,7 @@ handoff:
 
 # Write the top's abstract for the chip
 	@echo "handoff: abstract of cpr_top"
-	@$(call handoff_pnr,HANDOFF_ODB=$(TOP_ODB) HANDOFF_OBS_LAYER=M7 HANDOFF_OUT=$(HANDOFF_DIR)/cpr_top.lef,flow/handoff/abstract_lef.tcl,$(HANDOFF_LOG)/cpr_top.lef.log)
+	@$(call handoff_pnr,HANDOFF_ODB=$(HANDOFF_TOP_ODB) HANDOFF_OBS_LAYER=M7 HANDOFF_OUT=$(HANDOFF_DIR)/cpr_top.lef,flow/handoff/abstract_lef.tcl,$(HANDOFF_LOG)/cpr_top.lef.log)
 
 # Extract each level at each corner
 	$(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_spef,$(level),$(corner))))
@@ -200,8 +202,8 @@ handoff:
 	$(PYTHON) scripts/handoff_manifest.py manifest --dir $(HANDOFF_DIR) --run $(HANDOFF_RUN) --commit $$commit $$changed \
 	  --corners '$(HANDOFF_CORNERS)' --modes '$(HANDOFF_MODES.cpr_lane)' '$(HANDOFF_MODES.cpr_top)' \
 	  --source lane_final=$(HANDOFF_FINAL.cpr_lane) --source top_final=$(HANDOFF_FINAL.cpr_top) \
-	  --source lane_abstract=$(HANDOFF_LANE_VIEWS) --source lane_odb=$(LANE_ODB) --source top_odb=$(TOP_ODB) \
-	  $(addprefix --input ,$(LANE_ODB) $(TOP_ODB) $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_FINAL.$(level))/$(level),.gds .v .def)) \
+	  --source lane_abstract=$(HANDOFF_LANE_VIEWS) --source lane_odb=$(HANDOFF_LANE_ODB) --source top_odb=$(HANDOFF_TOP_ODB) \
+	  $(addprefix --input ,$(HANDOFF_LANE_ODB) $(HANDOFF_TOP_ODB) $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_FINAL.$(level))/$(level),.gds .v .def)) \
 	    $(HANDOFF_LANE_VIEWS)/cpr_lane.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LANE_VIEWS)/cpr_lane_$(corner).lib) \
 	    constraints/cpr_lane.sdc constraints/cpr_top.sdc)
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views written and read back in $(HANDOFF_DIR), run $(HANDOFF_RUN)"
