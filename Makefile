@@ -55,10 +55,21 @@ help:
 	@echo "  clock-survey     each cell of the core clock's tree, lane, top and flat"
 	@echo "Other targets:"
 	@echo "  handoff          every hand-off view of both levels in build/handoff, read back, with MANIFEST.rst"
+	@echo "  handoff-eco      the same views of both ECO levels in build/handoff_eco, not signed off"
 	@echo "  images           pictures of the placed lane and top in doc/images"
 	@echo "  ci               the continuous integration checks"
 	@echo "  signoff          release 1.1: both ECOs to GDS from release 1.0's databases, their sign-off and the project's scripts"
 	@echo "  signoff-release  release 1.0: both levels to GDS, the sign-off command on each, and the project's scripts"
+
+# Hand-off views of the release 1.1 ECO
+# The ECO's finished databases stand in for the released ones. Until both
+# ECO levels are signed off, these views are for integration trials only.
+ECO_HANDOFF_LANE_ODB := build/cpr_lane_eco/orfs/results/asap7/cpr_lane/base/6_final.odb
+ECO_HANDOFF_TOP_ODB := build/cpr_top_eco/flow/results/asap7/cpr_top/base/6_final.odb
+.PHONY: handoff-eco
+handoff-eco:
+	$(MAKE) handoff HANDOFF_LANE_BUILD=build/cpr_lane_eco HANDOFF_TOP_BUILD=build/cpr_top_eco \
+	  HANDOFF_LANE_ODB=$(ECO_HANDOFF_LANE_ODB) HANDOFF_TOP_ODB=$(ECO_HANDOFF_TOP_ODB) HANDOFF_DIR=build/handoff_eco
 
 # Sign-off from a clean checkout
 # Release 1.1 is the signed-off design: make signoff rebuilds release 1.0's

@@ -316,8 +316,9 @@ Hand-off views
 works from the routed databases and never runs a layout stage itself, so run
 ``finish-lane``, ``abstract-lane`` and ``finish-top`` first. If a database or
 final file is missing, it stops and names the file. Give the run a name, as
-in ``make handoff HANDOFF_RUN=top-34``. ``LANE_BUILD``, ``TOP_BUILD_DIR``,
-``LANE_ODB``, ``TOP_ODB`` and ``HANDOFF_DIR`` point it at other builds.
+in ``make handoff HANDOFF_RUN=top-34``. ``HANDOFF_LANE_BUILD``,
+``HANDOFF_TOP_BUILD``, ``HANDOFF_LANE_ODB``, ``HANDOFF_TOP_ODB`` and
+``HANDOFF_DIR`` point it at other builds.
 
 .. list-table::
    :header-rows: 1
