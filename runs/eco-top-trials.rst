@@ -337,7 +337,12 @@ not signed off) took out no start cell but still sized 2,884 to another
 width and moved 3,628, and its timing did not close: -35.6 ps of setup
 after the tree's repair, and both routed repairs lost slack and were taken
 back (-25.0 ps of setup in the flow's mode, -30.0 ps in capture mode). The
-settings stay as they were.
+settings stay as they were. Run eco-top-31 kept the buffers alone, without
+the footprint setting, and ended with the same figures (-35.6 ps after the
+tree's repair, -30.0 ps of setup and -21.4 ps of hold routed, both routed
+repairs taken back), so the footprint setting changed nothing at the top,
+where eco-top-28 also sized 2,884 cells to another width under it. The
+setup after the new tree needs the buffer removals.
 
 Where the top's functional setup goes
 -------------------------------------

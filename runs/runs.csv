@@ -97,3 +97,4 @@ eco-top-27,,6_final,16.3,,13.6,,0,
 eco-top-28,,6_final,-30.0,,-21.4,,0,
 eco-top-29,,6_final,-18.1,,11.9,,0,
 eco-top-30,,6_final,1.3,,13.2,,0,
+eco-top-31,,6_final,-30.0,,-21.4,,0,
