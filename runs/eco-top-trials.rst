@@ -441,3 +441,10 @@ reached +3.6 ps in the flow's reading (eco-top-25: +13.3 ps), and
 sign-off read +1.3 ps in the functional, capture, MBIST and TAP modes
 (``u_lane1/stat_frequency[14]`` into the lane registers), with 16,004
 start cells changed. It is not kept.
+
+Run eco-top-32 (own build folder, not committed, not signed off) left the
+start cells free in every legalization before routing. The repair after
+the tree ended at -18.7 ps (+3.2 ps with them held), and the routed
+repairs at +6.8 ps of setup and +1.1 ps of hold in the flow's reading
+(+13.3 and +20.1 ps held), so holding the start cells is not what
+lengthens the top's buffer chains.
