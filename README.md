@@ -293,6 +293,10 @@ runs eco-lane-21 and eco-top-25, gave SIGNOFF OPEN on `cpr_lane_eco` (28
 checks pass, goals open) and `cpr_top_eco` (28 checks pass, frozen and
 levels open), and every project script passed, flat timing with the clock
 levels (25.3 / 27.2 ps) included. The ECO stages do not run in CI.
+`make handoff-eco HANDOFF_RUN=eco-top-25` wrote the 29 hand-off views of
+both ECO levels from the databases of runs eco-lane-21 and eco-top-25
+(commit `b69e61b`) and read each one back, in 5 minutes. They serve
+integration trials only: release 1.1 is not signed off and not made.
 
 ## Continuous integration
 
@@ -350,3 +354,4 @@ and the synthesis, layout, simulation and equivalence tools named in
 | `make check-floorplan`, `make check-top-floorplan`, `make slvt` | the project's floorplan and threshold checks |
 | `make images` | the layout pictures of both levels |
 | `make handoff HANDOFF_RUN=NAME` | the hand-off views of both levels (GDS, LEF, Liberty, netlists, SPEF, SDC) with their manifest, each read back |
+| `make handoff-eco HANDOFF_RUN=NAME` | the same views of both release 1.1 ECO levels in `build/handoff_eco`, not signed off |
