@@ -295,7 +295,8 @@ levels open), and every project script passed, flat timing with the clock
 levels (25.3 / 27.2 ps) included. The ECO stages do not run in CI.
 `make handoff-eco HANDOFF_RUN=eco-top-25` wrote the 29 hand-off views of
 both ECO levels from the databases of runs eco-lane-21 and eco-top-25
-(commit `b69e61b`) and read each one back, in 5 minutes. They serve
+(commit `82b9130`, with the work tree matching it) and read each one back, in
+5 minutes. They serve
 integration trials only: release 1.1 is not signed off and not made.
 
 ## Continuous integration
