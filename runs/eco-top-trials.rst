@@ -448,3 +448,11 @@ the tree ended at -18.7 ps (+3.2 ps with them held), and the routed
 repairs at +6.8 ps of setup and +1.1 ps of hold in the flow's reading
 (+13.3 and +20.1 ps held), so holding the start cells is not what
 lengthens the top's buffer chains.
+
+Run eco-top-33 (own build folder, not committed, not signed off) asked the
+repairs before routing for 25 ps of setup. The routed top then read +35.6
+ps of setup in the flow's mode before its repair (eco-top-25: -2.5 ps), but
+-30.4 ps of hold, and the routed repairs, which ask for 20 ps of hold,
+ended at +12.4 ps in the flow's mode and +0.5 ps of setup with +7.8 ps of
+hold in capture mode (eco-top-25: +13.3 and +20.1 ps). The setup that the
+earlier repairs buy goes to the hold padding of the routed repairs.

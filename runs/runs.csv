@@ -99,3 +99,4 @@ eco-top-29,,6_final,-18.1,,11.9,,0,
 eco-top-30,,6_final,1.3,,13.2,,0,
 eco-top-31,,6_final,-30.0,,-21.4,,0,
 eco-top-32,,6_final,6.8,,1.1,,0,
+eco-top-33,,6_final,0.5,,7.8,,0,
