@@ -455,4 +455,10 @@ ps of setup in the flow's mode before its repair (eco-top-25: -2.5 ps), but
 -30.4 ps of hold, and the routed repairs, which ask for 20 ps of hold,
 ended at +12.4 ps in the flow's mode and +0.5 ps of setup with +7.8 ps of
 hold in capture mode (eco-top-25: +13.3 and +20.1 ps). The setup that the
-earlier repairs buy goes to the hold padding of the routed repairs.
+earlier repairs buy goes to the hold padding of the routed repairs. With
+12 ps of hold asked of the routed repairs instead of 20 (eco-top-34, the
+same folders and state), they ended at +13.6 ps of setup and +12.8 ps of
+hold in capture mode. Both stop where setup meets the routed repairs' own
+setup margin of 12 ps, which is the floor of the wall of near-equal paths
+that the sign-off runs show: the routed repairs pad hold against the new
+tree until that margin is reached.
