@@ -167,7 +167,9 @@ Weaknesses found and left as they are:
   ps through 6), and the worst path has a buffer 138 um off its chain
   (design review R58, `runs/eco-top-trials.rst`). Keeping release 1.0's
   routed data paths (run eco-top-29) left hold misses whose repair cost
-  capture setup. The spine latch group stays about 4 ps inside the
+  capture setup, and the routed repairs pad hold against the new tree until
+  setup meets their own 12 ps margin, whatever the earlier repairs leave
+  them (runs eco-top-33 and eco-top-34). The spine latch group stays about 4 ps inside the
   window at each corner, late at SS and early at FF (R57).
 * The lane ECO's frozen exception list is written from one build; a change
   of the ECO's flow needs `make frozen-except-lane` again before sign-off.
