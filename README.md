@@ -172,10 +172,11 @@ Weaknesses found and left as they are:
   them (runs eco-top-33 and eco-top-34). The spine latch group stays about 4 ps inside the
   window at each corner, late at SS and early at FF (R57).
 * The lane ECO's designed tree has 29.6 ps more insertion at SS than
-  release 1.0's (233.8 against 204.2 ps), from its stem and one level more
-  above the leaves. Its views carry that into every crossing arc (clock to
-  output 16 to 43 ps later, input hold 17 to 44 ps harder), and the top's
-  shift figure, a delay limit without clock latency, loses it.
+  release 1.0's (233.8 against 204.2 ps), with six cells from the pin to a
+  register where release 1.0 has five. Its views carry that into the
+  crossing arcs at SS (clock to output up to 43 ps later, input hold arcs
+  15 to 44 ps larger), and the top's shift figure, a delay limit without
+  clock latency, loses it.
 * The lane ECO's frozen exception list is written from one build; a change
   of the ECO's flow needs `make frozen-except-lane` again before sign-off.
 * The flat port budgets count from the mean of all registers, which the
