@@ -250,3 +250,26 @@ second threshold step, and the routed lane ended at -5.9 ps. The balance is
 therefore off (``LANE_ROUTED_BALANCE = 0``), the steps at one corner alone
 are gone from the lane, and the committed flow builds eco-lane-16's
 steps again.
+
+A tree of one level less
+------------------------
+
+The lane ECO's views put every crossing arc about 30 ps later than release
+1.0's, since its registers sit six cells from the pin against five and its
+mean insertion is 233.8 ps against 204.2 ps at SS. Trial eco-lane-22 (own
+build folders, placed only) split the lane into 16 taps in place of 64
+(``LANE_TREE_LEVELS = 2``, BUFx24 taps), each driving its leaves directly,
+once with the leaves of up to 36 registers within 24 um and once with up
+to 48 within 30 um. Judged on the placed lane with the flow's timer:
+
+==========================  ===============  ===============  ===============
+placed lane                 eco-lane-21      16 taps, 36      16 taps, 48
+==========================  ===============  ===============  ===============
+mean insertion, SS / FF     250.6 / 155.2    254.2 / 158.7    253.6 / 158.1
+spread, SS / FF             25.7 / 29.4 ps   55.5 / 59.2 ps   50.3 / 54.2 ps
+slew at the leaves' input   86 ps            184 ps           172 ps
+==========================  ===============  ===============  ===============
+
+A tap with 33 leaves on its net is as slow as the level it replaces, and
+its far leaves come 55 ps after its near ones, so the insertion does not
+fall and the spread doubles. The lane keeps its 64 taps.
