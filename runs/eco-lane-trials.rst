@@ -273,3 +273,9 @@ slew at the leaves' input   86 ps            184 ps           172 ps
 A tap with 33 leaves on its net is as slow as the level it replaces, and
 its far leaves come 55 ps after its near ones, so the insertion does not
 fall and the spread doubles. The lane keeps its 64 taps.
+
+Without the stem buffer beside the pin (eco-lane-23, placed only), the
+BUFx2 that the lane's constraints put at its clock pin drives the 84 um
+stem and the root buffer, whose input slew rose to 133 ps, and the placed
+lane's mean insertion rose to 277.5 ps at SS (eco-lane-21: 250.6 ps) with
+the spread unchanged (26.0 / 28.9 ps). The stem stays.
