@@ -278,4 +278,8 @@ Without the stem buffer beside the pin (eco-lane-23, placed only), the
 BUFx2 that the lane's constraints put at its clock pin drives the 84 um
 stem and the root buffer, whose input slew rose to 133 ps, and the placed
 lane's mean insertion rose to 277.5 ps at SS (eco-lane-21: 250.6 ps) with
-the spread unchanged (26.0 / 28.9 ps). The stem stays.
+the spread unchanged (26.0 / 28.9 ps). The stem stays. With BUFx24 in place of
+BUFx16f for the stem and the trunk and BUFx16f for the taps (eco-lane-24,
+placed only), the balance still sized most trunk nodes down to the latest
+of their level, and the mean insertion came to 260.9 ps at SS with a
+spread of 28.4 / 36.2 ps, so the cells stay as they are.

@@ -103,3 +103,4 @@ eco-top-33,,6_final,0.5,,7.8,,0,
 eco-top-34,,6_final,13.6,,12.8,,0,
 eco-lane-22,,4_cts,-49.8,,0.8,,,
 eco-lane-23,,4_cts,-42.0,,2.9,,,
+eco-lane-24,,4_cts,-42.5,,2.3,,,

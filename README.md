@@ -176,9 +176,9 @@ Weaknesses found and left as they are:
   register where release 1.0 has five. Its views carry that into the
   crossing arcs at SS (clock to output up to 43 ps later, input hold arcs
   15 to 44 ps larger), and the top's shift figure, a delay limit without
-  clock latency, loses it. Sixteen taps in place of 64 (trial eco-lane-22)
-  and no stem buffer (eco-lane-23) each raised the placed lane's
-  insertion.
+  clock latency, loses it. Sixteen taps in place of 64 (trial eco-lane-22),
+  no stem buffer (eco-lane-23) and larger trunk buffers (eco-lane-24) each
+  raised the placed lane's insertion.
 * The lane ECO's frozen exception list is written from one build; a change
   of the ECO's flow needs `make frozen-except-lane` again before sign-off.
 * The flat port budgets count from the mean of all registers, which the
