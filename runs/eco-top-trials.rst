@@ -462,3 +462,30 @@ hold in capture mode. Both stop where setup meets the routed repairs' own
 setup margin of 12 ps, which is the floor of the wall of near-equal paths
 that the sign-off runs show: the routed repairs pad hold against the new
 tree until that margin is reached.
+
+Runs eco-top-35 to 38 (own build folders, not committed) then raised the
+routed repairs' setup margin too, and traded their hold margin against it.
+Sign-off figures come from ``--only slack`` runs:
+
+==========  =========  =============  ================  ========================
+run         setup      routed setup   flow's reading,   sign-off: setup func /
+            margin     / hold         capture pass      capture at SS, hold at FF
+            before     margins        (setup / hold)
+            routing
+==========  =========  =============  ================  ========================
+eco-top-25  0          12 / 20 ps     +13.3 / +20.1 ps  +11.6 / +11.6, +15.5 ps
+eco-top-35  25 ps      22 / 12 ps     +17.6 / +4.4 ps   +23.5 / +20.5, +0.0 ps
+eco-top-36  0          22 / 12 ps     +13.5 / +12.0 ps  not run
+eco-top-37  25 ps      22 / 16 ps     +6.8 / +4.6 ps    not run
+eco-top-38  25 ps      22 / 20 ps     +9.1 / +7.9 ps    +15.4 / +12.9, +6.0 ps
+top-34      release    1.0's flow                       +20.2 / +11.6, +9.9 ps
+                                                        (+5.1 in capture,
+                                                        shift)
+==========  =========  =============  ================  ========================
+
+Release 1.0's setup comes back only with the top's hold given up: the
+worst hold in every mode is a lane input into ``u_lane_feed`` at FF, which
+sign-off reads about 11 ps below the flow (design review R47), so it sets
+the routed hold margin, and the hold that margin pads costs setup on the
+crossings. No setting tried gives release 1.0's setup and hold together,
+and the committed settings stay.

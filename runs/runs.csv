@@ -104,3 +104,7 @@ eco-top-34,,6_final,13.6,,12.8,,0,
 eco-lane-22,,4_cts,-49.8,,0.8,,,
 eco-lane-23,,4_cts,-42.0,,2.9,,,
 eco-lane-24,,4_cts,-42.5,,2.3,,,
+eco-top-35,,6_final,20.5,,0.0,,0,
+eco-top-36,,6_final,13.5,,12.0,,0,
+eco-top-37,,6_final,6.8,,4.6,,0,
+eco-top-38,,6_final,12.9,,6.0,,0,

@@ -169,7 +169,10 @@ Weaknesses found and left as they are:
   routed data paths (run eco-top-29) left hold misses whose repair cost
   capture setup, and the routed repairs pad hold against the new tree until
   setup meets their own 12 ps margin, whatever the earlier repairs leave
-  them (runs eco-top-33 and eco-top-34). The spine latch group stays about 4 ps inside the
+  them (runs eco-top-33 and eco-top-34). Raising that margin brings release 1.0's
+  setup back only with the hold given up: +23.5 ps of functional setup with
+  +0.0 ps of hold at FF (run eco-top-35), since sign-off reads the lane
+  inputs' hold about 11 ps below the flow (design review R47). The spine latch group stays about 4 ps inside the
   window at each corner, late at SS and early at FF (R57).
 * The lane ECO's designed tree has 29.6 ps more insertion at SS than
   release 1.0's (233.8 against 204.2 ps), with six cells from the pin to a
