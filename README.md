@@ -160,20 +160,21 @@ Weaknesses found and left as they are:
   setup by 18.1 ps (run eco-top-29).
 * Functional setup at SS is +11.6 ps against release 1.0's +20.2 ps. The
   top's crossing paths had 75 to 139 ps in release 1.0 and 11 to 19 ps now.
-  Their clock sides cancel (the lane views' 29.6 ps of extra insertion is
-  taken back at the lane pins); the loss is in the data paths, whose buffer
-  chains the ECO's repairs build again from release 1.0's placement (on lane
-  3's `stat_rotation[1]` path 430.5 ps through 10 buffers against 305.2
+  Their clock sides cancel, since the lane pins take back the lane views'
+  29.6 ps of extra insertion. The loss is in the data paths, whose buffer
+  chains the ECO's repairs build again from release 1.0's placement (lane
+  3's `stat_rotation[1]` path: 430.5 ps through 10 buffers against 305.2
   ps through 6), and the worst path has a buffer 138 um off its chain
-  (design review R58, `runs/eco-top-trials.rst`). Keeping release 1.0's
-  routed data paths (run eco-top-29) left hold misses whose repair cost
-  capture setup, and the routed repairs pad hold against the new tree until
-  setup meets their own 12 ps margin, whatever the earlier repairs leave
-  them (runs eco-top-33 and eco-top-34). Raising that margin brings release 1.0's
-  setup back only with the hold given up: +23.5 ps of functional setup with
-  +0.0 ps of hold at FF (run eco-top-35), since sign-off reads the lane
-  inputs' hold about 11 ps below the flow (design review R47). The spine latch group stays about 4 ps inside the
-  window at each corner, late at SS and early at FF (R57).
+  (design review R58, `runs/eco-top-trials.rst`).
+* The routed repairs pad hold against the new tree until setup meets their
+  own 12 ps margin, whatever the earlier repairs leave them (runs eco-top-33
+  and eco-top-34). Raising that margin brings release 1.0's setup back only
+  with the hold given up: +23.5 ps of functional setup with +0.0 ps of hold
+  at FF (run eco-top-35), since sign-off reads the lane inputs' hold below
+  the flow (design review R47). Keeping release 1.0's routed data paths
+  (run eco-top-29) left hold misses whose repair cost capture setup.
+* The spine latch group stays about 4 ps inside the window at each corner,
+  late at SS and early at FF (R57).
 * The lane ECO's designed tree has 29.6 ps more insertion at SS than
   release 1.0's (233.8 against 204.2 ps), with six cells from the pin to a
   register where release 1.0 has five. Its views carry that into the
@@ -299,8 +300,8 @@ their clocks (`runs/eco-top-trials.rst`, "Where the top's functional setup
 goes"); the shift figure, a delay limit that leaves clock latency out,
 follows the lanes' `mbist_fail` arcs, 16 to 43 ps later in the lane ECO's
 views, which carry the lane's larger insertion. A `make signoff` from a
-clean checkout of commit `0d62bd1`
-(whose build inputs equal `16a4034`'s) ran to its end in 82 minutes on
+clean checkout of commit `0d62bd1` (whose build inputs equal `16a4034`'s)
+ran to its end in 82 minutes on
 this machine: it rebuilt both ECO levels to the same DEF and netlists as
 runs eco-lane-21 and eco-top-25, gave SIGNOFF OPEN on `cpr_lane_eco` (28
 checks pass, goals open) and `cpr_top_eco` (28 checks pass, frozen and
@@ -308,9 +309,9 @@ levels open), and every project script passed, flat timing with the clock
 levels (25.3 / 27.2 ps) included. The ECO stages do not run in CI.
 `make handoff-eco HANDOFF_RUN=eco-top-25` wrote the 29 hand-off views of
 both ECO levels from the databases of runs eco-lane-21 and eco-top-25
-(commit `82b9130`, with the work tree matching it) and read each one back, in
-5 minutes. They serve
-integration trials only: release 1.1 is not signed off and not made.
+(commit `82b9130`, with the work tree matching it) and read each one back
+in 5 minutes. They serve integration trials only: release 1.1 is not signed
+off and not made.
 
 ## Continuous integration
 
