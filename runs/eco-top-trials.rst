@@ -489,3 +489,14 @@ sign-off reads about 11 ps below the flow (design review R47), so it sets
 the routed hold margin, and the hold that margin pads costs setup on the
 crossings. No setting tried gives release 1.0's setup and hold together,
 and the committed settings stay.
+
+Giving the cut layers their resistances in the routed repairs' sessions,
+as the balance's extraction does, left their readings unchanged to 0.1 ps
+(eco-top-39 and 40), so the layout tool's own extraction does not take
+them. With the hold margin at 8 ps and the setup margins of eco-top-35,
+sign-off read +49.4 ps of functional setup and +30.9 ps in capture mode,
+but -0.5 ps of hold at FF on two lane inputs into ``u_lane_feed``
+(eco-top-40), which the flow's reading had put at +4.7 ps. The top's setup
+has room once the lane inputs' hold is repaired on sign-off's parasitics;
+the shift figure would still be short of release 1.0's, since it follows
+the lane views' ``mbist_fail`` arcs.

@@ -108,3 +108,5 @@ eco-top-35,,6_final,20.5,,0.0,,0,
 eco-top-36,,6_final,13.5,,12.0,,0,
 eco-top-37,,6_final,6.8,,4.6,,0,
 eco-top-38,,6_final,12.9,,6.0,,0,
+eco-top-39,,6_final,13.3,,8.2,,0,
+eco-top-40,,6_final,30.9,,-0.5,,0,
