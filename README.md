@@ -171,8 +171,11 @@ Weaknesses found and left as they are:
   and eco-top-34). Raising that margin brings release 1.0's setup back only
   with the hold given up: +23.5 ps of functional setup with +0.0 ps of hold
   at FF (run eco-top-35), since sign-off reads the lane inputs' hold below
-  the flow (design review R47). Keeping release 1.0's routed data paths
-  (run eco-top-29) left hold misses whose repair cost capture setup.
+  the flow (design review R47). With a hold margin of 8 ps the top reached
+  +49.4 ps of functional setup while two lane inputs missed hold by 0.5 ps
+  at sign-off (run eco-top-40), so a hold step on sign-off's parasitics is
+  the open way to both. Keeping release 1.0's routed data paths (run
+  eco-top-29) left hold misses whose repair cost capture setup.
 * The spine latch group stays about 4 ps inside the window at each corner,
   late at SS and early at FF (R57).
 * The lane ECO's designed tree has 29.6 ps more insertion at SS than
