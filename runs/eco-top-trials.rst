@@ -500,3 +500,27 @@ but -0.5 ps of hold at FF on two lane inputs into ``u_lane_feed``
 has room once the lane inputs' hold is repaired on sign-off's parasitics;
 the shift figure would still be short of release 1.0's, since it follows
 the lane views' ``mbist_fail`` arcs.
+
+Run eco-top-41 (eco-top-40's build, with a scratch step that is not
+committed) added that repair: after the routed repairs it extracted the
+top with OpenRCX as the routed balance does, padded hold to 11 ps with
+setup kept above 15 ps (1,390 hold buffers, 125 cells sized), and routed
+the changed nets again with no router marker. Its extraction read -6.0 ps
+of hold before and +12.3 ps after. Sign-off (``--only slack``):
+
+========================  ===========  ===========  ===========
+mode                      release 1.0  eco-top-25   eco-top-41
+                          (top-34)
+========================  ===========  ===========  ===========
+func setup SS             +20.2 ps     +11.6 ps     +16.2 ps
+capture setup SS          +11.6 ps     +11.6 ps     +14.2 ps
+shift setup SS            +329.2 ps    +291.1 ps    +291.6 ps
+func hold FF              +9.9 ps      +15.5 ps     +17.8 ps
+capture, shift hold FF    +5.1 ps      +16.1 ps     +10.7 ps
+========================  ===========  ===========  ===========
+
+The padding now lands on the lane inputs themselves, whose setup into
+``u_lane_feed`` is the worst functional path at +16.2 ps. A hold step on
+sign-off's parasitics with a margin of its own for those inputs is where
+the top's setup can be taken further; the shift figure stays where the
+lane views put it.

@@ -110,3 +110,4 @@ eco-top-37,,6_final,6.8,,4.6,,0,
 eco-top-38,,6_final,12.9,,6.0,,0,
 eco-top-39,,6_final,13.3,,8.2,,0,
 eco-top-40,,6_final,30.9,,-0.5,,0,
+eco-top-41,,6_final,14.2,,10.7,,0,

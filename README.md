@@ -173,8 +173,10 @@ Weaknesses found and left as they are:
   at FF (run eco-top-35), since sign-off reads the lane inputs' hold below
   the flow (design review R47). With a hold margin of 8 ps the top reached
   +49.4 ps of functional setup while two lane inputs missed hold by 0.5 ps
-  at sign-off (run eco-top-40), so a hold step on sign-off's parasitics is
-  the open way to both. Keeping release 1.0's routed data paths (run
+  at sign-off (run eco-top-40). A trial hold step on OpenRCX's parasitics
+  after the routed repairs (run eco-top-41, not in the flow) then gave
+  +16.2 ps of functional and +14.2 ps of capture setup with +17.8 and +10.7
+  ps of hold, its padding landing on the same lane inputs. Keeping release 1.0's routed data paths (run
   eco-top-29) left hold misses whose repair cost capture setup.
 * The spine latch group stays about 4 ps inside the window at each corner,
   late at SS and early at FF (R57).
