@@ -173,7 +173,8 @@ inside the lane.
    * - ``rst_n``
      - 1
      - in
-     - synchronous reset, active low, already synchronized
+     - synchronous reset, active low, already synchronized; the lane takes
+       the word sampled in the first cycle in which ``rst_n`` is high
    * - ``in_data``
      - 224
      - in
@@ -282,9 +283,12 @@ of bank ``b / 3``. Bank 0 holds ring words 0 to 255 and bank 1 words 256 to
 A lane command from the MBIST controller acts 2 core cycles after it enters
 the lane, since the collar registers it at the edge and beside the macros.
 A read's compare result reaches ``mbist_fail`` 3 cycles after that.
+``mbist_clear`` acts like a read command: it erases the results of reads
+that entered before it, and keeps that of a read that enters with it.
 
 While ``mbist_enable`` is high the lane drops its input words, holds its
-acquisition and release in their reset state and keeps ``out_valid`` low.
+datapath, acquisition and release in their reset state, so that every
+``stat_*`` output reads its reset value, and keeps ``out_valid`` low.
 Once it falls the lane starts acquisition again from word 0, as after reset.
 
 Register ring
@@ -333,13 +337,15 @@ node 1 is answered as follows:
   empty output slot after the access completes, about 6 ring cycles later.
 * A request for a core register while another core access is under way, or
   while the core domain is in reset, is answered in place with error 1 and
-  has no effect.
+  has no effect. A core access is under way until the end of the ring cycle
+  in which its response leaves.
 * A core access that a core reset interrupts ends with a response with
   error 1. Its write may or may not have taken place before the reset, and
   the reset sets the register to its reset value anyway.
 
 The ring master keeps one request of its own outstanding at a time. Writes
-to read-only bits are ignored without an error.
+to read-only bits are ignored without an error. Bits without a field read 0
+and ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -449,7 +455,8 @@ updated in Update-DR. MBIST_STATUS is captured in Capture-DR and ignores
 Update-DR.
 
 Macro select and fail bit 6i + b is macro b of lane i, and bit 24 + 3i + b
-is deskew macro b of lane i (bits ``64*b +: 64`` of lane i's words).
+is deskew macro b of lane i (bits ``64*b +: 64`` of lane i's words). A run
+tests the macros selected when it starts.
 
 A run starts when the start bit rises in Update-DR. The controller then
 clears the fail flags, sets busy, runs March C- on the selected macros and

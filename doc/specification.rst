@@ -284,15 +284,18 @@ Otherwise it is a miss, and its frame is not released. The columns of the
 other hypotheses are clock-gated off while the lane is locked.
 
 After ``cfg_miss_limit`` misses in a row (1 to 7; 0 counts as 1) the lane
-leaves lock, and the loss counter counts up (saturating at 255). The fold
-ends at the start word of the header after the last missed one, w_miss +
+leaves lock, and the loss counter counts up (saturating at 255). The count
+is compared with the limit only when a miss is counted, so a limit lowered
+below the misses already counted ends lock at the next miss. The fold ends
+at the start word of the header after the last missed one, w_miss +
 256, because the phase accumulator runs ahead of the correlator and can only
 change at a word that is known in advance. Acquisition starts again at that
 word (t_s = w_miss + 256).
 
 While ``cfg_hold`` is high the lane detects nothing and queues no frame for
 release. If it rises in lock, the lane leaves lock as after a miss, without
-counting a loss. Acquisition starts at the first word after it falls, and no
+counting a loss. The next header evaluated then counts as the last missed
+one, without a loss. Acquisition starts at the first word after it falls, and no
 earlier than the end of the fold. The word on which the
 lane sees a change of ``cfg_hold`` depends on the pipeline, so change it
 during a gap in the traffic if you need a bit-true result.
@@ -573,9 +576,14 @@ machines) are reset, and feed-forward datapath registers are not.
        on. With no probe attached the pin is held low and TCK is stopped.
 
 The core reset is as long as 5 ring cycles so that the ring side sees it
-through its synchronizer and ends any access in progress. After any reset
-ends, the first access in the next cycle of that domain is served. A lane
-input word is accepted from the first core cycle after the synchronized
+through its synchronizer and ends any access in progress. A ring packet is
+taken from the third rising edge of ``ring_clk`` after ``ring_rst_n`` rises.
+The core reset ends at the second rising edge of ``core_clk`` after
+``core_rst_n`` rises, and the ring node sees that through two more
+``ring_clk`` flops, so a request for a core register is served from the
+second rising edge of ``ring_clk`` after that core edge (one ring edge later
+where the two edges nearly coincide). An earlier one is answered with error
+1. A lane input word is accepted from the first core cycle after the synchronized
 reset ends (3 core cycles after ``core_rst_n`` rises), and the words before
 are dropped.
 
