@@ -15,6 +15,11 @@ FREQUENCY_BLOCK = 32
 PHASE_BLOCK = 16
 HYPOTHESES = 16
 
+# First header word whose frame is released. From the edge of the frequency range the loop's residual falls to
+# 12 units a symbol only with block 22, applied from word 768, and each theta is used from 32 words after its own
+# block starts.
+SETTLED_WORD = 800
+
 HEADER = ("21300020100330103001030101231021",
           "01200013323322111023232003121330")
 
@@ -350,7 +355,8 @@ class LaneModel:
             self.hypothesis = hypothesis
             self.offset = offset
             self.events.append(("detect", word, header, k, m, offset, score))
-            self.frames.append(("detected", header, offset, k, m))
+            if header >= SETTLED_WORD:
+                self.frames.append(("detected", header, offset, k, m))
             fold[header + FRAME_WORDS:] = m
             self.events.append(("fold", header + FRAME_WORDS, m))
             stream = self._stream(fold)
@@ -384,7 +390,8 @@ class LaneModel:
                     misses = 0
                     self.rotation = rotation
                     self.events.append(("hit", decision, header_word, rotation, int(candidates[rotation])))
-                    self.frames.append(("hit", header_word, offset, rotation, 0))
+                    if header_word >= SETTLED_WORD:
+                        self.frames.append(("hit", header_word, offset, rotation, 0))
                 else:
                     misses += 1
                     self.events.append(("miss", decision, header_word, int(max(candidates))))

@@ -18,8 +18,8 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(ROOT / "model"))
 
 from channel import LaneStream, Setting  # noqa: E402
-from cpr_model import (FRAME_WORDS, HYPOTHESES, QUARTER, WORD_SYMBOLS, LaneModel, expected_lines,  # noqa: E402
-                       pack_symbols)
+from cpr_model import (FRAME_WORDS, HYPOTHESES, QUARTER, SETTLED_WORD, WORD_SYMBOLS, LaneModel,  # noqa: E402
+                       expected_lines, pack_symbols)
 
 CASES = ROOT / "tests" / "cases"
 LANES = 4
@@ -155,6 +155,7 @@ def check_released(name, lanes, frames):
     for index, headers in enumerate(released):
         assert headers == released[0], f"{name} lane {index}: releases frames at {headers}, not {released[0]}"
     assert len(released[0]) >= frames, f"{name}: {len(released[0])} frames released together"
+    return released[0]
 
 
 def check_scores(name, lanes, wanted):
@@ -170,6 +171,11 @@ def lock_summary(lane):
         parts.append(f"hypothesis {hypothesis} (k {k}, m {m}, group {hypothesis // COLUMNS}, "
                      f"column {hypothesis % COLUMNS}) at offset {offset}, header word {header}, score {score}")
     return parts or ["no lock"]
+
+
+def release_summary(lane):
+    headers = [str(header) for _, header, _, _, _ in lane.model.frames]
+    return ", ".join(headers) or "none"
 
 
 def decision_summary(lane):
@@ -244,6 +250,7 @@ def write_case(number, name, title, lanes, junk_seed=None):
         text += [f"  {note}" for note in lane.notes]
         text += [f"  expected lock: {line}" for line in lock_summary(lane)]
         text.append("  headers scored in lock: " + decision_summary(lane))
+        text.append("  released frames at header words: " + release_summary(lane))
         text.append(f"  released words {len(model.out_i)}, status 0x{model.status_register():08x}, "
                     f"frequency 0x{model.frequency_register():04x}")
     (directory / "case.txt").write_text("\n".join(text) + "\n")
@@ -296,7 +303,9 @@ def round_plan():
 def round_frames(plan):
     # Lock each lane on its group's window, then keep every round until all lanes have released two frames
     # together. The first round counts windows from reset, and each later one restarts acquisition
-    # MISS_LIMIT frames after its change of setting.
+    # MISS_LIMIT frames after its change of setting. A round also runs two frames past settled_frame, the
+    # first frame whose header starts late enough to be released.
+    settled_frame = -(-(SETTLED_WORD - HYPOTHESIS_START) // FRAME_WORDS)
     lengths = []
     detections = [[] for _ in plan]
     first = 0
@@ -312,7 +321,7 @@ def round_frames(plan):
                 frame = first + MISS_LIMIT + group
             detections[index].append(frame)
             locks.append(frame)
-        length = max(locks) + 2 - first
+        length = max(max(locks), settled_frame) + 2 - first
         lengths.append(length)
         first += length
     return lengths, detections
@@ -380,13 +389,14 @@ def build_cases():
     print("offsets_a")
     plan = ((0, 1), (1, 1), (1, 1), (0, 1))
     lanes = framed_lanes("offsets_a", (101, 102, 103, 104), (0, 1, 2, 3), (180, -240, 90, -130),
-                         (2500, 9000, 21000, 40000), plan, first_header=4, frames=5, lock_frame=2)
+                         (2500, 9000, 21000, 40000), plan, first_header=4, frames=7, lock_frame=2)
     check_locks("offsets_a", lanes, (0, 1, 2, 3), 516, plan)
-    check_released("offsets_a", lanes, 3)
+    released = check_released("offsets_a", lanes, 3)
     check_margins("offsets_a", lanes)
     cases.append(("offsets_a", "Header offsets 0 to 3 at full rate with moderate frequency and phase offsets "
                   "and light noise. Frames run from the start, and every lane locks on the header in window 2, "
-                  "the first whose group holds its hypothesis.", lanes, None))
+                  "the first whose group holds its hypothesis. The lanes release the frames from header word "
+                  f"{released[0]} on, the first after the estimators have settled.", lanes, None))
     offsets_a = lanes
 
     # Flip 17 header bits for a best score of 111, one short of the threshold, and 16 for a score of exactly 112.
@@ -454,9 +464,9 @@ def build_cases():
 
     plan = ((2, 0), (3, 0), (3, 0), (2, 0))
     skew_lanes = framed_lanes("skew", (501, 502, 503, 504), (1, 6, 3, 4), (140, 200, -110, -60),
-                              (7000, 15000, 33000, 52000), plan, first_header=420, frames=2, lock_frame=0)
+                              (7000, 15000, 33000, 52000), plan, first_header=420, frames=4, lock_frame=0)
     check_locks("skew", skew_lanes, (1, 6, 3, 4), 420, plan)
-    check_released("skew", skew_lanes, 2)
+    released = check_released("skew", skew_lanes, 2)
     check_margins("skew", skew_lanes)
     for skew in (125, 126, 127, 128, 129):
         name = f"skew{skew}"
@@ -471,18 +481,20 @@ def build_cases():
         else:
             verdict = "beyond what the deskew absorbs, so it is flagged"
         cases.append((name, f"Lane 3 starts {skew} idle cycles after the others at the lane inputs, {verdict}. "
-                      "Every lane locks on the same frame, in window 1.", lanes, None))
+                      "Every lane locks on the same frame, in window 1, and releases the frames from header word "
+                      f"{released[0]} on.", lanes, None))
 
     print("fullscale")
     plan = ((2, 1), (3, 1), (3, 1), (2, 1))
     lanes = framed_lanes("fullscale", (601, 602, 603, 604), (2, 7, 5, 0), (30, -20, -40, 10),
-                         (4000, 20000, 36000, 60000), plan, first_header=4, frames=6, lock_frame=3,
+                         (4000, 20000, 36000, 60000), plan, first_header=4, frames=7, lock_frame=3,
                          amplitude=62, noise=3.5)
     check_locks("fullscale", lanes, (2, 7, 5, 0), 4 + 3 * FRAME_WORDS, plan)
-    check_released("fullscale", lanes, 3)
+    released = check_released("fullscale", lanes, 3)
     check_margins("fullscale", lanes)
     cases.append(("fullscale", "Points at about 62 with noise, so the input clips and the derotator saturates "
-                  "often. No output may be -32. Every lane locks in window 3.", lanes, None))
+                  "often. No output may be -32. Every lane locks in window 3 and releases the frames from "
+                  f"header word {released[0]} on.", lanes, None))
 
     print("noise_only")
     lanes = []
@@ -514,7 +526,7 @@ def build_cases():
     print("reset_b")
     plan = ((1, 1), (0, 1), (0, 1), (1, 1))
     lanes = framed_lanes("reset_b", (901, 902, 903, 904), (5, 2, 7, 4), (-160, 230, -40, 120),
-                         (14000, 3000, 52000, 38000), plan, first_header=4, frames=5, lock_frame=2)
+                         (14000, 3000, 52000, 38000), plan, first_header=4, frames=7, lock_frame=2)
     check_locks("reset_b", lanes, (5, 2, 7, 4), 516, plan)
     check_released("reset_b", lanes, 3)
     check_margins("reset_b", lanes)
@@ -543,7 +555,12 @@ def write_readme(summaries):
         "There a lane that locks a frame before the others releases that frame alone, which the top's",
         "deskew flags as skew before it aligns on the next markers, and the lanes then release at least",
         "two frames together in every round. ``case.txt`` gives the group, column, offset and header",
-        "word of every lock.",
+        "word of every lock, and the header words of the frames that each lane releases.",
+        "",
+        f"A lane releases only the frames whose header starts at word {SETTLED_WORD} or later after reset, when",
+        "its estimators have settled for any frequency offset. A lock on an earlier header is made and",
+        "monitored as usual, but neither that frame nor a hit before that word is released, so the cases",
+        "that lock early run on until their lanes have released the frames that the rows below name.",
         "",
         f"The cases take {total:,} input cycles together.",
         "",

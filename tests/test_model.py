@@ -14,10 +14,11 @@ TESTS = pathlib.Path(__file__).resolve().parent
 sys.path.insert(0, str(TESTS.parent / "model"))
 sys.path.insert(0, str(TESTS))
 
+import cpr_model  # noqa: E402
 from channel import LaneStream, Setting  # noqa: E402
-from cpr_model import (COS8, POINT_BITS, QUARTER, QUARTER_WAVE, SIN8, LaneModel, angle,  # noqa: E402
-                       check_case, derotate, expected_bits, fourth_power, header_indices, pack_symbols,
-                       unpack_symbols)
+from cpr_model import (COS8, FREQUENCY_BLOCK, PHASE_BLOCK, POINT_BITS, QUARTER, QUARTER_WAVE, SIN8,  # noqa: E402
+                       LaneModel, angle, check_case, derotate, expected_bits, fourth_power, header_indices,
+                       pack_symbols, unpack_symbols)
 from gen_cases import COLUMNS as CASE_COLUMNS, MISS_LIMIT, THRESHOLD  # noqa: E402
 
 
@@ -105,15 +106,36 @@ def test_word_packing():
     assert np.array_equal(back_i, i) and np.array_equal(back_q, q)
 
 
-def clean_lane(offset, m, seed, columns=8):
-    # Put a header in the window of every group, and one frame more so that a lock releases two
+def clean_lane(offset, m, seed, columns=8, lead=516, extra=2):
+    # Put a header in the window of every group, and frames enough that a lock releases two
     groups = -(-16 // columns)
     setting = Setting(frequency=120 + QUARTER * m, phase=7000, amplitude=45, noise=0)
     stream = LaneStream(seed)
-    stream.add_random(8 * 516 + offset, setting)
-    stream.add_frames(groups + 1, setting)
+    stream.add_random(8 * lead + offset, setting)
+    stream.add_frames(groups + 1 + extra, setting)
     stream.add_random(8 * 269 - offset, setting)
     return stream, LaneModel(columns).run(*stream.words())
+
+
+def released_frames(stream, model):
+    # Count the released symbols of each frame that do not lie in the quadrant of the point sent
+    points = stream.transmitted()
+    frames = []
+    row = 0
+    for _, header, offset, _, _ in model.frames:
+        count = min(256, model.word_count - header - 257)
+        if count <= 0:
+            continue
+        first = 8 * header + offset
+        sent = points[:, first:first + 8 * count].reshape(2, count, 8).transpose(1, 0, 2)
+        rows = slice(row, row + count)
+        got = np.stack([model.out_i[rows] < 0, model.out_q[rows] < 0], axis=-1).astype(np.int64)
+        wrong = int((got != POINT_BITS[sent]).any(axis=-1).sum())
+        marked = bool(model.out_frame[row]) and not model.out_frame[row + 1:row + count].any()
+        frames.append((header, count, wrong, marked))
+        row += count
+    assert row == len(model.out_i)
+    return frames
 
 
 @pytest.mark.parametrize("columns", [8, 2])
@@ -134,20 +156,51 @@ def test_clean_channel(offset, m, columns):
     assert header == 516 + 256 * first and word == header + 4
 
     # Compare every released symbol with the transmitted point
-    points = stream.transmitted()
-    released = 0
-    for _, frame_header, frame_offset, _, _ in model.frames:
-        count = min(256, model.word_count - frame_header - 257)
-        if count <= 0:
-            continue
-        first = 8 * frame_header + frame_offset
-        sent = points[:, first:first + 8 * count].reshape(2, count, 8).transpose(1, 0, 2)
-        rows = slice(released, released + count)
-        got = np.stack([model.out_i[rows] < 0, model.out_q[rows] < 0], axis=-1).astype(np.int64)
-        assert np.array_equal(got, POINT_BITS[sent])
-        assert model.out_frame[released] and not model.out_frame[released + 1:released + count].any()
-        released += count
-    assert released == len(model.out_i) >= 512
+    frames = released_frames(stream, model)
+    assert all(wrong == 0 and marked for _, _, wrong, marked in frames)
+    assert sum(count for _, count, _, _ in frames) >= 512
+
+
+def first_frame_lane(seed, columns):
+    # Send clean frames from reset with a small frequency offset, the first header at word 90 to 130
+    rng = np.random.default_rng(seed)
+    lead = int(rng.integers(90, 131))
+    offset = int(rng.integers(0, 8))
+    setting = Setting(frequency=100, phase=float(rng.uniform(0, 65536)), amplitude=45, noise=1)
+    stream = LaneStream(seed)
+    stream.add_random(8 * lead + offset, setting)
+    stream.add_frames(4, setting)
+    stream.add_random(8 * 269 - offset, setting)
+    return lead, offset, stream, LaneModel(columns).run(*stream.words())
+
+
+@pytest.mark.parametrize("columns", [8, 2])
+@pytest.mark.parametrize("seed", [1000, 1002, 1005])
+def test_first_frame_after_reset(seed, columns):
+    lead, offset, stream, model = first_frame_lane(seed, columns)
+    detection = [event for event in model.events if event[0] == "detect"][0]
+    frames = released_frames(stream, model)
+    print(f"{columns} columns, first header {lead} at offset {offset}: lock at header word {detection[2]}, "
+          f"released headers and wrong symbols {[(header, wrong) for header, _, wrong, _ in frames]}")
+    assert frames and frames[0][1] == 256
+    for header, _, wrong, marked in frames:
+        assert wrong == 0, f"frame at header word {header}: {wrong} of 4096 symbols wrong"
+        assert marked
+
+
+def test_settled_word():
+    # Close the frequency loop from each edge of its range until 320 symbols of residual stay within 22.5
+    # degrees, then count the two blocks of delay and the 32 words by which theta follows
+    settled = 0
+    for edge in (8191, -8192):
+        estimate = 0
+        block = -1
+        while 320 * abs(edge - estimate) > 4096:
+            estimate += (edge - estimate) >> 2
+            block += 1
+        settled = max(settled, block)
+    print(f"residual within 12 units a symbol from frequency block {settled}")
+    assert FREQUENCY_BLOCK * (settled + 2) + 2 * PHASE_BLOCK == cpr_model.SETTLED_WORD
 
 
 @pytest.mark.parametrize("columns", [2, 3, 5])
@@ -169,7 +222,9 @@ def test_fewer_columns(columns):
 
 @pytest.mark.parametrize("columns", [8, 2])
 def test_hold(columns):
-    stream, model = clean_lane(3, 2, 46, columns)
+    # Move the frames on by 2048 words, a whole number of schedules at 8 and at 2 columns, so that the lock
+    # falls after the estimators have settled and its frame is released
+    stream, model = clean_lane(3, 2, 46, columns, lead=516 + 2048, extra=0)
     i, q = stream.words()
 
     # Hold the whole run

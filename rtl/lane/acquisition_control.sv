@@ -33,6 +33,13 @@ module acquisition_control #(
   localparam int SCORE_STAGE = 3;
   localparam int DECISION_STAGE = 6;
 
+  // First header word whose frame is released
+  // The frequency loop closes a quarter of its error per 32-word block, so
+  // from the edge of its range the residual falls to 12 units a symbol only
+  // with block 22, applied from word 768, and each theta is used from 32
+  // words after its own block starts.
+  localparam int SETTLED_WORD = 800;
+
   typedef enum logic [1:0] {
     IDLE,
     ACQUIRE,
@@ -45,6 +52,8 @@ module acquisition_control #(
   schedule_mode_t mode;
   logic [8:0]     window_count;
   logic           warm;
+  logic [9:0]     settle_count;
+  logic           settled;
   logic [7:0]     slot;
   logic [2:0]     group;
   logic           fold_pending;
@@ -60,6 +69,7 @@ module acquisition_control #(
   logic               tag_word     [DECISION_STAGE+1];
   logic               tag_score    [DECISION_STAGE+1];
   logic               tag_check    [DECISION_STAGE+1];
+  logic               tag_release  [DECISION_STAGE+1];
   logic               tag_hold     [DECISION_STAGE+1];
   logic [8:0]         tag_position [DECISION_STAGE+1];
   logic [3:0]         tag_base     [DECISION_STAGE+1];
@@ -115,6 +125,19 @@ module acquisition_control #(
       window_count <= window_count + 9'd1;
       if (window_count == 9'd3) begin
         warm <= 1'b1;
+      end
+    end
+  end
+
+  // Count words until a header at SETTLED_WORD completes the window
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_count <= '0;
+      settled <= 1'b0;
+    end else if (word_valid && !settled) begin
+      settle_count <= settle_count + 10'd1;
+      if (settle_count == 10'(SETTLED_WORD + 3)) begin
+        settled <= 1'b1;
       end
     end
   end
@@ -182,10 +205,12 @@ module acquisition_control #(
       tag_word[0] <= 1'b0;
       tag_score[0] <= 1'b0;
       tag_check[0] <= 1'b0;
+      tag_release[0] <= 1'b0;
     end else begin
       tag_word[0] <= word_valid;
       tag_score[0] <= word_valid && acquire_word && warm;
       tag_check[0] <= word_valid && check_word;
+      tag_release[0] <= settled;
     end
   end
 
@@ -203,10 +228,12 @@ module acquisition_control #(
         tag_word[s] <= 1'b0;
         tag_score[s] <= 1'b0;
         tag_check[s] <= 1'b0;
+        tag_release[s] <= 1'b0;
       end else begin
         tag_word[s] <= tag_word[s-1];
         tag_score[s] <= tag_score[s-1];
         tag_check[s] <= tag_check[s-1];
+        tag_release[s] <= tag_release[s-1];
       end
     end
 
@@ -371,7 +398,7 @@ module acquisition_control #(
         fold_position <= header_position[7:0];
         check_position <= tag_position[DECISION_STAGE][7:0];
         lock_notice <= 1'b1;
-        frame_push <= 1'b1;
+        frame_push <= tag_release[DECISION_STAGE];
       end
       // Drop the lock status at once when hold is seen in lock
       // The fold can only end 256 words after the next header, so that header
@@ -395,7 +422,7 @@ module acquisition_control #(
         end else if (hit) begin
           stat_rotation <= lock_rotation;
           miss_count <= '0;
-          frame_push <= 1'b1;
+          frame_push <= tag_release[DECISION_STAGE];
         end else begin
           miss_count <= miss_count + 3'd1;
         end
