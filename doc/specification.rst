@@ -279,7 +279,8 @@ From the next header on, at word w + 256, the increment carries the fold m
 by two columns, which hold (k, m) = (0, 0) and (1, 0), and are read as four
 candidates: k' = 0 gives S0, 1 gives S1, 2 gives 128 - S0 and 3 gives 128 -
 S1. The highest is taken, a tie going to the lower k'. If it reaches the
-threshold the header is a hit, and its frame is released turned by k'.
+threshold the header is a hit, and its frame is released turned by k' if
+it starts at word W or later (see Release).
 Otherwise it is a miss, and its frame is not released. The columns of the
 other hypotheses are clock-gated off while the lane is locked.
 
@@ -323,7 +324,25 @@ Each output symbol is turned back by r x 90 degrees, that is (I, Q) becomes
   gets r = (k - m o) mod 4;
 * every symbol of a later hit frame gets that frame's k'.
 
-Frames that were never detected, and missed frames, are not released.
+Frames that were never detected, missed frames, and frames whose header
+starts before word W = 800 are not released. A header before W is detected
+and scored as above, and sets the lock, the fold, the miss count and the
+status like any other. Words count from reset and from the end of an MBIST
+run of the lane's macros, which restarts the lane at word 0.
+
+W is the first word from which every symbol of a frame sees settled
+estimators, for any frequency offset that the loop settles on. With
+e(b) = f_true - f(b), the loop filter gives e(b) = e(b-1) - (e(b-1) >>> 2)
+with e(-1) = f_true, which is ceil(3 e(b-1) / 4) for either sign, so a
+positive residual falls more slowly. From f_true = 8191 it is 12 units a
+symbol or less from block 22 on, and f(22) applies from word 768. A symbol
+takes theta from a block that ended 17 to 32 words before, so it sees the
+residual over at most 320 symbols. At 12 units a symbol that is 3,840
+units, under 22.5 degrees, which leaves half of the 45-degree branch limit
+to the block estimate and the table index, and each unwrap step is at most
+1,536 units. The first phase block that starts at word 768 applies from
+word 800, so W = 32 (22 + 3).
+
 Release follows writing, so the last frame stays in the buffer until 257
 more words have come in. The latency from a word's input to its output is
 257 words plus the lane's fixed pipeline.
