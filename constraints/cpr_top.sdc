@@ -206,12 +206,19 @@ set_output_delay {*}$ring_outside -min $ring_output_hold $ring_outputs
 
 # JTAG ports
 # jtag_trst_n has the same budget, so its recovery and removal at the TAP's
-# clear pins are timed against TCK.
+# clear pins are timed against TCK. At the flops on the falling edge this
+# leaves its recovery 1 ns.
 set jtag_inputs [get_ports {jtag_tms jtag_tdi jtag_trst_n}]
 set_input_delay {*}$tck_outside -max 9000.0 $jtag_inputs
 set_input_delay {*}$tck_outside -min 0.0 $jtag_inputs
-set_output_delay {*}$tck_outside -max 9000.0 [get_ports jtag_tdo]
-set_output_delay {*}$tck_outside -min 0.0 [get_ports jtag_tdo]
+
+# TDO and its enable
+# Both leave a flop on the falling edge of TCK, while their budget counts
+# from the rising edge, so the top keeps the 1 ns from the falling edge to
+# 9 ns before the next rising edge.
+set jtag_outputs [get_ports {jtag_tdo jtag_tdo_enable}]
+set_output_delay {*}$tck_outside -max 9000.0 $jtag_outputs
+set_output_delay {*}$tck_outside -min 0.0 $jtag_outputs
 
 # Scan ports
 set scan_budget [expr {0.45 * $core_period}]

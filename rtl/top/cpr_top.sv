@@ -18,6 +18,7 @@ module cpr_top (
   input  logic         jtag_tms,
   input  logic         jtag_tdi,
   output logic         jtag_tdo,
+  output logic         jtag_tdo_enable,
   input  logic         scan_mode,
   input  logic         scan_en,
   // Chains are stitched after placement, so the RTL leaves the scan inputs open
@@ -468,6 +469,7 @@ module cpr_top (
     .tms          (jtag_tms),
     .tdi          (jtag_tdi),
     .tdo          (jtag_tdo),
+    .tdo_enable   (jtag_tdo_enable),
     .mbist_select (tap_select),
     .mbist_start  (tap_start),
     .mbist_busy   (mbist_busy),

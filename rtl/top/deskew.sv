@@ -33,6 +33,10 @@ module deskew (
   logic             marker_pending;
   logic [6:0]       marker_address;
   logic             marker_at_head;
+  logic [7:0]       marker_count;
+  logic             marker_overwritten;
+  logic             marker_kept;
+  logic [7:0]       kept_fill;
   logic             test_active;
   logic [2:0]       test_macro_read;
   logic [2:0]       test_macro_write;
@@ -64,11 +68,32 @@ module deskew (
     end
   end
 
-  // Flag a write into a full buffer, and a lane that holds at most one word
-  assign overflow = write & full & ~read;
-  assign behind = ~(|fill[7:1]);
+  // Flag a write into a full buffer, and a lane without a marker or with at
+  // most one word. A restart cycle counts the buffer again from its marker, so
+  // it flags no overflow.
+  assign overflow = write & full & ~read & ~restart;
+  assign behind = ~marked | ~(|fill[7:1]);
 
-  // Count the words from the marker on, restarting at each new alignment
+  // Count the words from the newest marker to the newest write, up to the
+  // 128 entries
+  assign kept_fill = marker_write ? 8'd1 : marker_count + {7'd0, write};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      marker_count <= '0;
+    end else if (marker_write || (write && !marker_count[7])) begin
+      marker_count <= kept_fill;
+    end
+  end
+
+  // Hold the newest marker until the aligned read takes it, a write lands on
+  // its entry or the collar takes the macros
+  assign marker_at_head = marker_pending & (read_pointer == marker_address);
+  assign marker_overwritten = write & marker_count[7];
+  assign marker_kept = ~test_enable & (marker_write | (marker_pending & ~marker_overwritten & ~(read & marker_at_head)));
+
+  // Count the words from the marker on, and start each new alignment from the
+  // marker that the buffer still holds
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       marked <= 1'b0;
@@ -77,11 +102,11 @@ module deskew (
       full <= 1'b0;
       read_pointer <= '0;
     end else if (restart || !marked) begin
-      marked <= marker_write;
-      fill <= {7'd0, marker_write};
-      nonempty <= marker_write;
-      full <= 1'b0;
-      read_pointer <= write_pointer;
+      marked <= marker_kept;
+      fill <= kept_fill;
+      nonempty <= marker_kept;
+      full <= marker_kept & kept_fill[7];
+      read_pointer <= (marker_pending && !marker_write) ? marker_address : write_pointer;
     end else begin
       if (write && !read && !full) begin
         fill <= fill + 8'd1;
@@ -96,19 +121,12 @@ module deskew (
     end
   end
 
-  // Track the one marker that the buffer can hold
-  assign marker_at_head = marker_pending & (read_pointer == marker_address);
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       marker_pending <= 1'b0;
       read_marker <= 1'b0;
     end else begin
-      if (marker_write) begin
-        marker_pending <= 1'b1;
-      end else if (restart || (read && marker_at_head)) begin
-        marker_pending <= 1'b0;
-      end
+      marker_pending <= marker_kept;
       read_marker <= read & marker_at_head;
     end
   end

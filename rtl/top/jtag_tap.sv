@@ -5,6 +5,7 @@ module jtag_tap (
   input  logic        tms,
   input  logic        tdi,
   output logic        tdo,
+  output logic        tdo_enable,
   output logic [35:0] mbist_select,
   output logic        mbist_start,
   input  logic        mbist_busy,
@@ -71,7 +72,7 @@ module jtag_tap (
     endcase
   end
 
-  // Clear the state, instruction and MBIST_CTRL straight from TRST
+  // Take each state on the rising edge, cleared straight from TRST
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       state <= TEST_LOGIC_RESET;
@@ -80,7 +81,9 @@ module jtag_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Update the instruction and MBIST_CTRL on the falling edge, so that they
+  // take effect even where TCK stops low in an Update state
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -90,7 +93,7 @@ module jtag_tap (
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_select <= '0;
       mbist_start <= 1'b0;
@@ -166,16 +169,21 @@ module jtag_tap (
     data_shift <= data_shift_next;
   end
 
-  // Launch TDO on the rising edge for the whole shift cycle
-  always_ff @(posedge tck or negedge trst_n) begin
+  // Launch TDO and its enable on the falling edge, with the enable high only
+  // while a register shifts
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       tdo <= 1'b0;
-    end else if (state_next == SHIFT_DR) begin
-      tdo <= data_shift_next[0];
-    end else if (state_next == SHIFT_IR) begin
-      tdo <= instruction_shift_next[0];
+      tdo_enable <= 1'b0;
     end else begin
-      tdo <= 1'b0;
+      tdo_enable <= (state == SHIFT_DR) | (state == SHIFT_IR);
+      if (state == SHIFT_DR) begin
+        tdo <= data_shift[0];
+      end else if (state == SHIFT_IR) begin
+        tdo <= instruction_shift[0];
+      end else begin
+        tdo <= 1'b0;
+      end
     end
   end
 
