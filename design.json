@@ -102,7 +102,8 @@
       "+test=mbist",
       "+test=resets",
       "+test=noise",
-      "+test=workload"
+      "+test=workload",
+      "+test=first_frame,realign,tap_tdo,tap_update"
     ]
   },
   "spec": "doc/specification.rst",

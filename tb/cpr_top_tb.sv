@@ -8,7 +8,7 @@ module cpr_top_tb;
   localparam int MaxWords = 8192;
   localparam int MaxFrames = 32;
   localparam int FrameWords = 256;
-  localparam int FlushCycles = 600;
+  localparam int FlushCycles = 200;
   localparam logic [3:0] NodeNumber = 4'd1;
   localparam logic [31:0] IdValue = 32'h43505231;
   localparam logic [31:0] IdcodeValue = 32'h1C9A7001;
@@ -36,6 +36,7 @@ module cpr_top_tb;
   localparam int SourceIdle = 0;
   localparam int SourceLines = 1;
   localparam int SourceJunk = 2;
+  localparam int SourceStream = 3;
 
   // Case flags
   localparam int FlagOpenEnd = 1;
@@ -62,6 +63,7 @@ module cpr_top_tb;
   logic jtag_tms = 1'b1;
   logic jtag_tdi = 1'b0;
   logic jtag_tdo;
+  logic jtag_tdo_enable;
   logic scan_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [31:0] scan_in = '0;
@@ -86,6 +88,7 @@ module cpr_top_tb;
     .jtag_tms       (jtag_tms),
     .jtag_tdi       (jtag_tdi),
     .jtag_tdo       (jtag_tdo),
+    .jtag_tdo_enable(jtag_tdo_enable),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in),
@@ -102,11 +105,28 @@ module cpr_top_tb;
   bit lane_figure = 1'b0;
   int max_prints = 80;
   bit poll_log = 1'b0;
+  string test_list [$];
+
+  // Split a comma-separated list of test names
+  function automatic void split_tests(input string text);
+    int first;
+    first = 0;
+    test_list.delete();
+    for (int place = 0; place <= text.len(); place++) begin
+      if (place == text.len() || text[place] == ",") begin
+        if (place > first) begin
+          test_list.push_back(text.substr(first, place - 1));
+        end
+        first = place + 1;
+      end
+    end
+  endfunction
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "offsets";
     end
+    split_tests(test_name);
     if (!$value$plusargs("cases=%s", case_root)) begin
       case_root = "tests/cases";
     end
@@ -208,14 +228,18 @@ module cpr_top_tb;
     #0;
     limit_us = watchdog_us;
     if (limit_us <= 0.0) begin
-      case (test_name)
-        "ring": limit_us = 80.0;
-        "tap": limit_us = 80.0;
-        "mbist": limit_us = 120.0;
-        "resets": limit_us = 120.0;
-        "skew": limit_us = 60.0;
-        default: limit_us = 40.0;
-      endcase
+      foreach (test_list[index]) begin
+        case (test_list[index])
+          "ring": limit_us += 80.0;
+          "tap": limit_us += 80.0;
+          "mbist": limit_us += 120.0;
+          "resets": limit_us += 120.0;
+          "skew": limit_us += 60.0;
+          "realign": limit_us += 60.0;
+          "tap_update": limit_us += 60.0;
+          default: limit_us += 40.0;
+        endcase
+      end
     end
     #(limit_us * 1000.0);
     fail($sformatf("watchdog: test %s still running after %0.1f us", test_name, limit_us));
@@ -429,7 +453,9 @@ module cpr_top_tb;
   //   "  expected lock: hypothesis H (k K, m M, ...) at offset O, header word A, score S" gives each lock in turn.
   //   "  headers scored in lock: hit k' R (S), miss (S), loss of lock, ..." lists the headers scored after each
   //   detection, 256 words apart. A loss ends a lock, and the next lock of the lane follows.
-  // A lock releases its detected frame and every hit. Each is decided 4 words after its header word.
+  //   "  released frames at header words: A, B, ..." lists the frames that the lane releases. A lock releases
+  //   its detected frame and every hit whose header comes once the estimators have settled.
+  // Each detection and hit is decided 4 words after its header word.
   task automatic read_description(input string path);
     int file;
     string line;
@@ -441,6 +467,7 @@ module cpr_top_tb;
     int lock_offset [MaxFrames];
     int released [4][MaxFrames];
     int released_count [4];
+    bit listed [4];
     int lock;
     int header;
     int scored;
@@ -467,6 +494,7 @@ module cpr_top_tb;
     lock_count = 0;
     for (int index = 0; index < 4; index++) begin
       released_count[index] = 0;
+      listed[index] = 1'b0;
     end
 
     // Take the lane lines, the locks and the scored headers
@@ -507,7 +535,6 @@ module cpr_top_tb;
         last_hit = -1;
         if (lock_count > 0) begin
           header = lock_header[0];
-          released[lane][released_count[lane]++] = header;
           value[0] = 1'b1;
           value[7:4] = 4'(lock_hypothesis[0]);
           value[10:8] = 3'(lock_offset[0]);
@@ -534,7 +561,6 @@ module cpr_top_tb;
           score = item_score(item);
           if (item.len() > 7 && item.substr(0, 6) == "hit k' " && is_digit(item[7]) && score >= 0) begin
             case_lowest_hit = score < case_lowest_hit ? score : case_lowest_hit;
-            released[lane][released_count[lane]++] = scored;
             value[13:12] = 2'(item.substr(7, 7).atoi());
             add_status(lane, scored + 4, value);
             last_hit = status_count[lane] - 1;
@@ -555,7 +581,6 @@ module cpr_top_tb;
             if (lock < lock_count) begin
               header = lock_header[lock];
               step = 1;
-              released[lane][released_count[lane]++] = header;
               value[0] = 1'b1;
               value[7:4] = 4'(lock_hypothesis[lock]);
               value[10:8] = 3'(lock_offset[lock]);
@@ -563,10 +588,6 @@ module cpr_top_tb;
             end
           end else begin
             fail($sformatf("case %s: lane %0d has the unread score \"%s\"", case_name, lane, item));
-          end
-          if (released_count[lane] >= MaxFrames) begin
-            fail($sformatf("case %s: lane %0d releases more than %0d frames", case_name, lane, MaxFrames));
-            break;
           end
         end
         if (last_hit >= 0) begin
@@ -576,14 +597,40 @@ module cpr_top_tb;
           fail($sformatf("case %s: lane %0d lists %0d locks, and its scores end the lock %0d", case_name, lane,
                          lock_count, lock));
         end
+      end else if (lane >= 0 && text_at(line, "  released frames at header words: ", 0) == 0) begin
+
+        // Take the released frames in order
+        listed[lane] = 1'b1;
+        position = text_at(line, ": ", 0) + 2;
+        while (position < line.len()) begin
+          stop = text_at(line, ", ", position);
+          if (stop < 0) begin
+            stop = line.len();
+          end
+          item = line.substr(position, stop - 1);
+          position = stop + 2;
+          if (item == "none") begin
+            continue;
+          end
+          if (!is_digit(item[0])) begin
+            fail($sformatf("case %s: lane %0d has the unread released frame \"%s\"", case_name, lane, item));
+            break;
+          end
+          if (released_count[lane] >= MaxFrames) begin
+            fail($sformatf("case %s: lane %0d releases more than %0d frames", case_name, lane, MaxFrames));
+            break;
+          end
+          released[lane][released_count[lane]++] = item.atoi();
+        end
       end
     end
     $fclose(file);
 
     // Give each expected frame its header word, and check that the released frames and the expected words agree
     for (int index = 0; index < 4; index++) begin
-      if (lane_input_words[index] < 0) begin
-        fail($sformatf("case %s: %s has no line for lane %0d", case_name, path, index));
+      if (lane_input_words[index] < 0 || !listed[index]) begin
+        fail($sformatf("case %s: %s has no %s for lane %0d", case_name, path,
+                       lane_input_words[index] < 0 ? "line" : "list of released frames", index));
         case_loaded = 1'b0;
         continue;
       end
@@ -977,8 +1024,9 @@ module cpr_top_tb;
     end
     check(frames_checked >= min_frames, $sformatf("%0d whole aligned frames checked, expected at least %0d",
                                                   frames_checked, min_frames));
-    note($sformatf("case %s: compared %0d aligned frames (%0d words, %0d cut)", case_name, frames_checked,
-                   words_checked, partial_frames));
+    note($sformatf("case %s: compared %0d aligned frames (%0d words, %0d cut)%s", case_name, frames_checked,
+                   words_checked, partial_frames, valid_cycles == 0 ? "" :
+                   $sformatf(", the last word %0d cycles after the last line", last_valid_cycle - lines_end_cycle)));
   endfunction
 
   task automatic compare_end(input int min_frames);
@@ -1046,12 +1094,180 @@ module cpr_top_tb;
     end
   end
 
+  // QPSK streams made in the bench
+
+  // Header indices q of symbols 0 to 31, two bits each, symbol 0 lowest
+  localparam logic [63:0] HeaderX = 64'h61E44C4313C12036;
+  localparam logic [63:0] HeaderY = 64'h3D9C2EE15AFBD024;
+  localparam int FrameSymbols = 2048;
+  localparam int HeaderSymbols = 32;
+  localparam real PhaseTurn = 65536.0;
+  localparam real Pi = 3.14159265358979;
+
+  int stream_header_word [4] = '{0, 0, 0, 0};
+  int stream_offset [4] = '{0, 0, 0, 0};
+  real stream_phase [4] = '{0.0, 0.0, 0.0, 0.0};
+  real stream_frequency = 0.0;
+  real stream_amplitude = 45.0;
+  real stream_noise = 0.0;
+  logic [31:0] stream_seed = 32'h0;
+  int stream_words = 0;
+  realtime stream_start_time = -1.0;
+
+  // Payload point of a frame, the same wherever it is asked for
+  function automatic logic [1:0] payload_point(input int lane, input int frame, input int polarization,
+                                               input int index);
+    logic [31:0] value;
+    value = stream_seed ^ (32'(lane) * 32'h9E37_79B1) ^ (32'(frame) * 32'h85EB_CA77) ^
+            (32'(polarization) * 32'hC2B2_AE3D) ^ (32'(index) * 32'h27D4_EB2F);
+    value ^= value >> 15;
+    value *= 32'h2C1B_3C6D;
+    value ^= value >> 12;
+    value *= 32'h297A_2D39;
+    value ^= value >> 15;
+    return value[1:0];
+  endfunction
+
+  function automatic logic [1:0] sent_point(input int lane, input int frame, input int polarization,
+                                            input int index);
+    if (index < HeaderSymbols) begin
+      return polarization == 0 ? HeaderX[2*index +: 2] : HeaderY[2*index +: 2];
+    end
+    return payload_point(lane, frame, polarization, index);
+  endfunction
+
+  // Frames whose header a lane has been sent so far, or 0 before the first
+  function automatic int stream_frames_sent(input int lane);
+    int symbols;
+    symbols = 8 * stream_words - (8 * stream_header_word[lane] + stream_offset[lane]);
+    return symbols <= 0 ? 0 : (symbols + FrameSymbols - 1) / FrameSymbols;
+  endfunction
+
+  function automatic void gaussian_pair(output real first, output real second);
+    real uniform_a;
+    real uniform_b;
+    real radius;
+    uniform_a = (real'($urandom) + 1.0) / 4294967297.0;
+    uniform_b = real'($urandom) / 4294967296.0;
+    radius = $sqrt(-2.0 * $ln(uniform_a));
+    first = radius * $cos(2.0 * Pi * uniform_b);
+    second = radius * $sin(2.0 * Pi * uniform_b);
+  endfunction
+
+  function automatic logic [6:0] clip7(input real value);
+    int level;
+    level = int'(value);
+    level = level > 63 ? 63 : level < -64 ? -64 : level;
+    return 7'(level);
+  endfunction
+
+  // Word of every lane: each symbol's point on the lane's carrier, with noise on I and Q
+  function automatic logic [895:0] stream_word(input int word);
+    logic [895:0] value;
+    longint symbol;
+    longint relative;
+    int frame;
+    int index;
+    logic [1:0] point;
+    real sign_i;
+    real sign_q;
+    real phase;
+    real angle;
+    real noise_i;
+    real noise_q;
+    real level_i;
+    real level_q;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int polarization = 0; polarization < 2; polarization++) begin
+        for (int position = 0; position < 8; position++) begin
+          symbol = 8 * longint'(word) + longint'(position);
+          relative = symbol - 8 * longint'(stream_header_word[lane]) - longint'(stream_offset[lane]);
+          if (relative < 0) begin
+            frame = -1;
+            index = int'(relative + longint'(FrameSymbols));
+          end else begin
+            frame = int'(relative / longint'(FrameSymbols));
+            index = int'(relative % longint'(FrameSymbols));
+          end
+          point = sent_point(lane, frame, polarization, index);
+          sign_i = (point == 2'd0 || point == 2'd3) ? 1.0 : -1.0;
+          sign_q = point < 2'd2 ? 1.0 : -1.0;
+          phase = stream_phase[lane] + stream_frequency * real'(symbol);
+          phase = phase - PhaseTurn * $floor(phase / PhaseTurn);
+          angle = 2.0 * Pi * phase / PhaseTurn;
+          gaussian_pair(noise_i, noise_q);
+          level_i = stream_amplitude * (sign_i * $cos(angle) - sign_q * $sin(angle)) + stream_noise * noise_i;
+          level_q = stream_amplitude * (sign_i * $sin(angle) + sign_q * $cos(angle)) + stream_noise * noise_q;
+          value[224*lane + 112*polarization + 14*position +: 14] = {clip7(level_i), clip7(level_q)};
+        end
+      end
+    end
+    return value;
+  endfunction
+
+  // Draw lane 0's carrier phase, offset and first header word. The other lanes copy them when shared, or
+  // draw their own phase and offset and start their frames lag_low to lag_high words after lane 0. A
+  // header_phase of 0 or more sets lane 0's start phase so that its first header symbol has that phase.
+  // The plusargs stream_header, stream_offset and stream_phase replace the draws, to repeat a run.
+  function automatic void stream_setup(input real frequency, input real noise, input int first_low, input int first_high,
+                                       input bit shared, input int lag_low, input int lag_high,
+                                       input real header_phase);
+    int value;
+    real phase;
+    stream_seed = $urandom;
+    stream_frequency = frequency;
+    stream_noise = noise;
+    stream_amplitude = 45.0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane > 0 && shared) begin
+        stream_phase[lane] = stream_phase[0];
+        stream_offset[lane] = stream_offset[0];
+        stream_header_word[lane] = stream_header_word[0];
+      end else begin
+        stream_phase[lane] = real'($urandom % 65536);
+        stream_offset[lane] = $urandom % 8;
+        if (lane == 0) begin
+          stream_header_word[lane] = first_low + int'($urandom % (first_high - first_low + 1));
+          if (header_phase >= 0.0) begin
+            phase = header_phase - frequency * real'(8 * stream_header_word[0] + stream_offset[0]);
+            stream_phase[lane] = phase - PhaseTurn * $floor(phase / PhaseTurn);
+          end
+        end else begin
+          stream_header_word[lane] = stream_header_word[0] + lag_low + int'($urandom % (lag_high - lag_low + 1));
+        end
+      end
+      if ($value$plusargs("stream_phase=%d", value)) begin
+        stream_phase[lane] = real'(value);
+      end
+      if ($value$plusargs("stream_offset=%d", value)) begin
+        stream_offset[lane] = value;
+      end
+    end
+    if ($value$plusargs("stream_header=%d", value)) begin
+      for (int lane = 3; lane >= 0; lane--) begin
+        stream_header_word[lane] += value - stream_header_word[0];
+      end
+    end
+    note($sformatf("stream: %0.1f phase units a symbol, amplitude %0.0f, noise sigma %0.1f, seed %h", stream_frequency,
+                   stream_amplitude, stream_noise, stream_seed));
+    note($sformatf("stream: header words %0d %0d %0d %0d, offsets %0d %0d %0d %0d, phases %0.0f %0.0f %0.0f %0.0f",
+                   stream_header_word[0], stream_header_word[1], stream_header_word[2], stream_header_word[3],
+                   stream_offset[0], stream_offset[1], stream_offset[2], stream_offset[3], stream_phase[0],
+                   stream_phase[1], stream_phase[2], stream_phase[3]));
+  endfunction
+
+  // Time at which word W of the stream is sampled at lane_data
+  function automatic realtime stream_word_time(input int word);
+    return stream_start_time + real'(word + 1) * core_period_ns;
+  endfunction
+
   // Lane input driver
 
   int drive_source = SourceIdle;
   int drive_index = 0;
   int drive_passes = 0;
   realtime line0_time = -1.0;
+  longint lines_end_cycle = -1;
   int lane_words_driven [4] = '{0, 0, 0, 0};
 
   // Drive one line, a junk word or an idle cycle at every core edge
@@ -1072,12 +1288,21 @@ module cpr_top_tb;
           drive_passes--;
           if (drive_passes <= 0) begin
             drive_source = SourceIdle;
+            lines_end_cycle = core_cycle;
           end
         end
       end
       SourceJunk: begin
         lane_valid <= 4'b1111;
         lane_data <= random_lane_data();
+      end
+      SourceStream: begin
+        if (stream_words == 0) begin
+          stream_start_time = $realtime;
+        end
+        lane_valid <= 4'b1111;
+        lane_data <= stream_word(stream_words);
+        stream_words++;
       end
       default: begin
         lane_valid <= 4'b0000;
@@ -1111,6 +1336,184 @@ module cpr_top_tb;
     drive_source = SourceIdle;
   endtask
 
+  // Check of the stream's frames on the FEC port
+
+  localparam int MaxAligned = 64;
+  localparam int IdentifyFirst = 4;
+  localparam int IdentifyWords = 8;
+
+  bit stream_check = 1'b0;
+  bit stream_gap_rule = 1'b0;
+  bit stream_gap = 1'b1;
+  int stream_stop_after = 0;
+  int stream_open = -1;
+  logic [31:0] stream_got [4][FrameWords];
+  int aligned_count = 0;
+  realtime aligned_time [MaxAligned];
+  int aligned_length [MaxAligned];
+  int aligned_frame [MaxAligned][4];
+  int aligned_wrong [MaxAligned][4];
+  int stream_wrong_total = 0;
+  int stream_symbols_checked = 0;
+  localparam int MaxGaps = 256;
+  int gap_count = 0;
+  realtime gap_time [MaxGaps];
+
+  // Points of one lane's output word from the signs of I and Q, X in bits 0 to 15, Y in 16 to 31
+  function automatic logic [31:0] output_points(input logic [191:0] word);
+    logic [31:0] points;
+    logic negative_i;
+    logic negative_q;
+    for (int polarization = 0; polarization < 2; polarization++) begin
+      for (int position = 0; position < 8; position++) begin
+        negative_i = word[96*polarization + 12*position + 11];
+        negative_q = word[96*polarization + 12*position + 5];
+        points[16*polarization + 2*position +: 2] = {negative_q, negative_i ^ negative_q};
+      end
+    end
+    return points;
+  endfunction
+
+  // Symbols of a received word that differ from word W of a sent frame
+  function automatic int wrong_symbols(input int lane, input int frame, input int word, input logic [31:0] points);
+    int count;
+    count = 0;
+    for (int polarization = 0; polarization < 2; polarization++) begin
+      for (int position = 0; position < 8; position++) begin
+        if (points[16*polarization + 2*position +: 2] !== sent_point(lane, frame, polarization, 8 * word + position)) begin
+          count++;
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // Take the sent frame that the payload words after the header match best
+  function automatic int identify_frame(input int lane, input int words);
+    int best;
+    int best_count;
+    int count;
+    int last;
+    if (words <= IdentifyFirst) begin
+      return -1;
+    end
+    last = words < IdentifyFirst + IdentifyWords ? words : IdentifyFirst + IdentifyWords;
+    best = 0;
+    best_count = -1;
+    for (int frame = 0; frame < stream_frames_sent(lane); frame++) begin
+      count = 0;
+      for (int word = IdentifyFirst; word < last; word++) begin
+        count += wrong_symbols(lane, frame, word, stream_got[lane][word]);
+      end
+      if (best_count < 0 || count < best_count) begin
+        best = frame;
+        best_count = count;
+      end
+    end
+    return best;
+  endfunction
+
+  function automatic void stream_close();
+    int words;
+    int wrong;
+    int frame [4];
+    string text;
+    words = stream_open;
+    stream_open = -1;
+    if (words <= 0) begin
+      return;
+    end
+    text = "";
+    for (int lane = 0; lane < 4; lane++) begin
+      frame[lane] = identify_frame(lane, words);
+      wrong = 0;
+      for (int word = 0; word < words; word++) begin
+        wrong += wrong_symbols(lane, frame[lane], word, stream_got[lane][word]);
+      end
+      stream_wrong_total += wrong;
+      stream_symbols_checked += 16 * words;
+      if (aligned_count < MaxAligned) begin
+        aligned_frame[aligned_count][lane] = frame[lane];
+        aligned_wrong[aligned_count][lane] = wrong;
+      end
+      text = {text, $sformatf(" %0d/%0d", frame[lane], wrong)};
+      if (wrong > 0) begin
+        fail($sformatf("aligned frame %0d: lane %0d has %0d wrong symbols of %0d against sent frame %0d", aligned_count,
+                       lane, wrong, 16 * words, frame[lane]));
+      end
+    end
+    if (frame[1] != frame[0] || frame[2] != frame[0] || frame[3] != frame[0]) begin
+      fail($sformatf("aligned frame %0d pairs sent frames %0d %0d %0d %0d of the four lanes", aligned_count, frame[0],
+                     frame[1], frame[2], frame[3]));
+    end
+    if (aligned_count < MaxAligned) begin
+      aligned_length[aligned_count] = words;
+    end
+    note($sformatf("aligned frame %0d: %0d words, sent frame/wrong symbols of lanes 0 to 3:%s", aligned_count, words,
+                   text));
+    aligned_count++;
+    if (aligned_count == stream_stop_after) begin
+      stream_check = 1'b0;
+    end
+  endfunction
+
+  task automatic stream_check_begin(input bit gap_rule, input int stop_after);
+    stream_gap_rule = gap_rule;
+    stream_stop_after = stop_after;
+    stream_gap = 1'b1;
+    stream_open = -1;
+    aligned_count = 0;
+    stream_wrong_total = 0;
+    stream_symbols_checked = 0;
+    gap_count = 0;
+    stream_check = 1'b1;
+  endtask
+
+  task automatic stream_check_end();
+    @(posedge core_clk);
+    if (stream_check) begin
+      stream_check = 1'b0;
+      stream_close();
+    end
+  endtask
+
+  // Capture each aligned word, and close a frame at its last word, at the next marker or at a cut
+  always @(posedge core_clk) begin
+    if (stream_check) begin
+      if (fec_valid === 1'b1) begin
+        if (fec_frame === 1'b1) begin
+          stream_close();
+          if (aligned_count < MaxAligned) begin
+            aligned_time[aligned_count] = $realtime;
+          end
+          stream_open = 0;
+        end else if (stream_gap && stream_gap_rule && aligned_count > 0) begin
+          fail("fec_valid returned without fec_frame");
+        end
+        if (stream_open < 0) begin
+          fail("fec_valid high outside an aligned frame");
+        end else begin
+          for (int lane = 0; lane < 4; lane++) begin
+            stream_got[lane][stream_open] = output_points(fec_data[192*lane +: 192]);
+          end
+          stream_open++;
+          if (stream_open == FrameWords) begin
+            stream_close();
+          end
+        end
+      end else begin
+        if (!stream_gap && gap_count < MaxGaps) begin
+          gap_time[gap_count] = $realtime;
+          gap_count++;
+        end
+        if (stream_gap_rule) begin
+          stream_close();
+        end
+      end
+      stream_gap = fec_valid !== 1'b1;
+    end
+  end
+
   // Register ring
 
   bit ring_checks = 1'b0;
@@ -1136,6 +1539,12 @@ module cpr_top_tb;
   // Count ring edges at the falling edge, so that every process reads the same count at a rising edge
   always @(negedge ring_clk) begin
     ring_cycle = ring_cycle + 1;
+  end
+
+  realtime ring_rise_time = 0.0;
+
+  always @(posedge ring_clk) begin
+    ring_rise_time = $realtime;
   end
 
   // Sample both ring ports, check forwarding and collect this node's own packets
@@ -1446,9 +1855,53 @@ module cpr_top_tb;
   tap_state_t tap_state = TapReset;
   int tap_edges = 0;
 
-  // TDO is launched on the rising edge, so it is known from the second edge after jtag_trst_n
-  tdo_known: assert property (@(posedge jtag_tck) disable iff (jtag_trst_n !== 1'b1 || tap_edges < 2) !$isunknown(jtag_tdo))
-    else fail($sformatf("jtag_tdo unknown in TAP state %s", tap_state.name()));
+  enable_known: assert property (@(posedge jtag_tck) disable iff (jtag_trst_n !== 1'b1) !$isunknown(jtag_tdo_enable))
+    else fail($sformatf("jtag_tdo_enable unknown in TAP state %s", tap_state.name()));
+
+  tdo_known: assert property (@(posedge jtag_tck) disable iff (jtag_trst_n !== 1'b1) jtag_tdo_enable === 1'b1 |->
+                              !$isunknown(jtag_tdo))
+    else fail($sformatf("jtag_tdo unknown while enabled in TAP state %s", tap_state.name()));
+
+  function automatic bit is_shift(input tap_state_t state);
+    return state == TapShiftDr || state == TapShiftIr;
+  endfunction
+
+  // Edge checks: TDO and its enable change only at a falling edge of TCK
+  localparam real TapDriveNs = 1.0;
+  localparam real TapGuardNs = 1.0;
+  localparam real TapEdgeNs = 0.5;
+  bit tap_edge_checks = 1'b0;
+  realtime tck_fall_time = 0.0;
+  realtime tck_rise_time = 0.0;
+
+  always @(negedge jtag_tck) begin
+    tck_fall_time = $realtime;
+  end
+
+  always @(posedge jtag_tck) begin
+    tck_rise_time = $realtime;
+  end
+
+  always @(jtag_tdo or jtag_tdo_enable) begin
+    if (tap_edge_checks && jtag_trst_n === 1'b1) begin
+      if (jtag_tck !== 1'b0) begin
+        fail($sformatf("jtag_tdo %b, jtag_tdo_enable %b changed while TCK is high, %0.1f ns after its rising edge",
+                       jtag_tdo, jtag_tdo_enable, $realtime - tck_rise_time));
+      end else if ($realtime - tck_fall_time > TapEdgeNs) begin
+        fail($sformatf("jtag_tdo %b, jtag_tdo_enable %b changed %0.1f ns after a falling edge of TCK", jtag_tdo,
+                       jtag_tdo_enable, $realtime - tck_fall_time));
+      end
+    end
+  end
+
+  // Samples of each TCK cycle: after the falling edge that starts it, before the rising edge, at the rising edge,
+  // after it, and before the next falling edge
+  localparam int MaxTapSteps = 256;
+  bit tap_recording = 1'b0;
+  int tap_record_count = 0;
+  tap_state_t tap_record_state [MaxTapSteps];
+  logic [4:0] tap_record_tdo [MaxTapSteps];
+  logic [4:0] tap_record_enable [MaxTapSteps];
 
   function automatic tap_state_t tap_next(input tap_state_t state, input logic tms);
     case (state)
@@ -1479,16 +1932,19 @@ module cpr_top_tb;
   int tap_arg_length = 0;
   logic [63:0] tap_arg_data = '0;
   logic tap_arg_tms = 1'b0;
+  real tap_arg_pause_ns = 0.0;
   logic [63:0] tap_result = '0;
 
-  // Each TCK cycle drives while TCK is low and samples TDO just before the rising edge
+  // Each TCK cycle drives TMS and TDI just after the falling edge and takes TDO at the rising edge
   initial begin
     logic [79:0] tms_bits;
     logic [79:0] tdi_bits;
     logic [79:0] tdo_bits;
     int steps;
     int first;
-    logic tdo;
+    logic [4:0] tdo_seen;
+    logic [4:0] enable_seen;
+    tap_state_t state_before;
     forever begin
       wait (tap_posted != tap_served);
 
@@ -1526,19 +1982,47 @@ module cpr_top_tb;
       // Clock them out
       tdo_bits = '0;
       for (int step = 0; step < steps; step++) begin
+        #(TapDriveNs);
         jtag_tms = tms_bits[step];
         jtag_tdi = tdi_bits[step];
-        #(TckHalfNs);
-        tdo = jtag_tdo;
-        tdo_bits[step] = tdo;
-        if (tap_edges > 0 && tap_state != TapShiftDr && tap_state != TapShiftIr && tdo === 1'b1) begin
-          fail($sformatf("jtag_tdo is 1 in TAP state %s", tap_state.name()));
-        end
+        tdo_seen[0] = jtag_tdo;
+        enable_seen[0] = jtag_tdo_enable;
+        #(TckHalfNs - TapDriveNs - TapGuardNs);
+        tdo_seen[1] = jtag_tdo;
+        enable_seen[1] = jtag_tdo_enable;
+        #(TapGuardNs);
+        tdo_seen[2] = jtag_tdo;
+        enable_seen[2] = jtag_tdo_enable;
+        tdo_bits[step] = tdo_seen[2];
+        state_before = tap_state;
         jtag_tck = 1'b1;
         tap_state = tap_next(tap_state, tms_bits[step]);
         tap_edges++;
-        #(TckHalfNs);
+        #(TapGuardNs);
+        tdo_seen[3] = jtag_tdo;
+        enable_seen[3] = jtag_tdo_enable;
+        #(TckHalfNs - 2.0 * TapGuardNs);
+        tdo_seen[4] = jtag_tdo;
+        enable_seen[4] = jtag_tdo_enable;
+        #(TapGuardNs);
         jtag_tck = 1'b0;
+
+        // The enable is high exactly while the TAP shifts, from the falling edge in the shift state
+        if (jtag_trst_n === 1'b1 && enable_seen[2] !== is_shift(state_before)) begin
+          fail($sformatf("jtag_tdo_enable is %b at the rising edge in TAP state %s", enable_seen[2],
+                         state_before.name()));
+        end
+        if (tap_recording && tap_record_count < MaxTapSteps) begin
+          tap_record_state[tap_record_count] = state_before;
+          tap_record_tdo[tap_record_count] = tdo_seen;
+          tap_record_enable[tap_record_count] = enable_seen;
+          tap_record_count++;
+        end
+
+        // Hold TCK low after the falling edge in Update-DR or Update-IR when asked
+        if (tap_arg_pause_ns > 0.0 && (tap_state == TapUpdateDr || tap_state == TapUpdateIr)) begin
+          #(tap_arg_pause_ns);
+        end
       end
       tap_result = '0;
       for (int index = 0; index < tap_arg_length && tap_arg_scan; index++) begin
@@ -1588,12 +2072,20 @@ module cpr_top_tb;
   // Scan from Run-Test/Idle (or Test-Logic-Reset) back to Run-Test/Idle, least significant bit first
   task automatic tap_scan(input bit instruction, input int length, input logic [63:0] data_in,
                           output logic [63:0] data_out);
+    tap_scan_pause(instruction, length, data_in, data_out, 0.0);
+  endtask
+
+  // The same, with TCK held low for pause_ns after its falling edge in Update-DR or Update-IR
+  task automatic tap_scan_pause(input bit instruction, input int length, input logic [63:0] data_in,
+                                output logic [63:0] data_out, input real pause_ns);
     wait (tap_posted == tap_served);
     tap_arg_scan = 1'b1;
     tap_arg_instruction = instruction;
     tap_arg_length = length;
     tap_arg_data = data_in;
+    tap_arg_pause_ns = pause_ns;
     tap_call();
+    tap_arg_pause_ns = 0.0;
     data_out = tap_result;
   endtask
 
@@ -2308,7 +2800,7 @@ module cpr_top_tb;
 
     // Miss limit 7 on lane 0, 0 (as 1) on lane 1 and 1 on lane 2, and a realign in the middle of a frame.
     // The released words stay those of the case. Lanes 1 and 2 leave lock at their first miss, at header
-    // word 1284, so their fold ends at word 1540, before the case's 1553 words do.
+    // word 1796, so their fold ends at word 2052, before the case's 2065 words do.
     note("ring: miss limits 0, 7 and 1, and a realign in traffic");
     core_restart();
     ring_write(lane_address(0, 0), 32'h0000_0770);
@@ -2802,9 +3294,353 @@ module cpr_top_tb;
     note($sformatf("resets: %0d ring reset positions, the last after the write completed", iterations));
   endtask
 
+  // Stream tests
+
+  localparam int FirstFrameDeadline = 12;
+  localparam int FirstFrameTrials = 3;
+  localparam int RealignPhases = 16;
+  localparam int RealignFirstPhase = 10;
+  localparam int RealignStep = 144;
+  localparam int RealignReadCycles = 250;
+  localparam int RealignGapCycles = 256;
+  localparam real RequestLeadNs = 12.0;
+
+  // Core reset, then a stream word on every lane from the first core cycle after core_rst_n rises
+  task automatic stream_restart();
+    core_mid();
+    drive_source = SourceIdle;
+    core_rst_n = 1'b0;
+    #(CoreResetNs);
+    core_mid();
+    stream_words = 0;
+    stream_start_time = -1.0;
+    drive_source = SourceStream;
+    core_rst_n = 1'b1;
+  endtask
+
+  function automatic int frames_begun();
+    return aligned_count + (stream_open >= 0 ? 1 : 0);
+  endfunction
+
+  // Each trial resets the core and checks the first aligned frame. The carrier phase at the first header
+  // decides in which acquisition window the header is found, so it steps evenly round the turn from trial
+  // to trial, from a random start.
+  task automatic test_first_frame();
+    int trials;
+    int total;
+    int wrong_trials;
+    int missing_trials;
+    real first_phase;
+    if (!$value$plusargs("first_frame_trials=%d", trials)) begin
+      trials = FirstFrameTrials;
+    end
+    note($sformatf("first_frame: %0d resets, each with QPSK from the first cycle, 100 phase units a symbol", trials));
+    first_phase = real'($urandom % 65536);
+    wrong_trials = 0;
+    missing_trials = 0;
+    for (int trial = 0; trial < trials; trial++) begin
+      stream_setup(100.0, 1.0, 90, 130, 1'b1, 0, 0, first_phase + PhaseTurn * real'(trial) / real'(trials));
+      stream_restart();
+      stream_check_begin(1'b0, 1);
+
+      // Wait for the first aligned frame, then check it to its last word
+      while (frames_begun() == 0 && stream_words < FirstFrameDeadline * FrameWords) begin
+        @(posedge core_clk);
+      end
+      if (frames_begun() == 0) begin
+        missing_trials++;
+        fail($sformatf("first_frame trial %0d: no aligned frame on fec_data within %0d frames (%0d words) of the core reset",
+                       trial, FirstFrameDeadline, stream_words));
+      end
+      while (frames_begun() > 0 && aligned_count == 0 && stream_words < (FirstFrameDeadline + 2) * FrameWords) begin
+        @(posedge core_clk);
+      end
+      stream_check_end();
+      core_mid();
+      drive_source = SourceIdle;
+      if (aligned_count == 0) begin
+        continue;
+      end
+      total = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        total += aligned_wrong[0][lane];
+      end
+      wrong_trials += total != 0;
+      note($sformatf("first_frame trial %0d: first aligned frame holds sent frames %0d %0d %0d %0d (header words %0d %0d %0d %0d), %0d words, %0d wrong symbols of %0d",
+                     trial, aligned_frame[0][0], aligned_frame[0][1], aligned_frame[0][2], aligned_frame[0][3],
+                     stream_header_word[0] + FrameWords * aligned_frame[0][0],
+                     stream_header_word[1] + FrameWords * aligned_frame[0][1],
+                     stream_header_word[2] + FrameWords * aligned_frame[0][2],
+                     stream_header_word[3] + FrameWords * aligned_frame[0][3], aligned_length[0], total,
+                     stream_symbols_checked));
+      check(aligned_length[0] == FrameWords, $sformatf("first_frame trial %0d: first aligned frame has %0d words",
+                                                       trial, aligned_length[0]));
+    end
+    note($sformatf("first_frame: %0d of %0d trials released wrong symbols, %0d released no aligned frame", wrong_trials,
+                   trials, missing_trials));
+  endtask
+
+  task automatic test_realign();
+    logic [31:0] status;
+    int header;
+    int phase_cycles;
+    int next;
+    int last;
+    int lost;
+    int skew_phases;
+    int lost_phases;
+    int number [MaxAligned];
+    bit stopped;
+    realtime target;
+    realtime sample_time;
+    realtime limit;
+    realtime realign_time [RealignPhases];
+    real realign_phase [RealignPhases];
+    logic [3:0] realign_errors [RealignPhases];
+    bit realign_idle [RealignPhases];
+
+    note("realign: lane 0 90 to 100 cycles ahead of lanes 1 to 3, a realign in each of 16 phases of a frame");
+    stream_setup(0.0, 1.0, 20, 40, 1'b0, 90, 100, -1.0);
+    stream_restart();
+    ring_wait_core();
+    stream_check_begin(1'b1, 0);
+    while (aligned_count == 0 && stream_words < FirstFrameDeadline * FrameWords) begin
+      @(posedge core_clk);
+    end
+    if (aligned_count == 0) begin
+      fail("realign: no aligned frame before the first realign");
+      stream_check_end();
+      core_mid();
+      drive_source = SourceIdle;
+      return;
+    end
+    ring_read(AddressTopStatus, status);
+    note($sformatf("realign: TOP_STATUS %h at the first aligned frame, skew error bits cleared", status));
+    if (status[3:0] != 4'b0000) begin
+      ring_write(AddressTopStatus, {28'h0, status[3:0]});
+    end
+
+    // Step the phase by 144 cycles, so that the 16 phases cover the frame and each realign comes 400 cycles
+    // after the one before
+    for (int index = 0; index < RealignPhases; index++) begin
+      phase_cycles = (RealignFirstPhase + RealignStep * index) % FrameWords;
+
+      // Place the request at ring_in on the first ring edge this many cycles or more after a header word of lane 0
+      header = stream_header_word[0];
+      while (stream_word_time(header) + real'(phase_cycles) * core_period_ns - 2.0 * RequestLeadNs < $realtime) begin
+        header += FrameWords;
+      end
+      target = stream_word_time(header) + real'(phase_cycles) * core_period_ns;
+      sample_time = ring_rise_time + 2.0 * RingHalfNs * $ceil((target - ring_rise_time) / (2.0 * RingHalfNs));
+      #(sample_time - RequestLeadNs - $realtime);
+      fork
+        ring_write(AddressTopControl, 32'h0000_0001);
+        begin
+          #(RequestLeadNs);
+          realign_idle[index] = stream_gap;
+        end
+      join
+      realign_time[index] = sample_time;
+      realign_phase[index] = (sample_time - stream_word_time(header)) / core_period_ns;
+
+      // Read TOP_STATUS once a lane that lost its marker would have overflowed
+      limit = sample_time + real'(RealignReadCycles) * core_period_ns;
+      if (limit > $realtime) begin
+        #(limit - $realtime);
+      end
+      ring_read(AddressTopStatus, status);
+      realign_errors[index] = status[3:0];
+      note($sformatf("realign %0d: request at ring_in %0.1f cycles after lane 0's header word %0d, TOP_STATUS %h",
+                     index, realign_phase[index], header, status));
+      if (status[3:0] != 4'b0000) begin
+        fail($sformatf("realign %0d at phase %0.1f: skew error bits %b", index, realign_phase[index], status[3:0]));
+        ring_write(AddressTopStatus, {28'h0, status[3:0]});
+      end
+    end
+
+    // Let the frame after the last realign through
+    limit = $realtime + 2.0 * real'(FrameWords) * core_period_ns;
+    while ($realtime < limit && aligned_count < MaxAligned &&
+           !(stream_open >= IdentifyFirst + IdentifyWords && aligned_time[aligned_count] > realign_time[RealignPhases-1])) begin
+      @(posedge core_clk);
+    end
+    stream_check_end();
+    core_mid();
+    drive_source = SourceIdle;
+
+    // Give a frame too short to tell its sent frame the number after the one before
+    last = aligned_count < MaxAligned ? aligned_count : MaxAligned;
+    for (int index = 0; index < last; index++) begin
+      number[index] = aligned_frame[index][0];
+      if (aligned_length[index] <= IdentifyFirst && index > 0) begin
+        number[index] = number[index-1] + 1;
+      end
+    end
+
+    // Every sent frame from the first aligned one on starts on fec_data once
+    for (int index = 1; index < last; index++) begin
+      if (number[index] != number[index-1] + 1) begin
+        fail($sformatf("realign: aligned frame %0d holds sent frame %0d after sent frame %0d", index, number[index],
+                       number[index-1]));
+      end
+    end
+
+    // After each realign the output stops and starts again at a frame marker before the next realign
+    skew_phases = 0;
+    lost_phases = 0;
+    for (int index = 0; index < RealignPhases; index++) begin
+      stopped = realign_idle[index];
+      limit = realign_time[index] + real'(RealignGapCycles) * core_period_ns;
+      for (int gap = 0; gap < gap_count; gap++) begin
+        if (gap_time[gap] > realign_time[index] && gap_time[gap] <= limit) begin
+          stopped = 1'b1;
+        end
+      end
+      check(stopped, $sformatf("realign %0d at phase %0.1f left fec_valid high", index, realign_phase[index]));
+      next = -1;
+      for (int frame = 1; frame < last && next < 0; frame++) begin
+        if (aligned_time[frame] > realign_time[index] + core_period_ns) begin
+          next = frame;
+        end
+      end
+      limit = index + 1 < RealignPhases ? realign_time[index+1] : $realtime;
+      if (next < 0 || aligned_time[next] > limit) begin
+        fail($sformatf("realign %0d at phase %0.1f: no frame marker on fec_data before the next realign", index,
+                       realign_phase[index]));
+        continue;
+      end
+      lost = number[next] - number[next-1] - 1;
+      lost_phases += lost != 0;
+      skew_phases += realign_errors[index] != 4'b0000;
+      note($sformatf("realign %0d at phase %0.1f: sent frame %0d starts %0.0f cycles after the request, after sent frame %0d; skew error bits %b",
+                     index, realign_phase[index], number[next], (aligned_time[next] - realign_time[index]) / core_period_ns,
+                     number[next-1], realign_errors[index]));
+    end
+    note($sformatf("realign: %0d of %0d phases set a skew error and %0d lost a frame; %0d wrong symbols of %0d in %0d aligned frames",
+                   skew_phases, RealignPhases, lost_phases, stream_wrong_total, stream_symbols_checked, aligned_count));
+  endtask
+
+  // TAP edge tests
+
+  localparam real UpdatePauseNs = 5000.0;
+  localparam real InstructionPauseNs = 200.0;
+
+  task automatic test_tap_tdo();
+    logic [63:0] value;
+    logic [3:0] captured_ir;
+    int shift_dr;
+    int shift_ir;
+    int bad_steps;
+    logic wanted;
+    bit enable_wanted;
+    bit step_bad;
+
+    note("tap_tdo: jtag_tdo and jtag_tdo_enable around both TCK edges, in IDCODE and a Shift-IR");
+    tap_hold_reset();
+    #(TapResetNs);
+    check(jtag_tdo_enable === 1'b0, $sformatf("tap_tdo: jtag_tdo_enable is %b while jtag_trst_n is low",
+                                               jtag_tdo_enable));
+    tap_edge_checks = 1'b1;
+    tap_release();
+    #(TckHalfNs);
+    check(jtag_tdo_enable === 1'b0, $sformatf("tap_tdo: jtag_tdo_enable is %b after jtag_trst_n, before any TCK edge",
+                                               jtag_tdo_enable));
+
+    // IDCODE, then 0001 through the instruction register
+    tap_record_count = 0;
+    tap_recording = 1'b1;
+    tap_scan(1'b0, 32, 64'h0, value);
+    check(value[31:0] === IdcodeValue, $sformatf("tap_tdo: IDCODE sampled at the rising edges reads %h, expected %h",
+                                                 value[31:0], IdcodeValue));
+    note($sformatf("tap_tdo: IDCODE %h sampled at the rising edges", value[31:0]));
+    tap_scan(1'b1, 4, {60'b0, IrIdcode}, value);
+    captured_ir = value[3:0];
+    check(captured_ir === 4'b0001, $sformatf("tap_tdo: Capture-IR loaded %b", captured_ir));
+    tap_recording = 1'b0;
+
+    // Go through every TCK cycle: the bit that a rising edge samples stands from the falling edge before it
+    // to the falling edge after it, and the enable is high exactly in the shift states
+    shift_dr = 0;
+    shift_ir = 0;
+    bad_steps = 0;
+    for (int step = 0; step < tap_record_count; step++) begin
+      step_bad = 1'b0;
+      enable_wanted = is_shift(tap_record_state[step]);
+      if (tap_record_enable[step] !== {5{enable_wanted}}) begin
+        step_bad = 1'b1;
+        fail($sformatf("tap_tdo: TCK cycle %0d in %s: jtag_tdo_enable %b over the cycle, expected %b", step,
+                       tap_record_state[step].name(), tap_record_enable[step], enable_wanted));
+      end
+      if (tap_record_tdo[step][1] !== tap_record_tdo[step][3]) begin
+        step_bad = 1'b1;
+        fail($sformatf("tap_tdo: TCK cycle %0d in %s: jtag_tdo %b before the rising edge and %b after it", step,
+                       tap_record_state[step].name(), tap_record_tdo[step][1], tap_record_tdo[step][3]));
+      end
+      if (tap_record_state[step] == TapShiftDr || tap_record_state[step] == TapShiftIr) begin
+        if (tap_record_state[step] == TapShiftDr) begin
+          wanted = shift_dr < 32 ? IdcodeValue[shift_dr] : 1'bx;
+        end else begin
+          wanted = shift_ir < 4 ? captured_ir[shift_ir] : 1'bx;
+        end
+        if (tap_record_tdo[step] !== {5{wanted}}) begin
+          step_bad = 1'b1;
+          fail($sformatf("tap_tdo: %s bit %0d is %b from the falling edge before its rising edge to the one after, expected %b",
+                         tap_record_state[step].name(), tap_record_state[step] == TapShiftDr ? shift_dr : shift_ir,
+                         tap_record_tdo[step], wanted));
+        end
+        if (tap_record_state[step] == TapShiftDr) begin
+          shift_dr++;
+        end else begin
+          shift_ir++;
+        end
+      end
+      bad_steps += step_bad;
+    end
+    check(shift_dr == 32 && shift_ir == 4, $sformatf("tap_tdo: %0d Shift-DR and %0d Shift-IR cycles recorded, expected 32 and 4",
+                                                      shift_dr, shift_ir));
+    note($sformatf("tap_tdo: %0d TCK cycles sampled five times each, %0d Shift-DR and %0d Shift-IR bits, %0d cycles wrong",
+                   tap_record_count, shift_dr, shift_ir, bad_steps));
+    tap_edge_checks = 1'b0;
+  endtask
+
+  task automatic test_tap_update();
+    logic [63:0] value;
+    logic [37:0] status;
+    logic [7:0] pattern;
+
+    note("tap_update: TCK stopped low after the falling edge in Update-DR and in Update-IR");
+    core_restart();
+    tap_pulse_reset(TapResetNs);
+    tap_moves(1, 1'b0);
+
+    // Start a run on every macro and hold TCK low in Update-DR for longer than the run
+    tap_instruction(IrMbistControl);
+    tap_scan_pause(1'b0, 37, {27'b0, 1'b1, 36'hF_FFFF_FFFF}, value, UpdatePauseNs);
+    check(value[36:0] === 37'h0, $sformatf("tap_update: MBIST_CTRL captured %h after jtag_trst_n", value[36:0]));
+    note($sformatf("tap_update: MBIST_CTRL shifted with every macro and start 1, TCK held low %0.0f ns in Update-DR",
+                   UpdatePauseNs));
+
+    // Select MBIST_STATUS with TCK held low in Update-IR, and shift 8 more bits to show its 38
+    tap_scan_pause(1'b1, 4, {60'b0, IrMbistStatus}, value, InstructionPauseNs);
+    check(value[3:0] === 4'b0001, $sformatf("tap_update: Capture-IR loaded %b", value[3:0]));
+    pattern = 8'($urandom);
+    tap_data(46, {56'b0, pattern}, value);
+    status = value[37:0];
+    note($sformatf("tap_update: MBIST_STATUS %h, selected with TCK held low %0.0f ns in Update-IR", status,
+                   InstructionPauseNs));
+    check(status === 38'h10_0000_0000, $sformatf("tap_update: MBIST_STATUS %h after TCK stopped in Update-DR, expected 1000000000",
+                                                  status));
+    check(value[45:38] === pattern, $sformatf("tap_update: %h came out behind MBIST_STATUS, shifted in %h, so the register is not 38 bits",
+                                               value[45:38], pattern));
+
+    // Clear MBIST_CTRL
+    tap_pulse_reset(TapResetNs);
+  endtask
+
   // Main sequence
 
   initial begin
+    int errors_before;
     #0;
     note($sformatf("test %s, core period %0.3f ns", test_name, core_period_ns));
 
@@ -2822,20 +3658,29 @@ module cpr_top_tb;
     ring_scoreboard = 1'b1;
     core_checks = 1'b1;
 
-    case (test_name)
-      "offsets": test_offsets();
-      "hypotheses": test_hypotheses();
-      "gaps": test_gaps();
-      "skew": test_skew();
-      "fullscale": test_fullscale();
-      "ring": test_ring();
-      "tap": test_tap();
-      "mbist": test_mbist();
-      "resets": test_resets();
-      "noise": test_noise();
-      "workload": test_workload();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (test_list[index]) begin
+      errors_before = error_count;
+      note($sformatf("test %s started", test_list[index]));
+      case (test_list[index])
+        "offsets": test_offsets();
+        "hypotheses": test_hypotheses();
+        "gaps": test_gaps();
+        "skew": test_skew();
+        "fullscale": test_fullscale();
+        "ring": test_ring();
+        "tap": test_tap();
+        "mbist": test_mbist();
+        "resets": test_resets();
+        "noise": test_noise();
+        "workload": test_workload();
+        "first_frame": test_first_frame();
+        "realign": test_realign();
+        "tap_tdo": test_tap_tdo();
+        "tap_update": test_tap_update();
+        default: fail($sformatf("unknown test %s", test_list[index]));
+      endcase
+      note($sformatf("test %s: %0d errors", test_list[index], error_count - errors_before));
+    end
 
     // Nothing may be left on the ring
     core_wait(8);

@@ -9,6 +9,7 @@ module four_state_tb;
   localparam real RingHalfNs = 4.0;
   localparam real RingDriveNs = 1.0;
   localparam real TckHalfNs = 10.0;
+  localparam real TapDriveNs = 1.0;
   localparam real CoreResetNs = 40.0;
   localparam real RingResetNs = 40.0;
   localparam real TapResetNs = 10.0;
@@ -38,6 +39,7 @@ module four_state_tb;
   logic jtag_tms = 1'b1;
   logic jtag_tdi = 1'b0;
   logic jtag_tdo;
+  logic jtag_tdo_enable;
   logic scan_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [31:0] scan_in = '0;
@@ -62,6 +64,7 @@ module four_state_tb;
     .jtag_tms       (jtag_tms),
     .jtag_tdi       (jtag_tdi),
     .jtag_tdo       (jtag_tdo),
+    .jtag_tdo_enable(jtag_tdo_enable),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in),
@@ -304,17 +307,22 @@ module four_state_tb;
     end
   end
 
-  // TAP: TCK runs in steps, driven while low and sampled just before the rising edge
+  // TAP: TCK runs in steps, driven just after the falling edge and sampled at the rising edge.
+  // The enable is a control output and is known from jtag_trst_n on; TDO carries data only while it is enabled.
   int tap_edges = 0;
   int tdo_samples = 0;
 
   task automatic tap_step(input logic tms, input logic tdi, output logic tdo);
+    #(TapDriveNs);
     jtag_tms = tms;
     jtag_tdi = tdi;
-    #(TckHalfNs);
+    #(TckHalfNs - TapDriveNs);
     tdo = jtag_tdo;
-    if (tap_released && tap_edges >= TapSettle && !done) begin
-      expect_known("jtag_tdo", $isunknown(tdo), $sformatf("%b", tdo));
+    if (tap_released && !done) begin
+      expect_known("jtag_tdo_enable", $isunknown(jtag_tdo_enable), $sformatf("%b", jtag_tdo_enable));
+    end
+    if (tap_released && tap_edges >= TapSettle && !done && jtag_tdo_enable === 1'b1) begin
+      expect_known("jtag_tdo while enabled", $isunknown(tdo), $sformatf("%b", tdo));
       tdo_samples++;
     end
     jtag_tck = 1'b1;
@@ -356,7 +364,8 @@ module four_state_tb;
     end
     #(TckHalfNs / 2.0);
     tap_released = 1'b1;
-    $display("[%10.3f ns] TAP reset ends, jtag_tdo checked from the next rising TCK edge", $realtime);
+    expect_known("jtag_tdo_enable", $isunknown(jtag_tdo_enable), $sformatf("%b", jtag_tdo_enable));
+    $display("[%10.3f ns] TAP reset ends, jtag_tdo_enable checked from now and jtag_tdo while enabled", $realtime);
 
     // Read IDCODE, shift through BYPASS, read MBIST_STATUS, return to Test-Logic-Reset
     repeat (3) tap_step(1'b1, 1'b0, tdo);
@@ -408,7 +417,7 @@ module four_state_tb;
         end
       end while (checks.next(name));
     end
-    if (miss_total == 0 && checks.num() >= 13 && tdo_samples > 0 && ring_packets_out > 0 && started_unknown) begin
+    if (miss_total == 0 && checks.num() >= 14 && tdo_samples > 0 && ring_packets_out > 0 && started_unknown) begin
       $display("FOUR-STATE PASS");
     end else begin
       if (!started_unknown) begin

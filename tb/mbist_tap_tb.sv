@@ -8,6 +8,7 @@ module mbist_tap_tb;
   localparam real CoreLowNs = 0.354;
   localparam real RingHalfNs = 4.0;
   localparam real TckHalfNs = 10.0;
+  localparam real TapDriveNs = 1.0;
   localparam real CoreResetNs = 40.0;
   localparam real RingResetNs = 40.0;
   localparam real TapResetNs = 10.0;
@@ -42,6 +43,7 @@ module mbist_tap_tb;
   logic jtag_tms = 1'b1;
   logic jtag_tdi = 1'b0;
   logic jtag_tdo;
+  logic jtag_tdo_enable;
   logic scan_mode = 1'b0;
   logic scan_en = 1'b0;
   logic [31:0] scan_in = '0;
@@ -66,6 +68,7 @@ module mbist_tap_tb;
     .jtag_tms       (jtag_tms),
     .jtag_tdi       (jtag_tdi),
     .jtag_tdo       (jtag_tdo),
+    .jtag_tdo_enable(jtag_tdo_enable),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in),
@@ -122,13 +125,55 @@ module mbist_tap_tb;
     core_cycle <= core_cycle + 1;
   end
 
-  // TAP steps: drive while TCK is low, sample TDO just before the rising edge
+  // TAP state, followed from TMS at each rising edge
+  typedef enum logic [3:0] {
+    TapReset, TapIdle, TapSelectDr, TapCaptureDr, TapShiftDr, TapExit1Dr, TapPauseDr, TapExit2Dr,
+    TapUpdateDr, TapSelectIr, TapCaptureIr, TapShiftIr, TapExit1Ir, TapPauseIr, TapExit2Ir, TapUpdateIr
+  } tap_state_t;
+
+  tap_state_t tap_state = TapReset;
+  int enable_steps = 0;
+  int enable_misses = 0;
+
+  function automatic tap_state_t tap_next(input tap_state_t state, input logic tms);
+    case (state)
+      TapReset: return tms ? TapReset : TapIdle;
+      TapIdle: return tms ? TapSelectDr : TapIdle;
+      TapSelectDr: return tms ? TapSelectIr : TapCaptureDr;
+      TapCaptureDr: return tms ? TapExit1Dr : TapShiftDr;
+      TapShiftDr: return tms ? TapExit1Dr : TapShiftDr;
+      TapExit1Dr: return tms ? TapUpdateDr : TapPauseDr;
+      TapPauseDr: return tms ? TapExit2Dr : TapPauseDr;
+      TapExit2Dr: return tms ? TapUpdateDr : TapShiftDr;
+      TapUpdateDr: return tms ? TapSelectDr : TapIdle;
+      TapSelectIr: return tms ? TapReset : TapCaptureIr;
+      TapCaptureIr: return tms ? TapExit1Ir : TapShiftIr;
+      TapShiftIr: return tms ? TapExit1Ir : TapShiftIr;
+      TapExit1Ir: return tms ? TapUpdateIr : TapPauseIr;
+      TapPauseIr: return tms ? TapExit2Ir : TapPauseIr;
+      TapExit2Ir: return tms ? TapUpdateIr : TapShiftIr;
+      default: return tms ? TapSelectDr : TapIdle;
+    endcase
+  endfunction
+
+  // TAP steps: drive TMS and TDI just after the falling edge, take TDO and its enable at the rising edge
   task automatic tap_step(input logic tms, input logic tdi, output logic tdo);
+    bit shifting;
+    #(TapDriveNs);
     jtag_tms = tms;
     jtag_tdi = tdi;
-    #(TckHalfNs);
+    #(TckHalfNs - TapDriveNs);
     tdo = jtag_tdo;
+    shifting = tap_state == TapShiftDr || tap_state == TapShiftIr;
+    enable_steps++;
+    if (jtag_tdo_enable !== shifting) begin
+      enable_misses++;
+      if (enable_misses <= 4) begin
+        $display("[%10.3f ns] jtag_tdo_enable is %b in TAP state %s", $realtime, jtag_tdo_enable, tap_state.name());
+      end
+    end
     jtag_tck = 1'b1;
+    tap_state = tap_next(tap_state, tms);
     #(TckHalfNs);
     jtag_tck = 1'b0;
   endtask
@@ -272,6 +317,8 @@ module mbist_tap_tb;
     tap_instruction(IrMbistControl, "MBIST_CTRL readback");
     tap_scan(1'b0, 37, {27'b0, 1'b1, AllMacros}, value);
     expect_value("MBIST_CTRL holds its written value", value[36:0] === {1'b1, AllMacros}, $sformatf("%h", value[36:0]));
+    expect_value("jtag_tdo_enable high exactly in Shift-IR and Shift-DR", enable_misses == 0,
+                 $sformatf("%0d of %0d TCK cycles wrong", enable_misses, enable_steps));
 
     finish();
   end

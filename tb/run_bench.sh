@@ -3,7 +3,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-# One entry per run, as the sign-off command takes the bench's plusargs
+# One entry per run, as the sign-off command takes the bench's plusargs. A run may name several tests,
+# separated by commas, which run one after the other.
 RUNS=(
   "+test=offsets"
   "+test=hypotheses"
@@ -16,6 +17,7 @@ RUNS=(
   "+test=resets"
   "+test=noise"
   "+test=workload"
+  "+test=first_frame,realign,tap_tdo,tap_update"
 )
 
 usage() {

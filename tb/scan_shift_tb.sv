@@ -88,6 +88,7 @@ module scan_shift_tb;
     .jtag_tms       (1'b0),
     .jtag_tdi       (1'b0),
     .jtag_tdo       (),
+    .jtag_tdo_enable(),
     .scan_mode      (scan_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in),
