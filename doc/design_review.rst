@@ -16,7 +16,9 @@ clock survey of release 1.0, added R33 to R39, and the lane tree designed
 to its leaves (the third tree design) added R40 to R44. The balance by
 threshold voltage on the routed databases added R45 to R50, and the top's
 balance into the window round the lanes, with balance cells on the routed
-top (run eco-top-25), added R51 to R60. Each
+top (run eco-top-25), added R51 to R60. Simulating the top and the lane
+against the requirements, IEEE 1149.1 and the documents added R61 to R64,
+whose repairs were laid out as runs lane-15 and top-35. Each
 row gives the failing case, its
 severity, the fix, and the test or run that covers it. Where that test or run does not exist yet,
 the row says open, and the README lists it.
@@ -139,7 +141,8 @@ the row says open, and the README lists it.
      - high
      - The banks form a ring of 512 words read 256 words behind the write.
        Detection happens on a threshold crossing, alignment on the read
-       side, and the detected frame is released.
+       side, and the detected frame is released if its header starts at
+       word 800 or later (R61).
      - bench ``+test=offsets`` against the model, which releases the
        detected frame
    * - R14
@@ -152,7 +155,9 @@ the row says open, and the README lists it.
      - bench ``+test=resets``: each reset alone, in every cycle of an access
    * - R15
      - Markers carry no frame number, so skew of 130 to 255 cycles pairs
-       frames silently, although the plan promised it never would.
+       frames silently after one error, and skew of 126 to 130 cycles
+       blocks every alignment, although the plan promised a flagged
+       realignment.
      - medium
      - Skew of at most 125 cycles at the lane inputs is a condition that
        chip integration must meet, and the aliasing is documented.
@@ -598,3 +603,51 @@ the row says open, and the README lists it.
        own, and sign-off reads every clock pin's slew in every mode at every
        corner.
      - sign-off ``clocks`` of run eco-top-25
+   * - R61
+     - A lane that locks on a header in its first frames releases that frame
+       while the frequency loop is still closing, and theta can move to
+       another 90-degree branch inside it, so the frame turned by the one
+       correction found at its header has 1,102 to 4,016 of 4,096 symbols
+       wrong at 100 units a symbol of frequency offset. The same follows
+       every core reset and every MBIST run of the frame macros.
+     - high
+     - A frame is released only if its header starts at word 800 or later,
+       derived in the specification from the loop gain, the block lengths
+       and the range. Lock and the status run as before. The loop does not
+       settle within about 30 units a symbol of the edge of the range,
+       which the integration notes state as a limit of use.
+     - bench ``+test=first_frame`` (three core resets, every symbol at
+       ``fec_data`` against the point sent); model tests
+       ``test_first_frame_after_reset`` and ``test_settled_word``
+   * - R62
+     - A realign, skew error or MBIST run empties every deskew FIFO, so a
+       realign that falls between one lane's marker and the others' throws
+       the early marker away: with lane 0 90 to 100 cycles ahead, 6 of 16
+       request phases set its skew error and lose a frame.
+     - medium
+     - A restart keeps each lane's newest marker that its FIFO still holds,
+       with the read pointer on it and the fill counted from it. After an
+       MBIST run of some lanes only, the other lanes keep markers that the
+       tested lanes dropped, so those lanes' skew errors are set once, as
+       the specification states.
+     - bench ``+test=realign`` (16 phases), bench ``+test=skew``, the
+       specification's skew table (RTL simulation)
+   * - R63
+     - ``jtag_tdo`` changes just after the rising edge of TCK, so a
+       receiver that samples on the rising edge has only the TAP's clock
+       insertion and clock to output as hold, and no output lets the chip
+       make its TDO pad inactive outside the shift states.
+     - medium
+     - ``jtag_tdo`` and a new ``jtag_tdo_enable`` leave flops on the
+       falling edge of TCK, and the constraints time both from it against
+       the same 9 ns budget.
+     - bench ``+test=tap_tdo``, ``make mbist-tap-sim`` on the final
+       netlist, sign-off ``slack`` in ``tap``
+   * - R64
+     - MBIST_CTRL and the instruction change at the rising edge that leaves
+       Update-DR and Update-IR, so a TCK stopped low in Update-DR starts no
+       run, and every start and stop takes effect half a TCK period late.
+     - medium
+     - Both latch on the falling edge in the Update states, still cleared
+       by ``jtag_trst_n``.
+     - bench ``+test=tap_update``, ``make mbist-tap-sim``

@@ -132,8 +132,8 @@ top's registers (see Clocks).
      - 3.6 ns of ``ring_clk`` (45%)
      - 284 ps of ``core_clk`` (40%)
      - 4 ns of ``core_clk`` (40%)
-   * - ``jtag_tms``, ``jtag_tdi``, ``jtag_trst_n`` (in), ``jtag_tdo``
-       (out)
+   * - ``jtag_tms``, ``jtag_tdi``, ``jtag_trst_n`` (in), ``jtag_tdo``,
+       ``jtag_tdo_enable`` (out)
      - south
      - 9 ns of ``jtag_tck`` (45%)
      - 9 ns (45%)
@@ -153,6 +153,17 @@ The minimum delay is 0 at every port, so the top's hold timing assumes that
 your inputs change no earlier than the clock edge at its registers and that
 your registers need no hold time after it.
 
+The JTAG budgets count from the rising edge of TCK. ``jtag_tdo`` and
+``jtag_tdo_enable`` leave flops on the falling edge, so the top keeps 1 ns
+after that edge, and you receive both valid 11 ns after the rising edge and
+held until 10 ns after the next one, as IEEE 1149.1 expects of a TDO that a
+receiver samples on the rising edge. The same 9 ns of ``jtag_trst_n`` leave
+its release 1 ns before the falling edge at the TAP's flops on that edge.
+Drive the chip's TDO pad from ``jtag_tdo`` through a tri-state driver whose
+enable is ``jtag_tdo_enable``. The pad then drives only in Shift-IR and
+Shift-DR, and is high impedance in every other state, after
+``jtag_trst_n`` and while no probe is attached.
+
 The constraints drive every input from a ``BUFx2_ASAP7_75t_R`` and load
 every output with 5 fF. Drive the inputs at least as strongly and keep each
 output's load at 5 fF or less, or time the boundary again with your own
@@ -166,11 +177,10 @@ Drive each lane's word and valid from a register. The four lanes may have
 different valid patterns. The skew between the lanes' frames at
 ``lane_data`` must stay within 125 core cycles (design review, R15). Beyond
 that the deskew sets the late lane's sticky skew error in TOP_STATUS, drops
-``fec_valid`` and starts a new alignment. Markers carry no frame number, so
-skew of 130 to 255 cycles can set the error once, at the first alignment,
-and then pairs frame N of one lane with frame N + 1 of another with no
-further error. Equalizer latency differences must therefore be bounded by
-design.
+``fec_valid`` and starts a new alignment. Markers carry no frame number,
+so wider skew can block the alignment or pair frames of different numbers
+without a further error (specification, Top function). Equalizer latency
+differences must therefore be bounded by design.
 
 Latency
 -------

@@ -4,7 +4,8 @@ igil-CPR interface
 This is what you see at the ports and registers of ``cpr_top`` and of the
 lane partition ``cpr_lane``. The function behind the data ports is in the
 specification. Every input is sampled and every output launched on the
-rising edge of the clock in its row.
+rising edge of the clock in its row, except ``jtag_tdo`` and
+``jtag_tdo_enable``, which are launched on the falling edge of TCK.
 
 Top ports
 ---------
@@ -125,8 +126,16 @@ Top ports
      - out
      - tck
      - south
-     - test data out, launched on the rising edge, 0 outside Shift-IR and
+     - test data out, launched on the falling edge, 0 outside Shift-IR and
        Shift-DR
+   * - ``jtag_tdo_enable``
+     - 1
+     - out
+     - tck
+     - south
+     - high while ``jtag_tdo`` carries shifted data (Shift-IR and
+       Shift-DR), launched with it on the falling edge, to enable the TDO
+       pad's driver
    * - ``scan_mode``
      - 1
      - in
@@ -289,7 +298,9 @@ that entered before it, and keeps that of a read that enters with it.
 While ``mbist_enable`` is high the lane drops its input words, holds its
 datapath, acquisition and release in their reset state, so that every
 ``stat_*`` output reads its reset value, and keeps ``out_valid`` low.
-Once it falls the lane starts acquisition again from word 0, as after reset.
+Once it falls the lane starts acquisition again from word 0, as after reset,
+and takes the word sampled at the third rising edge of ``core_clk`` after
+the fall.
 
 Register ring
 -------------
@@ -449,10 +460,15 @@ register.
      - BYPASS
      - 1
 
-Data registers shift in at ``jtag_tdi`` and out at ``jtag_tdo``, least
-significant bit first. MBIST_CTRL is captured with its present value and
-updated in Update-DR. MBIST_STATUS is captured in Capture-DR and ignores
-Update-DR.
+Data registers shift in at ``jtag_tdi``, sampled on the rising edge of TCK,
+and out at ``jtag_tdo``, launched on the falling edge, least significant
+bit first. ``jtag_tdo_enable`` rises on the falling edge in Shift-IR or
+Shift-DR and falls on the falling edge in Exit1-IR or Exit1-DR. MBIST_CTRL
+is captured with its present value and updated on the falling edge of TCK
+in Update-DR. The instruction is updated on the falling edge in Update-IR,
+and IDCODE is selected on each falling edge in Test-Logic-Reset. TCK may
+stop low in any state, and an update has then already taken effect.
+MBIST_STATUS is captured in Capture-DR and ignores Update-DR.
 
 Macro select and fail bit 6i + b is macro b of lane i, and bit 24 + 3i + b
 is deskew macro b of lane i (bits ``64*b +: 64`` of lane i's words). A run
@@ -467,6 +483,44 @@ keeps MBIST_CTRL, which only ``jtag_trst_n`` and Update-DR change. A run
 starts only on a rising start bit, so a start that is still set when a core
 reset ends starts no new run. The clear at the start of a run clears every
 fail flag, selected or not.
+
+The core takes MBIST_CTRL through two-flop synchronizers. Each step below
+is counted in rising edges of ``core_clk`` after the falling edge of TCK in
+the Update-DR that writes start, and can come one edge later where a
+synchronizer's first stage resolves late. A fall of ``jtag_trst_n`` during a
+run acts as start 0, counted from that fall. The word counts hold at the lane ports; at ``lane_data`` lanes 1 and 3
+take the word sampled one edge earlier, because of their extra input
+register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - write
+     - edge
+     - what changes
+   * - start rises
+     - 4th
+     - busy rises
+   * - start rises
+     - 6th
+     - the deskew of each lane with a selected macro drops its words from
+       the next edge, and the alignment restarts
+   * - start rises
+     - 8th
+     - each lane with a selected macro holds its datapath and drops its
+       input words from the next edge
+   * - start falls during a run
+     - 4th
+     - busy falls, and the deskews take words again from the next edge
+   * - start falls during a run
+     - 7th
+     - the lanes take the word sampled at this edge and those after it
+   * - the run ends by itself
+     - 2,598th
+     - busy falls, and the deskews take words again from the next edge
+   * - the run ends by itself
+     - 2,602nd
+     - the lanes take the word sampled at this edge and those after it
 
 In a response, a read that failed carries data 0, and a write carries its
 write data.

@@ -368,17 +368,96 @@ lanes 1 and 3 is counted, which fills 128 entries with the marker word and
 the two cycles that the aligned read takes to start. A write into a full
 FIFO, or 128 words written after a lane's marker while another lane still
 has none, sets that lane's sticky skew error, drops ``fec_valid`` and starts
-a new alignment from the next markers.
+a new alignment. The error bit is set for the lane that is late (whose
+marker is missing or newest when the first FIFO fills), or, once the read
+runs, for the lane written while its FIFO is full.
 
-Note that markers carry no frame number. Skew of 130 to 255 cycles can set
-the error once, at the first alignment, and then pairs frame N of one lane
-with frame N + 1 of another with no further error, because it cannot be told
-from a lane that is early by 256 minus that skew. Chip integration must
-therefore hold the lanes within 125 cycles. The error bit is set for the
-lane that is late (whose marker is missing or newest when the first FIFO
-fills), or, once the read runs, for the lane written while its FIFO is
-full. The new alignment empties every FIFO at once, so a second lane that
-would overflow a cycle later is not flagged.
+A new alignment begins with a restart. A realign and a skew error restart
+the deskew for one core cycle, and an MBIST run restarts it for as long as
+the controller owns a deskew's macros. At the end of the last restart cycle
+each lane keeps the newest marker that its FIFO still holds, with its read
+pointer on that marker and its fill counting the marker and every word
+written after it, so that the alignment goes on as though the restart had
+not happened. A lane keeps a marker that was written in the last restart
+cycle or in the 127 cycles before it (in general, one that fills at most the
+128 entries with the words written after it), that the aligned read has not
+taken, and that was written while its deskew took words, with no word of
+that lane dropped to the MBIST collar since. A lane without such a marker
+waits for its next one. A restart cycle sets no skew error, and a write in
+it that lands on a lane's marker only drops that marker. With every word
+valid, a lane writes a frame's marker 280 core cycles after the frame's
+header word enters ``lane_data``, and lanes 1 and 3 one cycle later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - last restart cycle
+     - markers kept
+   * - realign
+     - the cycle that ends at the 18th or 19th rising edge of ``core_clk``
+       after the rising edge of ``ring_clk`` that takes the write's request
+       at ``ring_in``
+     - those written in it or in the 127 cycles before, which belong to the
+       frames whose header word entered ``lane_data`` 262 to 389 cycles
+       before the request entered ``ring_in`` (one cycle earlier on lanes 1
+       and 3, and one cycle either way with the clocks' phase)
+   * - skew error
+     - the cycle after the write that overflowed, in which the error is set,
+       so that TOP_STATUS shows it from the next cycle
+     - those written in it or in the 127 cycles before. Before the read
+       runs, the lane that overflowed loses its own, since the overflowing
+       write lands on its marker's entry.
+   * - MBIST run
+     - the cycle after the controller's busy falls, in which its deskew
+       enables fall (the restart begins in the cycle after they rise)
+     - those of the lanes with no selected macro, in the lane or in its
+       deskew, written in it or in the 127 cycles before. The selected lanes
+       keep none and write again from the next cycle.
+
+A realign that falls between the lanes' markers, with the skew within 125
+cycles, therefore sets no skew error, and the next frame leaves aligned.
+After an MBIST run that selects the macros of some lanes only, the other
+lanes keep markers of a frame whose words the selected lanes dropped, so the
+selected lanes' skew errors are set before every lane aligns on a later
+frame. Clear TOP_STATUS after an MBIST run.
+
+Note that markers carry no frame number. Simulated from a core reset with
+every word valid and lane 0 or lane 3 late, the deskew gives the following.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lane late, cycles at ``lane_data``
+     - TOP_STATUS at the first alignment or error
+     - later alignments
+     - aligned output
+   * - lane 3 by up to 125, lane 0 by up to 126
+     - 0x10
+     - no error
+     - every frame, from the first
+   * - lane 3 by 126 to 128, lane 0 by 127 to 129
+     - 0x08 (lane 3 late), 0x01 (lane 0 late)
+     - errors of the late lane and of the others in turn, 127 to 129 cycles
+       apart, so that TOP_STATUS reads 0x0F
+     - none
+   * - lane 3 by 129, lane 0 by 130
+     - 0x08, 0x01
+     - errors in turn of the late lane and of lane 1 (0x0A), or of lanes 1
+       and 3 (0x0B)
+     - none
+   * - lane 3 by 130 to 255, lane 0 by 131 to 255
+     - 0x18, 0x11 at the first aligned frame
+     - no error
+     - from the second frame, the late lane's frame N with frame N + 1 of
+       the others
+
+Skew of 126 to 130 cycles can therefore set errors at every alignment, so
+that no frame is aligned. Skew of 131 to 255 cycles (130 where lane 3 is late)
+sets the error once, at the first alignment, and then pairs frame
+N of one lane with frame N + 1 of another with no further error, because it
+cannot be told from a lane that is early by 256 minus that skew. Chip
+integration must therefore hold the lanes within 125 cycles.
 
 Register ring
 -------------
@@ -591,7 +670,8 @@ machines) are reset, and feed-forward datapath registers are not.
    * - ``jtag_trst_n``
      - 10 ns
      - The TAP enters Test-Logic-Reset with IDCODE selected, and MBIST_CTRL
-       clears, which stops any MBIST run within 4 core cycles. Traffic goes
+       clears, which stops any MBIST run within 4 core cycles (interface,
+       TAP). Traffic goes
        on. With no probe attached the pin is held low and TCK is stopped.
 
 The core reset is as long as 5 ring cycles so that the ring side sees it

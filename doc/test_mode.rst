@@ -98,6 +98,11 @@ at-speed launch and capture pulses on that pin.
      - TAP data out
      - 0
      - data in Shift-IR and Shift-DR, 0 elsewhere
+   * - ``jtag_tdo_enable``
+     - out
+     - TAP data out enable
+     - 0
+     - high in Shift-IR and Shift-DR, 0 elsewhere
      - 0
 
 Nothing gates the scan ports by mode. While ``scan_en`` is low every scan
@@ -210,7 +215,8 @@ FF, with hold at +2.8 ps (SS) and +5.2 ps (FF).
 
 TCK runs at up to 50 MHz. The constraints take ``jtag_tms``, ``jtag_tdi``
 and ``jtag_trst_n`` as arriving up to 9 ns after the rising edge of TCK and
-``jtag_tdo`` as valid 11 ns after it.
+``jtag_tdo`` and ``jtag_tdo_enable`` as valid 11 ns after it, which is 1 ns
+after the falling edge that launches them.
 
 Resets, clock gates and the TAP in test
 ---------------------------------------
@@ -234,11 +240,14 @@ its test enable on ``scan_en`` only for correlator columns beyond the
 second, and at two columns it has none. The top has none either, and the
 final netlists of both levels contain no ``ICG`` cell.
 
-The TAP runs on TCK and stays off the chains. Its 164 flops are 118 plain
-flops and 46 with an asynchronous clear from ``jtag_trst_n`` (state,
-instruction, MBIST_CTRL and ``jtag_tdo``). Hold ``jtag_trst_n`` low and TCK
-stopped during scan. The TAP's outputs to the MBIST controller are then 0,
-and ``jtag_tdo`` is 0. In all, 178 flops are off the chains.
+The TAP runs on TCK and stays off the chains. Its 165 flops are 118 plain
+flops and 47 with an asynchronous clear from ``jtag_trst_n`` (state,
+instruction, MBIST_CTRL, ``jtag_tdo`` and ``jtag_tdo_enable``). The
+instruction, MBIST_CTRL, ``jtag_tdo`` and ``jtag_tdo_enable``, 43 flops,
+take the falling edge of TCK through one inverter. Hold ``jtag_trst_n`` low
+and TCK stopped during scan. The TAP's outputs to the MBIST controller are
+then 0, and so are ``jtag_tdo`` and ``jtag_tdo_enable``. In all, 179 flops
+are off the chains.
 
 Scan chains
 -----------
@@ -586,8 +595,9 @@ significant bit first.
      - captures 0
      - 1
 
-MBIST_CTRL captures its present value and takes the shifted value in
-Update-DR. MBIST_STATUS captures busy, done and the fail flags in Capture-DR
+MBIST_CTRL captures its present value and takes the shifted value on the
+falling edge of TCK in Update-DR, so a run starts even if you stop TCK low
+right after that edge. MBIST_STATUS captures busy, done and the fail flags in Capture-DR
 through two-flop synchronizers on TCK and ignores Update-DR. Select and fail
 bits name the macros as follows.
 
@@ -619,17 +629,20 @@ running with ``core_rst_n`` high, since the controller resets with the core.
    until the next start or core reset.
 
 Writing start 0 during a run stops it, and so does ``jtag_trst_n``, within
-4 core cycles. Done then stays 0. The clear at the start of a run clears
+4 core cycles (the interface description's TAP section gives each step to
+the edge). Done then stays 0. The clear at the start of a run clears
 every fail flag, selected or not. The lanes with a selected macro hold
 their datapath in reset and drop their input words, and the deskew of any
 lane with a selected macro drops its words and restarts the alignment. The
 other lanes run on, and the tested lanes start acquisition again once the
 run ends.
 
-``jtag_tdo`` is launched on the rising edge of TCK and holds each bit for
-the whole cycle, and it is driven 0, never released, outside Shift-IR and
-Shift-DR. Strobe it late in the cycle, before the next rising edge, and not
-on the falling edge.
+``jtag_tdo`` and ``jtag_tdo_enable`` are launched on the falling edge of
+TCK, and each bit of TDO holds from one falling edge to the next. Strobe TDO
+on the rising edge of TCK, as IEEE 1149.1 does, or at any time from 1 ns
+after the falling edge that launches a bit to the next falling edge.
+Outside Shift-IR and Shift-DR ``jtag_tdo_enable`` is low and ``jtag_tdo`` is
+0, so a pad driven from both is inactive there.
 
 The run length follows from ``mbist_controller``. The address counter has
 8 bits, so every element covers 256 addresses, the depth of the frame
