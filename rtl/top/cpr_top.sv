@@ -58,6 +58,7 @@ module cpr_top (
   logic [3:0][7:0]   lane_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]        marked;
+  logic [3:0]        marker_held;
   logic [3:0]        nonempty;
   logic [3:0]        behind;
   logic [3:0]        overflow;
@@ -282,6 +283,7 @@ module cpr_top (
     .restart         (aligned_restart),
     .read            (aligned_read),
     .marked          (marked[0]),
+    .marker_held     (marker_held[0]),
     .nonempty        (nonempty[0]),
     .behind          (behind[0]),
     .overflow        (overflow[0]),
@@ -306,6 +308,7 @@ module cpr_top (
     .restart         (aligned_restart),
     .read            (aligned_read),
     .marked          (marked[1]),
+    .marker_held     (marker_held[1]),
     .nonempty        (nonempty[1]),
     .behind          (behind[1]),
     .overflow        (overflow[1]),
@@ -330,6 +333,7 @@ module cpr_top (
     .restart         (aligned_restart),
     .read            (aligned_read),
     .marked          (marked[2]),
+    .marker_held     (marker_held[2]),
     .nonempty        (nonempty[2]),
     .behind          (behind[2]),
     .overflow        (overflow[2]),
@@ -354,6 +358,7 @@ module cpr_top (
     .restart         (aligned_restart),
     .read            (aligned_read),
     .marked          (marked[3]),
+    .marker_held     (marker_held[3]),
     .nonempty        (nonempty[3]),
     .behind          (behind[3]),
     .overflow        (overflow[3]),
@@ -373,6 +378,7 @@ module cpr_top (
     .clk         (core_clk),
     .rst_n       (control_reset_n),
     .marked      (marked),
+    .marker_held (marker_held),
     .nonempty    (nonempty),
     .behind      (behind),
     .overflow    (overflow),

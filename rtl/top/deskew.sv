@@ -8,6 +8,7 @@ module deskew (
   input  logic         restart,
   input  logic         read,
   output logic         marked,
+  output logic         marker_held,
   output logic         nonempty,
   output logic         behind,
   output logic         overflow,
@@ -91,6 +92,10 @@ module deskew (
   assign marker_at_head = marker_pending & (read_pointer == marker_address);
   assign marker_overwritten = write & marker_count[7];
   assign marker_kept = ~test_enable & (marker_write | (marker_pending & ~marker_overwritten & ~(read & marker_at_head)));
+
+  // Tell the control that a restart keeps a marker from an earlier cycle, so
+  // that the read can start when it would have without the restart
+  assign marker_held = marker_kept & ~marker_write;
 
   // Count the words from the marker on, and start each new alignment from the
   // marker that the buffer still holds

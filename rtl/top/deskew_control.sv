@@ -3,6 +3,7 @@ module deskew_control (
   input  logic       clk,
   input  logic       rst_n,
   input  logic [3:0] marked,
+  input  logic [3:0] marker_held,
   input  logic [3:0] nonempty,
   input  logic [3:0] behind,
   input  logic [3:0] overflow,
@@ -33,7 +34,7 @@ module deskew_control (
       restart <= 1'b1;
       read_valid <= 1'b0;
     end else begin
-      aligned <= ~restart & ~(|overflow) & ~(|test) & (aligned | (&marked));
+      aligned <= ~(|overflow) & ~(|test) & (restart ? (&marker_held) : (aligned | (&marked)));
       restart <= (|overflow) | realign | (|test);
       read_valid <= read;
     end
