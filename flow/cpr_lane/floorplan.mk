@@ -4,6 +4,13 @@
 export LANE_HEIGHT       = 136.0
 export LANE_UTILIZATION  = 0.58
 export LANE_MIN_WIDTH    = 150.0
+# The outline froze with the RTL, and the top's floorplan is built and
+# routed on it. Later synthesis may fill it up to 1% past the utilization
+# before the width moves, since a lane 0.432 um wider moved the top's west
+# deskew column against the routing grid and left 2,000 router markers at its
+# pins (run top-35).
+export LANE_WIDTH        = 220.752
+export LANE_GROWTH       = 0.01
 export LANE_CORE_MARGIN  = 1.08
 
 # Reserved M6 bands for the top's crossing wires

@@ -46,6 +46,8 @@ def main():
     parser.add_argument("--utilization", type=float, default=float(os.environ.get("LANE_UTILIZATION", 0.58)))
     parser.add_argument("--min-width", type=float, default=float(os.environ.get("LANE_MIN_WIDTH", 150.0)))
     parser.add_argument("--margin", type=float, default=float(os.environ.get("LANE_CORE_MARGIN", 1.08)))
+    parser.add_argument("--width", type=float, default=float(os.environ.get("LANE_WIDTH", 0.0)))
+    parser.add_argument("--growth", type=float, default=float(os.environ.get("LANE_GROWTH", 0.01)))
     args = parser.parse_args()
 
     # Sum the cells and macros by their outlines
@@ -70,6 +72,14 @@ def main():
     # Keep the height, let the width follow the area
     width = (cell_area + macro_area) / args.utilization / args.height
     width = snap_up(max(width, args.min_width), 0.432)
+
+    # Hold a frozen width while synthesis stays within its growth
+    if args.width > 0.0:
+        grown = (cell_area + macro_area) / (args.width * args.height) / args.utilization - 1.0
+        if grown > args.growth:
+            sys.exit(f"outline: the netlist needs {width:.3f} um, {grown:.1%} over the frozen width "
+                     f"{args.width:.3f} um, which allows {args.growth:.0%}")
+        width = args.width
     print(f"outline: {cells} cells of {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
           f"{width:.3f} x {args.height:.3f} um at {(cell_area + macro_area) / (width * args.height):.3f}",
           file=sys.stderr)
