@@ -81,6 +81,7 @@
       "+test=mbist",
       "+test=resets",
       "+test=noise",
+      "+test=first_frame",
       "+test=workload +lane_figure"
     ]
   },
