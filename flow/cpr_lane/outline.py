@@ -34,20 +34,34 @@ def count_cells(netlist):
     return counts
 
 
+def read_settings(path):
+    settings = {}
+    with open(path) as text:
+        for line in text:
+            match = re.match(r"\s*(?:export\s+)?([A-Z0-9_]+)\s*\??=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
 def snap_up(value, grid):
     return math.ceil(value / grid - 1e-9) * grid
 
 
 def main():
+    # Take the floorplan settings beside this script, unless the environment sets them
+    settings = read_settings(os.path.join(os.path.dirname(os.path.abspath(__file__)), "floorplan.mk"))
+    settings.update({name: value for name, value in os.environ.items() if name.startswith("LANE_")})
+
     parser = argparse.ArgumentParser(description="Size the lane outline")
     parser.add_argument("netlist")
     parser.add_argument("--platform", default=os.environ.get("PLATFORM_DIR", ""))
-    parser.add_argument("--height", type=float, default=float(os.environ.get("LANE_HEIGHT", 136.0)))
-    parser.add_argument("--utilization", type=float, default=float(os.environ.get("LANE_UTILIZATION", 0.58)))
-    parser.add_argument("--min-width", type=float, default=float(os.environ.get("LANE_MIN_WIDTH", 150.0)))
-    parser.add_argument("--margin", type=float, default=float(os.environ.get("LANE_CORE_MARGIN", 1.08)))
-    parser.add_argument("--width", type=float, default=float(os.environ.get("LANE_WIDTH", 0.0)))
-    parser.add_argument("--growth", type=float, default=float(os.environ.get("LANE_GROWTH", 0.01)))
+    parser.add_argument("--height", type=float, default=float(settings.get("LANE_HEIGHT", 136.0)))
+    parser.add_argument("--utilization", type=float, default=float(settings.get("LANE_UTILIZATION", 0.58)))
+    parser.add_argument("--min-width", type=float, default=float(settings.get("LANE_MIN_WIDTH", 150.0)))
+    parser.add_argument("--margin", type=float, default=float(settings.get("LANE_CORE_MARGIN", 1.08)))
+    parser.add_argument("--width", type=float, default=float(settings.get("LANE_WIDTH", 0.0)))
+    parser.add_argument("--growth", type=float, default=float(settings.get("LANE_GROWTH", 0.01)))
     args = parser.parse_args()
 
     # Sum the cells and macros by their outlines
