@@ -628,8 +628,11 @@ the row says open, and the README lists it.
      - A restart keeps each lane's newest marker that its FIFO still holds,
        with the read pointer on it and the fill counted from it. After an
        MBIST run of some lanes only, the other lanes keep markers that the
-       tested lanes dropped, so those lanes' skew errors are set once, as
-       the specification states.
+       tested lanes dropped, so skew errors are set once, as the
+       specification states. A restart that keeps a marker of every lane
+       from an earlier cycle lets the read start when it would have
+       without the restart, since one cycle later a lane 126 cycles ahead
+       overflowed (1 of 261 realign phases in a unit bench).
      - bench ``+test=realign`` (16 phases), bench ``+test=skew``, the
        specification's skew table (RTL simulation)
    * - R63

@@ -195,34 +195,36 @@ Acquisition
 -----------
 
 The lanes are hardened at 2 columns. A lane then tests 2 hypotheses a frame
-and locks within 8 frames. It releases a frame only if the frame's header
-starts at word 800 or later, counted from reset or from the end of an MBIST
-run of its frame macros, because its estimators need that long to settle at
-the edge of their frequency range (specification, Release). A lock on an
-earlier header releases from the first header at word 800 or later. With a
-word on every cycle at 1.41 GHz, the first released frame leaves the lane
-no later than the table shows. Add the fixed pipeline of the lane, the
-deskew and the FEC output.
+and locks within 8 frames once its estimators have settled. It releases a
+frame only if the frame's header starts at word 800 or later, counted from
+reset or from the end of an MBIST run of its frame macros, because its
+estimators need that long to settle at the edge of their frequency range
+(specification, Release). A lock on an earlier header releases from the
+first header at word 800 or later. At a large frequency offset a header
+before word 800 can score below the threshold, so count the 8 windows of
+the hypothesis schedule from window 4, the first that starts after word
+800. With a word on every cycle at 1.41 GHz, the first released frame
+leaves the lane no later than the table shows. Add the fixed pipeline of
+the lane, the deskew and the FEC output.
 
 .. list-table::
    :header-rows: 1
 
    * - columns
+     - latest window of the lock
      - latest header of the first released frame
      - its word 0 leaves with input word
      - its last word leaves with input word
    * - 2
-     - 2,043
-     - 2,300 (1.63 us)
-     - 2,555 (1.81 us)
+     - 11
+     - 3,067
+     - 3,324 (2.36 us)
+     - 3,579 (2.54 us)
    * - 8
-     - 1,055
-     - 1,312 (0.93 us)
-     - 1,567 (1.11 us)
-
-At 2 columns the worst case comes from the hypothesis schedule (a lock in
-window 7), as before. At 8 columns the lock comes by window 1, and the first
-released header lies at most 255 words after word 800.
+     - 5
+     - 1,531
+     - 1,788 (1.27 us)
+     - 2,043 (1.45 us)
 
 Within about 30 units a symbol of the edge of the frequency range (plus or
 minus 8,192 units, 45 degrees) the frequency loop does not settle, because

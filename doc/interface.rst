@@ -517,7 +517,10 @@ register.
      - the lanes take the word sampled at this edge and those after it
    * - the run ends by itself
      - 2,598th
-     - busy falls, and the deskews take words again from the next edge
+     - busy falls
+   * - the run ends by itself
+     - 2,599th
+     - the deskews take words again from the next edge
    * - the run ends by itself
      - 2,602nd
      - the lanes take the word sampled at this edge and those after it

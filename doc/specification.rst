@@ -418,9 +418,9 @@ header word enters ``lane_data``, and lanes 1 and 3 one cycle later.
 A realign that falls between the lanes' markers, with the skew within 125
 cycles, therefore sets no skew error, and the next frame leaves aligned.
 After an MBIST run that selects the macros of some lanes only, the other
-lanes keep markers of a frame whose words the selected lanes dropped, so the
-selected lanes' skew errors are set before every lane aligns on a later
-frame. Clear TOP_STATUS after an MBIST run.
+lanes keep markers of a frame whose words the selected lanes dropped, so
+skew errors are set, of the selected lanes and possibly of others, before
+every lane aligns on a later frame. Clear TOP_STATUS after an MBIST run.
 
 Note that markers carry no frame number. Simulated from a core reset with
 every word valid and lane 0 or lane 3 late, the deskew gives the following.

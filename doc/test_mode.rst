@@ -98,6 +98,7 @@ at-speed launch and capture pulses on that pin.
      - TAP data out
      - 0
      - data in Shift-IR and Shift-DR, 0 elsewhere
+     - 0
    * - ``jtag_tdo_enable``
      - out
      - TAP data out enable
