@@ -15,7 +15,8 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)/dont_use.tcl
 export TOP_LANE_CHAINS      = 8
 export TOP_LOCKUP_CELL      = DLLx1_ASAP7_75t_R
 export TOP_LOCKUP_CLEARANCE = 2.0
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_post.tcl
+export TOP_PORT_BUFFER      = BUFx4_ASAP7_75t_R
 export SCAN_OUT_BUFFER      = BUFx4_ASAP7_75t_R
 
 # Port drivers of the last FEC stage

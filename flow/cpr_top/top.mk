@@ -55,7 +55,7 @@ endef
 TOP_LANE_VIEW_FILES = $(TOP_LANE_VIEWS)/cpr_lane.lef $(TOP_LANE_VIEWS)/cpr_lane_SS.lib $(TOP_LANE_VIEWS)/cpr_lane_FF.lib
 TOP_FLOORPLAN_INPUTS := $(TOP_SDC) $(TOP_FLOW_DIR)/config.mk $(TOP_FLOW_DIR)/floorplan.mk \
   $(addprefix $(TOP_FLOW_DIR)/,outline.py dont_use.tcl geometry.tcl macros.tcl pins.tcl routing.tcl tapcell.tcl pdn.tcl pdn_bands.tcl pdn_pre.tcl pdn_post.tcl scan_swap.tcl)
-TOP_PLACE_INPUTS := $(addprefix $(TOP_FLOW_DIR)/,place.mk dont_use.tcl scan_stitch.tcl detail_place_pre.tcl) $(TOP_PROJECT_DIR)/flow/cpr_lane/scan_stitch.tcl
+TOP_PLACE_INPUTS := $(addprefix $(TOP_FLOW_DIR)/,place.mk dont_use.tcl global_place_post.tcl scan_stitch.tcl detail_place_pre.tcl) $(TOP_PROJECT_DIR)/flow/cpr_lane/scan_stitch.tcl
 TOP_CTS_INPUTS := $(addprefix $(TOP_FLOW_DIR)/,route.mk cts_pre.tcl cts_post.tcl clock_trunk.tcl clock_balance.tcl detail_route_post.tcl)
 TOP_LANE_GDS ?= $(TOP_PROJECT_DIR)/build/cpr_lane/final/cpr_lane.gds
 export TOP_LANE_GDS
