@@ -18,7 +18,7 @@ threshold voltage on the routed databases added R45 to R50, and the top's
 balance into the window round the lanes, with balance cells on the routed
 top (run eco-top-25), added R51 to R60. Simulating the top and the lane
 against the requirements, IEEE 1149.1 and the documents added R61 to R64,
-whose repairs were laid out as runs lane-15 and top-35. Each
+whose repairs were laid out as runs lane-16 and top-36. Each
 row gives the failing case, its
 severity, the fix, and the test or run that covers it. Where that test or run does not exist yet,
 the row says open, and the README lists it.

@@ -111,3 +111,7 @@ eco-top-38,,6_final,12.9,,6.0,,0,
 eco-top-39,,6_final,13.3,,8.2,,0,
 eco-top-40,,6_final,30.9,,-0.5,,0,
 eco-top-41,,6_final,14.2,,10.7,,0,
+lane-15,816bec02cf9d8c25,3_3_place_gp,-50.0,-4759.8,-6.9,0.0939,,
+lane-15,816bec02cf9d8c25,3_place,-0.2,-0.2,-6.4,,0,14761.4
+lane-16,68271ed9b56959ad,3_3_place_gp,-108.7,-2895.2,-6.9,0.0938,,
+lane-16,68271ed9b56959ad,3_place,-12.4,-14.2,-6.8,,0,14751.0

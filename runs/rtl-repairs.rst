@@ -1,0 +1,154 @@
+Repairs to the RTL and constraints, runs lane-15 to lane-16 and top-35 to top-36
+===============================================================================
+
+Four defects were found by simulating ``cpr_top`` and ``cpr_lane`` against
+the requirements, IEEE 1149.1 and the documents, and repaired in the RTL and
+constraints (design review R61 to R64). The repairs are laid out as a new
+run of the flow at both levels, not as an ECO on release 1.0's databases,
+because the lane's acquisition control and the top's deskew and TAP all
+change. Release 1.0 is built from commit ``a6e286c``; the release 1.1
+clock-tree ECO's scripts stay in ``eco/`` and ``tools/eco*`` and run at
+commit ``cb817f4``.
+
+Defects and repairs
+-------------------
+
+First released frame. From a core reset, with clean QPSK at amplitude 45,
+noise sigma 1, (k, m) = (0, 0), 100 phase units a symbol of frequency offset
+and the first header at word 90 to 130, the lane locked on the first header
+and released that frame with 1,102 to 4,016 of its 4,096 symbols wrong
+(bit-true model, seeds 1000 to 1005 at 8 and 2 columns). The frequency loop
+was still closing, and theta moved to another branch inside the frame. The
+lane now releases only frames whose header starts at word 800 or later,
+derived in the specification (Release) from the loop gain, the block lengths
+and the range. A model sweep over 30 frequency offsets, the 16 hypotheses
+and 4 seeds at noise sigma 1 and 2.5 put the last wrong word at 767 wherever
+the loop settles. Within about 20 to 30 units a symbol of the edge of the
+range (plus or minus 8,192) the loop does not settle at all, which no release
+rule mends; the integration notes state it as a limit of use.
+
+Realign. With lane 0 90 to 100 cycles ahead, a ring write of TOP_CONTROL 10
+to 105 cycles after lane 0's header word set lane 0's skew error and lost a
+frame at 998 of 1,032 request phases (RTL simulation of the top), because
+the restart emptied every FIFO. A restart now keeps each lane's newest marker
+that its FIFO still holds. A review of that repair found one more phase: a
+restart in the cycle after the last lane's marker held the read back one
+cycle, and a lane 126 cycles ahead at its write port overflowed (TOP_STATUS
+0x07 and a lost frame, 1 of 261 phases in a unit bench of four deskews). The
+alignment now stays or rises through a restart in which every lane keeps a
+marker from an earlier cycle. The unit bench then gave no error at any of
+the 261 phases with 50, 100, 125 and 126 cycles of skew.
+
+TDO. ``jtag_tdo`` changed just after the rising edge of TCK and was driven 0
+outside the shift states. It now leaves a flop on the falling edge, beside a
+new output ``jtag_tdo_enable`` for the pad's driver, and the constraints time
+both from that edge against the 9 ns budget.
+
+Update edge. MBIST_CTRL and the instruction were taken at the rising edge
+that leaves Update-DR and Update-IR, so with TCK stopped low for 5 us in
+Update-DR no run started (MBIST_STATUS 0x2000000000, busy). Both now latch
+on the falling edge, and the same sequence reads 0x1000000000 (done).
+
+Each defect has a bench test that fails on commit ``cb817f4``'s RTL and
+passes on the repaired RTL (Verilator):
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - before
+     - after
+   * - ``first_frame`` (three core resets, every symbol at ``fec_data``
+       against the point sent)
+     - 15,169 wrong symbols of 16,384 in the first aligned frame
+     - none wrong; first aligned frames from sent frames 3, 3 and 8
+   * - ``realign`` (16 request phases over a frame)
+     - 6 phases set skew bit 0 and lost a frame
+     - no skew bit, no frame lost, 316,736 symbols paired right
+   * - ``tap_tdo``
+     - TDO changed 0.0 ns after rising edges, 16 of 48 cycles wrong
+     - no change near a rising edge, IDCODE 0x1C9A7001
+   * - ``tap_update``
+     - MBIST_STATUS 0x2000000000
+     - MBIST_STATUS 0x1000000000
+
+Layout
+------
+
+Run lane-15 took the repaired lane through the release 1.0 flow. The
+outline rule rounded the synthesized 90,995 cells (90,443 in lane-14) up to
+a width of 221.184 um, 0.432 um more than release 1.0's. The lane routed
+with setup +2.2 ps and hold +0.3 ps on the flow's own parasitics, and
+sign-off's slack check (slack and electrical only) read +2.52 ps and +0.58
+ps.
+
+Run top-35, on lane-15's views, stopped at the routed repair: detailed
+routing ended with 1,932 markers, all between x = 240 and 245 um, at the
+pins of the west deskew column (M4 end-of-line spacing and shorts at the
+``wdata_in`` pins of ``u_deskew0`` and ``u_deskew2``), and the repair's
+extraction refused the layout with 394 faults (RCX-0577). Trials in folders
+of their own, four threads each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - RTL
+     - lane width
+     - change
+     - router markers
+   * - tA
+     - release 1.0
+     - 220.752
+     - none (release 1.0 rebuilt on this machine)
+     - 0; capture setup +11.3 ps, hold +10.5 ps, as run top-34
+   * - tB
+     - repaired, with the realign fix
+     - 221.184
+     - none
+     - 2,373 after the third pass, stopped
+   * - tC
+     - as tB
+     - 221.184
+     - rows kept 2 um from the macros
+     - 3,040 after the third pass, stopped
+   * - tD
+     - as tB
+     - 220.752
+     - lane of release 1.0
+     - 0; setup +22.2 ps, hold +10.1 ps on the flow's parasitics
+   * - tE
+     - as tB
+     - 221.184
+     - west column placed 0.432 um west
+     - 0 after 15 passes
+
+The wider lane moved the west column by 0.486 um against the die's routing
+and supply grids, while the east column moved by 0.432 um and routed clean.
+The column's pins route only at some positions on those grids. The lane's
+outline, which the top's die goal freezes with the RTL ("with the lanes' 1%
+for later synthesis"), is therefore held at 220.752 um while synthesis stays
+within 1% of the utilization (0.581 of 0.58 here), and the outline step
+fails beyond that (seen with a frozen width of 217 um).
+
+The first run with the frozen width (lane-16) sized the lane at 221.184 um
+again, because the outline step runs from the project's make, which does
+not read the lane's floorplan settings; the step now reads them beside
+itself. Run lane-16 then gave the lane 220.752 um at 0.581 of the outline
+at synthesis, and it routed with setup +3.8 ps and hold +4.2 ps on the
+flow's own parasitics, with no router marker.
+
+Run top-36, on lane-16's views, routed with no router marker, and the
+routed repair left setup +10.9 ps at SS and hold +6.1 ps at FF on the flow's
+parasitics. Sign-off (slack and electrical only) read setup +21.6 ps and
+hold +3.4 ps, and failed its port buffer check on ``lane_valid[3]``::
+
+   FAIL  electrical   30 of 31 items passed, 497 s
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: lane_valid[3]
+   PASS  slack        120 of 120 items passed, 499 s
+
+Port buffering leaves ``lane_valid[1]`` and ``lane_valid[3]`` (and
+``scan_mode``) on gates, in release 1.0 too, where repair buffers happened
+to cover both valids. A step after global placement now buffers every input
+port that still meets a gate and keeps the buffer from the later repairs
+(three ports). Run top-37 carries it.
