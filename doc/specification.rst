@@ -30,24 +30,25 @@ Levels
    * - partition
      - ``cpr_lane``
      - ``u_lane0`` to ``u_lane3``
-     - 74,000 at 8 columns; 90,443 standard cells at 2 (run lane-14)
+     - 74,000 at 8 columns; 90,995 standard cells at 2 (run lane-16)
      - 6 x ``fakeram_256x64``
    * - top
      - ``cpr_top``
      - one
-     - 28,000; 10,945 at synthesis (run top-34)
+     - 28,000; 11,101 at synthesis (run top-37)
      - 12 x ``fakeregfile_128x64``, 4 x ``cpr_lane``
 
 The lane is hardened once and placed four times. Its parameter ``COLUMNS``
 (correlator columns, 2 to 8) sets the size, and its default is 2. A lane with C columns
 tests C hypotheses a frame, so acquisition takes ceil(16/C) frames.
 
-The top's own logic comes to 10,945 cells at synthesis (run top-34), well
-under the estimate of 28,000: 4,069 registers, 3,993 buffers and ties, and
-2,883 other cells. The deskew keeps its words in the twelve register files,
+The top's own logic comes to 11,101 cells at synthesis (run top-37), well
+under the estimate of 28,000: 4,102 registers, 4,007 buffers and ties, and
+2,992 other cells. The deskew keeps its words in the twelve register files,
 and the deskew and the output path only register and select words, so little
 logic stands between the top's registers. With the clock tree and the repair
-and hold buffers, the routed top has 33,760 cells.
+and hold buffers, the final netlist of the routed top holds 36,198
+instances (run top-37).
 
 Number formats
 --------------
@@ -525,61 +526,11 @@ at a time until the mean clock arrival at the group's registers meets the
 lanes' registers (the lane pin plus the lane's insertion from its timing
 view). Each decision takes the mean of the gaps at SS and FF.
 
-In release 1.0 the lane's tree is built by the layout tool alone from its
-clock pin in the middle of the south edge. In release 1.1 the lane takes a
-designed tree, as an ECO on the released placement:
-
-- a buffer beside the clock pin drives a stem up to the sinks' mean height;
-- the clock pins are split in four of equal count, twice across the longer
-  side of their box, three times over, so that each of 64 taps drives 276
-  or 277 pins over a compact region; the registers of each one-cycle loop
-  (the phase accumulator and the block-phase unwrap) count as one pin, so
-  that they share a leaf;
-- under each tap the registers are split in two across the longer side
-  until a group holds at most 36 within 24 um (48 um for 18 or fewer), and
-  each group gets a leaf buffer of its own, as does each frame macro's
-  clock pin;
-- a tap stands at the mean place of its pins, or at the nearest pin where
-  that mean falls on a frame macro, and each node above the taps at the
-  centre of its children;
-- the balance only sizes cells: the trunk's nodes level by level to the
-  latest of their level, then the taps and the leaves to their median, at
-  SS and FF each, on placement and again on global-route parasitics.
-
-No delay buffer is used: a chain of small buffers scales from SS to FF
-unlike the trunk, and a tree whose taps had one came out with its input
-registers 16 ps before the mean at SS and 12 ps after it at FF.
-
-The top's tree is built again in the same ECO, against the new lane views:
-
-- each group's lockup latches hang from a latch tap of their own, weighed
-  at the falling edge;
-- every tap is fed from the trunk through a chain of trunk buffers, from
-  the feed point (the port, a spine buffer or a branch) and at the step
-  that leave its balance the least to miss at both corners, so that its
-  path holds wire and cells in about the lanes' proportion;
-- the trunk's two lane leaves are sized so that the lane pins meet;
-- the balance adds, one at a time, whichever of six cells that scale
-  differently from SS to FF (SLVT BUFx16f first, then SLVT BUFx2, RVT
-  BUFx2, SLVT BUFx4f, LVT BUFx12f and SLVT BUFx24) leaves the group's
-  earliest and latest sinks furthest inside the window that the skew
-  budget below gives the top's registers, at the worse corner;
-- once the top is routed, a tap that is still outside the window gets
-  balance cells again, chosen on the placement estimate moved by the tap's
-  own offset to the extracted top; only the new cells are legalized, and
-  the cut nets are routed again incrementally;
-- then the trunk's two lane branches are given the threshold voltage (RVT,
-  LVT or SLVT of the same cell) that brings the lane pins together, and
-  each tap's own feed and balance cells and each leaf of the groups' trees
-  (latch leaves at the falling edge) whose sinks reach outside the window
-  the voltage that leaves the least outside. These steps read OpenRCX's
-  parasitics of the routed top, with the cuts' resistances, as sign-off
-  does. A cell of another threshold voltage keeps its footprint and pins,
-  so the routing stands.
-
-The lane has the same step for its taps and leaves, aimed at their median,
-but it is off: it also moves the mean arrival that the lane's port budgets
-count from, and the input ports then missed release 1.0's setup.
+The lane's tree is built by the layout tool from its clock pin in the
+middle of the south edge. A designed lane tree, with the top's tree built
+again to it, was carried to routing as an ECO on release 1.0 (release 1.1,
+not made); its design and figures are in ``runs/eco-release-1.1.rst`` and
+``runs/eco-top-trials.rst``, and its scripts run at commit ``cb817f4``.
 
 Skew budget
 ~~~~~~~~~~~
@@ -598,36 +549,24 @@ The budget at each corner is:
    * - share
      - budget
      - release 1.0, SS / FF
-     - release 1.1 ECO, SS / FF
    * - S_lanes, all four lanes' registers
      - 18 ps
      - 38.0 / 32.5 ps
-     - 24.3 / 27.7 ps
    * - S_top, the top's registers and latches
      - 24 ps
      - 63.9 / 40.9 ps
-     - 23.7 / 22.1 ps
    * - D, between the ranges' midpoints
      - 6 ps
      - 4.9 / 10.8 ps
-     - 1.3 / 2.3 ps
    * - worst pair
      - 27 ps, 3 ps under the target
      - 55.8 / 47.5 ps
-     - 25.3 / 27.2 ps
 
 The lane's own tree takes 14 ps of S_lanes and the trunk's two branches the
-other 4. The top's balance does not aim at S_top and D one by one: it keeps
-each of its registers within the window from the lanes' latest register
-less 30 ps to their earliest plus 30 ps, which the lanes' measured span
-fixes. That window is written about the lanes' mean, from -16.0 to +18.9
-ps at SS and from -12.4 to +17.8 ps at FF, and the balance keeps 3 ps
-inside it. The release 1.0 figures come from the clock survey of runs
-lane-14 and top-34, and the release 1.1 figures from flat timing of runs
-eco-lane-21 and eco-top-25 (``runs/eco-release-1.1.rst``, "Fifth pass").
-The worst pair now meets the target at both corners, while the lanes
-still spread by 24 to 28 ps against their 18 ps share, which the small
-offset between the two ranges makes up for.
+other 4. The release 1.0 figures come from the clock survey of runs lane-14
+and top-34. Flat timing of runs lane-16 and top-37 puts the worst pair at
+56.2 ps at SS and 32.9 ps at FF, with the lanes' mean 4.9 and 7.3 ps after
+the top's, so the target stays open (``signoff/pending``).
 
 Every crossing is a two-flop synchronizer (``cpr_sync``), a four-phase
 handshake whose data is held stable while it is sampled, or a level that is
@@ -737,16 +676,20 @@ assumed, although its cells are smaller than the plan's average. Two
 columns come nearest the estimate, so ``COLUMNS`` is 2, and a lane acquires
 within 8 frames. Synthesis keeps every register under its own name, equal
 and constant ones too, so that sign-off can compare the netlist with the
-RTL register by register, and the lane comes to 90,449 cells at 2 columns
-(run lane-14): 90,443 standard cells, as sign-off counts them, and the six
-frame macros. That is 22% over the estimate.
+RTL register by register, and the lane comes to 91,001 cells at 2 columns
+(run lane-16): 90,995 standard cells, as sign-off counts them, and the six
+frame macros. That is 23% over the estimate.
 
 With six ``fakeram_256x64`` of 16.72 x 42.0 um (4,213 um2) and 58%
 utilization, the lane at 2 columns needs (12,547 + 4,213) / 0.58 = 28,900
 um2. The height stays 136 um for any ``COLUMNS``, because the top's wires
 that cross the lane do not shrink with it, so the lane is about 221 x 136
-um, near the plan's 204 x 136 um at 3:2. The flow computes the width from
-the synthesized area, and the README gives the outline of each run.
+um, near the plan's 204 x 136 um at 3:2. The width froze with the RTL at
+220.752 um, the width that the synthesized area gave at 58% on a 0.432 um
+step, and the flow keeps it while later synthesis stays within 1% of that
+utilization (0.581 in run lane-16). Beyond that the outline step stops, so
+that a change of the lane's width is a decision of its own, since the top's
+floorplan and routing are built on it.
 
 .. list-table::
    :header-rows: 1
