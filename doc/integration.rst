@@ -2,7 +2,7 @@ Integration notes
 =================
 
 These notes are for you if you place ``cpr_top`` in a chip. The top is a
-hard block of 541.504 x 300 um (run top-34) with its signal pins on the
+hard block of 541.504 x 300 um (run top-37) with its signal pins on the
 west, east and south edges and its supply pins on M9. The ports and
 registers are in the interface description, and the function behind them in
 the specification.
@@ -345,7 +345,7 @@ the period at which ``shift`` is timed.
 Chain i runs from ``scan_in[i]`` through a segment of the top's flops, an
 entry lockup latch, segment i mod 8 of lane i / 8, and an exit lockup latch
 to ``scan_out[i]``. Chains that pass from ring flops to core flops in their
-top segment have a third latch at that change (seven chains in run top-34).
+top segment have a third latch at that change (six chains in run top-37).
 The scan pins lie on the south edge, west of the spine for the chains of
 lanes 0 and 2 and east of it for those of lanes 1 and 3. The test mode
 description gives the shift and capture sequence and the chains one by one.
@@ -362,7 +362,7 @@ Hand-off views
 works from the routed databases and never runs a layout stage itself, so run
 ``finish-lane``, ``abstract-lane`` and ``finish-top`` first. If a database or
 final file is missing, it stops and names the file. Give the run a name, as
-in ``make handoff HANDOFF_RUN=top-34``. ``HANDOFF_LANE_BUILD``,
+in ``make handoff HANDOFF_RUN=top-37``. ``HANDOFF_LANE_BUILD``,
 ``HANDOFF_TOP_BUILD``, ``HANDOFF_LANE_ODB``, ``HANDOFF_TOP_ODB`` and
 ``HANDOFF_DIR`` point it at other builds.
 
