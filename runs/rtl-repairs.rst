@@ -152,3 +152,35 @@ Port buffering leaves ``lane_valid[1]`` and ``lane_valid[3]`` (and
 to cover both valids. A step after global placement now buffers every input
 port that still meets a gate and keeps the buffer from the later repairs
 (three ports). Run top-37 carries it.
+
+Run top-37 buffered ``lane_valid[1]``, ``lane_valid[3]`` and ``scan_mode``
+after global placement, routed with no router marker, and left setup +6.9
+ps (capture at SS) and hold +10.2 ps (shift at FF) on the flow's
+parasitics. On its final netlists and lane-16's, the project's scripts
+gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - ``make equiv-lane equiv-top``
+     - both proved equivalent to the RTL, scan held off
+   * - ``make scan-chains``
+     - 74,699 scan flops on 32 chains of 2,333 to 2,335 (ratio 1.0009), 70
+       lockup latches
+   * - ``make shift-sim``
+     - 2,399 cycles at 10 ns, 2,069 bits checked, none wrong or unknown
+   * - ``make four-state``
+     - pass on the RTL and the netlists
+   * - ``make mbist-tap-sim``
+     - pass, and the faulty macro flags its bit alone
+   * - ``make flat-timing``
+     - every mode passes at SS and FF (setup +7.0 ps at SS, hold +4.3 ps
+       at FF); the clock levels miss as in release 1.0, worst pair 56.2 ps
+       at SS and 32.9 ps at FF
+
+::
+
+   SS      core_clk  4.9                        56.2             no
+   FF      core_clk  7.3                        32.9             no

@@ -115,3 +115,7 @@ lane-15,816bec02cf9d8c25,3_3_place_gp,-50.0,-4759.8,-6.9,0.0939,,
 lane-15,816bec02cf9d8c25,3_place,-0.2,-0.2,-6.4,,0,14761.4
 lane-16,68271ed9b56959ad,3_3_place_gp,-108.7,-2895.2,-6.9,0.0938,,
 lane-16,68271ed9b56959ad,3_place,-12.4,-14.2,-6.8,,0,14751.0
+top-35,,5_route,,,,,1932,
+top-36,,6_final,10.9,,6.1,,0,
+top-37,d58eb2678ca04378,6_final,6.9,,10.2,,0,
+lane-16,68271ed9b56959ad,6_final,3.8,,4.2,,0,
