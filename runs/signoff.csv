@@ -2,18 +2,18 @@ name,figure,value
 cpr_lane,bench_acquisition_from_ns,249.2
 cpr_lane,bench_acquisition_to_ns,557.3
 cpr_lane,bench_locked_symbols_per_cycle,16
-cpr_lane,cell_area_um2,15001.3
+cpr_lane,cell_area_um2,15011.5
 cpr_lane,core_area_um2,29214.8
 cpr_lane,die_area_um2,30022.3
 cpr_lane,excepted_endpoints,0
 cpr_lane,exceptions,5
-cpr_lane,hold_slack_ns,0.004665
+cpr_lane,hold_slack_ns,0.003954
 cpr_lane,period_ns,0.709
-cpr_lane,power_mw,144.303
-cpr_lane,setup_slack_ns,0.004579
-cpr_lane,synth_cells,90443
-cpr_lane,timed_endpoints,161650
-cpr_lane,wire_length_um,421059
+cpr_lane,power_mw,144.351
+cpr_lane,setup_slack_ns,0.004245
+cpr_lane,synth_cells,90995
+cpr_lane,timed_endpoints,161812
+cpr_lane,wire_length_um,409903
 cpr_lane_eco,bench_acquisition_from_ns,249.2
 cpr_lane_eco,bench_acquisition_to_ns,557.3
 cpr_lane_eco,bench_locked_symbols_per_cycle,16
