@@ -97,6 +97,9 @@ proc top_balance_tap {corners} {
       dict lappend registers $group $pin
     }
   }
+  if {[dict exists $::top_clock_groups exit]} {
+    dict set registers exit [get_pins scan_lockup_*_out/CLK]
+  }
   set done {}
   set last_gap {}
   set last_cell {}
@@ -108,7 +111,8 @@ proc top_balance_tap {corners} {
       set lanes [top_mean [lmap pin $lane_pins {expr {[top_clock_arrival $pin $corner] + $insertion}}]]
       set corner_gaps {}
       foreach {group pins} $registers {
-        dict set corner_gaps $group [expr {$lanes - [top_mean_arrival $pins $corner]}]
+        set edge [expr {$group eq "exit" ? "fall" : "rise"}]
+        dict set corner_gaps $group [expr {$lanes - [top_mean_arrival $pins $corner core_clk $edge]}]
         dict lappend gaps $group [dict get $corner_gaps $group]
       }
       puts [format "Clock balance at %s: lane registers %.1f ps, gaps %s" $corner $lanes \
@@ -117,11 +121,17 @@ proc top_balance_tap {corners} {
     set gaps [dict map {group values} $gaps {expr {[top_mean $values] - $::env(TOP_BALANCE_AIM)}}]
     puts [format "Clock balance: mean gaps %s" [join [lmap {group gap} $gaps {format "%s %.1f" $group $gap}] ", "]]
 
-    # Delay the trunk where the south group is late
-    # Not where the south group's own buffer turned it late, which is
-    # settled below, or trunk and tap would take buffers in turn.
-    if {[dict get $gaps south] < -$::env(TOP_BALANCE_WINDOW) && "south" ni $done
-        && ![dict exists $last_cell south]} {
+    # Delay the trunk where a group that hangs from the port is late
+    # Not where the group's own buffer turned it late, which is settled
+    # below, or trunk and tap would take buffers in turn.
+    set port_late 0
+    foreach group {south exit} {
+      if {[dict exists $gaps $group] && [dict get $gaps $group] < -$::env(TOP_BALANCE_WINDOW)
+          && $group ni $done && ![dict exists $last_cell $group]} {
+        set port_late 1
+      }
+    }
+    if {$port_late} {
       top_balance_buffer "clock_balance_trunk$round" [$block findInst clock_trunk_spine0]
       detailed_placement
       continue
@@ -135,7 +145,7 @@ proc top_balance_tap {corners} {
     # below instead.
     set latest 0.0
     foreach {group gap} $gaps {
-      if {$group ne "south" && $group ni $done && ![dict exists $last_cell $group] && $gap < $latest} {
+      if {$group ni {south exit} && $group ni $done && ![dict exists $last_cell $group] && $gap < $latest} {
         set latest $gap
       }
     }
@@ -190,18 +200,24 @@ proc top_balance_tap {corners} {
 }
 
 # Return the mean arrival of a clock at the clock pins of a set of registers
-# Registers on another clock, such as the TAP's, are passed by.
-proc top_mean_arrival {pins corner {clock core_clk}} {
+# Registers on another clock, such as the TAP's, are passed by. Latches that
+# open on the falling edge count from that edge, less half the period.
+proc top_mean_arrival {pins corner {clock core_clk} {edge rise}} {
   set total 0.0
   set count 0
+  set head "($clock ^) r "
+  set offset 0.0
+  if {$edge eq "fall"} {
+    set head "($clock v) r ---:--- f "
+    set offset [expr {[get_property [get_clocks $clock] period] / 2.0}]
+  }
   foreach pin $pins {
     with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
-    set head "($clock ^) r "
     set at [string first $head $text]
     if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
       continue
     }
-    set total [expr {$total + ($early + $late) / 2.0}]
+    set total [expr {$total + ($early + $late) / 2.0 - $offset}]
     incr count
   }
   if {$count == 0} {

@@ -103,8 +103,11 @@ proc top_join_strip {inst} {
 # same cells. The top's sinks hang from taps off the trunk: the west and
 # east strips from the channel branches, the spine, channel and north strip
 # from the top of the spine, and the south strip from beside the port. One
-# tap for all of them left the east strip about 55 ps late. The balance step
-# then delays each tap until its registers meet the lanes' in the mean.
+# tap for all of them left the east strip about 55 ps late. The chains' exit
+# lockup latches open on the falling edge, which a chain of balance buffers
+# delays more than the rising edge, so they take a tap of their own beside
+# the port. The balance step then delays each tap until its registers meet
+# the lanes' in the mean.
 proc top_build_clock_trunk {} {
   set block [ord::get_db_block]
   set master $::env(TOP_TRUNK_CELL)
@@ -136,10 +139,14 @@ proc top_build_clock_trunk {} {
   set east_x [expr {([lindex [top_pin_centre [lindex $lane_pins 1]] 0] + [lindex [top_pin_centre [lindex $lane_pins 3]] 0]) / 2.0}]
 
   # Sort the top's own sinks into groups
-  set groups [dict create west {} east0 {} east1 {} east2 {} south {} north {} spine {}]
+  set groups [dict create west {} east0 {} east1 {} east2 {} south {} exit {} north {} spine {}]
   foreach pin [$port_net getITerms] {
     set inst [$pin getInst]
     if {[$inst getName] in {u_lane0 u_lane1 u_lane2 u_lane3}} continue
+    if {[string match scan_lockup_*_out [$inst getName]]} {
+      dict lappend groups exit $pin
+      continue
+    }
     set box [$inst getBBox]
     set group [top_sink_group [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $lanes]
     dict lappend groups $group $pin
@@ -176,7 +183,7 @@ proc top_build_clock_trunk {} {
   # at most TOP_CLOCK_CHAIN_STEP of wire, which keeps the slew far under the
   # limit with fewer stages than the trunk's step would give; along the
   # strip the trunk's step holds.
-  set sources [dict create south $port_net spine $spine_net north $spine_net \
+  set sources [dict create south $port_net exit $port_net spine $spine_net north $spine_net \
     west [dict get $branch_nets west] east0 [dict get $branch_nets east] \
     east1 [dict get $branch_nets east] east2 [dict get $branch_nets east]]
   # Place a strip's tap halfway along its sinks
@@ -184,7 +191,7 @@ proc top_build_clock_trunk {} {
   # sinks, 80 um from the farthest, which read 55 ps late at FF by wire
   # delay (trial top-20).
   set centres {}
-  foreach group {south spine north west east0 east1 east2} {
+  foreach group {south exit spine north west east0 east1 east2} {
     set pins [dict get $groups $group]
     if {![llength $pins]} continue
     set sum_x 0.0
@@ -227,12 +234,12 @@ proc top_build_clock_trunk {} {
   }
   set ::top_clock_groups {}
   set ::top_clock_lanes $lanes
-  foreach group {south spine north west east0 east1 east2} {
+  foreach group {south exit spine north west east0 east1 east2} {
     set pins [dict get $groups $group]
     if {![llength $pins]} continue
     lassign [dict get $centres $group] x y
-    if {$group eq "south"} {
-      set x [expr {$port_x + 2.0}]
+    if {$group in {south exit}} {
+      set x [expr {$port_x + ($group eq "south" ? 2.0 : 4.0)}]
       set y $base_y
     }
     set tap_net [top_clock_tap clock_top_tap_$group $master $x $y [dict get $sources $group] "$::env(TOP_CLOCK_TAP_NET)_$group"]

@@ -32,7 +32,7 @@ export TOP_BALANCE_ROUNDS = 16
 export TOP_BALANCE_WINDOW = 5.0
 export TOP_BALANCE_STEP   = 15.0
 export TOP_BALANCE_AIM    = 8.0
-export CTS_ARGS = -clk_nets {clock_top_south clock_top_spine clock_top_north clock_top_west clock_top_east0 clock_top_east1 clock_top_east2 ring_clock jtag_tck} -max_skew 25 -no_tree_balance \
+export CTS_ARGS = -clk_nets {clock_top_south clock_top_exit clock_top_spine clock_top_north clock_top_west clock_top_east0 clock_top_east1 clock_top_east2 ring_clock jtag_tck} -max_skew 25 -no_tree_balance \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # Routing
