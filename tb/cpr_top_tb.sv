@@ -1112,6 +1112,8 @@ module cpr_top_tb;
   real stream_noise = 0.0;
   logic [31:0] stream_seed = 32'h0;
   int stream_words = 0;
+  int stream_cycles = 0;
+  int stream_idle_period = 0;
   realtime stream_start_time = -1.0;
 
   // Payload point of a frame, the same wherever it is asked for
@@ -1258,7 +1260,12 @@ module cpr_top_tb;
 
   // Time at which word W of the stream is sampled at lane_data
   function automatic realtime stream_word_time(input int word);
-    return stream_start_time + real'(word + 1) * core_period_ns;
+    int cycle;
+    cycle = word;
+    if (stream_idle_period > 1) begin
+      cycle += word / (stream_idle_period - 1);
+    end
+    return stream_start_time + real'(cycle + 1) * core_period_ns;
   endfunction
 
   // Lane input driver
@@ -1297,12 +1304,19 @@ module cpr_top_tb;
         lane_data <= random_lane_data();
       end
       SourceStream: begin
-        if (stream_words == 0) begin
+        if (stream_cycles == 0) begin
           stream_start_time = $realtime;
         end
-        lane_valid <= 4'b1111;
-        lane_data <= stream_word(stream_words);
-        stream_words++;
+
+        // Leave the last cycle of each idle period empty on every lane
+        if (stream_idle_period > 1 && stream_cycles % stream_idle_period == stream_idle_period - 1) begin
+          lane_valid <= 4'b0000;
+        end else begin
+          lane_valid <= 4'b1111;
+          lane_data <= stream_word(stream_words);
+          stream_words++;
+        end
+        stream_cycles++;
       end
       default: begin
         lane_valid <= 4'b0000;
@@ -2498,12 +2512,64 @@ module cpr_top_tb;
 
   // Tests
 
+  localparam int RotationRuns = 8;
+  localparam logic [31:0] ConfigExactOneMiss = 32'h0000_0180;
+
   task automatic test_offsets();
+    logic [31:0] data;
+    logic [31:0] expected;
+    int last_word;
+    int wrong_lanes;
     run_case("offsets_a", 0, 3);
     check_aligned(1'b1);
     run_case("offsets_b", 0, 3);
     check_aligned(1'b1);
     run_case_exact("offsets_a", 0, 3);
+
+    // Each lane at every offset in turn, with its carrier near 270 degrees, at threshold 128 and miss limit 1.
+    // The lane locks on hypothesis 3, and in lock a header of rotation 3 scores 128 less its agreement with
+    // k = 1, which is none, so the next header must be a hit.
+    note($sformatf("offsets: %0d runs of every lane at rotation 3, threshold 128 and miss limit 1", RotationRuns));
+    wrong_lanes = 0;
+    for (int run = 0; run < RotationRuns; run++) begin
+      stream_setup(0.0, 1.0, 20, 40, 1'b0, 0, 0, -1.0);
+      for (int lane = 0; lane < 4; lane++) begin
+        stream_phase[lane] = 0.75 * PhaseTurn + real'($urandom % 4096) - 2048.0;
+        stream_offset[lane] = (run + lane) % 8;
+      end
+      stream_idle_period = 0;
+      note($sformatf("offsets: rotation run %0d, offsets %0d %0d %0d %0d, phases %0.0f %0.0f %0.0f %0.0f", run,
+                     stream_offset[0], stream_offset[1], stream_offset[2], stream_offset[3], stream_phase[0],
+                     stream_phase[1], stream_phase[2], stream_phase[3]));
+      core_restart();
+      for (int lane = 0; lane < 4; lane++) begin
+        ring_write(lane_address(lane, 0), ConfigExactOneMiss);
+      end
+
+      // Play until the header after the detection is decided
+      core_mid();
+      stream_words = 0;
+      stream_cycles = 0;
+      stream_start_time = -1.0;
+      drive_source = SourceStream;
+      last_word = stream_header_word[0] + 2 * FrameWords + 16;
+      while (stream_words < last_word) begin
+        @(posedge core_clk);
+      end
+      core_mid();
+      drive_source = SourceIdle;
+      for (int lane = 0; lane < 4; lane++) begin
+        ring_read(lane_address(lane, 1), data);
+        expected = 32'h0000_3031 | (32'(stream_offset[lane]) << 8);
+        if (data !== expected) begin
+          wrong_lanes++;
+          fail($sformatf("offsets: lane %0d at offset %0d and rotation 3 shows LANE_STATUS %h (%s), expected %h", lane,
+                         stream_offset[lane], data, status_text(data), expected));
+        end
+      end
+    end
+    note($sformatf("offsets: %0d of %0d lane runs at rotation 3 kept their lock", 4 * RotationRuns - wrong_lanes,
+                   4 * RotationRuns));
   endtask
 
   task automatic test_hypotheses();
@@ -2524,8 +2590,68 @@ module cpr_top_tb;
   endtask
 
   task automatic test_gaps();
+    logic [31:0] paused_status [4];
+    logic [31:0] data;
+    int paused_frames;
     run_case("gaps", 0, 3);
     check_aligned(1'b1);
+
+    // Raise and lower hold on every lane in lock while the traffic pauses. No word sees it, so every lane
+    // stays in lock and the frames go on.
+    note("gaps: hold raised and lowered on every lane in lock, in a pause of the traffic");
+    stream_setup(0.0, 1.0, 20, 40, 1'b1, 0, 0, -1.0);
+    stream_idle_period = 0;
+    stream_restart();
+    ring_wait_core();
+    stream_check_begin(1'b0, 0);
+    while (frames_begun() == 0 && stream_words < FirstFrameDeadline * FrameWords) begin
+      @(posedge core_clk);
+    end
+    core_mid();
+    drive_source = SourceIdle;
+    paused_frames = frames_begun();
+    check(paused_frames > 0, "gaps: no aligned frame before the pause");
+    for (int lane = 0; lane < 4; lane++) begin
+      ring_read(lane_address(lane, 1), paused_status[lane]);
+      check(paused_status[lane][0] === 1'b1, $sformatf("gaps: lane %0d not locked at the pause (%s)", lane,
+                                                status_text(paused_status[lane])));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      ring_write(lane_address(lane, 0), ConfigReset | 32'h0001_0000);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      ring_write(lane_address(lane, 0), ConfigReset);
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      ring_read(lane_address(lane, 1), data);
+      check(data === paused_status[lane], $sformatf("gaps: lane %0d LANE_STATUS %h (%s) after hold in the pause, %h before",
+                                             lane, data, status_text(data), paused_status[lane]));
+    end
+
+    // Go on with the stream until two more frames are through
+    core_mid();
+    drive_source = SourceStream;
+    while (aligned_count < paused_frames + 2 && stream_words < (FirstFrameDeadline + 4) * FrameWords) begin
+      @(posedge core_clk);
+    end
+    stream_check_end();
+    core_mid();
+    drive_source = SourceIdle;
+    check(aligned_count >= paused_frames + 2, $sformatf("gaps: %0d aligned frames after the pause, expected 2",
+                                                        aligned_count - paused_frames));
+    for (int index = 1; index < paused_frames + 2; index++) begin
+      check(aligned_frame[index][0] == aligned_frame[index-1][0] + 1,
+            $sformatf("gaps: aligned frame %0d holds sent frame %0d after sent frame %0d", index,
+                      aligned_frame[index][0], aligned_frame[index-1][0]));
+    end
+    for (int lane = 0; lane < 4; lane++) begin
+      ring_read(lane_address(lane, 1), data);
+      check(data[0] === 1'b1 && data[23:16] === paused_status[lane][23:16],
+            $sformatf("gaps: lane %0d LANE_STATUS %h (%s) after the pause, %h before", lane, data, status_text(data),
+                      paused_status[lane]));
+    end
+    note($sformatf("gaps: %0d aligned frames, %0d of them after the pause, %0d wrong symbols", aligned_count,
+                   aligned_count - paused_frames, stream_wrong_total));
   endtask
 
   task automatic test_skew();
@@ -2914,6 +3040,9 @@ module cpr_top_tb;
   endtask
 
   // MBIST test
+
+  localparam int MbistFaultRuns = 8;
+
   task automatic mbist_wait_done(input int max_polls, output logic [37:0] status, output int polls);
     polls = 0;
     status = '0;
@@ -2930,8 +3059,51 @@ module cpr_top_tb;
     end
   endtask
 
+  // Hold one read bit stuck in every deskew macro and in half the frame macros, and give the fail flags that
+  // the run must show. The deskew collar compares a byte at a time, so each macro gets bit 0 of another byte
+  // from run to run, and eight runs take every byte of every macro. The faulty frame macros change every run,
+  // so that a flag left from the run before shows.
+  task automatic mbist_set_faults(input int run, output logic [35:0] faulty);
+    int place;
+    int bit_index;
+    logic value;
+    faulty = '0;
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int macro = 0; macro < 3; macro++) begin
+        place = 3 * lane + macro;
+        bit_index = 8 * ((run + place) % 8);
+        value = 1'((run + lane + macro) % 2);
+        fakeregfile_128x64_faults::stuck_mask[place] = 64'h1 << bit_index;
+        fakeregfile_128x64_faults::stuck_value[place] = {64{value}};
+        faulty[24 + place] = 1'b1;
+      end
+      for (int macro = 0; macro < 6; macro++) begin
+        place = 6 * lane + macro;
+        bit_index = 8 * ((run + place) % 8) + (run + lane) % 8;
+        value = 1'((run + macro) % 2);
+        if ((run + lane + macro) % 2 == 0) begin
+          fakeram_256x64_faults::stuck_mask[place] = 64'h1 << bit_index;
+          faulty[place] = 1'b1;
+        end else begin
+          fakeram_256x64_faults::stuck_mask[place] = '0;
+        end
+        fakeram_256x64_faults::stuck_value[place] = {64{value}};
+      end
+    end
+    fakeregfile_128x64_faults::active = 1'b1;
+    fakeram_256x64_faults::active = 1'b1;
+  endtask
+
+  task automatic mbist_clear_faults();
+    fakeregfile_128x64_faults::active = 1'b0;
+    fakeram_256x64_faults::active = 1'b0;
+    fakeregfile_128x64_faults::stuck_mask = '{default: '0};
+    fakeram_256x64_faults::stuck_mask = '{default: '0};
+  endtask
+
   task automatic test_mbist();
     logic [37:0] status;
+    logic [35:0] faulty;
     logic [63:0] value;
     logic [35:0] select;
     logic [31:0] data;
@@ -2950,11 +3122,32 @@ module cpr_top_tb;
     core_restart();
     tap_release();
 
-    // Every macro
-    note("mbist: all 36 macros");
+    // Status before any run
     tap_instruction(IrMbistStatus);
     mbist_status(status);
     check(status === 38'h0, $sformatf("MBIST: status %h before any run", status));
+
+    // Runs with stuck read bits
+    note($sformatf("mbist: %0d runs of all 36 macros with stuck read bits", MbistFaultRuns));
+    check(fakeregfile_128x64_faults::placed == 12 && fakeram_256x64_faults::placed == 24,
+          $sformatf("MBIST: the macro models found %0d of 12 deskew macros and %0d of 24 frame macros",
+                    fakeregfile_128x64_faults::placed, fakeram_256x64_faults::placed));
+    for (int run = 0; run < MbistFaultRuns; run++) begin
+      mbist_set_faults(run, faulty);
+      mbist_write('1, 1'b1);
+      mbist_wait_done(12, status, polls);
+      note($sformatf("mbist: stuck bits in macros %h, fail flags %h after %0d polls", faulty, status[35:0], polls));
+      check(status[37:36] === 2'b01 && status[35:0] === faulty,
+            $sformatf("MBIST: status %h with stuck bits in macros %h, expected done and those fail flags", status,
+                      faulty));
+
+      // Clear the start bit with the test reset, so that the next write raises it again
+      tap_pulse_reset(TapResetNs);
+    end
+    mbist_clear_faults();
+
+    // Every macro without faults, which clears the flags of the runs before
+    note("mbist: all 36 macros");
     started = $realtime;
     mbist_write('1, 1'b1);
     mbist_wait_done(12, status, polls);
@@ -3304,6 +3497,13 @@ module cpr_top_tb;
   localparam int RealignReadCycles = 250;
   localparam int RealignGapCycles = 256;
   localparam real RequestLeadNs = 12.0;
+  localparam int RealignRestartEdges = 19;
+  localparam int MarkerDelayCycles = 23;
+  localparam int KeepSkewLow = 114;
+  localparam int KeepSkewHigh = 118;
+  localparam int KeepIdlePeriod = 32;
+  localparam int KeepAge = 99;
+  localparam int KeepRealigns = 2;
 
   // Core reset, then a stream word on every lane from the first core cycle after core_rst_n rises
   task automatic stream_restart();
@@ -3313,6 +3513,7 @@ module cpr_top_tb;
     #(CoreResetNs);
     core_mid();
     stream_words = 0;
+    stream_cycles = 0;
     stream_start_time = -1.0;
     drive_source = SourceStream;
     core_rst_n = 1'b1;
@@ -3380,10 +3581,75 @@ module cpr_top_tb;
                    trials, missing_trials));
   endtask
 
-  task automatic test_realign();
+  // Requests of one realign run, with the TOP_STATUS and fec_valid they left
+  realtime realign_time [RealignPhases];
+  real realign_phase [RealignPhases];
+  logic [3:0] realign_errors [RealignPhases];
+  bit realign_idle [RealignPhases];
+
+  // Wait for the first aligned frame of the stream, and clear or check the skew error bits it leaves
+  task automatic realign_begin(input string name, input bit no_errors, output bit started);
     logic [31:0] status;
-    int header;
-    int phase_cycles;
+    started = 1'b1;
+    ring_wait_core();
+    stream_check_begin(stream_idle_period == 0, 0);
+    while (aligned_count == 0 && stream_words < FirstFrameDeadline * FrameWords) begin
+      @(posedge core_clk);
+    end
+    if (aligned_count == 0) begin
+      fail($sformatf("%s: no aligned frame before the first realign", name));
+      stream_check_end();
+      core_mid();
+      drive_source = SourceIdle;
+      started = 1'b0;
+      return;
+    end
+    ring_read(AddressTopStatus, status);
+    note($sformatf("%s: TOP_STATUS %h at the first aligned frame", name, status));
+    if (no_errors) begin
+      check(status[4:0] === 5'b10000, $sformatf("%s: TOP_STATUS %h at the first aligned frame, expected aligned and no skew error",
+                                                  name, status));
+    end
+    if (status[3:0] != 4'b0000) begin
+      ring_write(AddressTopStatus, {28'h0, status[3:0]});
+    end
+  endtask
+
+  // Write the realign so that the first ring edge at or after the target takes it in at ring_in, and read
+  // TOP_STATUS once a lane that lost its marker would have overflowed
+  task automatic realign_at(input string name, input int index, input realtime target, input int header);
+    logic [31:0] status;
+    realtime sample_time;
+    realtime limit;
+    sample_time = ring_rise_time + 2.0 * RingHalfNs * $ceil((target - ring_rise_time) / (2.0 * RingHalfNs));
+    #(sample_time - RequestLeadNs - $realtime);
+    fork
+      ring_write(AddressTopControl, 32'h0000_0001);
+      begin
+        #(RequestLeadNs);
+        realign_idle[index] = stream_gap;
+      end
+    join
+    realign_time[index] = sample_time;
+    realign_phase[index] = (sample_time - stream_word_time(header)) / core_period_ns;
+    limit = sample_time + real'(RealignReadCycles) * core_period_ns;
+    if (limit > $realtime) begin
+      #(limit - $realtime);
+    end
+    ring_read(AddressTopStatus, status);
+    realign_errors[index] = status[3:0];
+    note($sformatf("%s %0d: request at ring_in %0.1f cycles after the header word %0d, TOP_STATUS %h", name, index,
+                   realign_phase[index], header, status));
+    if (status[3:0] != 4'b0000) begin
+      fail($sformatf("%s %0d at phase %0.1f: skew error bits %b", name, index, realign_phase[index], status[3:0]));
+      ring_write(AddressTopStatus, {28'h0, status[3:0]});
+    end
+  endtask
+
+  // Let the frame after the last realign through, stop the stream and check the aligned frames. Where the
+  // stream has idle cycles, fec_valid falls at each of them, and every realign must keep the markers of the
+  // next frame instead.
+  task automatic realign_end(input string name, input int count);
     int next;
     int last;
     int lost;
@@ -3391,77 +3657,11 @@ module cpr_top_tb;
     int lost_phases;
     int number [MaxAligned];
     bit stopped;
-    realtime target;
-    realtime sample_time;
     realtime limit;
-    realtime realign_time [RealignPhases];
-    real realign_phase [RealignPhases];
-    logic [3:0] realign_errors [RealignPhases];
-    bit realign_idle [RealignPhases];
 
-    note("realign: lane 0 90 to 100 cycles ahead of lanes 1 to 3, a realign in each of 16 phases of a frame");
-    stream_setup(0.0, 1.0, 20, 40, 1'b0, 90, 100, -1.0);
-    stream_restart();
-    ring_wait_core();
-    stream_check_begin(1'b1, 0);
-    while (aligned_count == 0 && stream_words < FirstFrameDeadline * FrameWords) begin
-      @(posedge core_clk);
-    end
-    if (aligned_count == 0) begin
-      fail("realign: no aligned frame before the first realign");
-      stream_check_end();
-      core_mid();
-      drive_source = SourceIdle;
-      return;
-    end
-    ring_read(AddressTopStatus, status);
-    note($sformatf("realign: TOP_STATUS %h at the first aligned frame, skew error bits cleared", status));
-    if (status[3:0] != 4'b0000) begin
-      ring_write(AddressTopStatus, {28'h0, status[3:0]});
-    end
-
-    // Step the phase by 144 cycles, so that the 16 phases cover the frame and each realign comes 400 cycles
-    // after the one before
-    for (int index = 0; index < RealignPhases; index++) begin
-      phase_cycles = (RealignFirstPhase + RealignStep * index) % FrameWords;
-
-      // Place the request at ring_in on the first ring edge this many cycles or more after a header word of lane 0
-      header = stream_header_word[0];
-      while (stream_word_time(header) + real'(phase_cycles) * core_period_ns - 2.0 * RequestLeadNs < $realtime) begin
-        header += FrameWords;
-      end
-      target = stream_word_time(header) + real'(phase_cycles) * core_period_ns;
-      sample_time = ring_rise_time + 2.0 * RingHalfNs * $ceil((target - ring_rise_time) / (2.0 * RingHalfNs));
-      #(sample_time - RequestLeadNs - $realtime);
-      fork
-        ring_write(AddressTopControl, 32'h0000_0001);
-        begin
-          #(RequestLeadNs);
-          realign_idle[index] = stream_gap;
-        end
-      join
-      realign_time[index] = sample_time;
-      realign_phase[index] = (sample_time - stream_word_time(header)) / core_period_ns;
-
-      // Read TOP_STATUS once a lane that lost its marker would have overflowed
-      limit = sample_time + real'(RealignReadCycles) * core_period_ns;
-      if (limit > $realtime) begin
-        #(limit - $realtime);
-      end
-      ring_read(AddressTopStatus, status);
-      realign_errors[index] = status[3:0];
-      note($sformatf("realign %0d: request at ring_in %0.1f cycles after lane 0's header word %0d, TOP_STATUS %h",
-                     index, realign_phase[index], header, status));
-      if (status[3:0] != 4'b0000) begin
-        fail($sformatf("realign %0d at phase %0.1f: skew error bits %b", index, realign_phase[index], status[3:0]));
-        ring_write(AddressTopStatus, {28'h0, status[3:0]});
-      end
-    end
-
-    // Let the frame after the last realign through
     limit = $realtime + 2.0 * real'(FrameWords) * core_period_ns;
     while ($realtime < limit && aligned_count < MaxAligned &&
-           !(stream_open >= IdentifyFirst + IdentifyWords && aligned_time[aligned_count] > realign_time[RealignPhases-1])) begin
+           !(stream_open >= IdentifyFirst + IdentifyWords && aligned_time[aligned_count] > realign_time[count-1])) begin
       @(posedge core_clk);
     end
     stream_check_end();
@@ -3480,7 +3680,7 @@ module cpr_top_tb;
     // Every sent frame from the first aligned one on starts on fec_data once
     for (int index = 1; index < last; index++) begin
       if (number[index] != number[index-1] + 1) begin
-        fail($sformatf("realign: aligned frame %0d holds sent frame %0d after sent frame %0d", index, number[index],
+        fail($sformatf("%s: aligned frame %0d holds sent frame %0d after sent frame %0d", name, index, number[index],
                        number[index-1]));
       end
     end
@@ -3488,7 +3688,7 @@ module cpr_top_tb;
     // After each realign the output stops and starts again at a frame marker before the next realign
     skew_phases = 0;
     lost_phases = 0;
-    for (int index = 0; index < RealignPhases; index++) begin
+    for (int index = 0; index < count; index++) begin
       stopped = realign_idle[index];
       limit = realign_time[index] + real'(RealignGapCycles) * core_period_ns;
       for (int gap = 0; gap < gap_count; gap++) begin
@@ -3496,28 +3696,121 @@ module cpr_top_tb;
           stopped = 1'b1;
         end
       end
-      check(stopped, $sformatf("realign %0d at phase %0.1f left fec_valid high", index, realign_phase[index]));
+      if (stream_idle_period == 0) begin
+        check(stopped, $sformatf("%s %0d at phase %0.1f left fec_valid high", name, index, realign_phase[index]));
+      end
       next = -1;
       for (int frame = 1; frame < last && next < 0; frame++) begin
         if (aligned_time[frame] > realign_time[index] + core_period_ns) begin
           next = frame;
         end
       end
-      limit = index + 1 < RealignPhases ? realign_time[index+1] : $realtime;
+      limit = index + 1 < count ? realign_time[index+1] : $realtime;
       if (next < 0 || aligned_time[next] > limit) begin
-        fail($sformatf("realign %0d at phase %0.1f: no frame marker on fec_data before the next realign", index,
+        fail($sformatf("%s %0d at phase %0.1f: no frame marker on fec_data before the next realign", name, index,
                        realign_phase[index]));
         continue;
       end
       lost = number[next] - number[next-1] - 1;
       lost_phases += lost != 0;
+      if (stream_idle_period > 0) begin
+        check(lost == 0, $sformatf("%s %0d at phase %0.1f lost %0d sent frames", name, index, realign_phase[index],
+                                   lost));
+      end
       skew_phases += realign_errors[index] != 4'b0000;
-      note($sformatf("realign %0d at phase %0.1f: sent frame %0d starts %0.0f cycles after the request, after sent frame %0d; skew error bits %b",
-                     index, realign_phase[index], number[next], (aligned_time[next] - realign_time[index]) / core_period_ns,
-                     number[next-1], realign_errors[index]));
+      note($sformatf("%s %0d at phase %0.1f: sent frame %0d starts %0.0f cycles after the request, after sent frame %0d; skew error bits %b",
+                     name, index, realign_phase[index], number[next],
+                     (aligned_time[next] - realign_time[index]) / core_period_ns, number[next-1], realign_errors[index]));
     end
-    note($sformatf("realign: %0d of %0d phases set a skew error and %0d lost a frame; %0d wrong symbols of %0d in %0d aligned frames",
-                   skew_phases, RealignPhases, lost_phases, stream_wrong_total, stream_symbols_checked, aligned_count));
+    note($sformatf("%s: %0d of %0d realigns set a skew error and %0d lost a frame; %0d wrong symbols of %0d in %0d aligned frames",
+                   name, skew_phases, count, lost_phases, stream_wrong_total, stream_symbols_checked, aligned_count));
+  endtask
+
+  // Words of a lane written to its deskew after its marker, at the end of the restart cycle of a realign taken
+  // in at ring_in at sample_time. The marker of the frame with header word H is written when word H + 257
+  // enters lane_data, plus the lane's fixed delay.
+  function automatic int marker_age(input int lane, input int header, input realtime sample_time);
+    realtime restart_time;
+    realtime delay;
+    int word;
+    restart_time = sample_time + real'(RealignRestartEdges) * core_period_ns;
+    delay = real'(MarkerDelayCycles + lane % 2) * core_period_ns;
+    word = header + FrameWords + 1;
+    if (stream_word_time(word) + delay > restart_time) begin
+      return -1;
+    end
+    while (stream_word_time(word + 1) + delay <= restart_time) begin
+      word++;
+    end
+    return word - (header + FrameWords + 1);
+  endfunction
+
+  task automatic test_realign();
+    int header;
+    int phase_cycles;
+    int age;
+    bit started;
+    realtime target;
+    string name;
+
+    note("realign: lane 0 90 to 100 cycles ahead of lanes 1 to 3, a realign in each of 16 phases of a frame");
+    stream_setup(0.0, 1.0, 20, 40, 1'b0, 90, 100, -1.0);
+    stream_idle_period = 0;
+    stream_restart();
+    realign_begin("realign", 1'b0, started);
+    if (!started) begin
+      return;
+    end
+
+    // Step the phase by 144 cycles, so that the 16 phases cover the frame and each realign comes 400 cycles
+    // after the one before
+    for (int index = 0; index < RealignPhases; index++) begin
+      phase_cycles = (RealignFirstPhase + RealignStep * index) % FrameWords;
+
+      // Place the request at ring_in on the first ring edge this many cycles or more after a header word of lane 0
+      header = stream_header_word[0];
+      while (stream_word_time(header) + real'(phase_cycles) * core_period_ns - 2.0 * RequestLeadNs < $realtime) begin
+        header += FrameWords;
+      end
+      target = stream_word_time(header) + real'(phase_cycles) * core_period_ns;
+      realign_at("realign", index, target, header);
+    end
+    realign_end("realign", RealignPhases);
+
+    // Each lane in turn ahead of the others by nearly the skew limit, with an idle cycle every 32 cycles. A
+    // realign whose restart comes when the early lane's marker is about 100 words old, before the others
+    // write theirs, keeps that marker, so it sets no skew error and the next frame leaves aligned. The idle
+    // cycles leave each FIFO without a write now and then, which traffic at the full rate never does.
+    for (int early = 0; early < 4; early++) begin
+      name = $sformatf("realign lane %0d ahead", early);
+      stream_setup(0.0, 1.0, 150, 170, 1'b0, 0, 0, -1.0);
+      stream_header_word[early] -= KeepSkewLow + int'($urandom % (KeepSkewHigh - KeepSkewLow + 1));
+      note($sformatf("%s: header words %0d %0d %0d %0d, an idle cycle every %0d", name, stream_header_word[0],
+                     stream_header_word[1], stream_header_word[2], stream_header_word[3], KeepIdlePeriod));
+      stream_idle_period = KeepIdlePeriod;
+      stream_restart();
+      realign_begin(name, 1'b1, started);
+      if (!started) begin
+        stream_idle_period = 0;
+        continue;
+      end
+      for (int index = 0; index < KeepRealigns; index++) begin
+
+        // Aim the restart at the early lane's marker at the age wanted, in the first frame still ahead
+        header = stream_header_word[early];
+        target = 0.0;
+        while (target - 2.0 * RequestLeadNs < $realtime) begin
+          header += FrameWords;
+          target = stream_word_time(header + FrameWords + 1 + KeepAge) +
+                   real'(MarkerDelayCycles + early % 2 - RealignRestartEdges) * core_period_ns;
+        end
+        realign_at(name, index, target, header);
+        age = marker_age(early, header, realign_time[index]);
+        note($sformatf("%s %0d: lane %0d's marker about %0d words old at the restart", name, index, early, age));
+      end
+      realign_end(name, KeepRealigns);
+      stream_idle_period = 0;
+    end
   endtask
 
   // TAP edge tests
