@@ -18,7 +18,8 @@ threshold voltage on the routed databases added R45 to R50, and the top's
 balance into the window round the lanes, with balance cells on the routed
 top (run eco-top-25), added R51 to R60. Simulating the top and the lane
 against the requirements, IEEE 1149.1 and the documents added R61 to R64,
-whose repairs were laid out as runs lane-16 and top-36. Each
+whose repairs were laid out as runs lane-16 and top-39, and the port skew
+of the chains' exit latches in run top-37 added R65. Each
 row gives the failing case, its
 severity, the fix, and the test or run that covers it. Where that test or run does not exist yet,
 the row says open, and the README lists it.
@@ -633,8 +634,10 @@ the row says open, and the README lists it.
        from an earlier cycle lets the read start when it would have
        without the restart, since one cycle later a lane 126 cycles ahead
        overflowed (1 of 261 realign phases in a unit bench).
-     - bench ``+test=realign`` (16 phases), bench ``+test=skew``, the
-       specification's skew table (RTL simulation)
+     - bench ``+test=realign`` (16 phases, then each lane in turn 114 to
+       118 cycles ahead with its marker about 100 words old at the
+       restart), bench ``+test=skew``, the specification's skew table (RTL
+       simulation)
    * - R63
      - ``jtag_tdo`` changes just after the rising edge of TCK, so a
        receiver that samples on the rising edge has only the TAP's clock
@@ -654,3 +657,18 @@ the row says open, and the README lists it.
      - Both latch on the falling edge in the Update states, still cleared
        by ``jtag_trst_n``.
      - bench ``+test=tap_update``, ``make mbist-tap-sim``
+   * - R65
+     - The chains' exit lockup latches open on the falling edge and hung
+       from the south group's tree behind its balance buffers. A buffer at
+       light load delays the falling edge about 1.3 ps more than the rising
+       edge at SS, so behind 19 of them 16 of the 1,252 port registers lay
+       up to 39.5 ps from the mean at SS, over the 35.45 ps bound (run
+       top-37).
+     - medium
+     - The exit latches take a tap of their own beside the port, and the
+       balance step times that group from the falling edge less half the
+       period. Pairs of inverters as balance steps even the edges too, but
+       their early and late delays spread twice as far as a buffer's, which
+       cost 37 ps of hold at the ring inputs in ``shift`` (run top-38).
+     - sign-off ``clocks`` of run top-39 (worst 23.0 ps at SS, 28.1 ps at
+       FF)

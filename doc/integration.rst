@@ -2,7 +2,7 @@ Integration notes
 =================
 
 These notes are for you if you place ``cpr_top`` in a chip. The top is a
-hard block of 541.504 x 300 um (run top-37) with its signal pins on the
+hard block of 541.504 x 300 um (run top-39) with its signal pins on the
 west, east and south edges and its supply pins on M9. The ports and
 registers are in the interface description, and the function behind them in
 the specification.
@@ -19,27 +19,28 @@ asynchronous to ``core_clk`` and to each other.
 
    * - clock
      - period
-     - at the port (run top-34)
+     - at the port (run top-39)
      - insertion at SS, TT and FF
    * - ``core_clk``
      - 709 ps (1.41 GHz) in ``func``, ``capture``, ``mbist`` and ``tap``,
        10 ns (100 MHz) in ``shift``
-     - the first buffer of the clock trunk (``BUFx16f``) and the south
-       group's balance buffers (SLVT ``BUFx2``) ahead of its tap
-     - 446.8, 344.2 and 286.3 ps
+     - the first buffer of the clock trunk (``BUFx16f``) and the balance
+       buffers (SLVT ``BUFx2``) ahead of the taps of the south group and
+       the exit latches
+     - 465.7, 357.2 and 296.5 ps
    * - ``ring_clk``
      - 8 ns (125 MHz) in ``func``, ``mbist`` and ``tap``, held at 0 in
        ``shift`` and ``capture``
      - a port buffer (``BUFx4f``) ahead of the ring node's clock mux
-     - 145.6, 103.3 and 79.3 ps
+     - 142.3, 101.2 and 78.1 ps
    * - ``jtag_tck``
      - 20 ns (50 MHz) in every mode
      - the root buffer of the TCK tree (``BUFx8``)
-     - 336.7, 258.2 and 212.9 ps
+     - 299.2, 231.0 and 192.2 ps
 
-The insertion is the mean clock arrival at the top's registers, measured
-from the pin, as the clock items of the sign-off run of top-34 report it in
-``func``. The port budgets below count from that arrival, so a register of
+The insertion is the mean clock arrival at the top's port registers,
+measured from the pin, as the clock items of the sign-off run of top-39
+report it in ``func``. The port budgets below count from that arrival, so a register of
 yours that talks to a port of the top should see its clock edge at the same
 time as the top's registers.
 
@@ -47,9 +48,13 @@ The ``core_clk`` trunk is a chain of fixed buffers from the port up the
 spine to the middle of the row channel, and from there west and east to a
 buffer between each pair of lane clock pins, so that the four lanes see the
 same wire and cells. The top's own registers, latches and deskew macros
-hang from seven taps off the trunk (south strip, spine with the channel,
-north strip, west strip and each third of the east strip). The west and
-east taps are fed by chains of buffers, 60 um a stage. A balance step
+hang from eight taps off the trunk (south strip, spine with the channel,
+north strip, west strip, each third of the east strip, and the chains' exit
+lockup latches). The exit latches open on the falling edge, which a chain
+of balance buffers delays more than the rising edge, so their tap stands
+beside the port and the balance step times them from the falling edge,
+less half the period. The west and east taps are fed by chains of buffers,
+60 um a stage. A balance step
 delays the taps, the trunk or both lane leaves until the mean arrival at
 each group meets that at the lanes' registers, which is the lane's pin plus
 the lane's own insertion from its timing view. Each decision is taken on
@@ -59,10 +64,10 @@ against the lanes than the placed estimate. In ``scan_mode`` the ring node takes
 clock mux, so ``shift`` and ``capture`` have no ring clock.
 
 Sign-off holds the registers on port paths within 5% of the period of the
-mean, which is 35.45 ps for ``core_clk``. In the sign-off run of top-34
-those of ``core_clk`` lie within 29.2 ps of the mean at SS, 17.6 ps at TT
-and 24.4 ps at FF in every mode. Those of ``ring_clk`` and ``jtag_tck`` lie
-within 4 ps of theirs.
+mean, which is 35.45 ps for ``core_clk``. In the sign-off run of top-39
+those of ``core_clk`` lie within 24.1 ps of the mean at SS, 15.5 ps at TT
+and 28.1 ps at FF in every mode. Those of ``ring_clk`` and ``jtag_tck`` lie
+within 8 ps of theirs.
 
 Resets
 ------
@@ -168,7 +173,7 @@ The constraints drive every input from a ``BUFx2_ASAP7_75t_R`` and load
 every output with 5 fF. Drive the inputs at least as strongly and keep each
 output's load at 5 fF or less, or time the boundary again with your own
 drivers and loads. Every port meets a port buffer inside the top (run
-top-34).
+top-39).
 
 Lane inputs
 -----------
@@ -345,7 +350,7 @@ the period at which ``shift`` is timed.
 Chain i runs from ``scan_in[i]`` through a segment of the top's flops, an
 entry lockup latch, segment i mod 8 of lane i / 8, and an exit lockup latch
 to ``scan_out[i]``. Chains that pass from ring flops to core flops in their
-top segment have a third latch at that change (six chains in run top-37).
+top segment have a third latch at that change (six chains in run top-39).
 The scan pins lie on the south edge, west of the spine for the chains of
 lanes 0 and 2 and east of it for those of lanes 1 and 3. The test mode
 description gives the shift and capture sequence and the chains one by one.
@@ -362,7 +367,7 @@ Hand-off views
 works from the routed databases and never runs a layout stage itself, so run
 ``finish-lane``, ``abstract-lane`` and ``finish-top`` first. If a database or
 final file is missing, it stops and names the file. Give the run a name, as
-in ``make handoff HANDOFF_RUN=top-37``. ``HANDOFF_LANE_BUILD``,
+in ``make handoff HANDOFF_RUN=top-39``. ``HANDOFF_LANE_BUILD``,
 ``HANDOFF_TOP_BUILD``, ``HANDOFF_LANE_ODB``, ``HANDOFF_TOP_ODB`` and
 ``HANDOFF_DIR`` point it at other builds.
 
@@ -422,8 +427,8 @@ The lane's Liberty views are timing models of the routed lane with its
 extracted parasitics, each written in a session with only its corner's
 libraries and from constraints without ``set_driving_cell``. Their
 ``min_clock_tree_path`` and ``max_clock_tree_path`` give the lane's own
-insertion delay (about 175 to 223 ps at SS for a sharp clock edge in the
-views of run lane-14), which the top's clock balance adds to the arrival at
+insertion delay (about 167 to 218 ps at SS for a sharp clock edge in the
+views of run lane-16), which the top's clock balance adds to the arrival at
 the lane's clock pin.
 
 The ASAP7 extraction rules hold one model, so the SS, TT and FF parasitics

@@ -47,8 +47,8 @@ under the estimate of 28,000: 4,102 registers, 4,007 buffers and ties, and
 2,992 other cells. The deskew keeps its words in the twelve register files,
 and the deskew and the output path only register and select words, so little
 logic stands between the top's registers. With the clock tree and the repair
-and hold buffers, the final netlist of the routed top holds 36,198
-instances (run top-37).
+and hold buffers, the final netlist of the routed top holds 32,712
+instances (run top-39).
 
 Number formats
 --------------
@@ -519,12 +519,16 @@ to a buffer between each pair of lane clock pins, so that all four lanes see
 the same wire and cells. The top's own registers, latches and deskew macros
 are sorted into seven groups by where they stand: the south strip, the spine
 with the row channel, the north strip, the west strip and each third of the
-east strip. Each group has a tap at the middle of its sinks, fed from the
-trunk by a chain of buffers, and a tree that the layout tool builds under
-the tap. A balance step then delays each tap, or the trunk, one SLVT buffer
-at a time until the mean clock arrival at the group's registers meets the
-lanes' registers (the lane pin plus the lane's insertion from its timing
-view). Each decision takes the mean of the gaps at SS and FF.
+east strip. The chains' exit lockup latches form an eighth group. Each group
+has a tap at the middle of its sinks, fed from the trunk by a chain of
+buffers, and a tree that the layout tool builds under the tap. The taps of
+the south strip and the exit latches stand beside the clock port. A balance
+step then delays each tap, or the trunk, one SLVT buffer at a time until the
+mean clock arrival at the group's registers meets the lanes' registers (the
+lane pin plus the lane's insertion from its timing view). The exit latches
+open on the falling edge, which a buffer delays more than the rising edge,
+so their group is timed from the falling edge less half a period. Each
+decision takes the mean of the gaps at SS and FF.
 
 The lane's tree is built by the layout tool from its clock pin in the
 middle of the south edge. A designed lane tree, with the top's tree built
@@ -564,8 +568,8 @@ The budget at each corner is:
 
 The lane's own tree takes 14 ps of S_lanes and the trunk's two branches the
 other 4. The release 1.0 figures come from the clock survey of runs lane-14
-and top-34. Flat timing of runs lane-16 and top-37 puts the worst pair at
-56.2 ps at SS and 32.9 ps at FF, with the lanes' mean 4.9 and 7.3 ps after
+and top-34. Flat timing of runs lane-16 and top-39 puts the worst pair at
+52.3 ps at SS and 56.0 ps at FF, with the lanes' mean 8.2 and 10.0 ps after
 the top's, so the target stays open (``signoff/pending``).
 
 Every crossing is a two-flop synchronizer (``cpr_sync``), a four-phase
