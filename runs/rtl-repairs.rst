@@ -1,4 +1,4 @@
-Repairs to the RTL and constraints, runs lane-15 to lane-16 and top-35 to top-36
+Repairs to the RTL and constraints, runs lane-15 to lane-16 and top-35 to top-39
 ===============================================================================
 
 Four defects were found by simulating ``cpr_top`` and ``cpr_lane`` against
@@ -184,3 +184,64 @@ gave:
 
    SS      core_clk  4.9                        56.2             no
    FF      core_clk  7.3                        32.9             no
+
+Port register skew of the exit latches, runs top-38 and top-39
+--------------------------------------------------------------
+
+Sign-off of run top-37 passed every timing item but one: at SS, 16 of the
+1,252 registers on ``core_clk`` port paths lay more than 35.45 ps (5% of
+the period) from their mean, the worst the exit lockup latch
+``scan_lockup_14_out`` at 39.5 ps. All 32 exit latches read 497.0 to 501.8
+ps against a mean of 462.3 ps, while the flops of the south group, on the
+same leaves, read 465 to 478 ps. The latches open on the falling edge, and
+sign-off takes their arrival from that edge. Their clock ran through the
+south group's 19 balance buffers (SLVT ``BUFx2``), which at their light
+load delay the falling edge 14.8 ps and the rising edge 13.5 ps a stage at
+SS, about 25 ps over the chain and 9 ps more in the tree.
+
+Run top-38 made each balance step a pair of ``INVx2`` inverters, which
+delays both edges alike. The exit latches came within the bound, but the
+chains' early and late arrivals spread twice as far as with buffers (the
+south tap read 285.0 to 372.4 ps against 305.2 to 352.1 ps), and the
+routed top missed hold by 37.0 ps at the ring inputs in ``shift`` and
+``capture`` at SS, where the ring registers take ``core_clk`` from the south
+tap, and setup by 5.8 ps on lane inputs. The change was dropped.
+
+Run top-39 keeps the buffers and gives the 32 exit latches a tap of their
+own beside the port (``clock_top_exit``), which the balance step times from
+the falling edge less half the period. The group took its own chain and
+came within the window with the others, and the routed top passed every
+mode on the flow's parasitics (setup +8.4 ps in ``capture`` at SS, hold
++10.4 ps in ``shift`` at FF). Sign-off's clocks check (``--only
+clocks,slack,electrical``) passed all 50 items: the worst port register
+lies 23.0 ps from the mean at SS, 15.5 ps at TT and 28.1 ps at FF, with
+setup +10.7 ps and hold +4.4 ps. On its final netlists and lane-16's, the
+project's scripts gave the following. Flat timing read the top's
+parasitics from that sign-off run's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - result
+   * - ``make equiv-top``
+     - proved equivalent to the RTL, scan held off
+   * - ``make scan-chains``
+     - 32 chains traced, no failure
+   * - ``make shift-sim``
+     - 2,069 bits checked on 32 chains, none wrong or unknown
+   * - ``make four-state``
+     - pass on the RTL and the netlists
+   * - ``make mbist-tap-sim``
+     - pass, and the faulty macro flags its bit alone
+   * - ``make flat-timing``
+     - every mode passes at SS and FF (setup +1.9 ps in ``capture`` at SS,
+       hold +5.3 ps in ``capture`` and ``shift`` at FF); the clock levels
+       miss, worst pair 52.3 ps at SS and 56.0 ps at FF
+   * - ``make handoff HANDOFF_RUN=top-39``
+     - 29 views written and read back
+
+::
+
+   SS      core_clk  8.2                        52.3             no
+   FF      core_clk  10.0                       56.0             no
