@@ -245,3 +245,11 @@ parasitics from that sign-off run's extraction.
 
    SS      core_clk  8.2                        52.3             no
    FF      core_clk  10.0                       56.0             no
+
+With the bench checks of ``runs/mutants-02.rst`` in (commit ``72b93df``),
+the whole sign-off runs gave SIGNOFF PASS at both levels: the lane of run
+lane-16 with 28 checks (setup +4.2 ps, hold +4.0 ps) and the top of run
+top-39 with 29 checks (setup +10.7 ps in ``capture`` at SS, hold +4.4 ps at
+FF, static drop 1.533% and 1.537%, 720.2 mW at TT). Excerpts are in
+``runs/signoff-lane-16.rst`` and ``runs/signoff-top-39.rst``, and the
+figures in ``runs/signoff.csv``.

@@ -32,20 +32,20 @@ cpr_lane_eco,wire_length_um,422347
 cpr_top,bench_acquisition_from_ns,249.2
 cpr_top,bench_acquisition_to_ns,557.3
 cpr_top,bench_locked_symbols_per_cycle,64
-cpr_top,cell_area_um2,3936.19
+cpr_top,cell_area_um2,3913.01
 cpr_top,core_area_um2,160673
 cpr_top,die_area_um2,162451
 cpr_top,excepted_endpoints,1488
 cpr_top,exceptions,23
-cpr_top,hold_slack_ns,0.005088
+cpr_top,hold_slack_ns,0.004413
 cpr_top,max_delays_ns,0.709
 cpr_top,multicycles,27
 cpr_top,period_ns,0.709
-cpr_top,power_mw,719.449
-cpr_top,setup_slack_ns,0.011643
-cpr_top,synth_cells,10945
-cpr_top,timed_endpoints,42373
-cpr_top,wire_length_um,854319
+cpr_top,power_mw,720.225
+cpr_top,setup_slack_ns,0.010706
+cpr_top,synth_cells,11101
+cpr_top,timed_endpoints,42607
+cpr_top,wire_length_um,883778
 cpr_top_eco,bench_acquisition_from_ns,249.2
 cpr_top_eco,bench_acquisition_to_ns,557.3
 cpr_top_eco,bench_locked_symbols_per_cycle,64
