@@ -284,10 +284,10 @@ limit is shared as follows.
      - measured
    * - the top, from a bump to a lane's supply pin or a cell of the top
      - 1.6% (11.2 mV)
-     - 1.534% (VDD) and 1.534% (VSS), run top-34
+     - 1.533% (VDD) and 1.537% (VSS), run top-39
    * - each lane, from its supply pins to its cells
      - 0.8% (5.6 mV)
-     - 0.632% (VDD) and 0.558% (VSS), run lane-14
+     - 0.592% (VDD) and 0.475% (VSS), run lane-16
 
 The acquisition workload runs every correlator column on random symbols.
 The currents below are at TT in ``func``.
@@ -300,24 +300,24 @@ The currents below are at TT in ``func``.
      - current on each rail
      - run
    * - one lane
-     - 144.3 mW
+     - 144.4 mW
      - 0.206 A
-     - sign-off of run lane-14
+     - sign-off of run lane-16
    * - twelve deskew register files
-     - 12 x 9.7 mW
-     - 0.166 A
-     - sign-off of run top-34
+     - 12 x 7.7 mW
+     - 0.132 A
+     - sign-off of run top-39
    * - the top's own cells
      - about 26 mW
      - 0.037 A
-     - sign-off of run top-10
+     - sign-off of run top-39
    * - die
-     - 719.4 mW, about 0.72 W
+     - 720.2 mW, about 0.72 W
      - about 1.03 A, 31 mA a bump
-     - sign-off of run top-34
+     - sign-off of run top-39
 
 The specification's grid design used the 146.7 mW of run lane-13's
-sign-off for a lane. At 1.25 times the workload the die of run top-34
+sign-off for a lane. At 1.25 times the workload the die of run top-39
 draws about 1.29 A on each rail.
 
 Routing over the top

@@ -207,12 +207,12 @@ Every budget below is counted from the mean clock arrival at the registers.
      - 6 ns after the rising edge
      - 425 ps after the rising edge (284 ps budget)
 
-At sign-off, with its own extraction, the timing of run top-34 passes
-every mode. Setup holds by 329.2 ps in shift and 11.6 ps in capture at SS,
-and hold by 5.1 ps in both at FF. The flow's static timer reads +38.4 ps of
-setup in shift and +11.3 ps in capture at SS, and +10.5 ps of hold in both
-at FF. Flat timing across both levels passes capture and shift at SS and
-FF, with hold at +2.8 ps (SS) and +5.2 ps (FF).
+At sign-off, with its own extraction, the timing of run top-39 passes
+every mode. Setup holds by 327.3 ps in shift and 10.7 ps in capture at SS,
+and hold by 4.4 ps in both at FF. The flow's static timer reads +81.6 ps of
+setup in shift and +8.4 ps in capture at SS, and +10.4 ps and +11.9 ps of
+hold in shift and capture at FF. Flat timing across both levels passes
+capture and shift at SS and FF, with hold at +17.0 ps (SS) and +5.3 ps (FF).
 
 TCK runs at up to 50 MHz. The constraints take ``jtag_tms``, ``jtag_tdi``
 and ``jtag_trst_n`` as arriving up to 9 ns after the rising edge of TCK and
@@ -694,14 +694,14 @@ timing alone.
      - RTL and the final netlists of runs top-39 and lane-16
      - no control output unknown over 5,000 core cycles after the resets
    * - gate-level bench
-     - sign-off of run top-34, tests ``tap`` and ``mbist``
-     - final netlist of run top-34
+     - sign-off of run top-39, tests ``tap`` and ``mbist``
+     - final netlist of run top-39
      - pass from three random initial states and with every register
        starting at 1
 
 The capture cycle has not been simulated at any level.
 
-In run top-34's sign-off the crossing check passes, since each
+In run top-39's sign-off the crossing check passes, since each
 synchronizer's second stage follows its first in the chain, and the
 equivalence check passes with the 32 lane ``scan_in`` pins held at 0, as
 they are outside shift. The chain wiring itself is checked only by the
