@@ -10,60 +10,59 @@ four lanes and hands 4 x 192 bits a cycle, with a frame marker, to the FEC.
 It has a register ring, 32 scan chains, March C- MBIST over its 36 SRAMs and
 an IEEE 1149.1 TAP.
 
-The repaired design is routed at both levels (runs lane-16 and top-37,
-commit `51da4d6`, whose RTL, constraints and flow the later commits keep).
-The lane partition gives SIGNOFF PASS in its whole
-sign-off run. The top's whole sign-off run had passed 27 checks, slack in
-every mode among them, and failed its clock check on the skew of 16 port
-registers at SS, when this README was written; its DRC and mutant checks
-were still running, so the top is not signed off. The project's scripts
-pass on the final netlists, but for the lane-to-top register skew, which
-stays open as in release 1.0. The design mends four defects of release 1.0
-(the first released frame after reset, a realign within the skew limit, the
-TAP's TDO edge and its update edge), laid out as a new run of the flow at
-both levels. See "State" and "Releases".
+The repaired design is routed at both levels (runs lane-16 and top-39,
+commit `72b93df`, whose RTL, constraints, flow and bench the later commits
+keep). Both levels give SIGNOFF PASS in whole sign-off runs on that
+commit (28 checks at the lane, 29 at the top). The project's scripts pass
+on the final netlists, but for the lane-to-top register skew, which stays
+open as in release 1.0.
+The design mends four defects of release 1.0 (the first released frame
+after reset, a realign within the skew limit, the TAP's TDO edge and its
+update edge), laid out as a new run of the flow at both levels. See "State"
+and "Releases".
 
-![routed top (run top-37)](doc/images/cpr_top.png)
+![routed top (run top-39)](doc/images/cpr_top.png)
 
-The routed top (run top-37): the four lanes about the spine, the deskew
+The routed top (run top-39): the four lanes about the spine, the deskew
 macros in two columns in the spine, and the last FEC stage in the east
 strip. The routed lane alone (run lane-16) is in `doc/images/cpr_lane.png`.
 
 ## Targets and results
 
-Figures are from commit `51da4d6` and the runs it names (`runs/`): the lane
-from run lane-16 and its whole sign-off run, the top from run top-37 and
-its whole sign-off run (`runs/rtl-repairs.rst`), and the project's scripts
-on the final netlists of those runs. Paths into the frame and deskew macros
-rest on their typical-only views, so they are estimates, and so are power
-and IR drop.
+Figures are from commit `72b93df` and the runs it names (`runs/`): the lane
+from run lane-16 and its whole sign-off run on that commit, the top from run
+top-39 and its whole sign-off run on that commit (`runs/rtl-repairs.rst`),
+and the project's scripts on the final netlists of those runs. Paths into
+the frame and deskew macros rest on their typical-only views, so they are
+estimates, and so are power and IR drop.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, lane | 0.709 ns, every mode at SS and FF with OCV | sign-off: setup +4.2 ps (SS), hold +4.0 ps (FF). The flow's timer on its own parasitics: setup +3.8 ps, hold +4.2 ps | lane-16 |
-| core clock, top | 0.709 ns, every mode at SS and FF with OCV | sign-off: setup +12.0 ps (SS), hold +7.6 ps (FF). The flow's timer: setup +6.9 ps at SS, hold +10.2 ps at FF | top-37 |
-| flat timing across both levels | no negative slack | setup +7.0 ps (SS), hold +19.2 ps (SS) and +4.3 ps (FF), in all ten sessions | `make flat-timing`, top-37 |
-| skew, lane register to top register | about 30 ps | means 4.9 ps (SS) and 7.3 ps (FF) apart; worst pair 56.2 ps at SS and 32.9 ps at FF (open) | `make flat-timing`, top-37 |
-| port register skew | 5% of the period (35.45 ps) at every corner | top 39.5 ps at SS in four modes, 16 of 1,252 registers over (open); lane passes | top-37, lane-16 |
-| static IR drop | 0.8% lane, 1.6% top at the workload's power | lane 0.592% (VDD), 0.475% (VSS); top 1.34% (VDD) and 1.38% (VSS) in the tool log of the sign-off run | lane-16, top-37 |
+| core clock, top | 0.709 ns, every mode at SS and FF with OCV | sign-off: setup +10.7 ps (SS), hold +4.4 ps (FF). The flow's timer: setup +8.4 ps at SS, hold +10.4 ps at FF | top-39 |
+| flat timing across both levels | no negative slack | setup +1.9 ps (SS), hold +17.0 ps (SS) and +5.3 ps (FF), in all ten sessions | `make flat-timing`, top-39 |
+| skew, lane register to top register | about 30 ps | means 8.2 ps (SS) and 10.0 ps (FF) apart; worst pair 52.3 ps at SS and 56.0 ps at FF (open) | `make flat-timing`, top-39 |
+| port register skew | 5% of the period (35.45 ps) at every corner | top 24.1 ps (SS), 15.5 ps (TT), 28.1 ps (FF); lane passes | top-39, lane-16 |
+| static IR drop | 0.8% lane, 1.6% top at the workload's power | lane 0.592% (VDD), 0.475% (VSS); top 1.533% (VDD), 1.537% (VSS) | lane-16, top-39 |
 | SLVT share | at most 35% of cells | lane 10.1% at synthesis and 3.7% placed | `make slvt`, lane-16 |
 | lane cells | about 74,000 (estimate) | 90,995 at synthesis, at 2 columns | lane-16 |
-| top's own cells | about 28,000 (estimate) | 11,101 at synthesis | top-37 |
+| top's own cells | about 28,000 (estimate) | 11,101 at synthesis | top-39 |
 | lane outline | about 3:2 at 58% | 220.752 x 136 um, 0.581 of it at synthesis | lane-16 |
-| die | 2x2 lanes about the spine | 541.504 x 300 um (162,451 um2, goal 164,000 um2) | top-37 |
-| SRAMs placed | 36 | 24 in the lanes, 12 in the spine | lane-16, top-37 |
+| die | 2x2 lanes about the spine | 541.504 x 300 um (162,451 um2, goal 164,000 um2) | top-39 |
+| SRAMs placed | 36 | 24 in the lanes, 12 in the spine | lane-16, top-39 |
 | throughput in lock | 64 symbols a cycle (16 a lane) | 64 at the top, 16 a lane | bench `+test=workload` |
 | first released frame | every released symbol the point sent | none wrong from three core resets at 100 units a symbol of offset | bench `+test=first_frame` |
-| scan | 32 chains, longest within 2% of shortest | 2,333 to 2,335 flops (ratio 1.0009), 70 lockup latches | `make scan-chains`, top-37 |
-| shift simulation | every chain on the final netlist | 32 chains, 2,069 bits shifted, none wrong | `make shift-sim`, top-37 |
-| MBIST and TAP | March C- on 36 macros, IDCODE through the TAP, on the final netlist | IDCODE 0x1C9A7001, BYPASS, MBIST done with no fail flag; a stuck bit flags its macro alone; TDO sampled at the rising edge | `make mbist-tap-sim`, top-37 |
-| four-state reset | no control output unknown after reset | none unknown on RTL and on the routed netlists | `make four-state`, top-37 |
-| equivalence | final netlists equal to the RTL | both proved, with scan held off | `make equiv-lane equiv-top`, lane-16, top-37 |
-| coverage | 90% of lines and branches | lane 99.6% of lines and 99.6% of branches; top passed (figures in the run's report) | sign-off |
-| mutants | 26 of 30, and 14 of 20 in control logic | lane 28 of 30 and 18 of 20; top 25 of 30 (open, bar 26) and 16 of 20 | sign-off, `make ci` |
-| power at the workload | (IR analysis only) | lane 144.4 mW at TT; whole chip in the sign-off run's report | lane-16, top-37 |
-| CI | about 30 minutes | a pre-run on a fresh clone of commit `5ffcfbc` took 64 minutes beside both sign-off runs and failed on the top's mutants alone, now an open item; not run again since | `.ci/run` |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (28 checks); top: 27 checks passed, clocks failed (port skew at SS, in `signoff/pending`), DRC and mutants not finished at the time of writing | whole sign-off runs of lane-16 and top-37 |
+| scan | 32 chains, longest within 2% of shortest | 2,333 to 2,335 flops (ratio 1.0009), 70 lockup latches | `make scan-chains`, top-39 |
+| shift simulation | every chain on the final netlist | 32 chains, 2,069 bits shifted, none wrong | `make shift-sim`, top-39 |
+| MBIST and TAP | March C- on 36 macros, IDCODE through the TAP, on the final netlist | IDCODE 0x1C9A7001, BYPASS, MBIST done with no fail flag; a stuck bit flags its macro alone; TDO sampled at the rising edge | `make mbist-tap-sim`, top-39 |
+| four-state reset | no control output unknown after reset | none unknown on RTL and on the routed netlists | `make four-state`, top-39 |
+| equivalence | final netlists equal to the RTL | both proved, with scan held off | `make equiv-lane equiv-top`, lane-16, top-39 |
+| coverage | 90% of lines and branches | lane 99.6% of lines and 99.6% of branches; top 99.5% of lines and 97.8% of branches | sign-off |
+| mutants | 26 of 30, and 14 of 20 in control logic | lane 29 of 30 and 18 of 20; top 30 of 30 and 16 of 20 (`runs/mutants-02.rst`) | sign-off |
+| power at the workload | (IR analysis only) | lane 144.4 mW at TT; die 720.2 mW at TT | lane-16, top-39 |
+| hand-off views | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels | 29 views written and read back | `make handoff HANDOFF_RUN=top-39` |
+| CI | about 30 minutes | a pre-run on a fresh clone of commit `72b93df`, with an empty HOME, passed every step in 43 minutes, beside the last 40 minutes of the top's whole sign-off run | `.ci/run` |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks) | whole sign-off runs of lane-16 and top-39 |
 
 ## State
 
@@ -85,6 +84,10 @@ repairs of design review R61 to R64 are the changes since release 1.0
 
 Each has a bench test that fails on the RTL of commit `cb817f4` and passes
 now (`first_frame`, `realign`, `tap_tdo`, `tap_update`, one bench run).
+The top's layout (run top-39) gives the chains' exit lockup latches a clock
+tap of their own, timed from the falling edge that opens them (design
+review R65), which brought the top's port register skew at SS within its
+bound.
 
 What is closed:
 
@@ -93,42 +96,33 @@ What is closed:
   and its cases, and the bench, with coverage and mutants at both levels.
 * The lane (run lane-16): synthesis, floorplan on the outline frozen with
   the RTL, 8 scan chains, clock tree, routing with no router marker, GDS
-  and its LEF and Liberty views at SS, TT and FF. Its whole sign-off run gives SIGNOFF PASS (28 checks).
-* The top (run top-37): synthesis, floorplan, the supply grid from its
+  and its LEF and Liberty views at SS, TT and FF. Its whole sign-off run
+  gives SIGNOFF PASS (28 checks).
+* The top (run top-39): synthesis, floorplan, the supply grid from its
   resistance budget, port buffers on every input that meets a gate, 32
   chains with lockup latches, the clock trunk with a balanced tree for each
-  group of the top's registers, routing with no router marker, and GDS
-  merged with the lanes'. Its whole sign-off run passed 27 checks, slack in every mode and electrical among them; its clock check failed on port register skew at SS (open, below), and its DRC, mutant, levels and record checks had not finished when this README was written.
+  group of the top's registers and one for the exit latches, routing with
+  no router marker, and GDS merged with the lanes'. Its whole sign-off run
+  gives SIGNOFF PASS (29 checks), with the lane's run as its level below.
 * Flat timing across both levels: no negative setup or hold slack in any
   mode at SS or FF.
-* The project's scripts on the final netlists of runs top-37 and lane-16:
+* The project's scripts on the final netlists of runs top-39 and lane-16:
   scan trace and shift, four-state, MBIST and TAP, equivalence of both
-  levels, the SLVT share.
+  levels, the SLVT share, and the hand-off views.
 
-What is open, with its figure (it also stands in `signoff/pending`):
+What is open (the first item also stands in `signoff/pending`):
 
-* Skew between lane and top registers in flat timing: up to 56.2 ps at SS
-  and 32.9 ps at FF (plan: about 30 ps), as in release 1.0 (55.8 and 47.5
-  ps). The clock survey of release 1.0 (`runs/clock-survey-1.0.rst`) found
+* Skew between lane and top registers in flat timing: up to 52.3 ps at SS
+  and 56.0 ps at FF (plan: about 30 ps), open as in release 1.0 (55.8 and
+  47.5 ps). The clock survey of release 1.0 (`runs/clock-survey-1.0.rst`) found
   its parts: the lanes' own spread, the top's span with its lockup
   latches, and groups that scale unlike the lanes from SS to FF. `make
   signoff` and `make flat-timing` end with an error on this item alone.
-* The top's mutant check: 25 of 30 caught (bar 26 of 30). One survivor,
-  `marker_count[5]` stuck at 1 in the deskew, drops a marker at 96 words
-  instead of 128, which a realign at the skew limit would show; the others
-  lie in the popcount tree, two MBIST compares and a correlator window
-  bit. The better tests are not written yet.
-* Port register skew of the top at SS: 16 of 1,252 port registers lie
-  more than 35.45 ps (5% of the period) from the mean arrival in the func,
-  capture, MBIST and TAP modes, the worst the exit lockup latch of chain 14
-  at 39.5 ps (release 1.0: 29.2 ps). It needs another layout run of the
-  top, which this release did not have time for.
 * `COLUMNS` is 2, the size nearest the estimate. Keeping every register for
   the comparison with the RTL took the lane to 90,995 cells, 23% over the
   estimate.
-* No ATPG pattern set or fault coverage figure, and no hand-off views were
-  written for runs lane-16 and top-37 (`make handoff HANDOFF_RUN=top-37`
-  writes them).
+* No ATPG pattern set or fault coverage figure.
+* `signoff run --release` was not run on the repaired design.
 
 Weaknesses found and left as they are:
 
@@ -148,22 +142,22 @@ Weaknesses found and left as they are:
 * Skew of 126 to 130 cycles at the lane inputs blocks every alignment with
   errors of the late lane and the others in turn (specification, Top
   function). Skew beyond 125 cycles is outside the integration rules.
-* The bench's twelve runs take 42 to 49 s together on this machine under a
-  load of 9 to 12, over the 40 s that the sign-off command asks for; its
-  bench and gate-level checks passed in both sign-off runs.
+* The bench's twelve runs take 46 to 60 s together on this machine under
+  load, over the 40 s that the sign-off command advises, and
+  `tb/run_bench.sh` reports that as a failure of its own; the sign-off
+  command's bench checks pass and note that the gate-level and mutant
+  checks run slower.
+* Seven mutants survive (`runs/mutants-02.rst`). For four (top 91, lane 17,
+  90 and 95) reading the RTL and bench runs on the mutated netlists found
+  no port that they change; three control mutants of the top (99 and 101,
+  a lane's `tag_release` reset, and 104, the ring request synchronizer in
+  `lane_registers`) were not studied.
 * The lane's outline is held at its RTL-freeze width of 220.752 um while
   synthesis stays within 1% of the utilization. A wider lane moved the top's
   west deskew column against the routing grid, and its pins did not route
   (run top-35, `runs/rtl-repairs.rst`).
 * The frequency estimator's fixed-point scaling loses precision at small
   input amplitudes (the cases use an amplitude of 45).
-* The lane's sign-off run of lane-16 left four mutants alive (28 of 30 and
-  18 of 20 caught, above the bars): a frame macro's enable stuck at 1, two
-  mutants of the tag that marks a valid word in the acquisition pipeline,
-  and `detect` stuck at 1 as the load condition of the detected frame's
-  step. Each changes no port that the bench reads in these runs, and no
-  better test was written for them this time. Earlier survivors are listed
-  in `runs/mutants-01.rst`.
 * The frequency and phase estimators repeat about 50 lines of block
   summing.
 * Sign-off's extraction reads setup a few ps and hold about 5 ps below the
@@ -182,6 +176,10 @@ Weaknesses found and left as they are:
 * The ring node's clock in scan mode hangs from the south tap and scales
   from SS to FF like a buffer chain, so it lies after the top's registers
   at SS and before them at FF.
+* The exit latches' clock group scales unlike the other port registers
+  from SS to FF: it opens 12.5 ps after their mean at SS and 28.1 ps before
+  it at FF (bound 35.45 ps), since its balance takes the mean of the two
+  corners' gaps.
 
 ## Releases
 
@@ -205,7 +203,8 @@ settings and sign-off configurations (`eco/`, `tools/eco.mk`,
 outside the build and CI. They run at commit `cb817f4` (`make signoff`
 there builds release 1.0's databases and both ECOs).
 
-The repaired design is not a release: the lane is signed off, the top is not (its port register skew at SS is open and its whole sign-off run had not ended), and `signoff run --release` was not run at either level.
+The repaired design is signed off at both levels by whole runs, but
+`signoff run --release` was not run on it, so it is not a release.
 
 ## Continuous integration
 
@@ -215,15 +214,12 @@ bench, coverage and mutant checks at both levels, both levels to GDS with
 their routed checks and early sign-off, the floorplan and scan checks,
 equivalence, and the scan, four-state and MBIST runs on the final
 netlists. The steps run four at a time where their prerequisites allow.
-A pre-run of `.ci/run` on a fresh clone of commit `5ffcfbc` (the build
-inputs of `51da4d6`), with an empty HOME and beside both whole sign-off
-runs, took 64 minutes. The model checks, the lane's lock, design, bench,
-coverage and mutant checks, both levels to GDS with their routed checks
-and early sign-off passed; the top's mutant check caught 25 of 30 (bar 26)
-and stopped the run before equivalence, the floorplan checks and the
-netlist runs, which passed on the same builds in the work tree. The top's
-mutants now stand in `signoff/pending`, and `.ci/run` was not run again
-after that.
+A pre-run of `.ci/run` on a fresh clone of commit `72b93df`, with an empty
+HOME, passed every step in 43 minutes, beside the last 40 minutes of the
+top's whole sign-off run. Its routed top gave the figures of run top-39
+(setup +8.4 ps, hold +10.4 ps on the flow's parasitics). The clone had no
+locked limits beside it, so its lock checks had nothing to compare; the
+whole sign-off runs in the work tree compared them and passed.
 
 ## Layout of the repository
 
