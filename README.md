@@ -159,7 +159,9 @@ Weaknesses found and left as they are:
 * The frequency estimator's fixed-point scaling loses precision at small
   input amplitudes (the cases use an amplitude of 45).
 * The frequency and phase estimators repeat about 50 lines of block
-  summing.
+  summing, and the two macro models repeat about 18 lines of their fault
+  hooks, since the sign-off command takes each macro's model files on
+  their own.
 * Sign-off's extraction reads setup a few ps and hold about 5 ps below the
   flow's own, so the top's routed repair aims at 12 ps of setup and 10 ps
   of hold.
