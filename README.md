@@ -13,9 +13,10 @@ an IEEE 1149.1 TAP.
 The repaired design is routed at both levels (runs lane-16 and top-39,
 commit `72b93df`, whose RTL, constraints, flow and bench the later commits
 keep). Both levels give SIGNOFF PASS in whole sign-off runs on that
-commit (28 checks at the lane, 29 at the top). The project's scripts pass
-on the final netlists, but for the lane-to-top register skew, which stays
-open as in release 1.0.
+commit (28 checks at the lane, 29 at the top), and with the release bars
+(`signoff run --release` on commit `a63fd43`), as release 1.2. The
+project's scripts pass on the final netlists, but for the lane-to-top
+register skew, which stays open as in release 1.0.
 The design mends four defects of release 1.0 (the first released frame
 after reset, a realign within the skew limit, the TAP's TDO edge and its
 update edge), laid out as a new run of the flow at both levels. See "State"
@@ -62,7 +63,7 @@ estimates, and so are power and IR drop.
 | power at the workload | (IR analysis only) | lane 144.4 mW at TT; die 720.2 mW at TT | lane-16, top-39 |
 | hand-off views | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels | 29 views written and read back | `make handoff HANDOFF_RUN=top-39` |
 | CI | about 30 minutes | a pre-run on a fresh clone of commit `72b93df`, with an empty HOME, passed every step in 43 minutes, beside the last 40 minutes of the top's whole sign-off run | `.ci/run` |
-| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (28 checks); top SIGNOFF PASS (29 checks) | whole sign-off runs of lane-16 and top-39 |
+| sign-off | SIGNOFF PASS at every level | lane SIGNOFF PASS (28 checks, 29 with the release bars); top SIGNOFF PASS (29 checks, 30 with the release bars) | whole and release sign-off runs of lane-16 and top-39 |
 
 ## State
 
@@ -114,15 +115,15 @@ What is open (the first item also stands in `signoff/pending`):
 
 * Skew between lane and top registers in flat timing: up to 52.3 ps at SS
   and 56.0 ps at FF (plan: about 30 ps), open as in release 1.0 (55.8 and
-  47.5 ps). The clock survey of release 1.0 (`runs/clock-survey-1.0.rst`) found
-  its parts: the lanes' own spread, the top's span with its lockup
-  latches, and groups that scale unlike the lanes from SS to FF. `make
-  signoff` and `make flat-timing` end with an error on this item alone.
+  47.5 ps). The clock survey of release 1.0
+  (`runs/clock-survey-1.0.rst`) found its parts: the lanes' own spread,
+  the top's span with its lockup latches, and groups that scale unlike the
+  lanes from SS to FF. `make signoff` and `make flat-timing` end with an
+  error on this item alone.
 * `COLUMNS` is 2, the size nearest the estimate. Keeping every register for
   the comparison with the RTL took the lane to 90,995 cells, 23% over the
   estimate.
 * No ATPG pattern set or fault coverage figure.
-* `signoff run --release` was not run on the repaired design.
 
 Weaknesses found and left as they are:
 
@@ -205,8 +206,11 @@ settings and sign-off configurations (`eco/`, `tools/eco.mk`,
 outside the build and CI. They run at commit `cb817f4` (`make signoff`
 there builds release 1.0's databases and both ECOs).
 
-The repaired design is signed off at both levels by whole runs, but
-`signoff run --release` was not run on it, so it is not a release.
+Release 1.2 is the repaired design: runs lane-16 and top-39, built from
+commit `72b93df`. `signoff run --release` on commit `a63fd43`, which
+differs from it only in documents and records, gave SIGNOFF PASS on both
+levels (`runs/release-1.2.rst`). It leaves open the lane-to-top register
+skew (52.3 ps at SS, 56.0 ps at FF) and ATPG.
 
 ## Continuous integration
 
