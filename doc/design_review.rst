@@ -1,28 +1,29 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work began,
-by readings that worked concrete cases through it: ordinary operation,
-limits and mode changes, and budgets. A second reading of the plan and the
+The plan was reviewed against the requirements before design work began, by
+readings that worked concrete cases through it: ordinary operation, limits
+and mode changes, and budgets. A second reading of the plan and the
 requirements added R12 to R16. The changes to the top's supply grid, the
 lane's supply vias and pins, the top's clock structure and the chain order
 that closed the top's first full pass were reviewed in the same way, by a
-reading given only the requirements and the changes, which added R17 to
-R24. The feed of the strips' clock taps and the balance by the lanes'
-leaves, which followed run top-11, added R25 to R27, and the balance
-judged at both corners, which followed run top-28, added R28 to R32. The
-lane's designed tree and the skew budget of release 1.1, reviewed with the
-clock survey of release 1.0, added R33 to R39, and the lane tree designed
-to its leaves (the third tree design) added R40 to R44. The balance by
-threshold voltage on the routed databases added R45 to R50, and the top's
-balance into the window round the lanes, with balance cells on the routed
-top (run eco-top-25), added R51 to R60. Simulating the top and the lane
-against the requirements, IEEE 1149.1 and the documents added R61 to R64,
-whose repairs were laid out as runs lane-16 and top-39, and the port skew
-of the chains' exit latches in run top-37 added R65. Each
-row gives the failing case, its
-severity, the fix, and the test or run that covers it. Where that test or run does not exist yet,
-the row says open, and the README lists it.
+reading given only the requirements and the changes, which added R17 to R24.
+The feed of the strips' clock taps and the balance by the lanes' leaves,
+which followed run top-11, added R25 to R27, and the balance judged at both
+corners, which followed run top-28, added R28 to R32. The lane's designed
+tree and the skew budget of release 1.1, reviewed with the clock survey of
+release 1.0, added R33 to R39, and the lane tree designed to its leaves (the
+third tree design) added R40 to R44. The balance by threshold voltage on the
+routed databases added R45 to R50, and the top's balance into the window
+round the lanes, with balance cells on the routed top (run eco-top-25),
+added R51 to R60. Simulating the top and the lane against the requirements,
+IEEE 1149.1 and the documents added R61 to R64, whose repairs were laid out
+as runs lane-16 and top-39, the port skew of the chains' exit latches in run
+top-37 added R65, and runs of the bit-true model at the edge of the
+frequency range added R66, whose repair went into release 1.2 as an ECO.
+Each row gives the failing case, its severity, the fix, and the test or run
+that covers it. Where that test or run does not exist yet, the row says
+open, and the README lists it.
 
 .. list-table::
    :header-rows: 1
@@ -614,9 +615,7 @@ the row says open, and the README lists it.
      - high
      - A frame is released only if its header starts at word 800 or later,
        derived in the specification from the loop gain, the block lengths
-       and the range. Lock and the status run as before. The loop does not
-       settle within about 30 units a symbol of the edge of the range,
-       which the integration notes state as a limit of use.
+       and the range. Lock and the status run as before.
      - bench ``+test=first_frame`` (three core resets, every symbol at
        ``fec_data`` against the point sent); model tests
        ``test_first_frame_after_reset`` and ``test_settled_word``
@@ -672,3 +671,18 @@ the row says open, and the README lists it.
        cost 37 ps of hold at the ring inputs in ``shift`` (run top-38).
      - sign-off ``clocks`` of run top-39 (worst 23.0 ps at SS, 28.1 ps at
        FF)
+   * - R66
+     - Near the edge of the frequency range the fourth power turns by
+       about 180 degrees a symbol, so f_raw falls on either side of the edge
+       from block to block. A loop step taken as the plain difference then
+       moves f by about 4,090 units (22.5 degrees a symbol) in one block,
+       and a locked lane releases frames with wrong symbols at -8,180 and
+       +8,170 units a symbol.
+     - high
+     - The loop takes its step on the wrapped 14-bit difference, so f
+       follows the offset across the edge and may pass plus or minus 8,192.
+       The step register is 12 bits wide, and W stays 800. The change goes
+       into the routed lane of release 1.2 as an ECO.
+     - bench ``+test=freq_edge`` (both offsets, every hypothesis m, every
+       symbol at ``fec_data`` against the point sent); model test
+       ``test_edge_of_range``

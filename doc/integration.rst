@@ -231,12 +231,6 @@ the lane, the deskew and the FEC output.
      - 1,788 (1.27 us)
      - 2,043 (1.45 us)
 
-Within about 30 units a symbol of the edge of the frequency range (plus or
-minus 8,192 units, 45 degrees) the frequency loop does not settle, because
-the block angle falls on either side of 180 degrees, and a lane can lock and
-release wrong symbols there. Keep the frequency offset within plus or minus
-8,160 units a symbol.
-
 Set the detection threshold
 through LANE_CONFIG (default 112 of 128 bits) and the number of missed
 headers that ends lock (default 2).

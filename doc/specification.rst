@@ -192,10 +192,14 @@ words 32b to 32b + 31, and F(b) is the sum of E(t) over it. Then::
 
     v      = F(b) >>> 8                       (each part)
     f_raw  = s16(angle(vR, vI)) >>> 2         (-8192 to 8191)
-    f(b)   = f(b-1) + ((f_raw - f(b-1)) >>> 2),   f(-1) = 0
+    f(b)   = f(b-1) + (sext14((f_raw - f(b-1)) mod 16384) >>> 2),   f(-1) = 0
 
-f(b) is 16-bit signed and becomes the increment for words 32(b+2) on. Words
-0 to 63 use an increment of 0.
+with sext14 reading a 14-bit number as signed (-8192 to 8191). The loop thus
+takes its error on the 90-degree branch nearest f(b-1), so f follows an
+offset at the edge of the range, where f_raw falls on either side of the
+edge from block to block. f(b) is 16-bit signed, may pass plus or minus
+8192, and becomes the increment for words 32(b+2) on. Words 0 to 63 use an
+increment of 0.
 
 Phase accumulator
 ~~~~~~~~~~~~~~~~~
@@ -225,8 +229,7 @@ its 256 symbols. A QPSK point's fourth power lies at 180 degrees, so::
     theta_raw = s16(angle(PR, PI) - 32768) >>> 2
     theta(q)  = theta(q-1) + sext14((theta_raw - theta(q-1)) mod 16384)
 
-with theta(-1) = 0, theta 16-bit (mod 65536), and sext14 reading a 14-bit
-number as signed (-8192 to 8191). This is the unwrap: each new block estimate
+with theta(-1) = 0 and theta 16-bit (mod 65536). This is the unwrap: each new block estimate
 is taken on the 90-degree branch nearest the last one. theta(q) applies to
 words 16(q+2) on, and words 0 to 31 use 0.
 
@@ -332,17 +335,18 @@ status like any other. Words count from reset and from the end of an MBIST
 run of the lane's macros, which restarts the lane at word 0.
 
 W is the first word from which every symbol of a frame sees settled
-estimators, for any frequency offset that the loop settles on. With
-e(b) = f_true - f(b), the loop filter gives e(b) = e(b-1) - (e(b-1) >>> 2)
-with e(-1) = f_true, which is ceil(3 e(b-1) / 4) for either sign, so a
-positive residual falls more slowly. From f_true = 8191 it is 12 units a
-symbol or less from block 22 on, and f(22) applies from word 768. A symbol
-takes theta from a block that ended 17 to 32 words before, so it sees the
-residual over at most 320 symbols. At 12 units a symbol that is 3,840
-units, under 22.5 degrees, which leaves half of the 45-degree branch limit
-to the block estimate and the table index, and each unwrap step is at most
-1,536 units. The first phase block that starts at word 768 applies from
-word 800, so W = 32 (22 + 3).
+estimators, for any frequency offset within the estimator's range. With e(b)
+the residual f_true - f(b) on the 90-degree branch nearest f(b), the loop
+filter gives e(b) = e(b-1) - (e(b-1) >>> 2) with e(-1) = f_true, which is
+ceil(3 e(b-1) / 4) for either sign, so a positive residual falls more
+slowly. From f_true = 8191 it is 12 units a symbol or less from block 22 on,
+and f(22) applies from word 768. A symbol takes theta from a block that
+ended 17 to 32 words before, so it sees the residual over at most 320
+symbols. At 12 units a symbol that is 3,840 units, under 22.5 degrees, which
+leaves half of the 45-degree branch limit to the block estimate and the
+table index, and each unwrap step is at most 1,536 units. The first phase
+block that starts at word 768 applies from word 800, so
+W = 32 x (22 + 3) = 800.
 
 Release follows writing, so the last frame stays in the buffer until 257
 more words have come in. The latency from a word's input to its output is

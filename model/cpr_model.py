@@ -194,11 +194,11 @@ class LaneModel:
         block_imaginary = imaginary[:blocks * FREQUENCY_BLOCK].reshape(blocks, -1).sum(axis=1) >> 8
         raw = s16(angle(block_real, block_imaginary)) >> 2
 
-        # Run the loop filter
+        # Run the loop filter, on the error's 90-degree branch nearest the estimate
         filtered = np.zeros(blocks, dtype=np.int64)
         state = 0
         for block in range(blocks):
-            state = int(s16(state + ((int(raw[block]) - state) >> 2)))
+            state = int(s16(state + (int(sext14(int(raw[block]) - state)) >> 2)))
             filtered[block] = state
         self.block_frequency = filtered
 

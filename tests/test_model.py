@@ -188,6 +188,29 @@ def test_first_frame_after_reset(seed, columns):
         assert marked
 
 
+@pytest.mark.parametrize("m", [0, 1, 2, 3])
+@pytest.mark.parametrize("frequency", [-8180, 8170])
+def test_edge_of_range(frequency, m):
+    # Send 3,584 words with an offset near the edge of the frequency range, where the block angle falls on
+    # either side of it, and check every released symbol
+    rng = np.random.default_rng(2000 + 4 * m + (frequency > 0))
+    lead = int(rng.integers(0, 256))
+    offset = int(rng.integers(0, 8))
+    setting = Setting(frequency=frequency + QUARTER * m, phase=float(rng.uniform(0, 65536)), amplitude=45,
+                      noise=2.5)
+    stream = LaneStream(3000 + m)
+    stream.add_random(8 * lead + offset, setting)
+    stream.add_frames(13, setting)
+    stream.add_random(8 * (3584 - 13 * 256 - lead) - offset, setting)
+    model = LaneModel(8, threshold=112, miss_limit=3).run(*stream.words())
+    frames = released_frames(stream, model)
+    print(f"offset {frequency} + {m} x 16384, first header {lead}: released headers and wrong symbols "
+          f"{[(header, wrong) for header, _, wrong, _ in frames]}")
+    assert frames
+    for header, _, wrong, _ in frames:
+        assert wrong == 0, f"frame at header word {header}: {wrong} of 4096 symbols wrong"
+
+
 def test_settled_word():
     # Close the frequency loop from each edge of its range until 320 symbols of residual stay within 22.5
     # degrees, then count the two blocks of delay and the 32 words by which theta follows
