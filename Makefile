@@ -9,6 +9,9 @@ include tools/flow.mk
 # Top level
 -include flow/cpr_top/top.mk
 
+# Frequency loop repair, an ECO on the release's layouts
+include tools/loop.mk
+
 # Netlist simulations, scan chains and flat timing
 include tools/netsim.mk
 include tools/shift.mk
@@ -45,31 +48,43 @@ help:
 	@echo "  handoff          every hand-off view of both levels in build/handoff, read back, with MANIFEST.rst"
 	@echo "  images           pictures of the placed lane and top in doc/images"
 	@echo "  ci               the continuous integration checks"
-	@echo "  signoff          both levels to GDS, the sign-off command on each, and the project's scripts"
+	@echo "  signoff          both levels to GDS with the loop repair's ECO, the sign-off command on each, and the project's scripts"
+	@echo "  release-1.2      both levels of release 1.2 to GDS and the sign-off command on each"
+	@echo "Loop repair targets:"
+	@echo "  loop-src, loop-synth       the patched RTL and bench, and the repaired lane's synthesis"
+	@echo "  loop-lane, loop-top        the ECO on the routed lane, and the top with the repaired lane"
+	@echo "  check-routed-lane-loop     the repaired lane's routed slack and markers"
+	@echo "  loop-equiv, loop-scan, loop-netsim, loop-flat, loop-handoff  the project's scripts on the repaired netlists"
 
 # Sign-off from a clean checkout
-# Both levels are built from the RTL to GDS, the sign-off command judges the
-# lane and then the top, and the project's own scripts run on the final
+# Both levels are built from the release's RTL to GDS, the frequency loop
+# repair goes in as an ECO on both, the sign-off command judges the repaired
+# lane and then the repaired top, and the project's own scripts run on their
 # netlists. Its failures are the next work.
-.PHONY: signoff signoff-lane signoff-top signoff-scripts
+.PHONY: signoff signoff-lane signoff-top signoff-scripts release-1.2
 signoff: signoff-lane signoff-top signoff-scripts
-	@echo "signoff: both levels and the project's scripts ran; see build/signoff/*/report.json"
+	@echo "signoff: both levels and the project's scripts ran; see build/signoff/*_loop/report.json"
 
 signoff-lane:
-	$(MAKE) check-routed-lane abstract-lane
-	signoff run signoff/cpr_lane.toml
+	$(MAKE) check-routed-lane abstract-lane loop-src loop-synth check-routed-lane-loop loop-lane-abstract
+	signoff run signoff/cpr_lane_loop.toml
 
 signoff-top: signoff-lane
-	$(MAKE) check-routed-top
-	signoff run signoff/cpr_top.toml
+	$(MAKE) check-routed-top loop-top
+	signoff run signoff/cpr_top_loop.toml
 
 signoff-scripts: signoff-top
-	$(MAKE) equiv-lane equiv-top
-	$(MAKE) scan-chains
-	$(MAKE) shift-sim
-	$(MAKE) four-state
-	$(MAKE) mbist-tap-sim
-	$(MAKE) flat-timing
+	$(MAKE) loop-equiv
+	$(MAKE) loop-scan
+	$(MAKE) loop-netsim
+	$(MAKE) loop-flat
+
+# Release 1.2 as it was signed off, without the repair
+release-1.2:
+	$(MAKE) check-routed-lane abstract-lane
+	signoff run signoff/cpr_lane.toml
+	$(MAKE) check-routed-top
+	signoff run signoff/cpr_top.toml
 
 # Pictures of both placed levels
 .PHONY: images
