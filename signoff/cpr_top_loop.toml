@@ -15,8 +15,7 @@ gds = "build/cpr_lane_loop/final/cpr_lane.gds"
 lib = { slow = "build/cpr_lane_loop/abstract/cpr_lane_SS.lib", typical = "build/cpr_lane_loop/abstract/cpr_lane_TT.lib", fast = "build/cpr_lane_loop/abstract/cpr_lane_FF.lib" }
 report = "build/signoff/cpr_lane_loop/report.json"
 
-# The top's own layout is the release's, with the repaired lane's GDS merged in
-[frozen]
-start = "build/cpr_top/final/cpr_top.def"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-reason = "the repair changes only the lane, so the top keeps its routed layout"
+# The top's own layout is the release's, with the repaired lane's GDS merged
+# in. Its DEF and netlist equal the release's byte for byte (make loop-top
+# compares them), and sign-off refuses a frozen start that equals the final
+# layout, so this configuration freezes nothing.
