@@ -164,7 +164,29 @@ $(call loop_stamp,top): | $(call top_stamp,finish) $(call loop_stamp,lane_abstra
 	done
 	echo $(LOOP_TOP_KEY) > $@
 
-.PHONY: loop-src loop-synth loop-lane loop-lane-finish loop-lane-report loop-lane-abstract loop-top check-routed-lane-loop
+# Routed timing of the repaired top, every mode at both corners, with the flow's parasitics
+LOOP_TOP_TIMING := $(LOOP_TOP_BUILD)/timing
+loop-top-report: $(call loop_stamp,top)
+	@mkdir -p $(LOOP_TOP_TIMING)
+	for corner in SS FF; do \
+	  for mode in $(TOP_MODES); do \
+	    SIGNOFF_MODE=$$mode ROUTED_CORNER=$$corner PLATFORM_DIR=$(TOP_PLATFORM_DIR) ROUTED_TOP=cpr_top \
+	      ROUTED_MACRO_LIBS="$(TOP_PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib $(abspath $(LOOP_LANE_ABSTRACT))/cpr_lane_@CORNER@.lib" \
+	      ROUTED_NETLIST=$(abspath $(LOOP_TOP_FINAL))/cpr_top.v ROUTED_SPEF=$(abspath $(LOOP_TOP_FINAL))/cpr_top.spef ROUTED_SDC=$(TOP_SDC) \
+	      REPORT_OUT=$(abspath $(LOOP_TOP_TIMING))/6_final.$$mode.$$corner.txt \
+	      $(STA) -no_init -no_splash -exit flow/routed_timing.tcl \
+	      > $(LOOP_TOP_TIMING)/6_final.$$mode.$$corner.log 2>&1 & \
+	  done; \
+	done; \
+	wait
+
+# Routed repaired top against slack, router markers and constraint gaps
+check-routed-top-loop: loop-top-report
+	$(PYTHON) scripts/check_routed.py --level cpr_top_loop \
+	  --timing $(foreach corner,SS FF,$(foreach mode,$(TOP_MODES),$(LOOP_TOP_TIMING)/6_final.$(mode).$(corner).txt)) \
+	  --drc $(TOP_WORK)/reports/asap7/cpr_top/base/5_2_eco_markers.txt --pending signoff/pending
+
+.PHONY: loop-src loop-synth loop-lane loop-lane-finish loop-lane-report loop-lane-abstract loop-top loop-top-report check-routed-lane-loop check-routed-top-loop
 loop-src: $(call loop_stamp,src)
 loop-synth: $(call loop_stamp,synth)
 loop-lane: $(call loop_stamp,lane)
@@ -180,8 +202,9 @@ check-routed-lane-loop: $(call loop_stamp,lane_report)
 	  --drc $(LOOP_LANE_REPORTS)/5_2_eco_markers.txt --pending signoff/pending
 
 # The project's netlist scripts on the repaired netlists, each in a folder of its own
-# Equivalence takes the patched RTL as its reference, and the search the
-# stages of the release's synthesis, from which the ECO's netlist comes.
+# Equivalence takes the patched RTL as its reference, and its search the
+# stages of a synthesis of that RTL, since the lane's synthesis writes none.
+# With the stages of the release's synthesis it found no answer in 300 s.
 LOOP_EQUIV_ROOT := $(or $(realpath build),$(abspath build))/equiv_loop
 LOOP_SCRIPT_SETTINGS = EQUIV_ROOT=$(LOOP_EQUIV_ROOT) \
   EQUIV_LANE_NETLIST=$(LOOP_LANE_FINAL)/cpr_lane.v EQUIV_TOP_NETLIST=$(LOOP_TOP_FINAL)/cpr_top.v \
@@ -195,9 +218,9 @@ LOOP_SCRIPT_SETTINGS = EQUIV_ROOT=$(LOOP_EQUIV_ROOT) \
   TOP_LANE_VIEWS=$(abspath $(LOOP_LANE_ABSTRACT))
 
 .PHONY: loop-equiv loop-scan loop-netsim loop-flat loop-handoff
-loop-equiv: $(call loop_stamp,top) $(call loop_stamp,src) $(EQUIV_ROOT)/lane/synth/stages/hints.lec
+loop-equiv: $(call loop_stamp,top) $(call loop_stamp,synth)
 	$(MAKE) equiv-lane equiv-top $(LOOP_SCRIPT_SETTINGS) LANE_RTL='$(LOOP_LANE_RTL)' \
-	  EQUIV_LANE_FLOW_STAGES=$(EQUIV_ROOT)/lane/synth/stages LANE_BUILD=$(LOOP_LANE_BUILD)
+	  EQUIV_LANE_FLOW_STAGES=$(LOOP_LANE_BUILD)/synth/stages LANE_BUILD=$(LOOP_LANE_BUILD)
 
 loop-scan: $(call loop_stamp,top)
 	$(MAKE) scan-chains $(LOOP_SCRIPT_SETTINGS)
