@@ -53,6 +53,7 @@ help:
 	@echo "Loop repair targets:"
 	@echo "  loop-src, loop-synth       the patched RTL and bench, and the repaired lane's synthesis"
 	@echo "  loop-lane, loop-top        the ECO on the routed lane, and the top with the repaired lane"
+	@echo "  check-routed-top-loop      the repaired top's routed slack and markers"
 	@echo "  check-routed-lane-loop     the repaired lane's routed slack and markers"
 	@echo "  loop-equiv, loop-scan, loop-netsim, loop-flat, loop-handoff  the project's scripts on the repaired netlists"
 
@@ -70,7 +71,7 @@ signoff-lane:
 	signoff run signoff/cpr_lane_loop.toml
 
 signoff-top: signoff-lane
-	$(MAKE) check-routed-top loop-top
+	$(MAKE) check-routed-top check-routed-top-loop
 	signoff run signoff/cpr_top_loop.toml
 
 signoff-scripts: signoff-top

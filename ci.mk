@@ -56,7 +56,7 @@ ci-top-flow: ci-lane-flow
 	$(MAKE) -j1 top
 	$(MAKE) -j1 early-top
 	$(MAKE) -j1 check-routed-top
-	$(MAKE) -j1 loop-top
+	$(MAKE) -j1 check-routed-top-loop
 
 # Prove the repaired netlists of both levels equal to the patched RTL
 ci-equiv: ci-top-flow
