@@ -205,6 +205,8 @@ check-routed-lane-loop: $(call loop_stamp,lane_report)
 # Equivalence takes the patched RTL as its reference, and its search the
 # stages of a synthesis of that RTL, since the lane's synthesis writes none.
 # With the stages of the release's synthesis it found no answer in 300 s.
+# The top's check reads the release's lane views, as its synthesis did: the
+# repair changes no pin of the lane.
 LOOP_EQUIV_ROOT := $(or $(realpath build),$(abspath build))/equiv_loop
 LOOP_SCRIPT_SETTINGS = EQUIV_ROOT=$(LOOP_EQUIV_ROOT) \
   EQUIV_LANE_NETLIST=$(LOOP_LANE_FINAL)/cpr_lane.v EQUIV_TOP_NETLIST=$(LOOP_TOP_FINAL)/cpr_top.v \
@@ -214,8 +216,7 @@ LOOP_SCRIPT_SETTINGS = EQUIV_ROOT=$(LOOP_EQUIV_ROOT) \
   NETSIM_RTL="$$($(PYTHON) -c 'import json; print(" ".join(json.load(open("$(LOOP_BUILD)/designs/cpr_top.json"))["files"]))')" \
   FLAT_LANE_NETLIST=$(LOOP_LANE_FINAL)/cpr_lane.v FLAT_TOP_NETLIST=$(LOOP_TOP_FINAL)/cpr_top.v FLAT_BUILD=build/flat_loop \
   FLAT_LANE_SPEF_SS=build/signoff/cpr_lane_loop/parasitics/SS.spef FLAT_LANE_SPEF_FF=build/signoff/cpr_lane_loop/parasitics/FF.spef \
-  FLAT_TOP_SPEF_SS=build/signoff/cpr_top_loop/parasitics/SS.spef FLAT_TOP_SPEF_FF=build/signoff/cpr_top_loop/parasitics/FF.spef \
-  TOP_LANE_VIEWS=$(abspath $(LOOP_LANE_ABSTRACT))
+  FLAT_TOP_SPEF_SS=build/signoff/cpr_top_loop/parasitics/SS.spef FLAT_TOP_SPEF_FF=build/signoff/cpr_top_loop/parasitics/FF.spef
 
 .PHONY: loop-equiv loop-scan loop-netsim loop-flat loop-handoff
 loop-equiv: $(call loop_stamp,top) $(call loop_stamp,synth)
