@@ -457,12 +457,13 @@ every word valid and lane 0 or lane 3 late, the deskew gives the following.
      - from the second frame, the late lane's frame N with frame N + 1 of
        the others
 
-Skew of 126 to 130 cycles can therefore set errors at every alignment, so
-that no frame is aligned. Skew of 131 to 255 cycles (130 where lane 3 is late)
-sets the error once, at the first alignment, and then pairs frame
-N of one lane with frame N + 1 of another with no further error, because it
-cannot be told from a lane that is early by 256 minus that skew. Chip
-integration must therefore hold the lanes within 125 cycles.
+The deskew aligns the lanes where their markers reach its write ports within
+126 cycles of each other. Where they do so only when counted modulo the
+256-cycle frame, as with one lane late by 131 to 255 cycles and the others
+together (130 where lane 3 is late), it pairs frame N of one lane with frame
+N + 1 of another after one or more skew errors. Otherwise every alignment
+sets skew errors and no frame is aligned. Chip integration must therefore
+hold the lanes within 125 cycles.
 
 Register ring
 -------------
