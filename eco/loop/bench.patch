@@ -1,5 +1,5 @@
 diff --git a/tb/cpr_top_tb.sv b/tb/cpr_top_tb.sv
-index 4d1482a..212eac2 100644
+index 4d1482a..2380cac 100644
 --- a/tb/cpr_top_tb.sv
 +++ b/tb/cpr_top_tb.sv
 @@ -1108,6 +1108,7 @@ module cpr_top_tb;
@@ -35,7 +35,16 @@ index 4d1482a..212eac2 100644
        if (lane > 0 && shared) begin
          stream_phase[lane] = stream_phase[0];
          stream_offset[lane] = stream_offset[0];
-@@ -3504,6 +3507,21 @@ module cpr_top_tb;
+@@ -3495,6 +3498,8 @@ module cpr_top_tb;
+   localparam int RealignFirstPhase = 10;
+   localparam int RealignStep = 144;
+   localparam int RealignReadCycles = 250;
++  localparam int ReadStartCycles = 2;
++  localparam int DeskewEntries = 128;
+   localparam int RealignGapCycles = 256;
+   localparam real RequestLeadNs = 12.0;
+   localparam int RealignRestartEdges = 19;
+@@ -3504,6 +3509,21 @@ module cpr_top_tb;
    localparam int KeepIdlePeriod = 32;
    localparam int KeepAge = 99;
    localparam int KeepRealigns = 2;
@@ -57,7 +66,7 @@ index 4d1482a..212eac2 100644
  
    // Core reset, then a stream word on every lane from the first core cycle after core_rst_n rises
    task automatic stream_restart();
-@@ -3511,11 +3529,7 @@ module cpr_top_tb;
+@@ -3511,11 +3531,7 @@ module cpr_top_tb;
      drive_source = SourceIdle;
      core_rst_n = 1'b0;
      #(CoreResetNs);
@@ -70,7 +79,7 @@ index 4d1482a..212eac2 100644
      core_rst_n = 1'b1;
    endtask
  
-@@ -3581,6 +3595,66 @@ module cpr_top_tb;
+@@ -3581,11 +3597,72 @@ module cpr_top_tb;
                     trials, missing_trials));
    endtask
  
@@ -137,7 +146,63 @@ index 4d1482a..212eac2 100644
    // Requests of one realign run, with the TOP_STATUS and fec_valid they left
    realtime realign_time [RealignPhases];
    real realign_phase [RealignPhases];
-@@ -3967,6 +4041,7 @@ module cpr_top_tb;
+   logic [3:0] realign_errors [RealignPhases];
+   bit realign_idle [RealignPhases];
++  bit realign_kept [RealignPhases];
+ 
+   // Wait for the first aligned frame of the stream, and clear or check the skew error bits it leaves
+   task automatic realign_begin(input string name, input bit no_errors, output bit started);
+@@ -3615,6 +3692,31 @@ module cpr_top_tb;
+     end
+   endtask
+ 
++  // Tell whether every lane has written a marker that the aligned read has not yet taken at the restart of a
++  // request taken in at sample_time. The read takes the markers ReadStartCycles after the last one, so a
++  // restart within that window keeps all four and the alignment goes on without a gap.
++  function automatic bit markers_unread(input realtime sample_time);
++    int header;
++    int age;
++    int youngest;
++    youngest = FrameWords;
++    for (int lane = 0; lane < 4; lane++) begin
++      header = stream_header_word[lane];
++      if (marker_age(lane, header, sample_time) < 0) begin
++        return 1'b0;
++      end
++      while (marker_age(lane, header + FrameWords, sample_time) >= 0) begin
++        header += FrameWords;
++      end
++      age = marker_age(lane, header, sample_time);
++      if (age >= DeskewEntries) begin
++        return 1'b0;
++      end
++      youngest = age < youngest ? age : youngest;
++    end
++    return youngest <= ReadStartCycles;
++  endfunction
++
+   // Write the realign so that the first ring edge at or after the target takes it in at ring_in, and read
+   // TOP_STATUS once a lane that lost its marker would have overflowed
+   task automatic realign_at(input string name, input int index, input realtime target, input int header);
+@@ -3628,6 +3730,7 @@ module cpr_top_tb;
+       begin
+         #(RequestLeadNs);
+         realign_idle[index] = stream_gap;
++        realign_kept[index] = markers_unread(sample_time);
+       end
+     join
+     realign_time[index] = sample_time;
+@@ -3697,7 +3800,8 @@ module cpr_top_tb;
+         end
+       end
+       if (stream_idle_period == 0) begin
+-        check(stopped, $sformatf("%s %0d at phase %0.1f left fec_valid high", name, index, realign_phase[index]));
++        check(stopped || realign_kept[index], $sformatf("%s %0d at phase %0.1f left fec_valid high", name, index,
++                                                        realign_phase[index]));
+       end
+       next = -1;
+       for (int frame = 1; frame < last && next < 0; frame++) begin
+@@ -3967,6 +4071,7 @@ module cpr_top_tb;
          "noise": test_noise();
          "workload": test_workload();
          "first_frame": test_first_frame();
