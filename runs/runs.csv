@@ -121,3 +121,5 @@ top-37,d58eb2678ca04378,6_final,6.9,,10.2,,0,
 lane-16,68271ed9b56959ad,6_final,3.8,,4.2,,0,
 top-38,,6_final,-5.8,,-37.0,,0,
 top-39,d01ba2cbf61c8f04,6_final,8.4,,10.4,,0,
+lane-16-loop,6b9e0d9045af929f,6_final,3.8,,4.2,,0,
+top-39-loop,c69cd47cdcfabbd3,6_final,8.4,,10.4,,0,

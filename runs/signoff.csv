@@ -29,6 +29,21 @@ cpr_lane_eco,setup_slack_ns,0.005228
 cpr_lane_eco,synth_cells,90443
 cpr_lane_eco,timed_endpoints,161650
 cpr_lane_eco,wire_length_um,422347
+cpr_lane_loop,bench_acquisition_from_ns,249.2
+cpr_lane_loop,bench_acquisition_to_ns,557.3
+cpr_lane_loop,bench_locked_symbols_per_cycle,16
+cpr_lane_loop,cell_area_um2,15009.8
+cpr_lane_loop,core_area_um2,29214.8
+cpr_lane_loop,die_area_um2,30022.3
+cpr_lane_loop,excepted_endpoints,0
+cpr_lane_loop,exceptions,5
+cpr_lane_loop,hold_slack_ns,0.003954
+cpr_lane_loop,period_ns,0.709
+cpr_lane_loop,power_mw,144.346
+cpr_lane_loop,setup_slack_ns,0.004569
+cpr_lane_loop,synth_cells,90678
+cpr_lane_loop,timed_endpoints,161794
+cpr_lane_loop,wire_length_um,409888
 cpr_top,bench_acquisition_from_ns,249.2
 cpr_top,bench_acquisition_to_ns,557.3
 cpr_top,bench_locked_symbols_per_cycle,64
@@ -63,3 +78,20 @@ cpr_top_eco,setup_slack_ns,0.011588
 cpr_top_eco,synth_cells,10945
 cpr_top_eco,timed_endpoints,42373
 cpr_top_eco,wire_length_um,896052
+cpr_top_loop,bench_acquisition_from_ns,249.2
+cpr_top_loop,bench_acquisition_to_ns,557.3
+cpr_top_loop,bench_locked_symbols_per_cycle,64
+cpr_top_loop,cell_area_um2,3913.01
+cpr_top_loop,core_area_um2,160673
+cpr_top_loop,die_area_um2,162451
+cpr_top_loop,excepted_endpoints,1488
+cpr_top_loop,exceptions,23
+cpr_top_loop,hold_slack_ns,0.004413
+cpr_top_loop,max_delays_ns,0.709
+cpr_top_loop,multicycles,27
+cpr_top_loop,period_ns,0.709
+cpr_top_loop,power_mw,720.206
+cpr_top_loop,setup_slack_ns,0.010706
+cpr_top_loop,synth_cells,11101
+cpr_top_loop,timed_endpoints,42607
+cpr_top_loop,wire_length_um,883778
