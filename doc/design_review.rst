@@ -685,4 +685,5 @@ open, and the README lists it.
        into the routed lane of release 1.2 as an ECO.
      - bench ``+test=freq_edge`` (both offsets, every hypothesis m, every
        symbol at ``fec_data`` against the point sent); model test
-       ``test_edge_of_range``
+       ``test_edge_of_range``; sign-off of runs lane-16-loop and
+       top-39-loop
