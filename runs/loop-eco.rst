@@ -134,3 +134,9 @@ A pre-run of ``.ci/run`` on a fresh clone of commit ``b3a31bd``, with an
 empty HOME, passed every step in 67 minutes beside the top's sign-off run.
 It built both levels again, and its ECO removed the same 11 cells and gave
 the same routed figures.
+
+``signoff run signoff/cpr_lane_loop.toml --release -j 6`` on commit
+``eff3079`` (the build inputs of ``b3a31bd``) gave SIGNOFF PASS on the
+repaired lane, 30 checks, with all 17 recorded figures within their bounds
+of ``runs/signoff.csv``, in 78 minutes. The repaired top has had no release
+run.

@@ -153,8 +153,8 @@ What is open (the first item also stands in `signoff/pending`):
   the comparison with the RTL took the lane to 90,995 cells, 23% over the
   estimate.
 * No ATPG pattern set or fault coverage figure.
-* No `signoff run --release` on the repaired levels, so the ECO has no
-  release name yet.
+* No `signoff run --release` on the repaired top (the repaired lane passes
+  it), so the ECO has no release name yet.
 
 Weaknesses found and left as they are:
 
@@ -265,8 +265,11 @@ top-39-loop, `runs/loop-eco.rst`), built by commit `b3a31bd`: `make
 signoff` builds release 1.2's levels from `rtl/`, makes the ECO and signs
 off the repaired levels with `signoff/cpr_lane_loop.toml` and
 `signoff/cpr_top_loop.toml`; `make release-1.2` signs off release 1.2 as it
-was. Whole sign-off runs of both repaired levels gave SIGNOFF PASS. It has
-no release name yet: `signoff run --release` has not been run on it.
+was. Whole sign-off runs of both repaired levels gave SIGNOFF PASS, and
+`signoff run --release` on commit `eff3079`, which differs from `b3a31bd`
+only in documents and records, gave SIGNOFF PASS on the repaired lane (30
+checks, every figure compared with `runs/signoff.csv`). The repaired top
+has had no release run yet, so the ECO has no release name.
 
 ## Continuous integration
 
